@@ -1,0 +1,235 @@
+Serifos-SAIC interface
+======================
+
+This document describes ``serifos_saic`` as seen from its ports: the sample
+stream from the RF front end, the LLR stream to the channel decoder, the
+register ring and the test ports. It gives every rule that a testbench needs,
+including the outcome wherever two requests meet on one resource. The
+processing itself is described in the *Serifos-SAIC specification*.
+
+Ports
+-----
+
+=================  ====  =====  ==========  ====  ==============================
+Port               Dir   Width  Clock       Edge  Function
+=================  ====  =====  ==========  ====  ==============================
+``clk_eq``         in    1                  S     equalizer clock, 117 MHz
+``rst_eq_n``       in    1                  S     equalizer reset, active low
+``smp_valid``      in    1      ``clk_eq``  W     sample offered
+``smp_first``      in    1      ``clk_eq``  W     sample 0 of a burst
+``smp_slot``       in    3      ``clk_eq``  W     slot of the burst (with sample 0)
+``smp_i``          in    12     ``clk_eq``  W     in-phase sample, signed
+``smp_q``          in    12     ``clk_eq``  W     quadrature sample, signed
+``smp_ready``      out   1      ``clk_eq``  W     sample can be accepted
+``frame_strobe``   in    1      ``clk_eq``  W     start of a TDMA frame
+``llr_valid``      out   1      ``clk_eq``  E     LLR beat
+``llr_first``      out   1      ``clk_eq``  E     first beat of a burst
+``llr_slot``       out   3      ``clk_eq``  E     slot of the burst
+``llr_data``       out   24     ``clk_eq``  E     four 6-bit LLRs
+``clk_ring``       in    1                  N     register ring clock, 26 MHz
+``rst_ring_n``     in    1                  N     register ring reset, active low
+``ring_si``        in    1      ``clk_ring``  N   ring serial input
+``ring_shift``     in    1      ``clk_ring``  N   shift the ring by one bit
+``ring_update``    in    1      ``clk_ring``  N   apply the ring's contents
+``ring_so``        out   1      ``clk_ring``  N   ring serial output
+``scan_en``        in    1                  S     scan shift enable
+``scan_mode``      in    1                  S     scan mode
+``scan_in``        in    8      both        S     scan chain inputs
+``scan_out``       out   8      both        S     scan chain outputs
+=================  ====  =====  ==========  ====  ==============================
+
+Every input is captured in a register next to its pin and every output
+leaves a register, so no path runs from an input to an output without a
+register. In this document an input is *sampled at edge N* when its value is
+present at rising edge N of its clock, and an output is *high at edge N* when
+it holds that value at rising edge N (it changed shortly after edge N-1).
+``clk_eq`` and ``clk_ring`` are asynchronous to each other. In functional
+operation ``scan_en`` and ``scan_mode`` are low.
+
+Sample stream
+-------------
+
+A sample is *accepted* at every rising edge of ``clk_eq`` at which
+``smp_valid`` and ``smp_ready`` are both high. ``smp_i``, ``smp_q``,
+``smp_first`` and ``smp_slot`` are taken at that edge. ``smp_valid`` may be
+high while ``smp_ready`` is low, and the source may then change or withdraw
+the sample. There is no requirement on the source's idle time.
+
+A burst is 148 consecutive accepted samples. Its first sample has
+``smp_first`` high, and ``smp_slot`` of that sample is the burst's slot. The
+block handles the following cases.
+
+=====================================  =========================================
+Case                                    Outcome
+=====================================  =========================================
+``smp_first`` high on sample 0          a burst opens, with the slot and the
+                                        configuration of that slot
+148th sample of an open burst           the burst is complete and is processed
+``smp_first`` high while a burst is     the open burst is dropped, the ``cut``
+open (cut short, or started twice)      status bit is set, and the new sample
+                                        opens a new burst
+sample with ``smp_first`` low and no    accepted and discarded, so that the
+burst open                              intake finds the next burst boundary
+=====================================  =========================================
+
+After a reset of the ``clk_eq`` domain no burst is open, so the rest of a burst
+that was cut by the reset is discarded until the next ``smp_first``.
+
+``smp_ready`` is low during and after a ``clk_eq`` reset until the
+configuration has been fetched from the register ring. It is then low in
+these cases:
+
+* The intake's eight-entry sample queue has fewer than three free entries.
+  The queue waits whenever an engine phase holds the sample memory (for up to
+  about 300 cycles during whitening), so the source sees back-pressure then.
+* The sample that could be accepted next is the 148th of the open burst, and
+  either the engine is still processing the previous burst or two bursts are
+  already waiting for output. The last sample of a burst is therefore accepted
+  only when processing can start at once.
+
+Burst timing
+~~~~~~~~~~~~
+
+If the last sample of a burst is accepted at edge N, the burst's 29 LLR beats
+are high at edges N+20480 to N+20508, one per cycle, with ``llr_first`` high
+at edge N+20480 only. This holds for every lane count and every traffic
+pattern. ``llr_slot`` carries the burst's slot on all 29 beats. While
+``llr_valid`` is low, ``llr_first``, ``llr_slot`` and ``llr_data`` are zero.
+
+Beat ``w`` (0 to 28) carries output indices ``4w`` to ``4w+3``, index ``4w+i``
+in ``llr_data[6i+5:6i]``, as defined in the specification's section
+*Backward recursion and LLRs*. The LLR stream has no back-pressure.
+
+Processing takes at most 14,500 cycles, so every burst's LLRs are complete
+long before they are due. If they are not complete when due, the beats leave
+all the same and the sticky ``late`` status bit is set. ``late`` never rises
+in correct operation.
+
+Sustained throughput
+~~~~~~~~~~~~~~~~~~~~
+
+With the source never idle, bursts are accepted every ``burst_cycles`` cycles,
+where ``burst_cycles`` is the processing time given in the specification's
+schedule, because the last sample of each burst waits for the engine. The
+testbench's workload run reports it as ``FIGURE burst_cycles N``.
+
+Frame strobe and configuration
+------------------------------
+
+The register ring holds a configuration for each of the eight slots. An
+update from the ring reaches the ``clk_eq`` domain as a pending configuration,
+which is applied at the next ``frame_strobe``. Every burst copies its slot's
+applied configuration when its first sample is accepted and keeps that copy
+through all three passes and its output, so a strobe during processing changes
+nothing in bursts already open.
+
+=====================================  =========================================
+Case                                    Outcome
+=====================================  =========================================
+``frame_strobe`` with no pending        nothing changes
+configuration
+``frame_strobe`` with a pending         the pending configuration is applied
+configuration                           and is no longer pending
+``frame_strobe`` sampled at the same    the strobe takes effect first: the new
+edge as the first sample of a burst     burst gets the configuration that the
+                                        strobe applies
+two updates before a strobe             the later one is applied
+=====================================  =========================================
+
+A pending configuration is present in the ``clk_eq`` domain, and is applied
+by a strobe, when the strobe is sampled at least 4 ``clk_ring`` cycles plus
+4 ``clk_eq`` cycles after the edge at which ``ring_update`` was sampled.
+
+Register ring
+-------------
+
+The ring is a 48-bit shift register ``chain[47:0]`` on ``clk_ring``, with
+configuration registers behind it. ``ring_so`` presents ``chain[0]``.
+
+=====================================  =========================================
+Inputs sampled at an edge               Effect at the next edge
+=====================================  =========================================
+``ring_shift`` high, ``ring_update``    ``chain`` moves one bit toward bit 0,
+low                                     ``ring_si`` enters at bit 47
+``ring_update`` high (``ring_shift``    the configuration registers load
+either)                                 ``chain[39:0]``, ``chain[47:40]``
+                                        loads the latest status, and the chain
+                                        does not shift
+both low                                nothing
+=====================================  =========================================
+
+The host therefore writes a frame by shifting 48 bits, bit 0 first, and then
+pulses ``ring_update``. It reads the status by pulsing ``ring_update`` and
+shifting the chain out, bit 0 first (``ring_so`` shows bit 0 before the first
+shift). Because an update also applies ``chain[39:0]``, a read is done with the
+current configuration in the chain, which is what a write leaves there.
+
+Ring frame
+~~~~~~~~~~
+
+=========  ==================  =======  =======================================
+Bits       Field               Reset    Meaning
+=========  ==================  =======  =======================================
+5s+2:5s    ``tsc`` of slot s   0        training sequence code, 0 to 7
+5s+4:5s+3  ``llr_shift`` of s  2        LLR scaling, ``LSH = 4 + llr_shift``
+40         ``late``            0        a burst's LLRs were not complete when
+                                        due (sticky)
+41         ``cut``             0        a burst was cut short or started again
+                                        (sticky)
+47:42      ``bursts``          0        bursts whose last beat has left,
+                                        modulo 64
+=========  ==================  =======  =======================================
+
+Slots are ``s = 0`` to ``7``, so bits 39 to 0 are the configuration. Bits 47
+to 40 are status, read-only: what is shifted into them is ignored. The status
+bits are cleared only by a reset of the ``clk_eq`` domain. The status in the
+chain after an update is at most 8 ``clk_ring`` cycles plus 8 ``clk_eq`` cycles
+old.
+
+Resets
+------
+
+``rst_eq_n`` and ``rst_ring_n`` assert asynchronously and are released through
+two-stage synchronizers. Each must be held low for at least 3 cycles of its
+own clock (26 ns for ``rst_eq_n``, 116 ns for ``rst_ring_n``), from any state,
+and the two may be asserted in any order or together.
+
+When a reset pin rises, its domain leaves reset at the second rising edge of
+its clock after the rise. Inputs of that domain sampled at the third rising
+edge after the rise or later are acted on, and inputs sampled at the first two
+edges are ignored.
+
+=====================================  =========================================
+Reset                                   Outcome
+=====================================  =========================================
+``rst_eq_n`` alone                      bursts in flight and waiting for output
+                                        are dropped, ``llr_valid`` and
+                                        ``smp_ready`` go low, the status is
+                                        cleared, and the configuration is
+                                        fetched again from the ring before
+                                        ``smp_ready`` rises
+``rst_ring_n`` alone                    the chain and the configuration
+                                        registers return to their reset values
+                                        and ``ring_so`` is low; the ``clk_eq``
+                                        domain keeps its applied configuration
+                                        until the next update
+both                                    as both of the above
+=====================================  =========================================
+
+After ``rst_eq_n`` the configuration fetched from the ring is applied at once,
+without a frame strobe, and ``smp_ready`` rises only when that copy is in and
+no further copy from the ring is in progress. If an update is sampled while a
+copy to the ``clk_eq`` domain is in progress (for example while the ``clk_eq``
+domain is in reset), it is remembered and copied when the first copy ends, so
+the latest update always arrives. A reset of either domain during a copy can
+make the copy repeat, but it never delivers a mixture of old and new values.
+
+Scan
+----
+
+In scan shift, ``scan_en`` and ``scan_mode`` are high, both clocks run at
+20 MHz from their ports, every clock gate is open, and the reset synchronizers
+are bypassed so that the reset pins control the registers directly. There are
+seven chains on ``clk_eq`` and one on ``clk_ring``, each from ``scan_in[k]`` to
+``scan_out[k]``. The chains are stitched in the layout, so the RTL ties
+``scan_out`` low.
