@@ -1,0 +1,482 @@
+Serifos-SAIC specification
+==========================
+
+Serifos-SAIC is the blind single-antenna interference-cancellation equalizer
+of a multislot GPRS handset modem. It takes the derotated I/Q samples of one
+GSM normal burst at a time, estimates a two-branch whitening filter and a
+five-tap channel jointly from the burst, and runs a 16-state max-log-MAP
+equalizer over the whitened burst. Every burst is processed in three passes.
+The soft decisions (LLRs) of the third pass leave for the channel decoder at a
+fixed time after the burst's last sample.
+
+The block is one flat hard macro, ``serifos_saic``, on IHP SG13G2. It closes at
+117 MHz at the slow corner (1.08 V, 125 C). This document is the reference for
+the RTL, the reference model in ``model/saic_model.py`` and the testbench. The
+ports and the register ring are described in the *Serifos-SAIC interface*
+document, which you need beside this one.
+
+Burst processing
+----------------
+
+A burst is 148 symbols long. Symbols 0 to 2 and 145 to 147 are tail symbols,
+61 to 86 are the training sequence, and the remaining 116 symbols carry data.
+After derotation, symbol ``n`` of a burst is the real value
+``a[n] = 1 - 2*b[n]``, where ``b[n]`` is the transmitted bit. The tail bits are
+0. The training bits are those of the training sequence code (TSC) configured
+for the burst's slot.
+
+The block keeps one sample ``x[n] = xi[n] + j*xq[n]`` per symbol. The real and
+imaginary parts are treated as two real branches (the "virtual antennas" of
+SAIC). A sample outside 0 to 147 reads as zero, and a symbol outside 0 to 147
+reads as +1.
+
+Each pass runs five phases one after another:
+
+1. Correlation: the engine accumulates the normal-equation matrix of the joint
+   whitening and channel estimate.
+2. Solve: the LDL solver computes the 8 whitening taps and the 5 channel taps.
+3. Whitening: the filter writes the whitened burst.
+4. Forward recursion: the trellis stores the forward state metrics of every
+   symbol.
+5. Backward recursion: the trellis computes the backward metrics and one LLR
+   per symbol.
+
+Pass 1 correlates over the training sequence only. Passes 2 and 3 correlate
+over the whole burst, using the hard decisions of the previous pass for the
+data symbols. Only pass 3 writes LLRs to the LLR memory.
+
+Fixed-point arithmetic
+----------------------
+
+The reference model defines every operation below bit-exactly, and the RTL
+must give the same results. All values are two's complement integers. The
+following operators are used.
+
+``x >> s``
+   Arithmetic shift right (floor division by ``2**s``).
+
+``rnd(x, s)``
+   Round half up: ``(x + 2**(s-1)) >> s``.
+
+``rnd_away(x, s)``
+   Round to nearest, ties away from zero:
+   ``sign(x) * ((abs(x) + 2**(s-1)) >> s)``.
+
+``sat(x, w)``
+   Saturation to a ``w``-bit signed word, ``[-2**(w-1), 2**(w-1)-1]``.
+
+``bitlen(m)``
+   Number of bits of the unsigned value ``m`` (0 for 0).
+
+Sums are formed exactly, in accumulators wide enough for every input, and are
+rounded only where a rule below says so. The order of accumulation therefore
+does not matter.
+
+Known symbols
+~~~~~~~~~~~~~
+
+Symbol ``n`` is known when it is a tail symbol or a training symbol. Its value
+is +1 for a tail symbol and ``1 - 2*t[n-61]`` for a training symbol, where
+``t[0..25]`` are the 26 bits of the burst's TSC, as tabulated in 3GPP TS 45.002,
+*Multiplexing and multiple access on the radio path*, section 5.2.3 (normal
+burst training sequence codes 0 to 7). Bit ``t[0]`` is sent first.
+
+In passes 2 and 3 an unknown symbol takes the hard decision of the previous
+pass: ``a[n] = +1`` if that pass's raw LLR of symbol ``n`` was 0 or positive,
+and -1 otherwise.
+
+Correlation
+~~~~~~~~~~~
+
+The regressor of symbol position ``n`` has 13 elements, each a 12-bit signed
+value::
+
+   z[n] = ( xi[n], xi[n-1], xi[n-2], xi[n-3],
+            xq[n], xq[n-1], xq[n-2], xq[n-3],
+            S*a[n], S*a[n-1], S*a[n-2], S*a[n-3], S*a[n-4] )
+
+with ``S = 1024``. The engine forms the 91 distinct elements of the symmetric
+matrix ``R = sum over n of z[n] * z[n]^T``. Element ``e`` (0 to 90) is
+``R[i][j]`` with ``i <= j``, numbered row by row: ``(0,0), (0,1), ..., (0,12),
+(1,1), ..., (12,12)``. Each element is an exact 40-bit sum of 12 by 12 bit
+products.
+
+Pass 1 sums over ``n = 65 .. 86`` (22 positions), the positions at which all
+five channel symbols are training symbols. Passes 2 and 3 sum over
+``n = 4 .. 147`` (144 positions).
+
+The engine has ``LANES`` multiply-accumulate lanes. One sweep reads the burst
+once and accumulates ``LANES`` consecutive elements, so a pass takes
+``ceil(91 / LANES)`` sweeps. Sweep ``k`` covers elements ``k*LANES`` to
+``k*LANES + LANES - 1``, and lanes beyond element 90 are idle. Element ``e`` is
+written to address ``e`` of the matrix memory as a 40-bit value sign-extended
+to 48 bits.
+
+Solver
+~~~~~~
+
+The model is that the whitened residual ``theta^T * z[n]`` is small, with the
+first coefficient fixed to 1 (``theta[0] = 1``). The other 12 coefficients
+solve ``A * u = b``, where ``A`` is the lower-right 12 by 12 block of ``R`` and
+``b`` is minus its first column below the diagonal. Indices ``p, q`` below run
+from 0 to 11 and stand for the matrix indices ``p+1, q+1``.
+
+Block normalization
+   ``m`` is the largest ``abs(R[e])`` over all 91 elements, and
+   ``sh = max(0, bitlen(m) - 22)``. Then ``A[p][q] = R[p+1][q+1] >> sh``, and
+   ``b[p] = -(R[0][p+1] >> sh)``. The words are Q1.22 (24 bits, 22 fraction
+   bits), and every one shares the block exponent ``sh``. Diagonal loading
+   then adds ``LOAD = 4096`` (2**-10) to each ``A[p][p]``.
+
+LDL factorization, for ``j = 0 .. 11``
+   For ``i = j .. 11``::
+
+      U[i][j] = sat(rnd((A[i][j] << 16) - sum_{k<j} L[i][k] * U[j][k], 16), 24)
+
+   ``U`` is Q1.22 and ``L`` is Q7.16 (24 bits, 16 fraction bits).
+   The pivot is ``D[j] = max(U[j][j], 256)``.
+   Its reciprocal is formed by an iterative divider. ``kd[j]`` is the left
+   shift that brings ``Dn = D[j] << kd[j]`` into ``[2**22, 2**23)``, and
+   ``r[j] = floor((2**46 - 1) / Dn)``, a 24-bit unsigned value. Then, for
+   ``i = j+1 .. 11``::
+
+      L[i][j] = sat(rnd(U[i][j] * r[j], 30 - kd[j]), 24)
+
+Forward substitution, for ``i = 0 .. 11``
+   ``y[i] = sat(rnd((b[i] << 16) - sum_{k<i} L[i][k] * y[k], 16), 24)``,
+   in Q1.22.
+
+Diagonal scaling
+   ``v[i] = sat(rnd(y[i] * r[i], 31 - kd[i]), 24)``, in Q8.15.
+
+Back substitution, for ``i = 11 .. 0``
+   ``u[i] = sat(rnd((v[i] << 16) - sum_{k>i} L[k][i] * u[k], 16), 24)``,
+   in Q8.15.
+
+Taps
+   The 13 taps are 16-bit Q1.14 words:
+
+   ===========  ==========================================  =========
+   Tap          Value                                       Address
+   ===========  ==========================================  =========
+   ``wi0``      16384 (1.0)                                 0
+   ``wi1-3``    ``sat(rnd(u[k-1], 1), 16)`` for ``wik``     1 to 3
+   ``wq0-3``    ``sat(rnd(u[k+3], 1), 16)`` for ``wqk``     4 to 7
+   ``c0-4``     ``sat(rnd(-u[m+7], 1), 16)`` for ``cm``     8 to 12
+   ===========  ==========================================  =========
+
+   The address is the word offset within the slot's 16-word block of the tap
+   memory. Offsets 13 to 15 are not written.
+
+Whitening
+~~~~~~~~~
+
+For ``n = 0 .. 147``::
+
+   y[n] = sat(rnd(sum_{k=0..3} (wik * xi[n-k] + wqk * xq[n-k]), 12), 16)
+
+``y`` is in units of a quarter of an input LSB. It is written to the whitened
+region of the sample memory, bits 15 to 0, with bits 31 to 16 zero.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The trellis has 16 states. The state after symbol ``n`` is
+``s = b[n] + 2*b[n-1] + 4*b[n-2] + 8*b[n-3]``. A transition at step ``n`` is
+the 5-bit hypothesis ``h = b[n] + 2*p``, where ``p`` is the state after symbol
+``n-1``, and it leads to state ``h mod 16``. Bit ``m`` of ``h`` is the
+hypothesised ``b[n-m]``.
+
+At the start of the forward recursion the branch-metric unit builds the table
+of expected values ``T[h] = sum_{m=0..4} (1 - 2*bit_m(h)) * cm`` (19 bits,
+exact). Note that ``T[h XOR 31] = -T[h]``. For every step and hypothesis::
+
+   d[h]  = 4*y[n] - T[h]
+   mg[h] = min(abs(d[h]) >> 9, 31)
+   BM[h] = mg[h] * mg[h]                       (0 .. 961)
+
+If symbol ``n`` is known and ``bit_0(h)`` contradicts it, ``BM[h] = 1023``.
+
+State metrics are 16-bit words that wrap modulo ``2**16``. A comparison
+``a < b`` means that ``(a - b) mod 2**16``, read as a signed 16-bit value, is
+negative. The forward and backward metric sets each stay within a spread of
+5,115 (an initial spread of 1,023 plus four steps of at most 1,023), and the
+sums ``t[h]`` of the LLR step within 10,230, so every comparison is right. The minimum of equal values is that value, so the choice between
+equal candidates does not affect any result.
+
+Forward recursion
+~~~~~~~~~~~~~~~~~
+
+The recursion starts after symbol 2 with ``alpha_2[0] = 0`` and
+``alpha_2[s] = 1023`` for every other state. For ``n = 3 .. 147`` and every
+state ``s``, with the two predecessors ``p0 = s >> 1`` and ``p1 = p0 + 8``::
+
+   alpha_n[s] = min(alpha_{n-1}[p0] + BM[2*p0 + bit_0(s)],
+                    alpha_{n-1}[p1] + BM[2*p1 + bit_0(s)])     (mod 2**16)
+
+Note that ``2*p + bit_0(s)`` is the hypothesis ``h``, so ``h mod 16 = s``. The
+metrics ``alpha_n`` for ``n = 2 .. 147`` are written to the four metric
+memories at address ``n``. States ``4m`` to ``4m+3`` are in memory ``m``, state
+``4m+i`` in bits ``16i+15`` to ``16i``.
+
+Backward recursion and LLRs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recursion starts with ``beta_147[s] = 0`` for every state. For
+``n = 147 down to 3``, every hypothesis ``h`` with ``p = h >> 1`` and
+``s = h mod 16`` gives::
+
+   t[h] = alpha_{n-1}[p] + BM[h] + beta_n[s]                   (mod 2**16)
+   M0   = min of t[h] over h with bit_0(h) = 0
+   M1   = min of t[h] over h with bit_0(h) = 1
+   raw  = M1 - M0, read as a signed 16-bit value
+   beta_{n-1}[p] = min(BM[2p] + beta_n[(2p) mod 16],
+                       BM[2p+1] + beta_n[(2p+1) mod 16])       (mod 2**16)
+
+A positive ``raw`` favours ``b[n] = 0`` (``a[n] = +1``). The hard decision of
+symbol ``n`` is ``b[n] = 1`` when ``raw < 0``. The 6-bit LLR is::
+
+   llr[n] = min(max(rnd_away(raw, LSH), -31), 31)
+
+where ``LSH = 4 + llr_shift`` and ``llr_shift`` (0 to 3) is a field of the
+slot's configuration.
+
+LLRs and hard decisions are taken for the 116 data symbols, ``n = 3 .. 60`` and
+``87 .. 144``. Output index ``k`` counts them in ascending symbol order (0 to
+57 for symbols 3 to 60, 58 to 115 for symbols 87 to 144). Output word ``w``
+(0 to 28) holds indices ``4w`` to ``4w+3``, index ``4w+i`` in bits ``6i+5`` to
+``6i``, with bits 31 to 24 zero.
+
+Memories
+--------
+
+All eight memories are IHP single-port SRAMs with bit masks
+(``RM_IHPSG13_1P_*_c2_bm_bist``), instantiated through the wrapper
+``saic_sram``. The wrapper ties the BIST pins inactive, the bit masks to all
+ones and ``A_DLY`` high, and captures every read in a register at the macro's
+pins. A read requested in cycle ``c`` is therefore available in cycle ``c+2``.
+The slow-corner read access (6.4 ns for the 512x32 macro, 5.2 ns for 256x64,
+5.0 ns for 256x16) leaves no room for logic before that register.
+
+===================  =======  ===============================================
+Instance             Macro    Contents and map
+===================  =======  ===============================================
+``u_sample_ram``     512x32   input bank 0 at 0-147 and bank 1 at 160-307
+                              (``xi`` in bits 11-0, ``xq`` in 23-12), the
+                              whitened burst at 320-467 (``y`` in bits 15-0)
+``u_matrix_ram``     256x48   the 91 elements of ``R`` at 0-90 (40 bits,
+                              sign-extended), solver workspace at 128-255
+``u_metric_ram0-3``  256x64   ``alpha_n`` at address ``n``, states ``4m`` to
+                              ``4m+3`` in memory ``m``
+``u_llr_ram``        256x32   LLR words of buffer ``b`` at ``32b`` to
+                              ``32b+28``
+``u_tap_ram``        256x16   the 13 taps of slot ``s`` at ``16s`` to
+                              ``16s+12``
+===================  =======  ===============================================
+
+Port sharing
+~~~~~~~~~~~~
+
+Only one engine unit (correlation, solver, whitening or trellis) runs at a
+time, so the engine's requests never meet on a memory. The remaining cases
+are these.
+
+==================  ==========================  ================================
+Memory              Requesters                  Rule
+==================  ==========================  ================================
+``u_sample_ram``    engine unit, intake         the engine unit wins; the intake
+                                                writes from its queue in free
+                                                cycles, and the correlation
+                                                engine leaves at least one free
+                                                cycle in every sweep
+``u_llr_ram``       output stage, trellis       the output stage's reads win;
+                                                the trellis writes through an
+                                                eight-word queue, which 31
+                                                blocked cycles at one word in
+                                                four cycles cannot fill
+``u_matrix_ram``    correlation, solver         never at the same time
+``u_tap_ram``       solver, whitening, trellis  never at the same time
+==================  ==========================  ================================
+
+Burst acceptance and output timing
+----------------------------------
+
+Only one burst is in the engine at a time. The intake accepts the last sample
+of a burst only while the engine is idle and fewer than two bursts are waiting
+for output, and processing starts in the next cycle. A burst waits for output
+from the acceptance of its last sample until its first beat leaves.
+
+The output stage keeps a start-time queue of two entries. Each entry holds the
+burst's slot, its LLR buffer and its own cycle count, so the burst's context
+is no longer needed once its last sample is in. The first beat leaves exactly
+20,480 cycles after the acceptance edge of the last sample. Because
+processing ends within 14,500 cycles, the LLR words are complete at least
+5,980 cycles before they are due. An entry that is due before its burst is
+complete sets the sticky ``late`` status bit.
+
+Three bursts can be live at once: one waiting for output, one in the engine
+and one arriving. The slot tag therefore travels in the start-time queue, the
+configuration in the engine's own copy of the burst context, and the arriving
+burst's context in the context register of its input bank.
+
+Configuration and clock-domain crossings
+-----------------------------------------
+
+``clk_eq`` clocks all processing, and ``clk_ring`` the register ring and the
+configuration registers behind it. The two clocks are asynchronous.
+
+Each crossing copies held registers under a four-phase request and acknowledge
+handshake, with two-stage synchronizers (``saic_sync``) on the request and the
+acknowledge. The copied data stands in a transfer register that has no reset
+and loads only while its handshake is idle. A reset of either side can move the
+request and the acknowledge, but never the data under capture, so a reset can
+repeat a copy but never corrupt one.
+
+* Configuration, ring to ``clk_eq``: a copy starts on an update, and on a fetch
+  request that the ``clk_eq`` side raises after each of its resets. An update
+  during a copy is remembered and copied when the handshake is idle again. The
+  ring side also reports, through a synchronizer, that a copy is in progress or
+  pending. After its reset, the ``clk_eq`` side applies the first copy at once
+  and opens the intake only when no further copy is in progress or pending.
+  Later copies are applied at the next frame strobe.
+* Status, ``clk_eq`` to ring: the eight status bits are copied continuously,
+  and an update loads the latest copy into the chain.
+
+A frame strobe that coincides with a first sample takes effect first: the
+value that the strobe applies is passed straight to the new burst's context.
+
+Resets
+------
+
+Each reset pin asserts its domain's registers at once and is released through
+``saic_reset_sync``, two flip-flops clocked by the domain's own clock. The
+domain's logic leaves reset at the second rising edge after the pin rises, so
+inputs sampled at the third edge or later are the first that act. The pin
+registers are reset too, so inputs sampled during reset are never acted on.
+A reset pulse of 3 cycles of the domain's clock covers the synchronizer's two
+stages with a cycle of margin for the release. Every handshake recovers from
+any reset length, because a reset side restarts from idle and the other side
+sees its acknowledge or request fall.
+
+A ``clk_eq`` reset drops every burst in flight and in the start-time queue,
+clears the status, and closes the intake until the configuration is fetched
+again. A ``clk_ring`` reset returns the chain and the configuration registers
+to their reset values, while the ``clk_eq`` side keeps its applied
+configuration.
+
+Scan and clock gating
+---------------------
+
+Full scan uses mux-D flip-flops, inserted in the layout flow. Chains never mix
+clocks: seven chains on ``clk_eq`` and one on ``clk_ring``, so no lock-up
+latches are needed. In the ``shift`` mode both clocks come from their ports at
+20 MHz, ``scan_en`` opens every clock gate through its test enable, and
+``scan_mode`` bypasses the reset synchronizers.
+
+Clock gates are the kit's latch-based gate with test enable
+(``sg13g2_slgcp_1``), instantiated through ``saic_clock_gate``, one per register
+group with a common enable: the correlation lanes, the solver datapath, the
+whitening pipeline, and the trellis's table and LLR pipeline.
+
+Test vectors
+------------
+
+The test set in ``tests/cases`` contains 16 synthetic bursts, two TDMA frames
+of slots 0 to 7, and the LLR words that the reference model computes for them
+under two slot configurations. It is written by ``model/gen_bursts.py`` from a
+fixed seed, and you can rebuild it and check it from the repository root::
+
+   python3 model/gen_bursts.py --seed 45002
+   python3 model/check_model.py
+
+Every file can be read with ``$readmemh``. The first line is a comment that
+names the generator and its command line, and every further line holds one
+value in hexadecimal, without addresses.
+
+=========================  =====  ====  ==========================================
+File                       Words  Bits  Content
+=========================  =====  ====  ==========================================
+``bursts.hex``             2368   24    148 samples per burst, burst ``k`` at lines
+                                        ``148k`` to ``148k+147``, ``xi`` in bits
+                                        11-0 and ``xq`` in bits 23-12
+``burst_slot.hex``         16     3     slot of burst ``k`` (``k mod 8``)
+``config0.hex``            8      5     configuration of slot ``s`` at line ``s``,
+                                        ``tsc`` in bits 2-0 and ``llr_shift`` in
+                                        bits 4-3
+``config1.hex``            8      5     as ``config0.hex``
+``expected_llr_cfg0.hex``  464    24    the 29 output words of burst ``k`` at lines
+                                        ``29k`` to ``29k+28``, under ``config0``
+``expected_llr_cfg1.hex``  464    24    the same under ``config1``
+=========================  =====  ====  ==========================================
+
+Line numbers count from 0 after the comment. A configuration holds for both
+frames, so you must apply it before the first burst.
+
+=====  ==========  ===========  ===========
+Slot   TSC sent    ``config0``  ``config1``
+=====  ==========  ===========  ===========
+0      0           0, 2         0, 0
+1      1           1, 2         1, 1
+2      2           2, 2         5, 3
+3      3           3, 2         3, 0
+4      4           4, 2         4, 1
+5      5           5, 2         5, 2
+6      6           6, 2         6, 3
+7      7           7, 2         2, 1
+=====  ==========  ===========  ===========
+
+Each configuration entry is given as ``tsc, llr_shift``. In ``config1``, slots
+2 and 7 carry a wrong training sequence code, so their LLRs differ from those
+of ``config0`` by more than the shift.
+
+A burst is built from random data bits, tail bits 0 and the slot's training
+sequence, with GMSK approximated by the main pulse of P. A. Laurent, *Exact
+and approximate construction of digital phase modulations by superposition of
+amplitude modulated pulses (AMP)*. The pulse is folded with a random complex
+five-tap channel whose tap powers fall by 6 dB per symbol, and the sample
+timing places the strongest five consecutive taps of the result at delays 0
+to 4. One co-channel interferer (a GMSK burst with another training sequence
+and its own data and channel) and white Gaussian noise are added. The wanted
+signal is scaled to an RMS of 600 LSB per branch, and every sample is rounded
+and clipped to 12 bits. Bursts 3 and 9 are taken at a carrier-to-interference
+ratio of 10 dB and a signal-to-noise ratio of 25 dB, burst 6 at 0 dB and
+15 dB, burst 13 at -3 dB and 20 dB, and all others at 5 dB and 20 dB.
+
+Unit vectors
+~~~~~~~~~~~~
+
+For a unit testbench you can dump every intermediate of one burst::
+
+   python3 model/saic_model.py dump tests/cases BURST [--config 1] [--hex-dir DIR]
+
+The first line names the burst, its slot, ``tsc`` and ``llr_shift``. Every
+other line reads ``NAME PASS INDEX VALUE``, with the pass number in decimal
+(0 for the burst's final output), the index in decimal and the value in
+hexadecimal, two's complement at the width below. The solver's intermediates
+carry their names from the solver rules, except that the forward
+substitution's ``y`` is called ``solve_y``. With ``--hex-dir`` the same values
+are also written as one ``$readmemh`` file per quantity and pass
+(``R_pass1.hex``, ``taps_pass1.hex``, ``alpha_pass1.hex``, ``llr_words.hex``
+and so on). Where the index does not start at 0, the file begins with an
+``@`` address, so that ``alpha`` and ``beta`` load at their symbol address.
+
+=============================  =====  ==============================================
+Name                           Bits   Index and content
+=============================  =====  ==============================================
+``sym``                        4      ``n`` (0-147), the bit ``b[n]`` used in the
+                                      correlation
+``R``                          40     element ``e`` (0-90)
+``sh``                         8      0, the block exponent
+``A``, ``U``, ``L``            24     ``12p+q``, unused entries 0
+``b``, ``D``, ``r``            24     ``p`` (0-11)
+``solve_y``, ``v``, ``u``      24     ``p`` (0-11)
+``kd``                         8      ``p`` (0-11)
+``taps``                       16     tap address (0-12)
+``y``                          16     ``n`` (0-147), whitened sample
+``alpha``, ``beta``            256    ``n`` (2-147), state ``s`` in bits ``16s+15`` to
+                                      ``16s``
+``raw``                        16     ``n`` (3-147), raw LLR
+``dec``                        4      ``n`` (3-147), hard decision ``b[n]``
+``llr``                        6      output index ``k`` (0-115), pass 0
+``llr_words``                  24     output word ``w`` (0-28), pass 0
+=============================  =====  ==============================================

@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+# Serifos-SAIC model self-check
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import saic_model as model
+import gen_bursts
+
+SPREAD_LIMIT = 5115
+EASY_CIR_DB = 10
+EASY_BER_LIMIT = 0.10
+
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+        print("FAIL " + message)
+    return condition
+
+
+# Training sequences
+
+def check_tsc_table():
+    print("checking training sequence table")
+    for code in range(8):
+        bits = model.tsc_bits(code)
+        check(len(bits) == 26, "TSC %d has %d bits" % (code, len(bits)))
+        check(bits[0:5] == bits[16:21], "TSC %d bits 0-4 differ from bits 16-20" % code)
+        check(bits[5:10] == bits[21:26], "TSC %d bits 5-9 differ from bits 21-25" % code)
+
+        # Check the midamble's ideal correlation over shifts 1 to 5
+        symbols = [1 - 2 * b for b in bits]
+        for shift in range(-5, 6):
+            value = sum(symbols[5 + k] * symbols[5 + k + shift] for k in range(16))
+            check(value == (16 if shift == 0 else 0),
+                  "TSC %d midamble correlation %d at shift %d" % (code, value, shift))
+
+
+# Rounding
+
+def check_rounding():
+    print("checking rnd, rnd_away and llr6 ties")
+    cases = [
+        (model.rnd_away(8, 4), 1), (model.rnd_away(-8, 4), -1),
+        (model.rnd_away(24, 4), 2), (model.rnd_away(-24, 4), -2),
+        (model.rnd_away(7, 4), 0), (model.rnd_away(-7, 4), 0),
+        (model.rnd_away(-9, 4), -1), (model.rnd_away(0, 4), 0),
+        (model.rnd(-8, 4), 0), (model.rnd(8, 4), 1), (model.rnd(-9, 4), -1),
+        (model.llr6(-16, 1), -1), (model.llr6(16, 1), 1),
+        (model.llr6(-64, 3), -1), (model.llr6(-63, 3), 0), (model.llr6(64, 3), 1),
+        (model.llr6(488, 0), 31), (model.llr6(-488, 0), -31),
+        (model.llr6(-32768, 0), -31), (model.llr6(32767, 3), 31),
+        (model.sat(40000, 16), 32767), (model.sat(-40000, 16), -32768),
+    ]
+    for index, (got, want) in enumerate(cases):
+        check(got == want, "rounding case %d gives %d, expected %d" % (index, got, want))
+
+
+# Solver against floating point
+
+def float_solve(A, b):
+    size = len(b)
+    rows = [[float(value) for value in A[i]] + [float(b[i])] for i in range(size)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda r: abs(rows[r][column]))
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        for r in range(size):
+            if r != column:
+                factor = rows[r][column] / rows[column][column]
+                for k in range(column, size + 1):
+                    rows[r][k] -= factor * rows[column][k]
+    return [rows[i][size] / rows[i][i] for i in range(size)]
+
+
+def float_taps(solution):
+    # Solve the normalized and loaded equations, then scale u to Q1.14
+    u = float_solve(solution["A"], solution["b"])
+    scaled = [value * 16384.0 for value in u]
+    return [16384.0] + scaled[0:7] + [-value for value in scaled[7:12]]
+
+
+def check_solver(label, entry):
+    solution = entry["solve"]
+    reference = [max(-32768.0, min(32767.0, tap)) for tap in float_taps(solution)]
+    error = max(abs(a - b) for a, b in zip(entry["taps"], reference))
+
+    # Allow 4 LSB of final rounding, plus one LSB for each unit of the largest
+    # coefficient divided by the smallest pivot, because the rounding of the
+    # L terms scales with the solution and is divided by the pivot
+    pivot = min(solution["D"]) / float(1 << 22)
+    largest = max(abs(value) for value in solution["u"]) / float(1 << 15)
+    tolerance = 4.0 + (1.0 + largest) / pivot
+    check(error <= tolerance, "%s taps differ from floating point by %.1f LSB, "
+          "tolerance %.1f" % (label, error, tolerance))
+    return error / tolerance
+
+
+# Metric spread
+
+def spread(values):
+    low = model.min16(values)
+    return max(model.signed(value - low, 16) for value in values)
+
+
+def check_spread(label, entry, tsc):
+    table = model.branch_table(entry["taps"][8:13])
+    worst = 0
+    worst_sum = 0
+    for n in range(2, model.BURST_LENGTH):
+        worst = max(worst, spread(entry["alpha"][n]), spread(entry["beta"][n]))
+    for n in range(3, model.BURST_LENGTH):
+        metrics = model.step_metrics(entry["y"], table, tsc, n)
+        sums = [model.wrap16(entry["alpha"][n - 1][h >> 1] + metrics[h]
+                             + entry["beta"][n][h % 16]) for h in range(32)]
+        worst_sum = max(worst_sum, spread(sums))
+    check(worst <= SPREAD_LIMIT, "%s metric spread %d" % (label, worst))
+    check(worst_sum < 32768, "%s LLR sum spread %d" % (label, worst_sum))
+    return worst, worst_sum
+
+
+# Test set
+
+def read_seed(path):
+    with open(path) as handle:
+        match = re.search(r"--seed (\d+)", handle.readline())
+    return int(match.group(1)) if match else gen_bursts.DEFAULT_SEED
+
+
+def check_test_set(case_dir):
+    seed = read_seed(os.path.join(case_dir, "bursts.hex"))
+    print("regenerating test set, seed %d" % seed)
+    bursts = gen_bursts.make_test_set(seed)
+    files = gen_bursts.test_set_files(bursts)
+    for name, (values, _) in files.items():
+        path = os.path.join(case_dir, name)
+        on_disk = model.read_hex(path) if os.path.exists(path) else []
+        check(on_disk == values, "%s differs from the generator and model" % path)
+    check(files["expected_llr_cfg0.hex"][0] != files["expected_llr_cfg1.hex"][0],
+          "configurations 0 and 1 give the same LLRs")
+
+    worst_tap_ratio = 0.0
+    worst_spread = 0
+    worst_sum = 0
+    easy_errors = 0
+    easy_bits = 0
+    for index, burst in enumerate(bursts):
+        tsc, shift = gen_bursts.CONFIG0[burst["slot"]]
+        result = model.process_burst(burst["xi"], burst["xq"], tsc, shift)
+        for entry in result["passes"]:
+            label = "burst %d pass %d" % (index, entry["pass"])
+            worst_tap_ratio = max(worst_tap_ratio, check_solver(label, entry))
+            metric_spread, sum_spread = check_spread(label, entry, tsc)
+            worst_spread = max(worst_spread, metric_spread)
+            worst_sum = max(worst_sum, sum_spread)
+        errors = gen_bursts.bit_errors(burst, result["decisions"])
+        print("burst %2d CIR %3d dB SNR %2d dB: BER %.3f (%d of 116)" % (
+            index, burst["cir"], burst["snr"], errors / 116.0, errors))
+        if burst["cir"] >= EASY_CIR_DB:
+            easy_errors += errors
+            easy_bits += 116
+
+    print("largest tap error against floating point: %.2f of tolerance" % worst_tap_ratio)
+    print("largest metric spread: %d (limit %d)" % (worst_spread, SPREAD_LIMIT))
+    print("largest spread of alpha + BM + beta: %d" % worst_sum)
+    easy_ber = easy_errors / float(easy_bits)
+    print("BER at CIR %d dB and above: %.3f" % (EASY_CIR_DB, easy_ber))
+    check(easy_ber <= EASY_BER_LIMIT, "BER %.3f on the easy bursts" % easy_ber)
+
+
+def load_tsc_table(path):
+    with open(path) as handle:
+        table = [line.strip() for line in handle if line.strip()]
+    assert len(table) == 8, "%s must hold 8 lines" % path
+    model.TSC[:] = table
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="check_model.py")
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--tsc-table", help="replace the training sequences, 8 lines of 26 bits")
+    arguments = parser.parse_args()
+
+    if arguments.tsc_table:
+        load_tsc_table(arguments.tsc_table)
+    check_tsc_table()
+    check_rounding()
+    check_test_set(arguments.cases)
+
+    if failures:
+        print("check_model: %d failures" % len(failures))
+        sys.exit(1)
+    print("check_model: pass")
+
+
+if __name__ == "__main__":
+    main()

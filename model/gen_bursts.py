@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+# Serifos-SAIC synthetic bursts
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import saic_model as model
+
+DEFAULT_SEED = 45002
+BT = 0.3
+PULSE_SPAN = 4
+CHANNEL_TAPS = 5
+CHANNEL_DECAY_DB = 6.0
+TARGET_RMS = 600.0
+SLOTS = 8
+
+# Training code sent in each slot
+SLOT_TSC = [0, 1, 2, 3, 4, 5, 6, 7]
+
+# Carrier-to-interference and signal-to-noise ratio (dB) of each burst
+BURST_CONDITIONS = [
+    (5, 20), (5, 20), (5, 20), (10, 25), (5, 20), (5, 20), (0, 15), (5, 20),
+    (5, 20), (10, 25), (5, 20), (5, 20), (5, 20), (-3, 20), (5, 20), (5, 20),
+]
+
+# Per-slot configurations as (tsc, llr_shift)
+CONFIG0 = [(SLOT_TSC[slot], 2) for slot in range(SLOTS)]
+CONFIG1 = [(0, 0), (1, 1), (5, 3), (3, 0), (4, 1), (5, 2), (6, 3), (2, 1)]
+
+
+# Laurent main pulse
+
+# GMSK is approximated by the main pulse C0 of P. A. Laurent, "Exact and
+# approximate construction of digital phase modulations by superposition of
+# amplitude modulated pulses (AMP)". After derotation the burst is then a real
+# symbol stream through C0 and the channel.
+
+def gaussian_q(x):
+    return 0.5 * math.erfc(x / math.sqrt(2.0))
+
+
+def frequency_pulse(t):
+    # Take t in symbol periods, centred on the pulse
+    alpha = 2.0 * math.pi * BT / math.sqrt(math.log(2.0))
+    return 0.5 * (gaussian_q(alpha * (t - 0.5)) - gaussian_q(alpha * (t + 0.5)))
+
+
+def laurent_c0(points_per_symbol=400):
+    # Integrate the truncated frequency pulse into the phase pulse q(t)
+    steps = PULSE_SPAN * points_per_symbol
+    dt = 1.0 / points_per_symbol
+    phase = [0.0]
+    for k in range(steps):
+        t0 = k * dt - PULSE_SPAN / 2.0
+        phase.append(phase[-1] + 0.5 * dt * (frequency_pulse(t0) + frequency_pulse(t0 + dt)))
+    scale = 0.5 / phase[-1]
+    phase = [value * scale for value in phase]
+
+    def s_pulse(t):
+        if t < 0.0 or t > 2.0 * PULSE_SPAN:
+            return 0.0
+        if t > PULSE_SPAN:
+            t = 2.0 * PULSE_SPAN - t
+        index = min(int(round(t * points_per_symbol)), steps)
+        return math.sin(math.pi * phase[index])
+
+    def c0(t):
+        value = 1.0
+        for i in range(PULSE_SPAN):
+            value *= s_pulse(t + i)
+        return value
+
+    # Sample at symbol spacing through the peak at (PULSE_SPAN + 1) / 2
+    return [c0(k + 0.5) for k in range(PULSE_SPAN + 1)]
+
+
+# Channels
+
+def random_channel(rng):
+    taps = []
+    for k in range(CHANNEL_TAPS):
+        power = 10.0 ** (-CHANNEL_DECAY_DB * k / 10.0)
+        sigma = math.sqrt(power / 2.0)
+        taps.append(complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma)))
+    return taps
+
+
+def convolve(first, second):
+    out = [0j] * (len(first) + len(second) - 1)
+    for i, a in enumerate(first):
+        for j, b in enumerate(second):
+            out[i + j] += a * b
+    return out
+
+
+def best_window(response):
+    energies = [sum(abs(response[k + m]) ** 2 for m in range(CHANNEL_TAPS))
+                for k in range(len(response) - CHANNEL_TAPS + 1)]
+    return energies.index(max(energies))
+
+
+def burst_symbols(rng, tsc):
+    bits = [rng.getrandbits(1) for _ in range(model.BURST_LENGTH)]
+    for n in range(model.BURST_LENGTH):
+        known = model.known_bit(n, tsc)
+        if known is not None:
+            bits[n] = known
+    return bits, [1 - 2 * b for b in bits]
+
+
+def transmit(symbols, response, offset):
+    signal = []
+    for n in range(model.BURST_LENGTH):
+        acc = 0j
+        for k, tap in enumerate(response):
+            m = n + offset - k
+            acc += tap * (symbols[m] if 0 <= m < model.BURST_LENGTH else 1)
+        signal.append(acc)
+    return signal
+
+
+def mean_power(signal):
+    return sum(abs(value) ** 2 for value in signal) / len(signal)
+
+
+def quantize(value):
+    return max(-2048, min(2047, int(math.floor(value + 0.5))))
+
+
+# Bursts
+
+def make_burst(rng, pulse, tsc, cir_db, snr_db):
+    bits, symbols = burst_symbols(rng, tsc)
+    response = convolve(pulse, random_channel(rng))
+    offset = best_window(response)
+    wanted = transmit(symbols, response, offset)
+
+    interferer_tsc = (tsc + 1 + rng.randrange(7)) % 8
+    _, interferer_symbols = burst_symbols(rng, interferer_tsc)
+    interferer_response = convolve(pulse, random_channel(rng))
+    interferer = transmit(interferer_symbols, interferer_response, offset)
+
+    # Scale wanted to the target RMS per branch and interferer to the CIR
+    wanted_gain = TARGET_RMS / math.sqrt(mean_power(wanted) / 2.0)
+    wanted_power = 2.0 * TARGET_RMS ** 2
+    interferer_gain = math.sqrt(wanted_power / 10.0 ** (cir_db / 10.0)
+                                / mean_power(interferer))
+    noise_sigma = TARGET_RMS / 10.0 ** (snr_db / 20.0)
+
+    xi = []
+    xq = []
+    clipped = 0
+    for n in range(model.BURST_LENGTH):
+        value = wanted_gain * wanted[n] + interferer_gain * interferer[n]
+        value += complex(rng.gauss(0.0, noise_sigma), rng.gauss(0.0, noise_sigma))
+        for part in (value.real, value.imag):
+            clipped += not -2048.5 <= part < 2047.5
+        i_value = quantize(value.real)
+        q_value = quantize(value.imag)
+        xi.append(i_value)
+        xq.append(q_value)
+    return {
+        "xi": xi, "xq": xq, "bits": bits, "tsc": tsc,
+        "interferer_tsc": interferer_tsc, "cir": cir_db, "snr": snr_db,
+        "clipped": clipped,
+    }
+
+
+def make_test_set(seed=DEFAULT_SEED):
+    rng = random.Random(seed)
+    pulse = laurent_c0()
+    bursts = []
+    for index, (cir_db, snr_db) in enumerate(BURST_CONDITIONS):
+        slot = index % SLOTS
+        burst = make_burst(rng, pulse, SLOT_TSC[slot], cir_db, snr_db)
+        burst["slot"] = slot
+        bursts.append(burst)
+    return bursts
+
+
+def config_words(config):
+    return [(shift << 3) | tsc for tsc, shift in config]
+
+
+def expected_words(bursts, config):
+    words = []
+    for burst in bursts:
+        tsc, shift = config[burst["slot"]]
+        words += model.process_burst(burst["xi"], burst["xq"], tsc, shift)["words"]
+    return words
+
+
+def bit_errors(burst, decisions):
+    sent = [burst["bits"][n] for n in model.DATA_SYMBOLS]
+    return sum(a != b for a, b in zip(sent, decisions))
+
+
+# Output files
+
+def write_hex(path, title, values, digits):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % title)
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def test_set_files(bursts):
+    samples = []
+    for burst in bursts:
+        samples += [((q & 0xFFF) << 12) | (i & 0xFFF)
+                    for i, q in zip(burst["xi"], burst["xq"])]
+    return {
+        "bursts.hex": (samples, 6),
+        "burst_slot.hex": ([burst["slot"] for burst in bursts], 1),
+        "config0.hex": (config_words(CONFIG0), 2),
+        "config1.hex": (config_words(CONFIG1), 2),
+        "expected_llr_cfg0.hex": (expected_words(bursts, CONFIG0), 6),
+        "expected_llr_cfg1.hex": (expected_words(bursts, CONFIG1), 6),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="gen_bursts.py")
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--out", default="tests/cases")
+    arguments = parser.parse_args()
+
+    print("generating %d bursts, seed %d" % (len(BURST_CONDITIONS), arguments.seed))
+    bursts = make_test_set(arguments.seed)
+
+    # Report pass-3 bit errors
+    for index, burst in enumerate(bursts):
+        tsc, shift = CONFIG0[burst["slot"]]
+        result = model.process_burst(burst["xi"], burst["xq"], tsc, shift)
+        errors = bit_errors(burst, result["decisions"])
+        print("burst %2d slot %d tsc %d interferer tsc %d CIR %3d dB SNR %2d dB: "
+              "%3d of 116 bits wrong (BER %.3f), %d samples clipped" % (
+                  index, burst["slot"], tsc, burst["interferer_tsc"], burst["cir"],
+                  burst["snr"], errors, errors / 116.0, burst["clipped"]))
+
+    title = ("generated by model/gen_bursts.py, run from the repository root as "
+             "python3 model/gen_bursts.py --seed %d" % arguments.seed)
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, (values, digits) in test_set_files(bursts).items():
+        write_hex(os.path.join(arguments.out, name), title, values, digits)
+        print("wrote %s (%d words)" % (os.path.join(arguments.out, name), len(values)))
+
+
+if __name__ == "__main__":
+    main()
