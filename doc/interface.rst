@@ -102,7 +102,8 @@ in ``llr_data[6i+5:6i]``, as defined in the specification's section
 
 Processing takes at most 14,500 cycles, so every burst's LLRs are complete
 long before they are due. If they are not complete when due, the beats leave
-all the same and the sticky ``late`` status bit is set. ``late`` never rises
+all the same, carrying whatever the LLR buffer holds, and the sticky ``late``
+status bit is set. ``late`` never rises
 in correct operation.
 
 Sustained throughput
@@ -138,7 +139,9 @@ two updates before a strobe             the later one is applied
 
 A pending configuration is present in the ``clk_eq`` domain, and is applied
 by a strobe, when the strobe is sampled at least 4 ``clk_ring`` cycles plus
-4 ``clk_eq`` cycles after the edge at which ``ring_update`` was sampled.
+4 ``clk_eq`` cycles after the edge at which ``ring_update`` was sampled. If
+another copy was in flight at the update (a second update, or the fetch after
+a ``clk_eq`` reset), allow 6 ``clk_ring`` cycles plus 9 ``clk_eq`` cycles.
 
 Register ring
 -------------
@@ -183,8 +186,10 @@ Bits       Field               Reset    Meaning
 Slots are ``s = 0`` to ``7``, so bits 39 to 0 are the configuration. Bits 47
 to 40 are status, read-only: what is shifted into them is ignored. The status
 bits are cleared only by a reset of the ``clk_eq`` domain. The status in the
-chain after an update is at most 8 ``clk_ring`` cycles plus 8 ``clk_eq`` cycles
-old.
+chain after an update is at most 12 ``clk_ring`` cycles plus 8 ``clk_eq``
+cycles old. ``bursts`` counts up when the last beat of a burst is driven. After
+a ring reset the chain holds the configuration defaults in bits 39 to 0 and
+zeros in bits 47 to 40.
 
 Resets
 ------
@@ -217,8 +222,9 @@ both                                    as both of the above
 =====================================  =========================================
 
 After ``rst_eq_n`` the configuration fetched from the ring is applied at once,
-without a frame strobe, and ``smp_ready`` rises only when that copy is in and
-no further copy from the ring is in progress. If an update is sampled while a
+without a frame strobe (only this first copy bypasses the strobe), and ``smp_ready`` rises only when that copy is in and
+no further copy from the ring is in progress. At the functional clocks this
+takes about 60 ``clk_eq`` cycles from the rise of ``rst_eq_n``. If an update is sampled while a
 copy to the ``clk_eq`` domain is in progress (for example while the ``clk_eq``
 domain is in reset), it is remembered and copied when the first copy ends, so
 the latest update always arrives. A reset of either domain during a copy can

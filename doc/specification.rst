@@ -316,8 +316,9 @@ complete sets the sticky ``late`` status bit.
 
 Three bursts can be live at once: one waiting for output, one in the engine
 and one arriving. The slot tag therefore travels in the start-time queue, the
-configuration in the engine's own copy of the burst context, and the arriving
-burst's context in the context register of its input bank.
+configuration in the engine's own copy of the burst context (taken when the
+last sample is accepted), and the arriving burst's context in the intake's
+context register.
 
 Configuration and clock-domain crossings
 -----------------------------------------

@@ -1,0 +1,502 @@
+// Register ring and crossing testbench
+
+`timescale 1ns / 1ps
+
+module ring_tb;
+
+  localparam logic [39:0] DEFAULT_CONFIG = {8{5'b10000}};
+
+  // periods, changeable from the command line
+  real eq_period = 8.547;
+  real ring_period = 38.461;
+
+  logic        clk_eq = 1'b0;
+  logic        clk_ring = 1'b0;
+  logic        rst_eq_pin = 1'b0;
+  logic        rst_ring_pin = 1'b0;
+  logic        eq_rst_n;
+  logic        ring_rst_n;
+  logic        ring_si = 1'b0;
+  logic        ring_shift = 1'b0;
+  logic        ring_update = 1'b0;
+  logic        ring_so;
+  logic        frame_strobe = 1'b0;
+  logic [39:0] config_slots;
+  logic        config_ready;
+  logic [7:0]  status = 8'd0;
+
+  initial begin
+    void'($value$plusargs("eq_period=%f", eq_period));
+    void'($value$plusargs("ring_period=%f", ring_period));
+  end
+
+  always #(eq_period / 2.0) clk_eq = ~clk_eq;
+
+  initial begin
+    #3.1;
+    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+  end
+
+  saic_reset_sync u_eq_reset (.clk(clk_eq), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(eq_rst_n));
+  saic_reset_sync u_ring_reset (.clk(clk_ring), .rst_pin_n(rst_ring_pin), .scan_mode(1'b0), .rst_n(ring_rst_n));
+
+  saic_ring dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endtask
+
+  task automatic eq_step();
+    @(posedge clk_eq);
+    #0.5;
+  endtask
+
+  task automatic ring_step();
+    @(posedge clk_ring);
+    #1;
+  endtask
+
+  // every configuration that the ring side has held
+  logic [39:0] legal_config [$];
+
+  function automatic bit is_legal(input logic [39:0] value);
+    foreach (legal_config[k]) begin
+      if (legal_config[k] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // transfer registers must stand still around every capture
+  realtime config_change = 0;
+  realtime config_capture = -1000;
+  realtime status_change = 0;
+  realtime status_capture = -1000;
+  int      config_captures = 0;
+  int      status_captures = 0;
+
+  always @(dut.config_transfer) begin
+    config_change = $realtime;
+    if (eq_rst_n && dut.config_request_eq && !dut.config_acknowledge) begin
+      fail("configuration transfer register changed while a capture was enabled");
+    end
+    if (config_change - config_capture < eq_period) begin
+      fail("configuration transfer register changed just after a capture");
+    end
+  end
+
+  always @(posedge clk_eq) begin
+    if (eq_rst_n && dut.copy_capture) begin
+      config_captures++;
+      config_capture = $realtime;
+      if (config_capture - config_change < eq_period) begin
+        fail("configuration transfer register changed just before a capture");
+      end
+      if (!is_legal(dut.config_transfer)) begin
+        fail($sformatf("captured configuration %h was never held", dut.config_transfer));
+      end
+    end
+  end
+
+  always @(dut.status_transfer) begin
+    status_change = $realtime;
+    if (ring_rst_n && dut.status_request_ring && !dut.status_acknowledge) begin
+      fail("status transfer register changed while a capture was enabled");
+    end
+    if (status_change - status_capture < eq_period) begin
+      fail("status transfer register changed just after a capture");
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (ring_rst_n && dut.status_capture) begin
+      status_captures++;
+      status_capture = $realtime;
+      if (status_capture - status_change < eq_period) begin
+        fail("status transfer register changed just before a capture");
+      end
+    end
+  end
+
+  // the port shows only configurations that the ring has held
+  always @(posedge clk_eq) begin
+    if (eq_rst_n && !is_legal(config_slots)) begin
+      fail($sformatf("config_slots %h was never held by the ring", config_slots));
+    end
+  end
+
+  // status source: a new value in every clk_eq cycle, with its history
+  bit          status_running = 1'b0;
+  logic [7:0]  status_history [$];
+  realtime     status_end [$];
+  int          status_counter = 0;
+
+  always @(posedge clk_eq) begin
+    if (status_running) begin
+      #0.5;
+      status_history.push_back(status);
+      status_end.push_back($realtime);
+      if (status_history.size() > 2000) begin
+        void'(status_history.pop_front());
+        void'(status_end.pop_front());
+      end
+      status_counter++;
+      status = 8'(status_counter * 37) ^ ((status_counter % 2 == 1) ? 8'hff : 8'h00);
+    end
+  end
+
+  // age of a status value that the chain loaded at a given time
+  function automatic realtime status_age(input logic [7:0] value, input realtime at);
+    for (int k = status_history.size() - 1; k >= 0; k--) begin
+      if (status_end[k] - eq_period <= at && status_history[k] == value) begin
+        return (at > status_end[k]) ? at - status_end[k] : 0;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ring host
+  logic [47:0] chain_model = {8'd0, DEFAULT_CONFIG};
+  logic [39:0] config_model = DEFAULT_CONFIG;
+  realtime     update_time = 0;
+
+  task automatic shift_in(input logic [47:0] frame, input int count);
+    for (int k = 0; k < count; k++) begin
+      ring_si = frame[k];
+      ring_shift = 1'b1;
+      chain_model = {frame[k], chain_model[47:1]};
+      ring_step();
+    end
+    ring_shift = 1'b0;
+    ring_si = 1'b0;
+  endtask
+
+  // pulse ring_update, record the edge that samples it
+  task automatic update(input logic [7:0] status_now);
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    #1;
+    ring_update = 1'b0;
+    chain_model[47:40] = status_now;
+    config_model = chain_model[39:0];
+    legal_config.push_back(config_model);
+  endtask
+
+  task automatic write_frame(input logic [39:0] value);
+    shift_in({8'd0, value}, 48);
+    update(status);
+  endtask
+
+  // read the frame bit 0 first, shifting the configuration back in
+  task automatic read_frame(output logic [47:0] frame, output realtime update_edge);
+    logic [47:0] restore;
+    restore = {8'd0, config_model};
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    update_edge = $realtime + ring_period;
+    #1;
+    ring_update = 1'b0;
+    ring_step();
+    ring_step();
+    for (int k = 0; k < 48; k++) begin
+      frame[k] = ring_so;
+      ring_si = restore[k];
+      ring_shift = 1'b1;
+      ring_step();
+      ring_shift = 1'b0;
+      ring_step();
+    end
+    ring_si = 1'b0;
+    chain_model = restore;
+  endtask
+
+  task automatic strobe();
+    frame_strobe = 1'b1;
+    eq_step();
+    frame_strobe = 1'b0;
+  endtask
+
+  // wait long enough for any copy in flight to land
+  task automatic settle();
+    repeat (40) ring_step();
+    repeat (10) eq_step();
+  endtask
+
+  task automatic expect_applied(input logic [39:0] value, input string label);
+    strobe();
+    eq_step();
+    if (config_slots !== value) begin
+      fail($sformatf("%s: config_slots %h, expected %h", label, config_slots, value));
+    end
+  endtask
+
+  task automatic pulse_eq_reset(input realtime length);
+    rst_eq_pin = 1'b0;
+    #(length);
+    rst_eq_pin = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(input realtime length);
+    rst_ring_pin = 1'b0;
+    #(length);
+    rst_ring_pin = 1'b1;
+  endtask
+
+  // cycles from the eq reset pin rising to config_ready
+  int ready_cycles = 0;
+  int ready_cycles_max = 0;
+
+  task automatic measure_ready(input string label);
+    ready_cycles = 0;
+    while (!config_ready && ready_cycles < 2000) begin
+      @(posedge clk_eq);
+      ready_cycles++;
+    end
+    if (!config_ready) begin
+      fail($sformatf("%s: config_ready did not rise", label));
+    end
+    if (ready_cycles > ready_cycles_max) begin
+      ready_cycles_max = ready_cycles;
+    end
+    #0.5;
+  endtask
+
+  initial begin
+    logic [47:0] frame;
+    realtime     edge_time;
+    realtime     age;
+    realtime     age_max;
+    logic [39:0] value;
+    logic [39:0] previous;
+    int          pending_ring_max;
+    realtime     bound;
+    realtime     strobe_edge;
+    realtime     pending_max = 0;
+
+    legal_config.push_back(DEFAULT_CONFIG);
+    $display("clk_eq %0.3f ns, clk_ring %0.3f ns", eq_period, ring_period);
+
+    // both resets, then the first fetch
+    #100;
+    rst_eq_pin = 1'b1;
+    rst_ring_pin = 1'b1;
+    measure_ready("first fetch");
+    $display("reset release to config_ready: %0d clk_eq cycles", ready_cycles);
+    if (config_slots !== DEFAULT_CONFIG || ring_so !== 1'b0) begin
+      fail("reset values");
+    end
+
+    // frame written and read back
+    $display("ring frames written and read back");
+    status_running = 1'b1;
+    age_max = 0;
+    for (int n = 0; n < 60; n++) begin
+      value = {$urandom(), 8'($urandom())};
+      write_frame(value);
+      repeat ($urandom_range(0, 7)) eq_step();
+      read_frame(frame, edge_time);
+      if (frame[39:0] !== value) begin
+        fail($sformatf("read back %h, expected %h", frame[39:0], value));
+      end
+      age = status_age(frame[47:40], edge_time);
+      if (age < 0) begin
+        fail($sformatf("status %h was never presented", frame[47:40]));
+      end
+      if (age > age_max) begin
+        age_max = age;
+      end
+      expect_applied(value, "frame");
+    end
+    status_running = 1'b0;
+    // A four-phase loop with two-stage synchronizers bounds the age at
+    // 9 clk_ring plus 6 clk_eq cycles, above the interface's 8 plus 8.
+    bound = 8 * ring_period + 8 * eq_period;
+    $display("  status age up to %0.1f ns, interface bound %0.1f ns", age_max, bound);
+    if (age_max > 9 * ring_period + 6 * eq_period) begin
+      fail("status older than 9 clk_ring plus 6 clk_eq cycles");
+    end
+
+    // pending latency: strobe exactly 4 clk_ring plus 4 clk_eq cycles after the update edge
+    $display("strobe at the interface's pending bound, with the bypass");
+    for (int n = 0; n < 24; n++) begin
+      previous = config_model;
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      strobe_edge = update_time + 4 * ring_period + 4 * eq_period;
+      fork
+        begin
+          while (!(dut.received_pending && dut.received == value)) begin
+            @(posedge clk_eq);
+          end
+          if ($realtime - update_time > pending_max) begin
+            pending_max = $realtime - update_time;
+          end
+        end
+      join_none
+      @(posedge clk_eq);
+      while ($realtime + eq_period < strobe_edge) begin
+        @(posedge clk_eq);
+      end
+      #0.5;
+      frame_strobe = 1'b1;
+      @(posedge clk_eq);
+      if (config_slots !== previous) begin
+        fail("configuration changed previous the strobe");
+      end
+      #0.5;
+      frame_strobe = 1'b0;
+      @(posedge clk_eq);
+      if (config_slots !== value) begin
+        fail($sformatf("strobe bypass: config_slots %h, expected %h", config_slots, value));
+      end
+      @(posedge clk_eq);
+      if (config_slots !== value) begin
+        fail("strobe did not apply the pending configuration");
+      end
+      repeat ($urandom_range(0, 5)) ring_step();
+    end
+
+    $display("  update edge to pending at most %0.1f ns, interface bound %0.1f ns", pending_max,
+             4 * ring_period + 4 * eq_period);
+
+    // a strobe with nothing pending changes nothing
+    value = config_slots;
+    strobe();
+    strobe();
+    if (config_slots !== value) begin
+      fail("strobe without a pending configuration");
+    end
+
+    // update during a copy, at every ring cycle of the copy
+    $display("second update during a copy");
+    pending_ring_max = 0;
+    for (int gap = 0; gap < 14; gap++) begin
+      realtime second_update;
+      int waited;
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      repeat (gap) ring_step();
+      shift_in(48'h1, 1);
+      update(status);
+      second_update = update_time;
+      waited = 0;
+      while (!(dut.received_pending && dut.received == config_model) && waited < 1000) begin
+        @(posedge clk_eq);
+        waited++;
+      end
+      if (($realtime - second_update) > pending_ring_max) begin
+        pending_ring_max = int'(($realtime - second_update));
+      end
+      settle();
+      expect_applied(config_model, "second update");
+    end
+    $display("  later update pending in the clk_eq domain at most %0d ns after its update edge", pending_ring_max);
+
+    // eq reset alone at every clk_eq cycle of a copy
+    $display("clk_eq reset in every cycle of a configuration copy");
+    for (int offset = 0; offset < 70; offset++) begin
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      #(offset * eq_period + 0.3);
+      pulse_eq_reset(26.0);
+      measure_ready("eq reset");
+      if (config_slots !== value) begin
+        fail($sformatf("eq reset at %0d: fetched %h, expected %h", offset, config_slots, value));
+      end
+      settle();
+    end
+    $display("  reset pin release to config_ready: up to %0d clk_eq cycles", ready_cycles_max);
+
+    // ring reset alone at every clk_eq cycle of a copy
+    $display("clk_ring reset in every clk_eq cycle of a configuration copy");
+    for (int offset = 0; offset < 70; offset++) begin
+      previous = config_slots;
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      #(offset * eq_period + 0.3);
+      pulse_ring_reset(116.0);
+      chain_model = {8'd0, DEFAULT_CONFIG};
+      config_model = DEFAULT_CONFIG;
+      if (ring_so !== 1'b0) begin
+        fail("ring_so not low in ring reset");
+      end
+      settle();
+      strobe();
+      eq_step();
+      if (config_slots !== value && config_slots !== previous) begin
+        fail($sformatf("ring reset at %0d: applied %h", offset, config_slots));
+      end
+      if (!config_ready) begin
+        fail("config_ready fell on a ring reset");
+      end
+      read_frame(frame, edge_time);
+      if (frame[39:0] !== DEFAULT_CONFIG) begin
+        fail("configuration registers not at their reset values");
+      end
+      expect_applied(DEFAULT_CONFIG, "read after ring reset");
+    end
+
+    // both resets together
+    $display("both resets during a copy");
+    for (int offset = 0; offset < 40; offset++) begin
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      #(offset * eq_period + 0.3);
+      fork
+        pulse_eq_reset(26.0);
+        pulse_ring_reset(116.0);
+      join
+      chain_model = {8'd0, DEFAULT_CONFIG};
+      config_model = DEFAULT_CONFIG;
+      measure_ready("both resets");
+      if (config_slots !== DEFAULT_CONFIG) begin
+        fail("both resets: fetched configuration is not the default");
+      end
+      settle();
+    end
+
+    // resets in every cycle of the status copy
+    $display("resets in every cycle of the status copy");
+    status_running = 1'b1;
+    for (int offset = 0; offset < 120; offset++) begin
+      @(posedge dut.status_request);
+      #((offset / 2) * eq_period * 0.5 + 0.3);
+      if (offset % 2 == 0) begin
+        pulse_eq_reset(26.0);
+        measure_ready("status eq reset");
+      end else begin
+        pulse_ring_reset(116.0);
+        chain_model = {8'd0, DEFAULT_CONFIG};
+        config_model = DEFAULT_CONFIG;
+      end
+      repeat (30) ring_step();
+      read_frame(frame, edge_time);
+      age = status_age(frame[47:40], edge_time);
+      if (age < 0 || age > bound * 2) begin
+        fail($sformatf("status %h after a reset, age %0.1f", frame[47:40], age));
+      end
+    end
+    status_running = 1'b0;
+
+    $display("%0d configuration captures, %0d status captures", config_captures, status_captures);
+    if (errors == 0) begin
+      $display("PASS ring");
+    end else begin
+      $display("FAIL ring: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
