@@ -1,0 +1,335 @@
+// Solver datapath
+
+module saic_solver_datapath (
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic [2:0]  slot,
+
+  // slot issue and phase
+  input  logic        issue_valid,
+  input  logic        issue_first,
+  input  logic        issue_last,
+  input  logic        issue_own,
+  input  logic [3:0]  issue_index,
+  input  logic [3:0]  issue_dest,
+  input  logic        phase_scan,
+  input  logic        phase_column,
+  input  logic        phase_lower,
+  input  logic        phase_forward,
+  input  logic        phase_scale,
+  input  logic        phase_back,
+
+  // sequencer handshakes
+  input  logic        store_reciprocal,
+  input  logic        write_unit_tap,
+  output logic        pipeline_empty,
+  output logic        store_lower,
+  output logic [3:0]  store_row,
+
+  // divider
+  output logic        divide_start,
+  output logic [23:0] pivot,
+  input  logic [23:0] reciprocal,
+  input  logic [3:0]  reciprocal_shift,
+
+  // memories
+  input  logic [47:0] matrix_read_data,
+  output logic [47:0] matrix_write_data,
+  output logic        tap_request,
+  output logic [7:0]  tap_address,
+  output logic [15:0] tap_write_data
+);
+
+  localparam int STAGES = 8;
+  localparam logic [23:0] LOAD = 24'd4096;
+  localparam logic signed [24:0] START_SCALE = 25'sd65536;
+  localparam logic [15:0] UNIT_TAP = 16'd16384;
+  localparam logic [3:0] FIRST_CHANNEL_ROW = 4'd7;
+
+  // delay the slot tags, stage s holds the slot issued s cycles earlier
+  logic [STAGES:1] valid;
+  logic [6:1]      first;
+  logic [STAGES:1] last;
+  logic [STAGES:1] own;
+  logic [3:0]      index [1:3];
+  logic [3:0]      dest [1:STAGES];
+  logic [3:0]      extra_shift [4:7];
+  logic            finished;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-1:1], issue_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    first <= {first[5:1], issue_first};
+    last <= {last[STAGES-1:1], issue_last};
+    own <= {own[STAGES-1:1], issue_own};
+    index[1] <= issue_index;
+    dest[1] <= issue_dest;
+    for (int s = 2; s <= 3; s++) begin
+      index[s] <= index[s-1];
+    end
+    for (int s = 2; s <= STAGES; s++) begin
+      dest[s] <= dest[s-1];
+    end
+    for (int s = 5; s <= 7; s++) begin
+      extra_shift[s] <= extra_shift[s-1];
+    end
+  end
+
+  assign pipeline_empty = ~issue_valid && (valid == '0);
+  assign finished = valid[8] && last[8];
+
+  // capture read data
+  logic [47:0] read_word;
+
+  always_ff @(posedge gated_clk) begin
+    read_word <= matrix_read_data;
+  end
+
+  // collect the magnitude bits that set the block exponent
+  logic [39:0] element_value;
+  logic [39:0] magnitude;
+  logic [17:0] magnitude_top;
+  logic [17:0] magnitude_seen;
+  logic [4:0]  exponent;
+
+  assign element_value = read_word[39:0];
+  assign magnitude = element_value[39] ? (~element_value + 40'd1) : element_value;
+
+  always_ff @(posedge gated_clk) begin
+    if (valid[3] && phase_scan) begin
+      magnitude_top <= magnitude[39:22];
+    end else begin
+      magnitude_top <= 18'd0;
+    end
+    if (write_unit_tap) begin
+      magnitude_seen <= 18'd0;
+    end else begin
+      magnitude_seen <= magnitude_seen | magnitude_top;
+    end
+  end
+
+  // take the bit length of the top bits as the exponent
+  always_ff @(posedge gated_clk) begin
+    exponent <= 5'd0;
+    for (int b = 0; b < 18; b++) begin
+      if (magnitude_seen[b]) begin
+        exponent <= 5'(b + 1);
+      end
+    end
+  end
+
+  // normalize one element into A or b
+  logic signed [39:0] shifted_element;
+  logic [23:0]        normalized;
+  logic               negate_element;
+  logic [23:0]        element_operand;
+
+  assign shifted_element = $signed(element_value) >>> exponent;
+  assign negate_element = phase_forward;
+  assign normalized = shifted_element[23:0] ^ {24{negate_element}};
+  assign element_operand = normalized + (own[3] ? LOAD : 24'd0) + {23'd0, negate_element};
+
+  // read the file of 24-bit words
+  logic [23:0] file [12];
+  logic [3:0]  file_read_index;
+  logic [23:0] file_value;
+
+  assign file_read_index = (phase_lower && finished) ? dest[8] : index[3];
+  assign file_value = file[file_read_index];
+
+  // select the multiplier operands
+  logic               start_slot;
+  logic               term_slot;
+  logic signed [23:0] operand_x;
+  logic signed [24:0] operand_y;
+  logic signed [23:0] next_x;
+  logic signed [24:0] next_y;
+  logic [3:0]         next_shift;
+
+  assign start_slot = first[3] && (phase_column || phase_forward || phase_back);
+  assign term_slot = !first[3] && (phase_column || phase_forward || phase_back);
+
+  always_comb begin
+    next_x = read_word[23:0];
+    if (start_slot && !phase_back) begin
+      next_x = element_operand;
+    end else if (!term_slot) begin
+      next_x = file_value;
+    end
+
+    next_y = {file_value[23], file_value};
+    if (start_slot) begin
+      next_y = START_SCALE;
+    end else if (phase_lower) begin
+      next_y = {1'b0, reciprocal};
+    end else if (phase_scale) begin
+      next_y = {1'b0, read_word[47:24]};
+    end else if (own[3]) begin
+      next_y = {read_word[47], read_word[47:24]};
+    end
+
+    next_shift = 4'd0;
+    if (phase_lower) begin
+      next_shift = 4'd14 - reciprocal_shift;
+    end else if (phase_scale) begin
+      next_shift = 4'd15 - read_word[3:0];
+    end
+  end
+
+  // zero the x operand of an empty slot
+  // A stall bubble inside a sum then subtracts nothing from the accumulator.
+  always_ff @(posedge gated_clk) begin
+    operand_x <= valid[3] ? next_x : 24'sd0;
+    operand_y <= next_y;
+    extra_shift[4] <= next_shift;
+  end
+
+  // multiply, carry-save result first, then one carry-propagate add
+  logic [48:0]        product_sum;
+  logic [48:0]        product_carry;
+  logic [48:0]        partial_sum;
+  logic [48:0]        partial_carry;
+  logic signed [48:0] product;
+
+  saic_solver_multiplier u_multiplier (
+    .multiplicand(operand_x),
+    .multiplier(operand_y),
+    .sum(product_sum),
+    .carry(product_carry)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    partial_sum <= product_sum;
+    partial_carry <= product_carry;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product <= partial_sum + partial_carry;
+  end
+
+  // accumulate, the first product on top of the rounding constant
+  // The rounding constant of a shift by 16 + t is 2**(15 + t), added once with the first product.
+  logic signed [51:0] accumulator;
+  logic signed [51:0] rounding;
+  logic signed [51:0] accumulator_base;
+  logic signed [51:0] addend;
+  logic               subtract;
+
+  assign subtract = ~first[6];
+  assign rounding = 52'sd1 <<< (5'd15 + {1'b0, extra_shift[6]});
+  assign accumulator_base = first[6] ? rounding : accumulator;
+  assign addend = 52'(product) ^ {52{subtract}};
+
+  // carry the subtraction in through a low extra bit, so one adder is mapped
+  logic [52:0] sum;
+
+  assign sum = {accumulator_base, 1'b1} + {addend, subtract};
+
+  always_ff @(posedge gated_clk) begin
+    accumulator <= sum[52:1];
+  end
+
+  // round by shifting and saturate to 24 bits
+  logic signed [35:0] scaled;
+  logic signed [23:0] result;
+  logic               overflow;
+
+  assign scaled = $signed(accumulator[51:16]) >>> extra_shift[7];
+  assign overflow = (scaled[35:23] != {13{scaled[23]}});
+
+  always_ff @(posedge gated_clk) begin
+    if (overflow) begin
+      result <= scaled[35] ? 24'sh800000 : 24'sh7fffff;
+    end else begin
+      result <= scaled[23:0];
+    end
+  end
+
+  // write back the finished sums
+  logic        row_load;
+  logic        result_to_file;
+  logic [3:0]  file_write_index;
+  logic [23:0] file_write_data;
+  logic [11:0] file_enable;
+  logic [11:0] file_clock;
+
+  assign row_load = valid[3] && phase_column && own[3] && !first[3];
+  assign result_to_file = finished && !phase_lower && !(phase_column && own[8]);
+  assign file_write_index = row_load ? index[3] : dest[8];
+  assign file_write_data = row_load ? read_word[47:24] : result;
+
+  always_comb begin
+    for (int e = 0; e < 12; e++) begin
+      file_enable[e] = (row_load || result_to_file) && (file_write_index == 4'(e));
+    end
+  end
+
+  for (genvar e = 0; e < 12; e++) begin : g_file
+    saic_clock_gate u_gate (
+      .clk(clk),
+      .enable(file_enable[e]),
+      .test_enable(test_enable),
+      .gated_clk(file_clock[e])
+    );
+
+    logic [23:0] entry;
+
+    always_ff @(posedge file_clock[e]) begin
+      entry <= file_write_data;
+    end
+
+    assign file[e] = entry;
+  end
+
+  assign divide_start = finished && phase_column && own[8];
+  assign pivot = result;
+  assign store_lower = finished && phase_lower;
+  assign store_row = dest[8];
+
+  // assemble the words stored in the workspace
+  always_ff @(posedge gated_clk) begin
+    if (store_reciprocal) begin
+      matrix_write_data <= {reciprocal, 20'd0, reciprocal_shift};
+    end else if (store_lower) begin
+      matrix_write_data <= {file_value, result};
+    end
+  end
+
+  // round the solution into taps
+  logic               negate_tap;
+  logic signed [24:0] tap_sum;
+  logic signed [23:0] tap_half;
+  logic [15:0]        tap_value;
+
+  assign negate_tap = (dest[8] >= FIRST_CHANNEL_ROW);
+  assign tap_sum = negate_tap ? ({~result[23], ~result} + 25'sd2) : ({result[23], result} + 25'sd1);
+  assign tap_half = tap_sum[24:1];
+  assign tap_value = (tap_half[23:15] != {9{tap_half[15]}}) ? (tap_half[23] ? 16'h8000 : 16'h7fff) : tap_half[15:0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_request <= 1'b0;
+    end else begin
+      tap_request <= write_unit_tap || (finished && phase_back);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (write_unit_tap) begin
+      tap_address <= {1'b0, slot, 4'd0};
+      tap_write_data <= UNIT_TAP;
+    end else begin
+      tap_address <= {1'b0, slot, dest[8] + 4'd1};
+      tap_write_data <= tap_value;
+    end
+  end
+
+endmodule
