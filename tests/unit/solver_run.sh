@@ -19,6 +19,6 @@ python3 "$ROOT/tests/unit/solver_vectors.py" --out "$BUILD/solver_cases.hex"
 echo "solver_run: solver"
 verilator --binary --timing -j 4 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-INITIALDLY -Wno-PROCASSINIT \
   -Wno-SYNCASYNCNET --top-module solver_tb -Mdir "$BUILD/solver" \
-  "$ROOT/tests/unit/solver_tb.sv" "$ROOT/tests/unit/solver_cells.sv" $RTL > "$BUILD/solver.log"
+  "$ROOT/tests/unit/solver_tb.sv" "$ROOT/tb/sg13g2_slgcp_1.v" $RTL > "$BUILD/solver.log"
 "$BUILD/solver/Vsolver_tb" +cases="$BUILD/solver_cases.hex" | grep '^solver_tb' | tee "$BUILD/solver_result.txt"
 grep -q 'solver_tb: PASS' "$BUILD/solver_result.txt"

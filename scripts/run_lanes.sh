@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Workload at LANES 6 and 12
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=${BUILD_DIR:-$root/build/lanes}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+period=8.547
+failed=0
+
+# The bench may not override parameters, so each lane count gets its own copy of rtl/.
+for lanes in 6 12; do
+  work=$build/lanes$lanes
+  echo "LANES=$lanes: copying rtl/ to $work"
+  rm -rf "$work"
+  mkdir -p "$work/rtl"
+  cp rtl/*.sv "$work/rtl/"
+
+  # change the LANES default of the top only
+  sed -i -E "s/(parameter int LANES = )[0-9]+/\1$lanes/" "$work/rtl/serifos_saic.sv"
+  if ! grep -q "parameter int LANES = $lanes\b" "$work/rtl/serifos_saic.sv"; then
+    echo "LANES=$lanes: cannot set the LANES default in serifos_saic"
+    exit 1
+  fi
+
+  # build the bench
+  echo "LANES=$lanes: building"
+  packages=$(ls "$work"/rtl/*_pkg.sv 2>/dev/null || true)
+  modules=$(ls "$work"/rtl/*.sv | grep -v '_pkg\.sv$')
+  if ! verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL \
+      --top-module serifos_saic_tb -Mdir "$work/obj" -o sim \
+      tb/serifos_saic_tb.sv tb/sg13g2_slgcp_1.v $packages $modules \
+      "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+      "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+      > "$work/build.log" 2>&1; then
+    echo "LANES=$lanes: build failed, see $work/build.log"
+    failed=1
+    continue
+  fi
+
+  # run the workload
+  echo "LANES=$lanes: running +test=workload"
+  "$work/obj/sim" +test=workload +period_ns=$period > "$work/run.log" 2>&1 || true
+  cycles=$(sed -n 's/^FIGURE burst_cycles \([0-9]*\).*/\1/p' "$work/run.log" | tail -1)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -1 || true)
+  echo "LANES=$lanes: burst_cycles ${cycles:-none}, ${verdict:-no verdict}"
+  if [[ "$verdict" != "BENCH PASS" ]] || grep -q '^BENCH FAIL' "$work/run.log"; then
+    grep -E '^BENCH FAIL' "$work/run.log" | head -3 || true
+    failed=1
+  fi
+done
+
+if [[ $failed -ne 0 ]]; then
+  echo "run_lanes: FAIL"
+  exit 1
+fi
+echo "run_lanes: PASS"

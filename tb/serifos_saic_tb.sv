@@ -1,0 +1,1532 @@
+// Serifos-SAIC testbench
+
+`timescale 1ns / 1ps
+
+module serifos_saic_tb;
+
+  localparam int SAMPLES = 148;
+  localparam int WORDS = 29;
+  localparam int BURSTS = 16;
+  localparam int SLOTS = 8;
+  localparam int LATENCY = 20480;
+  localparam real RING_PERIOD = 38.461;
+  localparam logic [39:0] RING_RESET_CONFIG = {8{5'b10000}};
+  localparam int SOURCE_SIZE = 65536;
+  localparam int QUEUE_SIZE = 64;
+  localparam int RECORDS = 1024;
+  localparam int EPOCHS = 4096;
+  localparam int HISTORY = 8192;
+  localparam int CANDIDATES = 4;
+  localparam int NEVER = 32'h7fff_ffff;
+  localparam real FAR = 1.0e15;
+
+  // device ports
+  logic        clk_eq = 1'b0;
+  logic        rst_eq_n = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic        smp_first = 1'b0;
+  logic [2:0]  smp_slot = 3'd0;
+  logic [11:0] smp_i = 12'd0;
+  logic [11:0] smp_q = 12'd0;
+  logic        smp_ready;
+  logic        frame_strobe = 1'b0;
+  logic        llr_valid;
+  logic        llr_first;
+  logic [2:0]  llr_slot;
+  logic [23:0] llr_data;
+  logic        clk_ring = 1'b0;
+  logic        rst_ring_n = 1'b1;
+  logic        ring_si = 1'b0;
+  logic        ring_shift = 1'b0;
+  logic        ring_update = 1'b0;
+  logic        ring_so;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  logic [7:0]  scan_out;
+
+  serifos_saic dut (
+    .clk_eq(clk_eq),
+    .rst_eq_n(rst_eq_n),
+    .smp_valid(smp_valid),
+    .smp_first(smp_first),
+    .smp_slot(smp_slot),
+    .smp_i(smp_i),
+    .smp_q(smp_q),
+    .smp_ready(smp_ready),
+    .frame_strobe(frame_strobe),
+    .llr_valid(llr_valid),
+    .llr_first(llr_first),
+    .llr_slot(llr_slot),
+    .llr_data(llr_data),
+    .clk_ring(clk_ring),
+    .rst_ring_n(rst_ring_n),
+    .ring_si(ring_si),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .ring_so(ring_so),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string       test = "workload";
+  string       cases = "tests/cases";
+  int unsigned seed = 1;
+  real         eq_period = 8.547;
+  real         ring_phase = 3.173;
+  bit          clocks_on = 1'b0;
+  real         watchdog_cycles = 400000.0;
+  real         eq_reset_length = 26.0;
+  real         ring_reset_length = 116.0;
+
+  // test vectors
+  logic [23:0] burst_samples [BURSTS * SAMPLES];
+  logic [7:0]  burst_slot [BURSTS];
+  logic [7:0]  config0 [SLOTS];
+  logic [7:0]  config1 [SLOTS];
+  logic [23:0] expected0 [BURSTS * WORDS];
+  logic [23:0] expected1 [BURSTS * WORDS];
+
+  // verdict
+  int          errors = 0;
+  int          checks = 0;
+  int          beats_checked = 0;
+  string       first_error = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) begin
+      first_error = message;
+    end
+    $display("BENCH FAIL: %s", message);
+    $error("%s", message);
+  endfunction
+
+  // pseudo-random numbers
+  logic [31:0] random_state = 32'h2545_f491;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // clocks
+  initial begin : eq_clock
+    real low;
+    real high;
+    wait (clocks_on);
+    low = $floor(eq_period * 500.0 + 0.5) / 1000.0;
+    high = eq_period - low;
+    forever begin
+      #(low) clk_eq = 1'b1;
+      #(high) clk_eq = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    wait (clocks_on);
+    #(ring_phase);
+    forever begin
+      #(19.230) clk_ring = 1'b1;
+      #(19.231) clk_ring = 1'b0;
+    end
+  end
+
+  // configuration frames
+  function automatic logic [39:0] frame_of(logic [7:0] mask);
+    logic [39:0] frame;
+    for (int s = 0; s < SLOTS; s++) begin
+      frame[5*s +: 5] = mask[s] ? config1[s][4:0] : config0[s][4:0];
+    end
+    return frame;
+  endfunction
+
+  function automatic bit expected_word(logic [39:0] frame, int slot, int file, int beat,
+                                       output logic [23:0] word);
+    logic [4:0] field;
+    field = frame[5*slot +: 5];
+    word = 24'd0;
+    if (field == config0[slot][4:0]) begin
+      word = expected0[file * WORDS + beat];
+      return 1'b1;
+    end
+    if (field == config1[slot][4:0]) begin
+      word = expected1[file * WORDS + beat];
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // configuration in force on the clk_eq side
+  // A reset that hits a copy leaves the old or the new frame in force, so an
+  // epoch may hold two candidates until a burst's LLRs tell them apart.
+  int          epoch_count = 1;
+  int          epoch_parent [EPOCHS];
+  logic [39:0] epoch_frame [EPOCHS];
+  bit          epoch_either [EPOCHS];
+  bit          epoch_resolved [EPOCHS];
+  logic [39:0] epoch_choice [EPOCHS][CANDIDATES];
+  int          epoch_choices [EPOCHS];
+  int          applied_epoch = 0;
+  logic [39:0] found [CANDIDATES];
+  int          found_count;
+
+  function automatic int new_epoch(int parent, logic [39:0] frame, bit either);
+    int e;
+    e = epoch_count % EPOCHS;
+    epoch_count++;
+    epoch_parent[e] = parent;
+    epoch_frame[e] = frame;
+    epoch_either[e] = either;
+    epoch_resolved[e] = 1'b0;
+    epoch_choices[e] = 0;
+    return e;
+  endfunction
+
+  function automatic void add_found(logic [39:0] frame);
+    for (int c = 0; c < found_count; c++) begin
+      if (found[c] == frame) begin
+        return;
+      end
+    end
+    if (found_count < CANDIDATES) begin
+      found[found_count] = frame;
+      found_count++;
+    end
+  endfunction
+
+  function automatic void gather(int e);
+    int current;
+    found_count = 0;
+    current = e;
+    for (int depth = 0; depth < EPOCHS; depth++) begin
+      if (epoch_resolved[current]) begin
+        for (int c = 0; c < epoch_choices[current]; c++) begin
+          add_found(epoch_choice[current][c]);
+        end
+        break;
+      end
+      add_found(epoch_frame[current]);
+      if (!epoch_either[current] || epoch_parent[current] < 0) begin
+        break;
+      end
+      current = epoch_parent[current];
+    end
+  endfunction
+
+  // pending configuration and fetch
+  bit          pending_valid = 1'b0;
+  bit          pending_either = 1'b0;
+  logic [39:0] pending_frame;
+  real         pending_ready = 0.0;
+  bit          fetch_due = 1'b0;
+  real         fetch_time = 0.0;
+  int          strobes_applied = 0;
+  int          strobe_applied_edge = -1;
+  bit          strobe_plan [int];
+  bit          strobe_with_first = 1'b0;
+  int          strobe_first_edge = -1;
+
+  // clk_eq side state
+  int          eq_edge = 0;
+  real         eq_edge_time = 0.0;
+  bit          eq_in_reset = 1'b0;
+  bit          eq_checks = 1'b0;
+  int          eq_active_edge = 0;
+  int          eq_release_edge = 0;
+  real         eq_release_time = -FAR;
+
+  // status and its history
+  int          status_bursts = 0;
+  bit          status_cut = 1'b0;
+  real         history_time [HISTORY];
+  logic [7:0]  history_value [HISTORY];
+  int          history_count = 1;
+
+  function automatic logic [7:0] status_value();
+    return {6'(status_bursts), status_cut, 1'b0};
+  endfunction
+
+  function automatic void set_status(int bursts, bit cut);
+    logic [7:0] value;
+    status_bursts = bursts % 64;
+    status_cut = cut;
+    value = status_value();
+    if (history_value[(history_count - 1) % HISTORY] != value) begin
+      history_time[history_count % HISTORY] = $realtime;
+      history_value[history_count % HISTORY] = value;
+      history_count++;
+    end
+  endfunction
+
+  function automatic bit status_seen(logic [7:0] value, real from_time, real to_time);
+    int first;
+    real stop;
+    first = history_count > HISTORY ? history_count - HISTORY : 0;
+    for (int i = first; i < history_count; i++) begin
+      stop = (i + 1 < history_count) ? history_time[(i + 1) % HISTORY] : FAR;
+      if (history_time[i % HISTORY] <= to_time && stop >= from_time
+          && history_value[i % HISTORY] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // sample source
+  logic [23:0] source_data [SOURCE_SIZE];
+  bit          source_first [SOURCE_SIZE];
+  logic [2:0]  source_slot [SOURCE_SIZE];
+  int          source_file [SOURCE_SIZE];
+  int          source_index [SOURCE_SIZE];
+  int          source_head = 0;
+  int          source_tail = 0;
+  int          source_idle_percent = 0;
+  bit          source_withdraw = 1'b0;
+  int          source_gap = 0;
+  int          offered_position = -1;
+  int          offered_file = -1;
+  int          offered_index = -1;
+
+  function automatic void push_sample(logic [23:0] data, bit first, logic [2:0] slot,
+                                      int file, int index);
+    int k;
+    k = source_tail % SOURCE_SIZE;
+    source_data[k] = data;
+    source_first[k] = first;
+    source_slot[k] = slot;
+    source_file[k] = file;
+    source_index[k] = index;
+    source_tail++;
+  endfunction
+
+  // intake model
+  bit          open_burst = 1'b0;
+  bit          open_whole = 1'b0;
+  int          open_count = 0;
+  int          open_file = -1;
+  int          open_slot = 0;
+  int          open_epoch = 0;
+  int          open_edge = 0;
+  int          bursts_opened = 0;
+  int          bursts_completed = 0;
+  int          bursts_sent = 0;
+  int          opened_file [RECORDS];
+  int          opened_edge [RECORDS];
+  int          last_sample_edge [RECORDS];
+  int          completed_start [RECORDS];
+  int          completed_file [RECORDS];
+  int          cuts = 0;
+  int          orphans = 0;
+  int          dropped = 0;
+
+  // scheduled output bursts
+  int          queue_head = 0;
+  int          queue_tail = 0;
+  int          queue_start [QUEUE_SIZE];
+  int          queue_slot [QUEUE_SIZE];
+  int          queue_file [QUEUE_SIZE];
+  int          queue_epoch [QUEUE_SIZE];
+  logic [39:0] queue_choice [QUEUE_SIZE][CANDIDATES];
+  int          queue_choices [QUEUE_SIZE];
+  logic [CANDIDATES-1:0] queue_alive [QUEUE_SIZE];
+
+  function automatic string config_name(logic [39:0] frame, int slot);
+    if (frame[5*slot +: 5] == config0[slot][4:0]) begin
+      return "config0";
+    end
+    if (frame[5*slot +: 5] == config1[slot][4:0]) begin
+      return "config1";
+    end
+    return "no vector set";
+  endfunction
+
+  function automatic void take_sample(bit first, logic [2:0] slot);
+    if (first) begin
+      if (open_burst) begin
+        cuts++;
+        set_status(status_bursts, 1'b1);
+        $display("[edge %0d] burst of file burst %0d cut after %0d samples", eq_edge,
+                 open_file, open_count);
+      end
+      open_burst = 1'b1;
+      open_count = 1;
+      open_file = offered_file;
+      open_whole = offered_file >= 0 && offered_index == 0;
+      open_slot = int'(slot);
+      open_epoch = applied_epoch;
+      open_edge = eq_edge;
+      opened_file[bursts_opened % RECORDS] = offered_file;
+      opened_edge[bursts_opened % RECORDS] = eq_edge;
+      bursts_opened++;
+      return;
+    end
+    if (!open_burst) begin
+      orphans++;
+      return;
+    end
+    open_count++;
+    if (offered_file != open_file || offered_index != open_count - 1) begin
+      open_whole = 1'b0;
+    end
+    if (open_count == SAMPLES) begin
+      int q;
+      if (!open_whole) begin
+        fail($sformatf("bench fault: burst completed at edge %0d has no expected LLRs", eq_edge));
+      end
+      if (queue_tail - queue_head >= QUEUE_SIZE) begin
+        fail("bench fault: output queue overflow");
+      end
+      q = queue_tail % QUEUE_SIZE;
+      queue_start[q] = eq_edge + LATENCY;
+      queue_slot[q] = open_slot;
+      queue_file[q] = open_file;
+      queue_epoch[q] = open_epoch;
+      queue_choices[q] = 0;
+      queue_alive[q] = '0;
+      queue_tail++;
+      last_sample_edge[bursts_completed % RECORDS] = eq_edge;
+      completed_start[bursts_completed % RECORDS] = eq_edge + LATENCY;
+      completed_file[bursts_completed % RECORDS] = open_file;
+      bursts_completed++;
+      open_burst = 1'b0;
+    end
+  endfunction
+
+  function automatic void finish_output(int q);
+    int e;
+    int alive_count;
+    int c;
+    e = queue_epoch[q];
+    alive_count = 0;
+    for (c = 0; c < queue_choices[q]; c++) begin
+      alive_count += queue_alive[q][c] ? 1 : 0;
+    end
+    if (alive_count > 0 && alive_count < queue_choices[q]) begin
+      epoch_choices[e] = 0;
+      for (c = 0; c < queue_choices[q]; c++) begin
+        if (queue_alive[q][c]) begin
+          epoch_choice[e][epoch_choices[e]] = queue_choice[q][c];
+          epoch_choices[e]++;
+        end
+      end
+      epoch_resolved[e] = 1'b1;
+    end
+    for (c = 0; c < queue_choices[q]; c++) begin
+      if (queue_alive[q][c]) begin
+        break;
+      end
+    end
+    bursts_sent++;
+    set_status(status_bursts + 1, status_cut);
+    $display("[edge %0d] burst %0d (file burst %0d, slot %0d) left bit-exact with %s",
+             eq_edge, bursts_sent, queue_file[q], queue_slot[q],
+             config_name(queue_choice[q][c], queue_slot[q]));
+  endfunction
+
+  function automatic void check_stream();
+    int q;
+    int beat;
+    bit known;
+    logic [23:0] word;
+    logic [23:0] first_word;
+    logic [CANDIDATES-1:0] alive;
+    string alternatives;
+    q = queue_head % QUEUE_SIZE;
+    if (queue_head != queue_tail && eq_edge >= queue_start[q]) begin
+      beat = eq_edge - queue_start[q];
+      if (beat == 0) begin
+        gather(queue_epoch[q]);
+        queue_choices[q] = found_count;
+        for (int c = 0; c < found_count; c++) begin
+          queue_choice[q][c] = found[c];
+        end
+        queue_alive[q] = CANDIDATES'((1 << found_count) - 1);
+      end
+      if (llr_valid !== 1'b1 || llr_first !== (beat == 0) || llr_slot !== 3'(queue_slot[q])) begin
+        fail($sformatf("edge %0d: beat %0d of file burst %0d (last sample at edge %0d) shows valid %b first %b slot %0d, expected 1 %b %0d",
+                       eq_edge, beat, queue_file[q], queue_start[q] - LATENCY,
+                       llr_valid, llr_first, llr_slot, beat == 0, queue_slot[q]));
+      end
+      alive = queue_alive[q];
+      first_word = 24'd0;
+      for (int c = queue_choices[q] - 1; c >= 0; c--) begin
+        if (alive[c]) begin
+          known = expected_word(queue_choice[q][c], queue_slot[q], queue_file[q], beat, word);
+          if (!known) begin
+            fail($sformatf("bench fault: slot %0d configuration %h has no vector set",
+                           queue_slot[q], queue_choice[q][c][5*queue_slot[q] +: 5]));
+          end
+          first_word = word;
+          if (word !== llr_data) begin
+            alive[c] = 1'b0;
+          end
+        end
+      end
+      if (alive == '0) begin
+        alternatives = "";
+        if (queue_choices[q] > 1) begin
+          alternatives = " or another candidate configuration's word";
+        end
+        fail($sformatf("edge %0d: beat %0d of file burst %0d (slot %0d, last sample at edge %0d) carries llr_data %h, expected %h%s",
+                       eq_edge, beat, queue_file[q], queue_slot[q], queue_start[q] - LATENCY, llr_data,
+                       first_word, alternatives));
+      end
+      queue_alive[q] = alive;
+      checks++;
+      beats_checked++;
+      if (beat == WORDS - 1) begin
+        finish_output(q);
+        queue_head++;
+      end
+      return;
+    end
+    if (llr_valid !== 1'b0 || llr_first !== 1'b0 || llr_slot !== 3'd0 || llr_data !== 24'd0) begin
+      fail($sformatf("edge %0d: LLR stream not idle (valid %b first %b slot %0d data %h) with no beat due",
+                     eq_edge, llr_valid, llr_first, llr_slot, llr_data));
+    end
+    checks++;
+  endfunction
+
+  function automatic void apply_strobe();
+    strobe_applied_edge = eq_edge;
+    if (!pending_valid) begin
+      return;
+    end
+    if (eq_edge_time < pending_ready) begin
+      fail($sformatf("bench fault: strobe at edge %0d before the pending configuration is due", eq_edge));
+    end
+    applied_epoch = new_epoch(applied_epoch, pending_frame, pending_either);
+    pending_valid = 1'b0;
+    pending_either = 1'b0;
+    strobes_applied++;
+  endfunction
+
+  function automatic void eq_step();
+    bit acting;
+
+    // take the configuration fetched after a reset
+    if (fetch_due && eq_edge_time >= fetch_time) begin
+      applied_epoch = new_epoch(-1, ring_config, 1'b0);
+      pending_valid = 1'b0;
+      pending_either = 1'b0;
+      fetch_due = 1'b0;
+    end
+
+    acting = !eq_in_reset && eq_edge >= eq_active_edge;
+
+    // check ready around resets and the LLR stream
+    if (eq_checks) begin
+      if (eq_in_reset || eq_edge_time < eq_release_time + 2.0 * RING_PERIOD
+          || eq_edge <= eq_release_edge + 4) begin
+        if (smp_ready !== 1'b0) begin
+          fail($sformatf("edge %0d: smp_ready is %b during or just after a clk_eq reset",
+                         eq_edge, smp_ready));
+        end
+        checks++;
+      end else if (smp_ready !== 1'b0 && smp_ready !== 1'b1) begin
+        fail($sformatf("edge %0d: smp_ready is unknown", eq_edge));
+      end
+      check_stream();
+    end
+
+    // apply a strobe ahead of a first sample at the same edge
+    if (acting && frame_strobe) begin
+      apply_strobe();
+    end
+
+    // accept a sample
+    if (smp_valid && smp_ready === 1'b1 && acting) begin
+      take_sample(smp_first, smp_slot);
+      if (source_head == offered_position && source_head != source_tail) begin
+        source_head++;
+      end
+    end
+  endfunction
+
+  always @(posedge clk_eq) begin
+    bit offer;
+    bit strobe_next;
+    int k;
+
+    eq_edge = eq_edge + 1;
+    eq_edge_time = $realtime;
+    eq_step();
+
+    // drive the next sample and strobe
+    strobe_next = strobe_plan.exists(eq_edge + 1);
+    if (source_gap > 0) begin
+      source_gap--;
+    end
+    offer = source_head != source_tail && source_gap == 0;
+    if (offer && source_idle_percent > 0 && random_below(100) < source_idle_percent) begin
+      offer = 1'b0;
+      source_gap = random_below(10) == 0 ? random_below(600) : random_below(4);
+    end
+    if (offer && source_withdraw && smp_valid && smp_ready !== 1'b1 && random_below(3) == 0) begin
+      offer = 1'b0;
+    end
+    if (offer) begin
+      k = source_head % SOURCE_SIZE;
+      offered_position = source_head;
+      offered_file = source_file[k];
+      offered_index = source_index[k];
+      smp_valid <= 1'b1;
+      smp_first <= source_first[k];
+      smp_slot <= source_slot[k];
+      smp_i <= source_data[k][11:0];
+      smp_q <= source_data[k][23:12];
+      if (strobe_with_first && source_first[k]) begin
+        strobe_next = 1'b1;
+        strobe_with_first = 1'b0;
+        strobe_first_edge = eq_edge + 1;
+      end
+    end else begin
+      offered_position = -1;
+      smp_valid <= 1'b0;
+      smp_first <= 1'(random_word());
+      smp_slot <= 3'(random_word());
+      smp_i <= 12'(random_word());
+      smp_q <= 12'(random_word());
+    end
+    frame_strobe <= strobe_next;
+  end
+
+  // clk_eq reset pin
+  always @(negedge rst_eq_n) begin
+    eq_in_reset = 1'b1;
+    eq_checks = 1'b1;
+    eq_active_edge = NEVER;
+    dropped += queue_tail - queue_head + (open_burst ? 1 : 0);
+    queue_head = queue_tail;
+    open_burst = 1'b0;
+    pending_valid = 1'b0;
+    pending_either = 1'b0;
+    fetch_due = 1'b0;
+    set_status(0, 1'b0);
+  end
+
+  always @(posedge rst_eq_n) begin
+    if (eq_checks) begin
+      eq_in_reset = 1'b0;
+      eq_release_edge = eq_edge;
+      eq_release_time = $realtime;
+      eq_active_edge = eq_edge + 3;
+      fetch_due = 1'b1;
+      fetch_time = $realtime + 2.0 * eq_period + 2.0 * RING_PERIOD;
+    end
+  end
+
+  // register ring model
+  typedef enum int {RING_IDLE, RING_SHIFT, RING_UPDATE} ring_action_t;
+
+  int           ring_edge = 0;
+  real          ring_edge_time = 0.0;
+  bit           ring_in_reset = 1'b0;
+  bit           ring_checks = 1'b0;
+  int           ring_active_edge = 0;
+  logic [47:0]  chain = {8'd0, RING_RESET_CONFIG};
+  int           chain_tag [48];
+  logic [39:0]  ring_config = RING_RESET_CONFIG;
+  ring_action_t ring_action = RING_IDLE;
+  logic         ring_action_bit = 1'b0;
+  real          ring_action_time = 0.0;
+  int           updates_sampled = 0;
+  real          update_sample_time = 0.0;
+  logic [7:0]   capture = 8'd0;
+  logic [7:0]   capture_mask = 8'd0;
+  real          capture_from = 0.0;
+  real          capture_to = 0.0;
+  int           status_reads = 0;
+  logic [7:0]   last_status = 8'd0;
+
+  initial begin
+    for (int i = 0; i < 48; i++) begin
+      chain_tag[i] = -1;
+    end
+  end
+
+  function automatic void config_update(logic [39:0] frame, real sampled);
+    if (eq_in_reset || fetch_due) begin
+      return;
+    end
+    pending_valid = 1'b1;
+    pending_either = 1'b0;
+    pending_frame = frame;
+    pending_ready = sampled + 4.0 * RING_PERIOD + 4.0 * eq_period;
+  endfunction
+
+  function automatic void check_status_read();
+    status_reads++;
+    last_status = capture;
+    if (!status_seen(capture, capture_from, capture_to)) begin
+      fail($sformatf("ring edge %0d: status %b (bursts %0d cut %b late %b) was not held within 8 clk_ring plus 8 clk_eq cycles before the update",
+                     ring_edge, capture, capture[7:2], capture[1], capture[0]));
+    end
+    if (capture[0]) begin
+      fail($sformatf("ring edge %0d: status bit late is set", ring_edge));
+    end
+    checks++;
+  endfunction
+
+  function automatic void ring_step();
+    // check ring_so against the chain
+    if (ring_checks) begin
+      if (chain_tag[0] < 0) begin
+        if (ring_so !== chain[0]) begin
+          fail($sformatf("ring edge %0d: ring_so is %b, chain[0] should be %b", ring_edge,
+                         ring_so, chain[0]));
+        end
+        checks++;
+      end else begin
+        capture[chain_tag[0]] = ring_so;
+        capture_mask[chain_tag[0]] = 1'b1;
+        if (capture_mask == 8'hff) begin
+          capture_mask = 8'd0;
+          check_status_read();
+        end
+      end
+    end
+
+    // apply the action sampled at the previous edge
+    if (ring_action == RING_UPDATE) begin
+      ring_config = chain[39:0];
+      for (int i = 40; i < 48; i++) begin
+        chain_tag[i] = i - 40;
+        chain[i] = 1'b0;
+      end
+      capture_mask = 8'd0;
+      capture_from = ring_action_time - 8.0 * RING_PERIOD - 8.0 * eq_period;
+      capture_to = ring_edge_time;
+      config_update(chain[39:0], ring_action_time);
+    end else if (ring_action == RING_SHIFT) begin
+      chain = {ring_action_bit, chain[47:1]};
+      for (int i = 0; i < 47; i++) begin
+        chain_tag[i] = chain_tag[i + 1];
+      end
+      chain_tag[47] = -1;
+    end
+
+    // sample this edge's inputs
+    ring_action = RING_IDLE;
+    if (!ring_in_reset && ring_edge >= ring_active_edge) begin
+      if (ring_update) begin
+        ring_action = RING_UPDATE;
+        updates_sampled++;
+        update_sample_time = ring_edge_time;
+      end else if (ring_shift) begin
+        ring_action = RING_SHIFT;
+      end
+      ring_action_bit = ring_si;
+      ring_action_time = ring_edge_time;
+    end
+  endfunction
+
+  always @(posedge clk_ring) begin
+    ring_edge = ring_edge + 1;
+    ring_edge_time = $realtime;
+    ring_step();
+  end
+
+  // clk_ring reset pin
+  always @(negedge rst_ring_n) begin
+    ring_in_reset = 1'b1;
+    ring_checks = 1'b1;
+    ring_active_edge = NEVER;
+    if (ring_action == RING_UPDATE && !eq_in_reset && !fetch_due) begin
+      pending_valid = 1'b1;
+      pending_either = 1'b1;
+      pending_frame = chain[39:0];
+      pending_ready = FAR;
+    end else if (pending_valid && $realtime < pending_ready) begin
+      pending_either = 1'b1;
+      pending_ready = FAR;
+    end
+    ring_action = RING_IDLE;
+    chain = {8'd0, RING_RESET_CONFIG};
+    for (int i = 0; i < 48; i++) begin
+      chain_tag[i] = -1;
+    end
+    capture_mask = 8'd0;
+    ring_config = RING_RESET_CONFIG;
+  end
+
+  always @(posedge rst_ring_n) begin
+    if (ring_checks) begin
+      ring_in_reset = 1'b0;
+      ring_active_edge = ring_edge + 3;
+      if (pending_valid && pending_either) begin
+        pending_ready = $realtime + 6.0 * RING_PERIOD + 4.0 * eq_period;
+      end
+    end
+  end
+
+  // watchdog
+  initial begin : watchdog
+    wait (clocks_on);
+    #(watchdog_cycles * eq_period);
+    fail($sformatf("watchdog: test %s still running after %0.0f clk_eq cycles", test,
+                   watchdog_cycles));
+    $finish;
+  end
+
+  // source helpers
+  task automatic push_burst(int file);
+    @(negedge clk_eq);
+    for (int n = 0; n < SAMPLES; n++) begin
+      push_sample(burst_samples[file * SAMPLES + n], n == 0, 3'(burst_slot[file]), file, n);
+    end
+  endtask
+
+  task automatic push_part(int file, int from, int count);
+    @(negedge clk_eq);
+    for (int n = from; n < from + count; n++) begin
+      push_sample(burst_samples[file * SAMPLES + n], n == 0, 3'(burst_slot[file]), file, n);
+    end
+  endtask
+
+  task automatic push_orphans(int count);
+    @(negedge clk_eq);
+    for (int n = 0; n < count; n++) begin
+      push_sample(24'(random_word()), 1'b0, 3'(random_word()), -1, -1);
+    end
+  endtask
+
+  task automatic wait_until_edge(int target);
+    while (eq_edge < target) begin
+      @(negedge clk_eq);
+    end
+  endtask
+
+  task automatic wait_source_empty();
+    @(negedge clk_eq);
+    while (source_head != source_tail) begin
+      @(negedge clk_eq);
+    end
+  endtask
+
+  task automatic wait_opened(int count);
+    @(negedge clk_eq);
+    while (bursts_opened < count) begin
+      @(negedge clk_eq);
+    end
+  endtask
+
+  task automatic wait_completed(int count);
+    @(negedge clk_eq);
+    while (bursts_completed < count) begin
+      @(negedge clk_eq);
+    end
+  endtask
+
+  task automatic wait_sent(int count);
+    @(negedge clk_eq);
+    while (bursts_sent < count) begin
+      @(negedge clk_eq);
+    end
+  endtask
+
+  task automatic wait_drained();
+    @(negedge clk_eq);
+    while (source_head != source_tail || queue_head != queue_tail) begin
+      @(negedge clk_eq);
+    end
+    repeat (4) @(negedge clk_eq);
+  endtask
+
+  task automatic wait_ready_steady(int count);
+    int run;
+    run = 0;
+    while (run < count) begin
+      @(posedge clk_eq);
+      run = smp_ready === 1'b1 ? run + 1 : 0;
+    end
+    @(negedge clk_eq);
+  endtask
+
+  // strobe helpers
+  task automatic strobe();
+    int target;
+    @(negedge clk_eq);
+    while (pending_valid && $realtime + 1.5 * eq_period < pending_ready) begin
+      @(negedge clk_eq);
+    end
+    target = eq_edge + 2;
+    strobe_plan[target] = 1'b1;
+    wait_until_edge(target);
+  endtask
+
+  task automatic strobe_at(int target);
+    @(negedge clk_eq);
+    while (eq_edge + 2 < target) begin
+      @(negedge clk_eq);
+    end
+    if (eq_edge + 2 > target) begin
+      fail($sformatf("bench fault: strobe for edge %0d placed too late", target));
+    end
+    strobe_plan[target] = 1'b1;
+    wait_until_edge(target);
+  endtask
+
+  // register ring host
+  logic [39:0] host_config = RING_RESET_CONFIG;
+  bit          ring_abort = 1'b0;
+
+  task automatic ring_idle(int count);
+    repeat (count) begin
+      @(posedge clk_ring);
+      ring_shift <= 1'b0;
+      ring_update <= 1'b0;
+      ring_si <= 1'(random_word());
+    end
+  endtask
+
+  task automatic ring_shift_frame(logic [39:0] frame);
+    logic [47:0] bits;
+    bits = {8'(random_word()), frame};
+    for (int k = 0; k < 48 && !ring_abort; k++) begin
+      @(posedge clk_ring);
+      ring_shift <= 1'b1;
+      ring_update <= 1'b0;
+      ring_si <= bits[k];
+    end
+  endtask
+
+  task automatic ring_pulse_update();
+    if (ring_abort) begin
+      return;
+    end
+    @(posedge clk_ring);
+    ring_update <= 1'b1;
+    ring_shift <= 1'(random_word());
+    ring_si <= 1'(random_word());
+  endtask
+
+  // return once the model has taken the update
+  task automatic ring_apply();
+    ring_pulse_update();
+    ring_idle(2);
+    @(negedge clk_ring);
+  endtask
+
+  task automatic ring_write(logic [39:0] frame);
+    ring_shift_frame(frame);
+    host_config = frame;
+    ring_apply();
+  endtask
+
+  task automatic ring_read();
+    int reads;
+    reads = status_reads;
+    ring_pulse_update();
+    ring_shift_frame(host_config);
+    ring_idle(2);
+    for (int k = 0; k < 8 && status_reads == reads && !ring_abort; k++) begin
+      @(posedge clk_ring);
+    end
+    if (status_reads == reads && !ring_abort) begin
+      fail("bench fault: status read did not complete");
+    end
+  endtask
+
+  task automatic show_status(string when);
+    $display("[edge %0d] status %s: bursts %0d cut %b late %b", eq_edge, when, last_status[7:2],
+             last_status[1], last_status[0]);
+  endtask
+
+  // reset helpers
+  function automatic bit near_ring_edge(real at);
+    real phase;
+    phase = at - ring_edge_time;
+    while (phase >= RING_PERIOD) begin
+      phase -= RING_PERIOD;
+    end
+    return phase < 0.1 || phase > RING_PERIOD - 0.1;
+  endfunction
+
+  // keep a reset edge that is asynchronous to clk_ring clear of its rising edges
+  function automatic real ring_safe(real delay);
+    real shifted;
+    shifted = delay;
+    while (near_ring_edge($realtime + shifted) || near_ring_edge($realtime + shifted + ring_reset_length)) begin
+      shifted += 0.25;
+    end
+    return shifted;
+  endfunction
+
+  task automatic pulse_eq_reset(real length);
+    @(posedge clk_eq);
+    #(0.37 * eq_period);
+    rst_eq_n = 1'b0;
+    #(length);
+    rst_eq_n = 1'b1;
+  endtask
+
+  task automatic start_up(logic [39:0] frame);
+    #(2.0);
+    rst_eq_n = 1'b0;
+    rst_ring_n = 1'b0;
+    repeat (4) @(posedge clk_ring);
+    #(ring_safe(5.0));
+    rst_ring_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+    ring_write(frame);
+    ring_idle(2);
+    @(posedge clk_eq);
+    #(0.37 * eq_period);
+    rst_eq_n = 1'b1;
+    @(negedge clk_eq);
+    while (smp_ready !== 1'b1) begin
+      @(negedge clk_eq);
+    end
+    $display("[edge %0d] out of reset, smp_ready high", eq_edge);
+  endtask
+
+  task automatic finish_run();
+    wait_drained();
+    ring_idle(12);
+    ring_read();
+    show_status("at the end");
+    if (last_status != status_value()) begin
+      fail($sformatf("status at the end is %b, expected bursts %0d cut %b late 0", last_status,
+                     status_bursts, status_cut));
+    end
+    $display("%0d checks, %0d beats, %0d bursts sent, %0d dropped, %0d cut, %0d orphan samples, %0d strobes applied",
+             checks, beats_checked, bursts_sent, dropped, cuts, orphans, strobes_applied);
+    if (errors == 0 && checks > 0 && beats_checked > 0) begin
+      $display("BENCH PASS");
+    end else if (errors == 0) begin
+      $display("BENCH FAIL: nothing was checked");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic int measured_burst_cycles(int first, int last);
+    return (last_sample_edge[last] - last_sample_edge[first] + (last - first) / 2) / (last - first);
+  endfunction
+
+  // +test=workload, sustained throughput
+  task automatic run_workload();
+    start_up(frame_of(8'h00));
+    for (int b = 0; b < BURSTS; b++) begin
+      push_burst(b);
+    end
+    wait_drained();
+    $display("FIGURE burst_cycles %0d", measured_burst_cycles(0, BURSTS - 1));
+    finish_run();
+  endtask
+
+  // +test=stalls, idle gaps and withdrawn samples
+  task automatic run_stalls();
+    logic [7:0] mask;
+    mask = 8'(random_word());
+    $display("configuration mask %h", mask);
+    start_up(frame_of(mask));
+    source_idle_percent = 25;
+    source_withdraw = 1'b1;
+    for (int n = 0; n < 10; n++) begin
+      push_burst(random_below(BURSTS));
+      if (random_below(3) == 0) begin
+        wait_source_empty();
+        repeat (random_below(3000)) @(negedge clk_eq);
+      end
+      if (random_below(4) == 0) begin
+        strobe();
+      end
+    end
+    finish_run();
+  endtask
+
+  // +test=cuts, bursts cut short or started twice, stray samples
+  task automatic run_cuts();
+    start_up(frame_of(8'h00));
+    push_orphans(25);
+    wait_source_empty();
+    ring_read();
+    show_status("after stray samples");
+    push_part(3, 0, 60);
+    push_burst(1);
+    push_orphans(30);
+    push_part(2, 0, 100);
+    push_burst(2);
+    push_part(6, 0, 147);
+    push_burst(7);
+    wait_source_empty();
+    ring_read();
+    show_status("after three cuts");
+    if (cuts != 3) begin
+      fail($sformatf("bench fault: %0d cuts instead of 3", cuts));
+    end
+    push_orphans(5);
+    push_burst(9);
+    finish_run();
+  endtask
+
+  // +test=config, configuration changes under bursts in flight
+  task automatic run_config();
+    logic [7:0] mask;
+    logic [7:0] first_mask;
+    logic [7:0] second_mask;
+    int files [7] = '{2, 9, 14, 10, 6, 1, 15};
+    int offsets [6];
+    string phases [6] = '{"intake", "early", "mid", "late", "output pending", "output"};
+    int processing;
+    int last;
+    int target;
+    int tries;
+
+    mask = 8'h00;
+    start_up(frame_of(mask));
+
+    // measure the processing time
+    push_burst(1);
+    push_burst(15);
+    wait_completed(2);
+    processing = last_sample_edge[1] - last_sample_edge[0];
+    $display("processing time about %0d cycles", processing);
+    offsets = '{0, 20, processing / 2, processing - 300, (processing + LATENCY) / 2, LATENCY + 14};
+
+    // strobe in each phase of a burst in flight
+    for (int p = 0; p < 6; p++) begin
+      mask = ~mask;
+      ring_write(frame_of(mask));
+      if (p == 0) begin
+        while ($realtime < pending_ready + 2.0 * eq_period) begin
+          @(negedge clk_eq);
+        end
+        push_burst(files[0]);
+        @(negedge clk_eq);
+        while (!(open_burst && open_file == files[0] && open_count >= 70)) begin
+          @(negedge clk_eq);
+        end
+        strobe();
+      end else begin
+        wait_completed(bursts_opened);
+        last = last_sample_edge[(bursts_completed - 1) % RECORDS];
+        target = last + offsets[p];
+        strobe_at(target);
+      end
+      $display("[edge %0d] strobe in the %s phase of file burst %0d", eq_edge, phases[p], files[p]);
+      push_burst(files[p + 1]);
+      wait_opened(bursts_opened + 1);
+    end
+
+    // strobe at the edge of a first sample
+    mask = ~mask;
+    ring_write(frame_of(mask));
+    wait_source_empty();
+    tries = 0;
+    do begin
+      while (pending_valid && $realtime + 1.5 * eq_period < pending_ready) begin
+        @(negedge clk_eq);
+      end
+      wait_ready_steady(4);
+      strobe_with_first = 1'b1;
+      push_burst(tries == 0 ? 9 : 1);
+      wait_opened(bursts_opened + 1);
+      tries++;
+    end while (strobe_first_edge != opened_edge[(bursts_opened - 1) % RECORDS] && tries < 3);
+    if (strobe_first_edge != opened_edge[(bursts_opened - 1) % RECORDS]) begin
+      fail("a strobe could not be placed at the edge of a first sample");
+    end
+    $display("[edge %0d] strobe with the first sample of a burst", strobe_first_edge);
+
+    // two updates before one strobe
+    first_mask = mask ^ 8'h80;
+    second_mask = mask ^ 8'h02;
+    ring_write(frame_of(first_mask));
+    ring_idle(3);
+    ring_write(frame_of(second_mask));
+    strobe();
+    mask = second_mask;
+    push_burst(9);
+    push_burst(7);
+    wait_opened(bursts_opened + 2);
+    $display("[edge %0d] two updates before one strobe", eq_edge);
+
+    // strobe with nothing pending
+    strobe();
+    push_burst(2);
+    finish_run();
+  endtask
+
+  // +test=eq_reset, clk_eq reset alone in mid-traffic
+  task automatic run_eq_reset();
+    int q;
+    int release_edge;
+    start_up(frame_of(8'h00));
+    push_part(0, 0, 50);
+    push_burst(1);
+    push_burst(15);
+    push_burst(2);
+    push_part(6, 0, 80);
+    ring_write(frame_of(8'hff));
+    wait_sent(1);
+    ring_idle(20);
+    ring_read();
+    show_status("before the reset");
+
+    // reset in the middle of the second burst's beats
+    @(negedge clk_eq);
+    q = queue_head % QUEUE_SIZE;
+    while (!(queue_head != queue_tail && queue_file[q] == 15 && eq_edge >= queue_start[q] + 14)) begin
+      @(negedge clk_eq);
+      q = queue_head % QUEUE_SIZE;
+    end
+    push_part(6, 80, SAMPLES - 80);
+    $display("[edge %0d] clk_eq reset during beats, processing and intake", eq_edge);
+    @(posedge clk_eq);
+    #(0.37 * eq_period);
+    rst_eq_n = 1'b0;
+    #(eq_reset_length);
+    rst_eq_n = 1'b1;
+    release_edge = eq_edge;
+    strobe_plan[release_edge + 2] = 1'b1;
+    strobe_plan[release_edge + 3] = 1'b1;
+    wait_source_empty();
+    ring_idle(20);
+    ring_read();
+    show_status("after the reset");
+
+    // the fetched configuration applies at once
+    push_burst(7);
+    push_burst(9);
+    finish_run();
+  endtask
+
+  // +test=ring_reset, clk_ring reset alone in mid-traffic
+  task automatic run_ring_reset();
+    start_up(frame_of(8'h00));
+    ring_write(frame_of(8'hff));
+    strobe();
+    push_burst(1);
+    push_burst(15);
+    push_burst(14);
+    wait_opened(2);
+
+    // reset while a frame is being shifted in
+    fork
+      ring_shift_frame(frame_of(8'h3c));
+      begin
+        repeat (20) @(posedge clk_ring);
+        ring_abort = 1'b1;
+        @(posedge clk_ring);
+        #(ring_safe(0.37 * RING_PERIOD));
+        rst_ring_n = 1'b0;
+        #(ring_reset_length);
+        rst_ring_n = 1'b1;
+      end
+    join
+    ring_abort = 1'b0;
+    host_config = RING_RESET_CONFIG;
+    $display("[edge %0d] clk_ring reset during a frame shift", eq_edge);
+
+    // shift at the second edge after release is ignored, from the third on taken
+    @(posedge clk_ring);
+    ring_shift <= 1'b1;
+    ring_si <= 1'b1;
+    ring_shift_frame(frame_of(8'h5a));
+    ring_idle(1);
+    host_config = frame_of(8'h5a);
+
+    // nothing is pending after the reset, so a strobe changes nothing
+    strobe();
+    push_burst(2);
+    wait_opened(bursts_opened + 1);
+    $display("[edge %0d] strobe with nothing pending after the clk_ring reset", eq_edge);
+
+    // apply the shifted frame
+    ring_apply();
+    strobe();
+    push_burst(6);
+    push_burst(10);
+    push_burst(7);
+    finish_run();
+  endtask
+
+  // +test=both_resets, both resets together from a random state
+  bit stop_random = 1'b0;
+
+  task automatic random_source();
+    int choice;
+    while (!stop_random) begin
+      choice = random_below(20);
+      if (choice < 14) begin
+        push_burst(random_below(BURSTS));
+      end else if (choice < 17) begin
+        push_part(random_below(BURSTS), 0, 1 + random_below(SAMPLES - 1));
+      end else begin
+        push_orphans(1 + random_below(40));
+      end
+      for (int n = random_below(4000); n > 0 && !stop_random; n--) begin
+        @(negedge clk_eq);
+      end
+      while (source_tail - source_head > 200 && !stop_random) begin
+        @(negedge clk_eq);
+      end
+    end
+  endtask
+
+  task automatic random_ring();
+    int choice;
+    while (!stop_random) begin
+      choice = random_below(10);
+      if (choice < 4) begin
+        ring_write(frame_of(8'(random_word())));
+      end else if (choice < 6) begin
+        ring_read();
+      end else if (choice < 8) begin
+        strobe();
+      end else begin
+        for (int n = random_below(200); n > 0 && !stop_random; n--) begin
+          @(posedge clk_ring);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_both_resets();
+    int duration;
+    real phase;
+    start_up(frame_of(8'(random_word())));
+    duration = 3000 + random_below(30000);
+    phase = 0.05 + 0.9 * real'(random_below(1000)) / 1000.0;
+    source_idle_percent = random_below(2) * 20;
+    fork
+      random_source();
+      random_ring();
+      begin
+        repeat (duration) @(posedge clk_eq);
+        stop_random = 1'b1;
+        ring_abort = 1'b1;
+        #(ring_safe(phase * eq_period));
+        $display("[edge %0d] both resets together", eq_edge);
+        rst_eq_n = 1'b0;
+        rst_ring_n = 1'b0;
+        #(eq_reset_length);
+        rst_eq_n = 1'b1;
+        #(ring_reset_length - eq_reset_length);
+        rst_ring_n = 1'b1;
+      end
+    join
+    ring_abort = 1'b0;
+    source_idle_percent = 0;
+    @(negedge clk_eq);
+    source_tail = source_head;
+    host_config = RING_RESET_CONFIG;
+    ring_idle(4);
+
+    // slot 0 runs on the reset configuration
+    push_burst(random_below(2) * 8);
+    ring_write(frame_of(8'(random_word())));
+    strobe();
+    push_burst(random_below(BURSTS));
+    push_burst(random_below(BURSTS));
+    finish_run();
+  endtask
+
+  // +test=transfer_ring, clk_ring reset in each cycle of a configuration copy
+  task automatic run_transfer_ring();
+    int pairs [8] = '{1, 15, 2, 14, 9, 7, 10, 6};
+    int points;
+    logic [7:0] mask;
+    int sampled;
+    mask = 8'h00;
+    start_up(frame_of(mask));
+    points = int'($ceil((4.0 * RING_PERIOD + 6.0 * eq_period) / eq_period)) + 1;
+    for (int k = 0; k < points; k++) begin
+      mask = ~mask;
+      sampled = updates_sampled;
+      fork
+        ring_write(frame_of(mask));
+        begin
+          wait (updates_sampled > sampled);
+          repeat (k) @(posedge clk_eq);
+          #(ring_safe(0.37 * eq_period));
+          rst_ring_n = 1'b0;
+          #(ring_reset_length);
+          rst_ring_n = 1'b1;
+        end
+      join
+      host_config = RING_RESET_CONFIG;
+      $display("[edge %0d] clk_ring reset %0d clk_eq cycles after update %0d", eq_edge, k,
+               updates_sampled);
+      ring_idle(4);
+      strobe();
+      push_burst(pairs[(2 * k) % 8]);
+      push_burst(pairs[(2 * k + 1) % 8]);
+      wait_opened(bursts_opened + 2);
+    end
+    finish_run();
+  endtask
+
+  // +test=transfer_eq, clk_eq reset in each cycle of a configuration and status copy
+  task automatic run_transfer_eq();
+    int observers [8] = '{1, 15, 2, 14, 9, 7, 10, 6};
+    int points;
+    logic [7:0] mask;
+    logic [7:0] other;
+    int sampled;
+    int offset;
+    real beat_time;
+    real target;
+    mask = 8'h00;
+    start_up(frame_of(mask));
+    points = int'($ceil((4.0 * RING_PERIOD + 6.0 * eq_period) / eq_period)) + 1;
+    for (int k = 0; k < points; k++) begin
+      // rebuild a status with several bits set
+      push_part(3, 0, 10);
+      push_burst(observers[k % 8]);
+      wait_completed(bursts_completed + 1);
+      beat_time = eq_edge_time + real'(completed_start[(bursts_completed - 1) % RECORDS] + WORDS - 1 - eq_edge) * eq_period;
+
+      // land the update so that the reset also falls in the status copy
+      offset = 1 + (7 * k) % 40;
+      target = beat_time + real'(offset - k) * eq_period;
+      while ($realtime + 50.0 * RING_PERIOD < target) begin
+        @(posedge clk_ring);
+      end
+      mask = ~mask;
+      sampled = updates_sampled;
+      fork
+        begin
+          ring_write(frame_of(mask));
+          ring_shift_frame(frame_of(mask));
+          ring_idle(2);
+        end
+        begin
+          wait (updates_sampled > sampled);
+          repeat (k) @(posedge clk_eq);
+          #(0.37 * eq_period);
+          rst_eq_n = 1'b0;
+          #(eq_reset_length);
+          rst_eq_n = 1'b1;
+        end
+      join
+      $display("[edge %0d] clk_eq reset %0d clk_eq cycles after update %0d, %0.1f after the last beat",
+               eq_edge, k, updates_sampled, (eq_release_time - eq_reset_length - beat_time) / eq_period);
+      ring_idle(4);
+      ring_read();
+    end
+
+    // two updates while the clk_eq domain is in reset
+    push_burst(observers[points % 8]);
+    wait_sent(bursts_sent + 1);
+    mask = 8'h0f;
+    other = 8'hf0;
+    @(posedge clk_eq);
+    #(0.37 * eq_period);
+    rst_eq_n = 1'b0;
+    ring_write(frame_of(mask));
+    ring_write(frame_of(other));
+    @(posedge clk_eq);
+    #(0.37 * eq_period);
+    rst_eq_n = 1'b1;
+    $display("[edge %0d] two updates during a clk_eq reset", eq_edge);
+    push_burst(9);
+    push_burst(15);
+    wait_sent(bursts_sent + 2);
+
+    // update sampled while the fetch after a reset is in progress
+    mask = 8'h3c;
+    fork
+      ring_write(frame_of(mask));
+      begin
+        repeat (48) @(posedge clk_ring);
+        pulse_eq_reset(eq_reset_length);
+      end
+    join
+    $display("[edge %0d] update %0d sampled %0.1f clk_eq cycles after a clk_eq reset ended", eq_edge,
+             updates_sampled, (update_sample_time - eq_release_time) / eq_period);
+    wait_ready_steady(2);
+    ring_idle(8);
+    strobe();
+    push_burst(2);
+    push_burst(6);
+    finish_run();
+  endtask
+
+  // vectors and run selection
+  task automatic load_vectors();
+    int handle;
+    handle = $fopen({cases, "/bursts.hex"}, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", cases, "/bursts.hex"});
+      $finish;
+    end
+    $fclose(handle);
+    $readmemh({cases, "/bursts.hex"}, burst_samples);
+    $readmemh({cases, "/burst_slot.hex"}, burst_slot);
+    $readmemh({cases, "/config0.hex"}, config0);
+    $readmemh({cases, "/config1.hex"}, config1);
+    $readmemh({cases, "/expected_llr_cfg0.hex"}, expected0);
+    $readmemh({cases, "/expected_llr_cfg1.hex"}, expected1);
+  endtask
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("period_ns=%f", eq_period));
+    random_state = 32'h2545_f491 ^ (seed * 32'h9e37_79b9);
+
+    // hold each reset for three cycles of its clock, at least the rounded figure
+    eq_reset_length = 3.0 * eq_period > 26.0 ? 3.0 * eq_period : 26.0;
+    ring_reset_length = 3.0 * RING_PERIOD > 116.0 ? 3.0 * RING_PERIOD : 116.0;
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    history_time[0] = 0.0;
+    history_value[0] = 8'd0;
+    epoch_parent[0] = -1;
+    epoch_frame[0] = RING_RESET_CONFIG;
+    epoch_either[0] = 1'b0;
+    epoch_resolved[0] = 1'b0;
+    if (test == "both_resets") begin
+      ring_phase = 0.5 + real'(random_below(37000)) / 1000.0;
+    end
+    case (test)
+      "workload":      watchdog_cycles = 300000.0;
+      "stalls":        watchdog_cycles = 300000.0;
+      "cuts":          watchdog_cycles = 150000.0;
+      "config":        watchdog_cycles = 300000.0;
+      "eq_reset":      watchdog_cycles = 150000.0;
+      "ring_reset":    watchdog_cycles = 200000.0;
+      "both_resets":   watchdog_cycles = 200000.0;
+      "transfer_ring": watchdog_cycles = 900000.0;
+      "transfer_eq":   watchdog_cycles = 900000.0;
+      default:         watchdog_cycles = 1000.0;
+    endcase
+    load_vectors();
+    $display("test %s, seed %0d, clk_eq %0.3f ns, clk_ring %0.3f ns from %0.3f ns", test, seed,
+             eq_period, RING_PERIOD, ring_phase);
+    clocks_on = 1'b1;
+    case (test)
+      "workload":      run_workload();
+      "stalls":        run_stalls();
+      "cuts":          run_cuts();
+      "config":        run_config();
+      "eq_reset":      run_eq_reset();
+      "ring_reset":    run_ring_reset();
+      "both_resets":   run_both_resets();
+      "transfer_ring": run_transfer_ring();
+      "transfer_eq":   run_transfer_eq();
+      default: begin
+        fail({"unknown test ", test});
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
