@@ -147,7 +147,8 @@ Register ring
 -------------
 
 The ring is a 48-bit shift register ``chain[47:0]`` on ``clk_ring``, with
-configuration registers behind it. ``ring_so`` presents ``chain[0]``.
+configuration registers behind it. ``ring_so`` is the output of ``chain[0]`` itself, so it changes at the same
+edge as the chain.
 
 =====================================  =========================================
 Inputs sampled at an edge               Effect at the next edge
@@ -196,7 +197,7 @@ Resets
 
 ``rst_eq_n`` and ``rst_ring_n`` assert asynchronously and are released through
 two-stage synchronizers. Each must be held low for at least 3 cycles of its
-own clock (26 ns for ``rst_eq_n``, 116 ns for ``rst_ring_n``), from any state,
+own clock (25.7 ns for ``rst_eq_n``, 115.4 ns for ``rst_ring_n``), from any state,
 and the two may be asserted in any order or together.
 
 When a reset pin rises, its domain leaves reset at the second rising edge of
