@@ -23,7 +23,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan place check-floorplan check-slices image early clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan check-slices image early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -127,3 +127,7 @@ early: $(PLACE_ODB)
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
 	  $(FLOW_DIR)/place $(LOG_DIR)
+
+# Checks of every landing: model, bench and mutants, lane counts, flow through placement
+ci:
+	bash scripts/ci.sh

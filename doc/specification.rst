@@ -247,6 +247,51 @@ LLRs and hard decisions are taken for the 116 data symbols, ``n = 3 .. 60`` and
 (0 to 28) holds indices ``4w`` to ``4w+3``, index ``4w+i`` in bits ``6i+5`` to
 ``6i``, with bits 31 to 24 zero.
 
+Schedule
+--------
+
+The phases run back to back, and the engine never waits for the intake. Only
+the solver's time depends on the data, through the normalization of its
+twelve reciprocals. The cycle counts of one pass are:
+
+==============  ===================================================
+Phase           Cycles from start to done
+==============  ===================================================
+Correlation     ``(K-1)*(N+LANES-5) + N + W + 8``, where
+                ``K = ceil(91/LANES)``, ``W = 91 - (K-1)*LANES``, and
+                ``N`` is 26 in pass 1 and 148 in passes 2 and 3
+Solve           1,118 to 1,232
+Whitening       312
+Trellis         343 (pass 3: up to 361 while output reads hold the
+                LLR memory)
+==============  ===================================================
+
+Each hand-over between phases adds one cycle. A burst therefore takes:
+
+======  ======  ===========  ===========  =================  ==============
+LANES   Sweeps  Correlation  Correlation  Correlation,       Burst
+                pass 1       passes 2, 3  whole burst        processing
+======  ======  ===========  ===========  =================  ==============
+6       16      440          2,392        5,224              10,558-10,954
+7       13      377          1,963        4,303              9,637-10,033
+8       12      356          1,820        3,996              9,330-9,726
+9       11      335          1,677        3,689              9,023-9,419
+10      10      314          1,534        3,382              8,716-9,112
+11      9       293          1,391        3,075              8,409-8,805
+12      8       272          1,248        2,768              8,102-8,498
+======  ======  ===========  ===========  =================  ==============
+
+Every lane count stays below the 14,500-cycle bound, so the LLR words of a
+burst are in memory at least 5,980 cycles before they are due. With the
+source never idle, the interval between accepted bursts is the longer of the
+processing time and 10,240 cycles, because a burst's last sample waits until
+the burst accepted two before it has started its output (20,480 / 2). At
+``LANES`` = 6 the engine sets the pace. From 7 lanes on the output queue does,
+and from 11 lanes on the pass-3 writes of one burst meet the output reads of
+the previous one, which the LLR write queue absorbs.
+
+The design uses ``LANES`` = 6 (see the run record of the first synthesis).
+
 Memories
 --------
 

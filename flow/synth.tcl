@@ -27,8 +27,10 @@ foreach module [tee -q -s result.string select -list-mod *] {
   }
 }
 
-# Map to generic gates with parallel-prefix adders
-synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run :check
+# Map to generic gates with Booth multipliers and Han-Carlson carry chains
+# Kogge-Stone carry chains with the delay-oriented ABC script gave 1.9 times the
+# cells, and plain ripple carries missed the solver's 52-bit accumulate by 3 ns.
+synth -top $top -flatten -booth -noabc -extra-map +/choices/han-carlson.v -run :check
 chformal -remove
 delete t:\$print
 opt -purge
@@ -44,12 +46,12 @@ foreach cell $::env(DONT_USE_CELLS) {
 dfflibmap -liberty $liberty {*}$dont_use
 opt
 
-# Map logic with the delay-oriented script, whose buffers the floorplan removes
+# Map logic to the clock period, whose buffers the floorplan removes
 set constraints [open $output_dir/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $liberty {*}$dont_use \
+abc -liberty $liberty {*}$dont_use \
   -constr $output_dir/abc.constr -D $::env(ABC_CLOCK_PERIOD_PS)
 setundef -zero
 splitnets

@@ -1,7 +1,7 @@
 // Correlation engine
 
 module saic_corr #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

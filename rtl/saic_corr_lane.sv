@@ -1,7 +1,7 @@
 // Correlation lane
 
 module saic_corr_lane #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int LANE = 0,
   localparam int SWEEPS = (91 + LANES - 1) / LANES,
   localparam int SWEEP_BITS = $clog2(SWEEPS)

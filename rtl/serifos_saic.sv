@@ -1,7 +1,7 @@
 // Serifos-SAIC equalizer
 
 module serifos_saic #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // equalizer clock and reset, south edge
   input  logic        clk_eq,

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# run a step, keep its log, count the result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "--- $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    echo "--- $name FAILED in $((SECONDS - start)) s"
+    tail -40 "$out/$name.log"
+  fi
+  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN|SLICE)|FIGURE|burst_cycles" "$out/$name.log" | head -40
+}
+
+# require a verdict line that is not FAIL or ERROR
+signoff_step() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" "$log" && [ $status -eq 0 ]
+}
+
+# check the reference model and the committed vectors
+step model python3 model/check_model.py
+
+# function checks and the layout flow run side by side
+signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,bench,mutants \
+  -j 4 --out build/signoff/ci_function &
+function_job=$!
+step lanes bash scripts/run_lanes.sh
+step flow make place
+step floorplan make check-floorplan
+step slices make check-slices
+step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early build/flow/place/serifos_saic.odb \
+  --out build/signoff/ci_early
+cat "$out/early.run.log" >> "$out/early.log"
+grep -E "^(PASS|FAIL|SIGNOFF)" "$out/early.run.log"
+
+echo "--- function: waiting for lock, design, bench and mutants"
+if wait $function_job; then
+  passed=$((passed + 1))
+  echo "--- function passed"
+else
+  failed=$((failed + 1))
+  echo "--- function FAILED"
+fi
+grep -E "^(PASS|FAIL|SIGNOFF)|note: survivor|figures" "$out/function.log"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
