@@ -36,14 +36,14 @@ to timing repair after the clock tree, which has 0.19 ns to find. If repair
 does not close it, the start value of the sum can be registered a cycle
 earlier in the RTL.
 
-The floorplan check passed::
+The floorplan and slice checks passed on the p3 database::
 
-   synthesized cell area 733346 um2, outline sized on 733400 um2
-   core free  1426507 um2, placed cells   757871 um2, utilization  53.1%
-   west free   752545 um2, placed cells   424958 um2, utilization  56.5%
-   east free   673962 um2, placed cells   332913 um2, utilization  49.4%
-
-(These check figures are from the p2 database on the same outline. p3
-measures 737,100 um2 of cells, and the sized area was raised to match.)
+   synthesized cell area 737100 um2, outline sized on 737100 um2
+   core free  1426507 um2, placed cells   760426 um2, utilization  53.3%
+   west free   752545 um2, placed cells   424256 um2, utilization  56.4%
+   east free   673962 um2, placed cells   336170 um2, utilization  49.9%
+   utilization of synthesized cells 51.7%, target 52%
+   FLOORPLAN CHECK PASSED
+   slice registers checked: 1328, outside their band: 0
 
 Not checked: congestion (no global route yet), hold, the fast corner.
