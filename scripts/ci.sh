@@ -45,6 +45,7 @@ function_job=$!
 step lanes bash scripts/run_lanes.sh
 step flow make place
 step floorplan make check-floorplan
+step xcheck bash scripts/xcheck.sh
 step slices make check-slices
 step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early build/flow/place/serifos_saic.odb \
   --out build/signoff/ci_early
