@@ -70,7 +70,8 @@
       "+test=both_resets +seed=1",
       "+test=both_resets +seed=2",
       "+test=transfer_ring",
-      "+test=transfer_eq"
+      "+test=transfer_eq",
+      "+test=phase_resets"
     ],
     "timescale": "1ns/1ps"
   },

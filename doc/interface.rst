@@ -225,7 +225,9 @@ both                                    as both of the above
 After ``rst_eq_n`` the configuration fetched from the ring is applied at once,
 without a frame strobe (only this first copy bypasses the strobe), and ``smp_ready`` rises only when that copy is in and
 no further copy from the ring is in progress. At the functional clocks this
-takes about 60 ``clk_eq`` cycles from the rise of ``rst_eq_n``. If an update is sampled while a
+takes about 60 ``clk_eq`` cycles from the rise of ``rst_eq_n``. Once it has
+risen after a reset, ``smp_ready`` stays high until the last sample of the
+first burst after the reset is accepted, because the engine is idle then. If an update is sampled while a
 copy to the ``clk_eq`` domain is in progress (for example while the ``clk_eq``
 domain is in reset), it is remembered and copied when the first copy ends, so
 the latest update always arrives. A reset of either domain during a copy can

@@ -85,6 +85,7 @@ module serifos_saic_tb;
   // test vectors
   logic [23:0] burst_samples [BURSTS * SAMPLES];
   logic [7:0]  burst_slot [BURSTS];
+  int          burst_count = BURSTS;
   logic [7:0]  config0 [SLOTS];
   logic [7:0]  config1 [SLOTS];
   logic [23:0] expected0 [BURSTS * WORDS];
@@ -244,6 +245,8 @@ module serifos_saic_tb;
   int          eq_active_edge = 0;
   int          eq_release_edge = 0;
   real         eq_release_time = -FAR;
+  bit          engine_quiet = 1'b1;
+  bit          ready_opened = 1'b0;
 
   // status and its history
   int          status_bursts = 0;
@@ -395,6 +398,7 @@ module serifos_saic_tb;
       queue_alive[q] = '0;
       queue_tail++;
       last_sample_edge[bursts_completed % RECORDS] = eq_edge;
+      engine_quiet = 1'b0;
       completed_start[bursts_completed % RECORDS] = eq_edge + LATENCY;
       completed_file[bursts_completed % RECORDS] = open_file;
       bursts_completed++;
@@ -535,6 +539,13 @@ module serifos_saic_tb;
         checks++;
       end else if (smp_ready !== 1'b0 && smp_ready !== 1'b1) begin
         fail($sformatf("edge %0d: smp_ready is unknown", eq_edge));
+      end else if (engine_quiet && ready_opened && smp_ready !== 1'b1) begin
+        // With no burst in the engine no phase holds the sample memory, so
+        // the queue drains every cycle and ready has no reason to fall.
+        fail($sformatf("edge %0d: smp_ready fell with no burst in the engine since the clk_eq reset",
+                       eq_edge));
+      end else if (engine_quiet && smp_ready === 1'b1) begin
+        ready_opened = 1'b1;
       end
       check_stream();
     end
@@ -604,6 +615,7 @@ module serifos_saic_tb;
   // clk_eq reset pin
   always @(negedge rst_eq_n) begin
     eq_in_reset = 1'b1;
+    ready_opened = 1'b0;
     eq_checks = 1'b1;
     eq_active_edge = NEVER;
     dropped += queue_tail - queue_head + (open_burst ? 1 : 0);
@@ -618,6 +630,7 @@ module serifos_saic_tb;
   always @(posedge rst_eq_n) begin
     if (eq_checks) begin
       eq_in_reset = 1'b0;
+      engine_quiet = 1'b1;
       eq_release_edge = eq_edge;
       eq_release_time = $realtime;
       eq_active_edge = eq_edge + 3;
@@ -1457,6 +1470,87 @@ module serifos_saic_tb;
     finish_run();
   endtask
 
+  // +test=phase_resets, clk_eq reset in the middle of every engine phase
+  // Phases are placed by time after the last sample, from the correlation
+  // length of the default lane count and the measured processing time.
+  localparam int LANES = 6;
+  localparam int WHITEN_CYCLES = 312;
+  localparam int TRELLIS_CYCLES = 345;
+
+  function automatic int correlation_cycles(int positions);
+    int sweeps;
+    int last_lanes;
+    sweeps = (91 + LANES - 1) / LANES;
+    last_lanes = 91 - (sweeps - 1) * LANES;
+    return (sweeps - 1) * (positions + LANES - 5) + positions + last_lanes + 8;
+  endfunction
+
+  task automatic run_phase_resets();
+    string names [5] = '{"correlation", "solve", "whitening", "forward recursion", "backward recursion"};
+    int offsets [16];
+    string labels [16];
+    int processing;
+    int solve_cycles;
+    int start;
+    int length;
+    int points;
+    int file;
+    int last;
+
+    start_up(frame_of(8'h00));
+    file = 0;
+
+    // measure the processing time
+    push_burst(file % burst_count);
+    push_burst((file + 1) % burst_count);
+    file += 2;
+    wait_completed(2);
+    processing = last_sample_edge[1] - last_sample_edge[0];
+    solve_cycles = (processing - correlation_cycles(26) - 2 * correlation_cycles(148)
+             - 3 * (WHITEN_CYCLES + TRELLIS_CYCLES)) / 3;
+    $display("processing time %0d cycles, solve about %0d cycles a pass", processing, solve_cycles);
+
+    // place a reset in the middle of each phase, and at the end of the LLR writes
+    points = 0;
+    start = 1;
+    for (int p = 1; p <= 3; p++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        case (phase)
+          0: length = correlation_cycles(p == 1 ? 26 : 148) + 1;
+          1: length = solve_cycles;
+          2: length = WHITEN_CYCLES;
+          default: length = TRELLIS_CYCLES / 2;
+        endcase
+        offsets[points] = start + length / 2;
+        labels[points] = $sformatf("%s of pass %0d", names[phase], p);
+        points++;
+        start += length;
+      end
+    end
+    offsets[points] = start - 15;
+    labels[points] = "last LLR writes of pass 3";
+    points++;
+
+    // reset each burst in flight, then send the next one at once
+    for (int k = 0; k < points; k++) begin
+      last = last_sample_edge[(bursts_completed - 1) % RECORDS];
+      wait_until_edge(last + offsets[k] - 1);
+      $display("[edge %0d] clk_eq reset %0d cycles after the last sample, in the %s", eq_edge + 1,
+               offsets[k], labels[k]);
+      pulse_eq_reset(eq_reset_length);
+      push_burst(file % burst_count);
+      file++;
+      wait_completed(bursts_completed + 1);
+    end
+
+    // the bursts after the last reset leave bit-exact and on time
+    for (int n = 0; n < 2; n++) begin
+      push_burst(file % burst_count);
+      file++;
+    end
+    finish_run();
+  endtask
+
   // vectors and run selection
   task automatic load_vectors();
     int handle;
@@ -1467,7 +1561,14 @@ module serifos_saic_tb;
     end
     $fclose(handle);
     $readmemh({cases, "/bursts.hex"}, burst_samples);
+    for (int k = 0; k < BURSTS; k++) begin
+      burst_slot[k] = 8'hff;
+    end
     $readmemh({cases, "/burst_slot.hex"}, burst_slot);
+    burst_count = 0;
+    while (burst_count < BURSTS && burst_slot[burst_count] != 8'hff) begin
+      burst_count++;
+    end
     $readmemh({cases, "/config0.hex"}, config0);
     $readmemh({cases, "/config1.hex"}, config1);
     $readmemh({cases, "/expected_llr_cfg0.hex"}, expected0);
@@ -1506,6 +1607,7 @@ module serifos_saic_tb;
       "both_resets":   watchdog_cycles = 200000.0;
       "transfer_ring": watchdog_cycles = 900000.0;
       "transfer_eq":   watchdog_cycles = 900000.0;
+      "phase_resets":  watchdog_cycles = 300000.0;
       default:         watchdog_cycles = 1000.0;
     endcase
     load_vectors();
@@ -1522,6 +1624,7 @@ module serifos_saic_tb;
       "both_resets":   run_both_resets();
       "transfer_ring": run_transfer_ring();
       "transfer_eq":   run_transfer_eq();
+      "phase_resets":  run_phase_resets();
       default: begin
         fail({"unknown test ", test});
         $finish;
