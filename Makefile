@@ -23,7 +23,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci all synth floorplan place check-floorplan check-slices image early clean FORCE
+.PHONY: ci all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -115,10 +115,13 @@ check-slices: $(CHECK_ODB)
 # Layout picture of the placed design
 image: $(FLOW_DIR)/place/$(DESIGN).png
 
-$(FLOW_DIR)/place/$(DESIGN).png: $(PLACE_ODB) flow/image.tcl
-	INPUT=$(PLACE_ODB) OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit -gui flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+$(FLOW_DIR)/place/$(DESIGN).png: $(PLACE_ODB) flow/image.tcl flow/image.py
+	INPUT=$(PLACE_ODB) OUTPUT=$@ $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 	@echo "wrote $@"
+
+# Static IR drop of the placed design, with the chip's straps as feed points
+ir: $(PLACE_ODB)
+	INPUT=$(PLACE_ODB) REPORT_DIR=$(FLOW_DIR)/place/ir $(OPENROAD) -log $(LOG_DIR)/ir.log flow/ir.tcl
 
 # Constraints and taps on the placed database
 early: $(PLACE_ODB)
