@@ -47,3 +47,9 @@ The floorplan and slice checks passed on the p3 database::
    slice registers checked: 1328, outside their band: 0
 
 Not checked: congestion (no global route yet), hold, the fast corner.
+
+The picture ``p3-placed.png`` is from the rebuild of p3 with the Metal5 core
+stripes (commit f6b9899), whose placement and slack are the same: macros in
+grey with their names, logic cells grey, registers blue, fixed slice
+registers red (accumulators under the matrix memory, the ACS array west of
+the metric memories, the metric read and write registers along their pins).
