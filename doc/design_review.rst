@@ -10,69 +10,94 @@ otherwise. The last column names the test or run that covers the case.
 Plan review
 -----------
 
-====  ============================================  ========  =================================  ===============================
-Case  Failing case                                  Severity  Fix                                Covered by
-====  ============================================  ========  =================================  ===============================
-R1    At 11 or 12 lanes a burst takes under         high      Output reads own the LLR           ``scripts/run_lanes.sh``
-      10,240 cycles. Burst k+2 waits until burst             memory's port, and the trellis     (workload at ``LANES`` 6 and
-      k leaves the start-time queue, so its                  writes through an eight-word        12, bit-exact), bench run
-      pass-3 LLR writes fall on burst k+1's 29               queue.                             ``workload`` at 8
-      output reads of the single-port memory.
-R2    A frame strobe inside a burst's processing    high      The slot's configuration is        bench run ``config``
-      applies a new training code between two                copied into a burst context at
-      sweeps of pass 1, so one matrix mixes two              the first sample and carried
-      codes.                                                 through all passes.
-R3    A reset of one side arrives after the other   high      Transfer registers have no reset   bench run ``reset_transfer``
-      side has seen the request but before it                and load only while their
-      captures, so it captures defaults or a                 handshake is idle.
-      mixture of old and new bits.
-R4    Ready leaves a register and the inputs are    medium    ``smp_ready`` counts accepted      bench runs ``workload`` and
-      registered at the pins, so two samples                 samples not yet written and falls  ``fullrate``
-      arrive after the queue fills and one is                while fewer than three entries
-      lost.                                                  are free.
-R5    The first ring shift after a reset is lost,   medium    The specification states the edge  bench runs ``reset_eq`` and
-      because the ring's logic leaves reset some             at which each domain leaves        ``reset_ring``
-      edges after the pin rises and the ring has             reset, and the interface that
-      no ready. ``frame_strobe`` has the same                inputs before it are ignored.
-      hazard.
-R6    Packed hard-decision writes to the sample     medium    The 148 decisions stay in a        bit-exact bench runs over
-      memory collide with the backward                       register of the correlation        passes 2 and 3
-      recursion's reads, 10 times a burst.                   engine.
-R7    The 52% utilization averaged over bands that  medium    The whole trellis and the output   ``scripts/check_floorplan``
-      the logic could not use, leaving the west              stage are placed in the east       (per-region utilization) and
-      region at 63% after synthesis.                         region, and the floorplan check    the placement run record
-                                                             reports each region.
-R8    Hold at the SRAM inputs binds at the slow     medium    The macros are clocked from an     hold at both corners in the
-      corner too (about 1.0 ns on ``A_DIN``),                early branch of the tree, and the  first full sign-off run
-      so a fast-only repair leaves -0.1 ns.                  rest is repaired at both corners.
-R9    The cell ceiling of the limits allows three   medium    Not changed in the limits. The     ``scripts/check_floorplan``,
-      times the planned cells, so it does not                floorplan check fails when the     seen to fail once on an
-      guard the outline.                                     synthesized cell area exceeds the  inflated area
-                                                             area the outline was sized on.
-====  ============================================  ========  =================================  ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 11 or 12 lanes a burst takes under 10,240 cycles. Burst k+2 waits until burst k leaves the start-time queue, so its pass-3 LLR writes fall on burst k+1's 29 output reads of the single-port LLR memory.
+     - high
+     - Output reads own the LLR memory's port, and the trellis writes through an eight-word queue.
+     - ``scripts/run_lanes.sh`` (workload at ``LANES`` 6 and 12, bit-exact), bench run ``workload``
+   * - R2
+     - A frame strobe inside a burst's processing applies a new training code between two sweeps of pass 1, so one matrix mixes two codes.
+     - high
+     - The slot's configuration is copied into a burst context at the first sample and carried through all passes.
+     - bench run ``config``
+   * - R3
+     - A reset of one side arrives after the other side has seen the request but before it captures, so it captures defaults or a mixture of old and new bits.
+     - high
+     - Transfer registers have no reset and load only while their handshake is idle.
+     - bench runs ``transfer_ring`` and ``transfer_eq``
+   * - R4
+     - Ready leaves a register and the inputs are registered at the pins, so two samples arrive after the queue fills and one is lost.
+     - medium
+     - ``smp_ready`` counts accepted samples not yet written and falls while fewer than three entries are free.
+     - bench runs ``workload`` and ``stalls``
+   * - R5
+     - The first ring shift after a reset is lost, because the ring's logic leaves reset some edges after the pin rises and the ring has no ready. ``frame_strobe`` has the same hazard.
+     - medium
+     - The specification states the edge at which each domain leaves reset, and the interface that inputs before it are ignored.
+     - bench runs ``eq_reset`` and ``ring_reset``
+   * - R6
+     - Packed hard-decision writes to the sample memory collide with the backward recursion's reads, 10 times a burst.
+     - medium
+     - The 148 decisions stay in a register of the correlation engine.
+     - bit-exact bench runs over passes 2 and 3
+   * - R7
+     - The 52% utilization averaged over bands that the logic could not use, leaving the west region at 63% after synthesis.
+     - medium
+     - The whole trellis and the output stage are placed in the east region, and the floorplan check reports each region.
+     - ``make check-floorplan`` (per-region utilization), run record p3
+   * - R8
+     - Hold at the SRAM inputs binds at the slow corner too (about 1.0 ns on ``A_DIN``), so a fast-only repair leaves -0.1 ns.
+     - medium
+     - The macros are clocked from an early branch of the tree, and the rest is repaired at both corners.
+     - hold at both corners in the first full sign-off run
+   * - R9
+     - The cell ceiling of the limits allows three times the planned cells, so it does not guard the outline.
+     - medium
+     - Not changed in the limits. The floorplan check fails when the synthesized cell area exceeds the area the outline was sized on.
+     - ``make check-floorplan``, seen to fail once on an inflated area
 
 Second review
 -------------
 
-====  ============================================  ========  =================================  ===============================
-Case  Failing case                                  Severity  Fix                                Covered by
-====  ============================================  ========  =================================  ===============================
-S1    Three bursts are live at once (one waiting    high      The slot tag travels in the        bench run ``workload``
-      for output, one in the engine, one                     start-time queue, the engine       (``llr_slot`` of every burst)
-      arriving), so a context per input bank                 keeps its own copy of the
-      lets the arriving burst overwrite the slot             context, and each input bank has
-      tag of the burst waiting for output.                   its own context.
-S2    After a ``clk_eq`` reset in mid-burst, an     medium    After a reset no burst is open,    bench run ``reset_eq``
-      intake that counts samples joins the rest              and samples are discarded until
-      of the cut burst to the next one.                      ``smp_first``. A ``smp_first``
-                                                             inside a burst drops the open
-                                                             burst and opens a new one.
-S3    An update while a copy to the ``clk_eq``      medium    An update during a copy is         bench run ``reset_transfer``
-      side is in progress (for example during its            remembered and copied next, and
-      reset) is lost, and the ring and the                   after a reset the intake opens
-      equalizer then disagree until the next                 only when no copy is in progress
-      update.                                                or pending.
-S4    A frame strobe in the same cycle as a first   medium    The strobe takes effect first,     bench run ``config``
-      sample gives slot 0 the old configuration              and the new value is passed
-      and the other slots the new one.                       straight to the new context.
-====  ============================================  ========  =================================  ===============================
+These cases came from a second reading of the plan. The design was built
+with the rule in the Fix column from the start, and the bench run in the last
+column checks each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Three bursts are live at once (one waiting for output, one in the engine, one arriving), so a context per input bank lets the arriving burst overwrite the slot tag of the burst waiting for output.
+     - high
+     - The slot tag travels in the start-time queue, the engine keeps its own copy of the context, and the intake holds the arriving burst's context.
+     - bench run ``workload`` (``llr_slot`` of every burst)
+   * - S2
+     - After a ``clk_eq`` reset in mid-burst, an intake that counts samples joins the rest of the cut burst to the next one.
+     - medium
+     - After a reset no burst is open, and samples are discarded until ``smp_first``. A ``smp_first`` inside a burst drops the open burst and opens a new one.
+     - bench runs ``eq_reset`` and ``cuts``
+   * - S3
+     - An update while a copy to the ``clk_eq`` side is in progress (for example during its reset) is lost, and the ring and the equalizer then disagree until the next update.
+     - medium
+     - An update during a copy is remembered and copied next, and after a reset the intake opens only when no copy is in progress or pending.
+     - bench run ``transfer_eq``
+   * - S4
+     - A frame strobe in the same cycle as a first sample gives slot 0 the old configuration and the other slots the new one.
+     - medium
+     - The strobe takes effect first, and the new value is passed straight to the new context.
+     - bench run ``config``

@@ -10,33 +10,33 @@ processing itself is described in the *Serifos-SAIC specification*.
 Ports
 -----
 
-=================  ====  =====  ==========  ====  ==============================
-Port               Dir   Width  Clock       Edge  Function
-=================  ====  =====  ==========  ====  ==============================
-``clk_eq``         in    1                  S     equalizer clock, 117 MHz
-``rst_eq_n``       in    1                  S     equalizer reset, active low
-``smp_valid``      in    1      ``clk_eq``  W     sample offered
-``smp_first``      in    1      ``clk_eq``  W     sample 0 of a burst
-``smp_slot``       in    3      ``clk_eq``  W     slot of the burst (with sample 0)
-``smp_i``          in    12     ``clk_eq``  W     in-phase sample, signed
-``smp_q``          in    12     ``clk_eq``  W     quadrature sample, signed
-``smp_ready``      out   1      ``clk_eq``  W     sample can be accepted
-``frame_strobe``   in    1      ``clk_eq``  W     start of a TDMA frame
-``llr_valid``      out   1      ``clk_eq``  E     LLR beat
-``llr_first``      out   1      ``clk_eq``  E     first beat of a burst
-``llr_slot``       out   3      ``clk_eq``  E     slot of the burst
-``llr_data``       out   24     ``clk_eq``  E     four 6-bit LLRs
-``clk_ring``       in    1                  N     register ring clock, 26 MHz
-``rst_ring_n``     in    1                  N     register ring reset, active low
-``ring_si``        in    1      ``clk_ring``  N   ring serial input
-``ring_shift``     in    1      ``clk_ring``  N   shift the ring by one bit
-``ring_update``    in    1      ``clk_ring``  N   apply the ring's contents
-``ring_so``        out   1      ``clk_ring``  N   ring serial output
-``scan_en``        in    1                  S     scan shift enable
-``scan_mode``      in    1                  S     scan mode
-``scan_in``        in    8      both        S     scan chain inputs
-``scan_out``       out   8      both        S     scan chain outputs
-=================  ====  =====  ==========  ====  ==============================
+=================  ====  =====  ============  ====  ==============================
+Port               Dir   Width  Clock         Edge  Function
+=================  ====  =====  ============  ====  ==============================
+``clk_eq``         in    1                    S     equalizer clock, 117 MHz
+``rst_eq_n``       in    1                    S     equalizer reset, active low
+``smp_valid``      in    1      ``clk_eq``    W     sample offered
+``smp_first``      in    1      ``clk_eq``    W     sample 0 of a burst
+``smp_slot``       in    3      ``clk_eq``    W     slot of the burst (with sample 0)
+``smp_i``          in    12     ``clk_eq``    W     in-phase sample, signed
+``smp_q``          in    12     ``clk_eq``    W     quadrature sample, signed
+``smp_ready``      out   1      ``clk_eq``    W     sample can be accepted
+``frame_strobe``   in    1      ``clk_eq``    W     start of a TDMA frame
+``llr_valid``      out   1      ``clk_eq``    E     LLR beat
+``llr_first``      out   1      ``clk_eq``    E     first beat of a burst
+``llr_slot``       out   3      ``clk_eq``    E     slot of the burst
+``llr_data``       out   24     ``clk_eq``    E     four 6-bit LLRs
+``clk_ring``       in    1                    N     register ring clock, 26 MHz
+``rst_ring_n``     in    1                    N     register ring reset, active low
+``ring_si``        in    1      ``clk_ring``  N     ring serial input
+``ring_shift``     in    1      ``clk_ring``  N     shift the ring by one bit
+``ring_update``    in    1      ``clk_ring``  N     apply the ring's contents
+``ring_so``        out   1      ``clk_ring``  N     ring serial output
+``scan_en``        in    1                    S     scan shift enable
+``scan_mode``      in    1                    S     scan mode
+``scan_in``        in    8      both          S     scan chain inputs
+``scan_out``       out   8      both          S     scan chain outputs
+=================  ====  =====  ============  ====  ==============================
 
 Every input is captured in a register next to its pin and every output
 leaves a register, so no path runs from an input to an output without a
@@ -50,7 +50,7 @@ Sample stream
 -------------
 
 A sample is *accepted* at every rising edge of ``clk_eq`` at which
-``smp_valid`` and ``smp_ready`` are both high. ``smp_i``, ``smp_q``,
+``smp_valid`` and  `smp  eady`                are   both high. ``smp_i``, ``smp_q``,
 ``smp_first`` and ``smp_slot`` are taken at that edge. ``smp_valid`` may be
 high while ``smp_ready`` is low, and the source may then change or withdraw
 the sample. There is no requirement on the source's idle time.
@@ -75,7 +75,7 @@ burst open                              intake finds the next burst boundary
 After a reset of the ``clk_eq`` domain no burst is open, so the rest of a burst
 that was cut by the reset is discarded until the next ``smp_first``.
 
-``smp_ready`` is low during and after a ``clk_eq`` reset until the
+``smp_ready`` is   w du  ng an                after  a ``clk_eq`` reset until the
 configuration has been fetched from the register ring. It is then low in
 these cases:
 

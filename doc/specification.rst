@@ -488,6 +488,19 @@ and clipped to 12 bits. Bursts 3 and 9 are taken at a carrier-to-interference
 ratio of 10 dB and a signal-to-noise ratio of 25 dB, burst 6 at 0 dB and
 15 dB, burst 13 at -3 dB and 20 dB, and all others at 5 dB and 20 dB.
 
+A second set in the same formats is held in ``tests/cases/directed`` and is
+written by ``python3 model/gen_bursts.py --directed --seed 45002 --bursts 8``.
+Its bursts are built as above at carrier-to-interference ratios of 0 to 20 dB
+and signal-to-noise ratios of 5 to 10 dB. A burst is kept only if an output
+word changes when ``abs(d[h]) >> 9`` is reduced by one, ahead of the limit of
+31 in ``mg[h]``, for every negative ``d[h]`` that is an exact multiple of 512,
+for hypothesis 23 in the forward recursion and hypothesis 29 in the backward
+recursion. This fault model stands for a clip that loses its correction at
+those exact multiples, which ordinary bursts seldom reach. Burst ``k`` is sent
+in slot ``k``, and both configurations of that slot carry the burst's training
+sequence code with an ``llr_shift`` at which the change shows. You can load
+the set into the testbench with ``+cases=tests/cases/directed``.
+
 Unit vectors
 ~~~~~~~~~~~~
 
