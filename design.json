@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls +seed=2 +cases=tests/cases/directed",
       "+test=cuts",
       "+test=config",
       "+test=eq_reset",

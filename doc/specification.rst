@@ -495,11 +495,14 @@ and signal-to-noise ratios of 5 to 10 dB. A burst is kept only if an output
 word changes when ``abs(d[h]) >> 9`` is reduced by one, ahead of the limit of
 31 in ``mg[h]``, for every negative ``d[h]`` that is an exact multiple of 512,
 for hypothesis 23 in the forward recursion and hypothesis 29 in the backward
-recursion. This fault model stands for a clip that loses its correction at
-those exact multiples, which ordinary bursts seldom reach. Burst ``k`` is sent
-in slot ``k``, and both configurations of that slot carry the burst's training
-sequence code with an ``llr_shift`` at which the change shows. You can load
-the set into the testbench with ``+cases=tests/cases/directed``.
+recursion. Under this change the raw LLR of symbol ``n`` is formed from
+``alpha_n[s] + beta_n[s]`` over the odd and the even states, as the trellis
+forms it, which equals the LLR step for exact metrics. The fault model stands
+for a clip that loses its correction at those exact multiples, which ordinary
+bursts seldom reach. Burst ``k`` is sent in slot ``k``, and both
+configurations of that slot carry the burst's training sequence code with an
+``llr_shift`` at which the change shows. You can load the set into the
+testbench with ``+cases=tests/cases/directed``.
 
 Unit vectors
 ~~~~~~~~~~~~

@@ -2,7 +2,9 @@
 # Serifos-SAIC synthetic bursts
 
 import argparse
+import contextlib
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -199,6 +201,146 @@ def bit_errors(burst, decisions):
     return sum(a != b for a, b in zip(sent, decisions))
 
 
+# Fault model of the branch-metric unit
+
+# The mirror output of table label 8 in the trellis serves hypothesis 23 in the
+# forward recursion and hypothesis 29 in the backward one, because the backward
+# table is built from the taps in reverse order.
+FAULT_HYPOTHESES = {"forward": 23, "backward": 29}
+
+# Candidate conditions (CIR, SNR in dB) for the directed search
+DIRECTED_CONDITIONS = [(0, 5), (0, 10), (5, 8), (20, 6)]
+DIRECTED_BURSTS = 8
+DIRECTED_CANDIDATES = 5000
+
+
+@contextlib.contextmanager
+def fault_branch_metrics(hypothesis):
+    # Drop the +1 that the clip adds for a negative error with its lower nine
+    # bits zero, so mg = abs(d) / 512 - 1 instead of abs(d) / 512 at those d.
+    exact = model.branch_metrics
+
+    def faulty(y_n, table, known):
+        metrics = exact(y_n, table, known)
+        d = 4 * y_n - table[hypothesis]
+        if d < 0 and d % 512 == 0 and metrics[hypothesis] != model.KNOWN_MISMATCH:
+            metrics[hypothesis] = min((-d >> 9) - 1, 31) ** 2
+        return metrics
+
+    model.branch_metrics = faulty
+    try:
+        yield
+    finally:
+        model.branch_metrics = exact
+
+
+def fault_raw(xi, xq, tsc):
+    raw = None
+    for pass_number in (1, 2, 3):
+        symbols = model.pass_symbols(tsc, raw)
+        taps = model.solve(model.correlate(xi, xq, symbols, pass_number))["taps"]
+        y = model.whiten(xi, xq, taps)
+        with fault_branch_metrics(FAULT_HYPOTHESES["forward"]):
+            alpha = model.forward(y, taps, tsc)
+        with fault_branch_metrics(FAULT_HYPOTHESES["backward"]):
+            beta = model.backward(y, taps, tsc, alpha)["beta"]
+
+        # Form raw[n] from alpha[n] + beta[n] as the trellis does. With exact
+        # metrics this equals the model's sum over hypotheses, but under the
+        # fault it takes the forward metric of step n, not the backward one.
+        raw = [None] * model.BURST_LENGTH
+        for n in range(3, model.BURST_LENGTH):
+            total = [model.wrap16(alpha[n][s] + beta[n][s]) for s in range(model.STATES)]
+            raw[n] = model.signed(model.min16(total[1::2]) - model.min16(total[0::2]), 16)
+    return raw
+
+
+def fault_sites(result, tsc):
+    sites = []
+    for entry in result["passes"]:
+        table = model.branch_table(entry["taps"][8:13])
+        for direction, hypothesis in FAULT_HYPOTHESES.items():
+            for n in range(3, model.BURST_LENGTH):
+                d = 4 * entry["y"][n] - table[hypothesis]
+                known = model.known_bit(n, tsc)
+                if known not in (None, model.bit(hypothesis, 0)):
+                    continue
+                if d < 0 and d % 512 == 0 and -d < 32 * 512:
+                    sites.append((entry["pass"], direction, n, -d >> 9))
+    return sites
+
+
+def llr_words(raw, shift):
+    return model.pack_llr_words([model.llr6(raw[n], shift) for n in model.DATA_SYMBOLS])
+
+
+# Directed bursts
+
+_pulse = None
+
+
+def directed_candidate(task):
+    global _pulse
+    seed, index = task
+    if _pulse is None:
+        _pulse = laurent_c0()
+    rng = random.Random("%d/%d" % (seed, index))
+    tsc = rng.randrange(8)
+    cir_db, snr_db = rng.choice(DIRECTED_CONDITIONS)
+    burst = make_burst(rng, _pulse, tsc, cir_db, snr_db)
+    burst["candidate"] = index
+
+    # Run the fault model only where the exact model meets a fault site
+    result = model.process_burst(burst["xi"], burst["xq"], tsc, 0)
+    sites = fault_sites(result, tsc)
+    if not sites:
+        return None
+    exact = result["passes"][-1]["raw"]
+    faulty = fault_raw(burst["xi"], burst["xq"], tsc)
+    differences = {}
+    for shift in range(4):
+        count = sum(a != b for a, b in zip(llr_words(exact, shift), llr_words(faulty, shift)))
+        if count:
+            differences[shift] = count
+    if not differences:
+        return None
+    burst["sites"] = sites
+    burst["differences"] = differences
+    return burst
+
+
+def search_directed(seed, wanted, limit, jobs):
+    found = []
+    tasks = [(seed, index) for index in range(limit)]
+    with multiprocessing.Pool(jobs) as pool:
+        for index, burst in enumerate(pool.imap(directed_candidate, tasks, chunksize=8)):
+            if (index + 1) % 250 == 0:
+                print("%d candidates, %d kept" % (index + 1, len(found)), flush=True)
+            if burst is None:
+                continue
+            print("candidate %d kept: tsc %d CIR %d dB SNR %d dB, fault sites %s, "
+                  "words changed per llr_shift %s" % (
+                      index, burst["tsc"], burst["cir"], burst["snr"],
+                      burst["sites"], burst["differences"]), flush=True)
+            found.append(burst)
+            if len(found) == wanted:
+                pool.terminate()
+                break
+    return found
+
+
+def directed_configs(bursts):
+    # Give each burst its own slot, set to its TSC and to shifts that show the fault
+    config0 = [(slot, 2) for slot in range(SLOTS)]
+    config1 = list(config0)
+    for slot, burst in enumerate(bursts):
+        burst["slot"] = slot
+        shifts = sorted(burst["differences"])
+        config0[slot] = (burst["tsc"], shifts[0])
+        config1[slot] = (burst["tsc"], shifts[-1])
+    return config0, config1
+
+
 # Output files
 
 def write_hex(path, title, values, digits):
@@ -208,7 +350,7 @@ def write_hex(path, title, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def test_set_files(bursts):
+def test_set_files(bursts, config0=CONFIG0, config1=CONFIG1):
     samples = []
     for burst in bursts:
         samples += [((q & 0xFFF) << 12) | (i & 0xFFF)
@@ -216,18 +358,55 @@ def test_set_files(bursts):
     return {
         "bursts.hex": (samples, 6),
         "burst_slot.hex": ([burst["slot"] for burst in bursts], 1),
-        "config0.hex": (config_words(CONFIG0), 2),
-        "config1.hex": (config_words(CONFIG1), 2),
-        "expected_llr_cfg0.hex": (expected_words(bursts, CONFIG0), 6),
-        "expected_llr_cfg1.hex": (expected_words(bursts, CONFIG1), 6),
+        "config0.hex": (config_words(config0), 2),
+        "config1.hex": (config_words(config1), 2),
+        "expected_llr_cfg0.hex": (expected_words(bursts, config0), 6),
+        "expected_llr_cfg1.hex": (expected_words(bursts, config1), 6),
     }
+
+
+def write_test_set(directory, title, files):
+    os.makedirs(directory, exist_ok=True)
+    for name, (values, digits) in files.items():
+        write_hex(os.path.join(directory, name), title, values, digits)
+        print("wrote %s (%d words)" % (os.path.join(directory, name), len(values)))
+
+
+def main_directed(arguments):
+    out = arguments.out or "tests/cases/directed"
+    print("searching up to %d candidates for %d bursts that expose the fault model, seed %d" % (
+        arguments.candidates, arguments.bursts, arguments.seed))
+    bursts = search_directed(arguments.seed, arguments.bursts, arguments.candidates,
+                             arguments.jobs)
+    if not bursts:
+        sys.exit("no candidate changes an LLR word under the fault model")
+    if len(bursts) < arguments.bursts:
+        print("only %d bursts found" % len(bursts))
+    config0, config1 = directed_configs(bursts)
+    for burst in bursts:
+        print("slot %d: candidate %d, config0 %s, config1 %s" % (
+            burst["slot"], burst["candidate"], config0[burst["slot"]], config1[burst["slot"]]))
+
+    title = ("generated by model/gen_bursts.py, run from the repository root as "
+             "python3 model/gen_bursts.py --directed --seed %d --bursts %d" % (
+                 arguments.seed, arguments.bursts))
+    write_test_set(out, title, test_set_files(bursts, config0, config1))
 
 
 def main():
     parser = argparse.ArgumentParser(prog="gen_bursts.py")
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--out", help="default tests/cases, or tests/cases/directed")
+    parser.add_argument("--directed", action="store_true",
+                        help="search for bursts that expose the branch-metric fault model")
+    parser.add_argument("--bursts", type=int, default=DIRECTED_BURSTS, choices=range(1, SLOTS + 1))
+    parser.add_argument("--candidates", type=int, default=DIRECTED_CANDIDATES)
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+
+    if arguments.directed:
+        main_directed(arguments)
+        return
 
     print("generating %d bursts, seed %d" % (len(BURST_CONDITIONS), arguments.seed))
     bursts = make_test_set(arguments.seed)
@@ -244,10 +423,7 @@ def main():
 
     title = ("generated by model/gen_bursts.py, run from the repository root as "
              "python3 model/gen_bursts.py --seed %d" % arguments.seed)
-    os.makedirs(arguments.out, exist_ok=True)
-    for name, (values, digits) in test_set_files(bursts).items():
-        write_hex(os.path.join(arguments.out, name), title, values, digits)
-        print("wrote %s (%d words)" % (os.path.join(arguments.out, name), len(values)))
+    write_test_set(arguments.out or "tests/cases", title, test_set_files(bursts))
 
 
 if __name__ == "__main__":

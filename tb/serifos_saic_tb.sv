@@ -1049,7 +1049,7 @@ module serifos_saic_tb;
     source_idle_percent = 25;
     source_withdraw = 1'b1;
     for (int n = 0; n < 10; n++) begin
-      push_burst(random_below(BURSTS));
+      push_burst(random_below(burst_count));
       if (random_below(3) == 0) begin
         wait_source_empty();
         repeat (random_below(3000)) @(negedge clk_eq);
