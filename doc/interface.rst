@@ -80,8 +80,10 @@ configuration has been fetched from the register ring. It is then low in
 these cases:
 
 * The intake's eight-entry sample queue has fewer than three free entries.
-  The queue waits whenever an engine phase holds the sample memory (for up to
-  about 300 cycles during whitening), so the source sees back-pressure then.
+  The queue waits whenever an engine phase holds the sample memory, so the
+  source sees back-pressure then. Every engine phase leaves the memory free
+  at least once in 160 cycles, so for this reason alone ``smp_ready`` is never
+  low for more than 160 consecutive cycles.
 * The sample that could be accepted next is the 148th of the open burst, and
   either the engine is still processing the previous burst or two bursts are
   already waiting for output. The last sample of a burst is therefore accepted
