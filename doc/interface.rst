@@ -50,7 +50,7 @@ Sample stream
 -------------
 
 A sample is *accepted* at every rising edge of ``clk_eq`` at which
-``smp_valid`` and  `smp  eady`                are   both high. ``smp_i``, ``smp_q``,
+``smp_valid`` and ``smp_ready`` are both high. ``smp_i``, ``smp_q``,
 ``smp_first`` and ``smp_slot`` are taken at that edge. ``smp_valid`` may be
 high while ``smp_ready`` is low, and the source may then change or withdraw
 the sample. There is no requirement on the source's idle time.
@@ -75,15 +75,17 @@ burst open                              intake finds the next burst boundary
 After a reset of the ``clk_eq`` domain no burst is open, so the rest of a burst
 that was cut by the reset is discarded until the next ``smp_first``.
 
-``smp_ready`` is   w du  ng an                after  a ``clk_eq`` reset until the
+``smp_ready`` is low during and after a ``clk_eq`` reset until the
 configuration has been fetched from the register ring. It is then low in
 these cases:
 
 * The intake's eight-entry sample queue has fewer than three free entries.
   The queue waits whenever an engine phase holds the sample memory, so the
-  source sees back-pressure then. Every engine phase leaves the memory free
-  at least once in 160 cycles, so for this reason alone ``smp_ready`` is never
-  low for more than 160 consecutive cycles.
+  source sees back-pressure then. The queue reopens after three free cycles
+  of the memory, and the engine phases give them within 300 cycles (the
+  correlation sweeps of passes 2 and 3 and the whitening filter are the
+  longest), so for this reason alone ``smp_ready`` is never low for more than
+  300 consecutive cycles.
 * The sample that could be accepted next is the 148th of the open burst, and
   either the engine is still processing the previous burst or two bursts are
   already waiting for output. The last sample of a burst is therefore accepted

@@ -248,6 +248,13 @@ module serifos_saic_tb;
   bit          engine_quiet = 1'b1;
   bit          ready_opened = 1'b0;
 
+  // back-pressure stalls at the sample port
+  localparam int STALL_LIMIT = 300;
+  localparam int RESET_SETTLE = 200;
+  int          stall_length = 0;
+  int          stall_from = 0;
+  int          longest_stall = 0;
+
   // status and its history
   int          status_bursts = 0;
   bit          status_cut = 1'b0;
@@ -515,6 +522,33 @@ module serifos_saic_tb;
     strobes_applied++;
   endfunction
 
+  // Count a stall only while a sample is offered that is not the 148th of the
+  // open burst and no clk_eq reset or fetch is recent, because only the sample
+  // queue may then hold smp_ready low. A 148th is excluded whatever its
+  // smp_first, as the block cannot see the sample before it decides on ready.
+  function automatic void check_stall();
+    bit counted;
+    counted = smp_valid === 1'b1 && smp_ready === 1'b0
+              && !(open_burst && open_count == SAMPLES - 1)
+              && !eq_in_reset && !fetch_due && eq_edge > eq_release_edge + RESET_SETTLE;
+    if (!counted) begin
+      stall_length = 0;
+      return;
+    end
+    if (stall_length == 0) begin
+      stall_from = eq_edge;
+    end
+    stall_length++;
+    if (stall_length > longest_stall) begin
+      longest_stall = stall_length;
+    end
+    if (stall_length == STALL_LIMIT + 1) begin
+      fail($sformatf("edge %0d: smp_ready low for more than %0d cycles since edge %0d with a sample offered that is not the last of a burst",
+                     eq_edge, STALL_LIMIT, stall_from));
+    end
+    checks++;
+  endfunction
+
   function automatic void eq_step();
     bit acting;
 
@@ -547,6 +581,7 @@ module serifos_saic_tb;
       end else if (engine_quiet && smp_ready === 1'b1) begin
         ready_opened = 1'b1;
       end
+      check_stall();
       check_stream();
     end
 
@@ -1015,6 +1050,8 @@ module serifos_saic_tb;
     end
     $display("%0d checks, %0d beats, %0d bursts sent, %0d dropped, %0d cut, %0d orphan samples, %0d strobes applied",
              checks, beats_checked, bursts_sent, dropped, cuts, orphans, strobes_applied);
+    $display("longest smp_ready stall %0d cycles with a sample offered (limit %0d)", longest_stall,
+             STALL_LIMIT);
     if (errors == 0 && checks > 0 && beats_checked > 0) begin
       $display("BENCH PASS");
     end else if (errors == 0) begin
@@ -1029,14 +1066,64 @@ module serifos_saic_tb;
     return (last_sample_edge[last] - last_sample_edge[first] + (last - first) / 2) / (last - first);
   endfunction
 
+  // engine phase placement
+  // Phases are placed by time after the last sample, from the correlation
+  // length of the default lane count and the measured processing time.
+  localparam int LANES = 6;
+  localparam int WHITEN_CYCLES = 312;
+  localparam int TRELLIS_CYCLES = 345;
+
+  function automatic int correlation_cycles(int positions);
+    int sweeps;
+    int last_lanes;
+    sweeps = (91 + LANES - 1) / LANES;
+    last_lanes = 91 - (sweeps - 1) * LANES;
+    return (sweeps - 1) * (positions + LANES - 5) + positions + last_lanes + 8;
+  endfunction
+
+  function automatic int solve_estimate(int processing);
+    return (processing - correlation_cycles(26) - 2 * correlation_cycles(148)
+            - 3 * (WHITEN_CYCLES + TRELLIS_CYCLES)) / 3;
+  endfunction
+
+  function automatic int whitening_start(int pass, int solve_cycles);
+    int start;
+    start = 1 + correlation_cycles(26) + 1 + solve_cycles;
+    for (int p = 2; p <= pass; p++) begin
+      start += WHITEN_CYCLES + TRELLIS_CYCLES + correlation_cycles(148) + 1 + solve_cycles;
+    end
+    return start;
+  endfunction
+
   // +test=workload, sustained throughput
   task automatic run_workload();
+    int processing;
+    int solve_cycles;
+    int last;
+    int file;
+
     start_up(frame_of(8'h00));
     for (int b = 0; b < BURSTS; b++) begin
       push_burst(b);
     end
     wait_drained();
-    $display("FIGURE burst_cycles %0d", measured_burst_cycles(0, BURSTS - 1));
+    processing = measured_burst_cycles(0, BURSTS - 1);
+    $display("FIGURE burst_cycles %0d", processing);
+
+    // offer a whole burst while whitening holds the sample memory
+    // The source stays busy through the phase, so the queue fills and every
+    // back-pressure stall of the whitening filter shows at smp_ready.
+    solve_cycles = solve_estimate(processing);
+    file = 3;
+    push_burst(file);
+    for (int pass = 1; pass <= 3; pass++) begin
+      wait_completed(bursts_completed + 1);
+      last = last_sample_edge[(bursts_completed - 1) % RECORDS];
+      wait_until_edge(last + whitening_start(pass, solve_cycles) + 8);
+      $display("[edge %0d] burst offered in the whitening of pass %0d", eq_edge, pass);
+      file = (file + 5) % burst_count;
+      push_burst(file);
+    end
     finish_run();
   endtask
 
@@ -1471,20 +1558,6 @@ module serifos_saic_tb;
   endtask
 
   // +test=phase_resets, clk_eq reset in the middle of every engine phase
-  // Phases are placed by time after the last sample, from the correlation
-  // length of the default lane count and the measured processing time.
-  localparam int LANES = 6;
-  localparam int WHITEN_CYCLES = 312;
-  localparam int TRELLIS_CYCLES = 345;
-
-  function automatic int correlation_cycles(int positions);
-    int sweeps;
-    int last_lanes;
-    sweeps = (91 + LANES - 1) / LANES;
-    last_lanes = 91 - (sweeps - 1) * LANES;
-    return (sweeps - 1) * (positions + LANES - 5) + positions + last_lanes + 8;
-  endfunction
-
   task automatic run_phase_resets();
     string names [5] = '{"correlation", "solve", "whitening", "forward recursion", "backward recursion"};
     int offsets [16];
@@ -1506,8 +1579,7 @@ module serifos_saic_tb;
     file += 2;
     wait_completed(2);
     processing = last_sample_edge[1] - last_sample_edge[0];
-    solve_cycles = (processing - correlation_cycles(26) - 2 * correlation_cycles(148)
-             - 3 * (WHITEN_CYCLES + TRELLIS_CYCLES)) / 3;
+    solve_cycles = solve_estimate(processing);
     $display("processing time %0d cycles, solve about %0d cycles a pass", processing, solve_cycles);
 
     // place a reset in the middle of each phase, and at the end of the LLR writes
