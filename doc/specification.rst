@@ -424,6 +424,82 @@ Clock gates are the kit's latch-based gate with test enable
 group with a common enable: the correlation lanes, the solver datapath, the
 whitening pipeline, and the trellis's table and LLR pipeline.
 
+Units
+-----
+
+===================  ==============================================  ======
+Module               Function                                        Cells
+===================  ==============================================  ======
+``saic_trellis``     branch-metric table and units (``saic_bm``),    14,817
+                     16 ACS units (``saic_acs``), LLR unit
+                     (``saic_llr``), LLR write queue
+``saic_corr``        regressor window, training sequence table       8,375
+                     (``saic_corr_tsc``), ``LANES`` lanes
+                     (``saic_corr_lane``), sweep control
+``saic_solver``      sequencer, Booth multiplier datapath,           6,335
+                     iterative divider
+``saic_whiten``      8-tap two-branch filter on four time-shared     5,318
+                     multipliers
+``saic_intake``      pin registers, sample queue, burst framing      1,074
+``saic_ring``        register ring and both crossings                595
+``saic_llr_out``     start-time queue, beats, LLR memory port        304
+``saic_sched``       pass sequencing and memory ports                247
+===================  ==============================================  ======
+
+Cell counts are logic cells without synthesis buffers at ``LANES`` = 6, from
+run p3. Every SRAM, clock gate, synchronizer and reset synchronizer is
+instantiated through its wrapper (``saic_sram``, ``saic_clock_gate``,
+``saic_sync``, ``saic_reset_sync``), so each kind of cell stands in one place.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle with its long side east-west, so that samples enter
+on the west edge and LLRs leave on the east edge. The outline is derived from
+the measured standard-cell area at the planned 52% utilization, where
+utilization is the synthesized cell area (scan flops in, synthesis buffers
+out) over the core area less the macros and their 30 um halos.
+
+===================================  ============================
+Quantity                             Value
+===================================  ============================
+standard-cell area at floorplan      737,100 um2 (run p3)
+free area needed at 52%              1,417,500 um2
+free area of the core                1,426,507 um2
+core                                 2,102.40 x 1,050.84 um
+die                                  2,122.56 x 1,073.52 um
+===================================  ============================
+
+The north row holds the sample and matrix memories from the west, pins facing
+south, with the ring pins in the gap east of them. The tap and LLR memories
+stand in the south-west corner, pins facing north. The four metric memories
+form a column at the east edge: ``u_metric_ram0`` (R0) at the top,
+``u_metric_ram2`` (MX) and ``u_metric_ram3`` (R0) back to back at mid height,
+and ``u_metric_ram1`` (MX) at the bottom, so that each memory's pins face one
+of two bands between them. A 300 um column west of the metric memories holds
+the ACS array, and the east region from x = 998 um holds the trellis and the
+output stage. Macros are R0 or MX only, so their Metal4 supply pins stay
+vertical and cross the Metal5 stripes.
+
+Bit-ordered slices are placed and fixed before global placement: the 16 by 16
+path-metric registers and the branch-metric registers in the ACS column, the
+metric write and read registers along each metric memory's pins, and the
+``LANES`` by 40 accumulators under the matrix memory.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+horizontal stripes (2.2 um at a pitch of eight rows, 30.24 um) over the core
+and the macros, and TopMetal1 vertical stripes (2.2 um, 75.6 um pitch per
+net), which are the block's supply pins. The Metal5 pitch is below the 38.8 um
+height of the SRAMs' Metal4 supply pins, so every pin is crossed. Static IR
+drop is analysed with feed points where the chip's TopMetal2 straps, assumed
+every 150 um, cross the TopMetal1 stripes, and this one level carries the whole
+3% of the supply.
+
+``clk_eq`` enters on the south edge and ``clk_ring`` on the north edge. The
+clock tree respects the kit's fanout limit of 8, and the SRAM clock pins hang
+on an early branch so that the macros lead their registers, which widens the
+read window and eases hold at the SRAM inputs.
+
 Test vectors
 ------------
 
