@@ -15,8 +15,14 @@ FLOORPLAN_ODB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 MACROS_ODB := $(FLOW_DIR)/macros/$(DESIGN).odb
 GRID_ODB := $(FLOW_DIR)/grid/$(DESIGN).odb
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN).odb
+SCAN_ODB := $(FLOW_DIR)/scan/$(DESIGN).odb
+CTS_ODB := $(FLOW_DIR)/cts/$(DESIGN).odb
+ROUTE_ODB := $(FLOW_DIR)/route/$(DESIGN).odb
+FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN).odb
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 
 export DESIGN THREADS TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS PLATFORM_DIR
+export FAST_LIB MACRO_FAST_LIBS
 export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
@@ -100,6 +106,76 @@ $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha256
 
 place: $(PLACE_ODB)
 
+# Scan chains stitched by location
+$(FLOW_DIR)/scan/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call hash_inputs,$(PLACE_ODB) flow/setup.tcl flow/scan.tcl $(SDC_FUNC),)
+
+$(SCAN_ODB): $(FLOW_DIR)/scan/inputs.sha256
+	INPUT=$(PLACE_ODB) OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl > $(LOG_DIR)/scan.out 2>&1
+	@grep -E "^(scan|saved|worst)" $(LOG_DIR)/scan.log
+
+scan: $(SCAN_ODB)
+
+# Clock tree, then setup and hold repair at both corners
+CTS_SETTINGS := CLUSTER=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER) DISTANCE=$(CTS_BUFFER_DISTANCE) \
+  MACRO=$(CTS_MACRO_LEAD),$(CTS_MACRO_BUFFER) GATE=$(CTS_GATE_BUFFER) REPAIR=$(CTS_REPAIR_TNS),$(CTS_REPAIR_PASSES),$(HOLD_MARGIN)
+
+$(FLOW_DIR)/cts/inputs.sha256: $(SCAN_ODB) FORCE
+	$(call hash_inputs,$(SCAN_ODB) flow/setup.tcl flow/corners.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+
+$(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha256
+	CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) \
+	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_GATE_BUFFER=$(CTS_GATE_BUFFER) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) \
+	  CTS_REPAIR_PASSES=$(CTS_REPAIR_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) INPUT=$(SCAN_ODB) OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl > $(LOG_DIR)/cts.out 2>&1
+	@grep -E "^(cts|saved)" $(LOG_DIR)/cts.log
+
+cts: $(CTS_ODB)
+
+# Global route, antenna repair, fill and detailed route
+ROUTE_SETTINGS := LAYERS=$(SIGNAL_LAYERS),$(CLOCK_LAYERS) TRACKS=$(TRACK_PITCHES) ADJUST=$(ROUTE_ADJUSTMENTS) \
+  REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL) FILL=$(FILL_CELLS)
+
+$(FLOW_DIR)/route/inputs.sha256: $(CTS_ODB) FORCE
+	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+
+$(ROUTE_ODB): $(FLOW_DIR)/route/inputs.sha256
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) TRACK_PITCHES="$(TRACK_PITCHES)" \
+	  ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_REPAIR_TNS=$(ROUTE_REPAIR_TNS) \
+	  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(CTS_ODB) OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > $(LOG_DIR)/route.out 2>&1
+	@grep -E "^(global route|antenna repair|saved)|Total wire length =|Number of violations =" $(LOG_DIR)/route.log | tail -10
+
+route: $(ROUTE_ODB)
+
+# Final database, netlist, parasitics and layout
+$(FLOW_DIR)/final/inputs.sha256: $(ROUTE_ODB) FORCE
+	$(call hash_inputs,$(ROUTE_ODB) flow/setup.tcl flow/corners.tcl flow/final.tcl $(SDC_FUNC),FILL=$(FILL_CELLS))
+
+$(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha256
+	FILL_CELLS="$(FILL_CELLS)" INPUT=$(ROUTE_ODB) OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOG_DIR)/final.log flow/final.tcl > $(LOG_DIR)/final.out 2>&1
+	@grep -E "^(final|saved)" $(LOG_DIR)/final.log
+
+# Stream the layout from the DEF
+# KLayout finds the LEF files relative to the DEF's folder, so the technology file is written there.
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(@D))/$(DESIGN).def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1
+	@grep -E "ERROR|orphan|matching" $(LOG_DIR)/gds.log
+	@echo "wrote $@"
+
+final: $(FINAL_GDS)
+
 # Floorplan and slice checks on the placed design
 CHECK_ODB ?= $(PLACE_ODB)
 
@@ -129,7 +205,7 @@ early: $(PLACE_ODB)
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
-	  $(FLOW_DIR)/place $(LOG_DIR)
+	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(LOG_DIR)
 
 # Checks of every landing: model, bench and mutants, lane counts, flow through placement
 ci:

@@ -13,6 +13,8 @@ MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
   RM_IHPSG13_1P_256x16_c2_bm_bist
 MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Threads, fixed so that runs repeat exactly
 THREADS := 8
@@ -45,3 +47,25 @@ PIN_LAYER_VERTICAL := Metal2
 # Placement
 PLACE_DENSITY := 0.62
 SIGNAL_LAYERS := Metal2-Metal5
+
+# Clock tree: leaves of 8 at most for the kit's fanout limit, SRAMs ahead of the registers in ns
+CTS_CLUSTER_SIZE := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUFFER_DISTANCE := 100
+CTS_MACRO_LEAD := 0.8
+CTS_MACRO_BUFFER := sg13g2_buf_8
+CTS_GATE_BUFFER := sg13g2_buf_16
+
+# Repair after the tree: share of failing endpoints, passes, and hold margin in ns
+CTS_REPAIR_TNS := 20
+CTS_REPAIR_PASSES := 10
+HOLD_MARGIN := 0.05
+
+# Routing: tracks on the cells' grid in um, and capacity taken off each layer in global routing
+TRACK_PITCHES := 0.48 0.42
+CLOCK_LAYERS := Metal4-Metal5
+ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_REPAIR_TNS := 20
+ROUTE_REPAIR_PASSES := 10
+ANTENNA_CELL := sg13g2_antennanp
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

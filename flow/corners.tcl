@@ -1,0 +1,58 @@
+# Slow and fast corners for the stages after placement
+source flow/setup.tcl
+
+# Load a database with both corners' views and the functional constraints
+proc load_corners {odb {tree_built 1}} {
+  set ::clock_tree_built $tree_built
+  define_corners slow fast
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach corner {slow fast} variable {SLOW FAST} {
+    read_liberty -corner $corner $::env(${variable}_LIB)
+    foreach lib $::env(MACRO_${variable}_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $odb
+  read_sdc $::env(SDC_FUNC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Report worst slack and total negative slack at each corner
+proc report_corners {stage} {
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+    set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+    set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
+    puts [format "%s: %s corner, worst setup %.3f ns, setup TNS %.2f ns, worst hold %.3f ns" \
+      $stage $corner [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}]]
+  }
+}
+
+# Read the constraints again once the tree is built
+# OpenSTA crashes when set_load reaches a supply port after the timing graph exists, so supply ports are dropped from set_load here.
+proc read_sdc_on_tree {sdc} {
+  rename ::set_load ::set_load_on_ports
+  proc ::set_load {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[sta::port_direction $port] in {input output bidirect}} {
+        lappend ports $port
+      }
+    }
+    ::set_load_on_ports {*}[lrange $args 0 end-1] $ports
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  rename ::set_load {}
+  rename ::set_load_on_ports ::set_load
+}
+
+# Center of an instance in database units
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

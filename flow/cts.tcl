@@ -1,0 +1,157 @@
+# Clock tree of serifos_saic
+source flow/corners.tcl
+load_corners $::env(INPUT) 0
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the net
+# The tree builder would balance them with the registers, and the macros must lead instead.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm A_CLK]
+    lappend srams [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
+# Build the register tree
+# The kit's cells allow a fanout of 8, clock buffers included, so leaves are clustered by 8 at most.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets
+
+# Buffer every clock gate's output right beside the gate
+# The builder leaves the gate to drive its subtree's root across the block, and the kit's gate is too weak for that wire.
+set gate_buffer [[ord::get_db] findMaster $::env(CTS_GATE_BUFFER)]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gate_output [$gate findITerm GCLK]
+  set tree_net [$gate_output getNet]
+  set name [string map {. _} [$gate getName]]
+  set buffer [odb::dbInst_create $block $gate_buffer ${name}_output_buffer]
+  set net [odb::dbNet_create $block ${name}_output]
+  $net setSigType CLOCK
+  $gate_output disconnect
+  $gate_output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tree_net
+  set gate_box [$gate getBBox]
+  $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival clk_eq slow]
+puts [format "cts: %d clock buffers, mean register arrival %.3f ns at the slow corner" \
+  [llength [get_cells clkbuf_*]] $register_arrival]
+
+# Hang each SRAM on the nearest branch that arrives early enough
+# A branch is taken where its driver leads the mean register arrival by the lead and still drives fewer than 8 pins.
+proc rise_arrival {pin_name} {
+  set pin [sta::find_pin $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk_eq slow]} {
+    return {}
+  }
+  return [expr {[dict get $times clk_eq slow] * 1e9}]
+}
+set latest [expr {$register_arrival - $::env(CTS_MACRO_LEAD)}]
+proc ungated_branches {net} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match clkbuf_* [$buffer getName]]} {
+      continue
+    }
+    foreach output [$buffer getITerms] {
+      if {[$output isOutputSignal]} {
+        set arrival [rise_arrival [$buffer getName]/[[$output getMTerm] getName]]
+        lappend branches [list $buffer [$output getNet] $arrival] {*}[ungated_branches [$output getNet]]
+      }
+    }
+  }
+  return $branches
+}
+foreach entry $srams {
+  lassign $entry sram clock_net
+  lassign [center $sram] x y
+  set best {}
+  set best_score {}
+  foreach branch [ungated_branches $clock_net] {
+    lassign $branch buffer net arrival
+    if {$arrival eq {} || $arrival > $latest || [llength [$net getITerms]] >= 8} {
+      continue
+    }
+    lassign [center $buffer] bx by
+    set score [expr {[ord::dbu_to_microns [expr {abs($bx - $x) + abs($by - $y)}]] + 500.0 * ($latest - $arrival)}]
+    if {$best eq {} || $score < $best_score} {
+      set best $branch
+      set best_score $score
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no clock branch for [$sram getName]"
+  }
+  puts [format "cts: %s on %s of %s, driver at %.3f ns" [$sram getName] [[lindex $best 1] getName] \
+    [$clock_net getName] [lindex $best 2]]
+
+  # Drive the SRAM clock pin from its own buffer, so that the long branch wire leaves its edge sharp
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm X] connect $net
+  [$sram findITerm A_CLK] connect $net
+  set pin_box [[$sram findITerm A_CLK] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# Time against the built tree
+# The port budgets count from the mean register arrival, so the constraints are read again.
+estimate_parasitics -placement
+read_sdc_on_tree $::env(SDC_FUNC)
+report_clock_latency -clocks {clk_eq clk_ring}
+report_corners "cts before repair"
+
+# Repair setup, then hold at both corners
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(CTS_REPAIR_PASSES)
+report_corners "cts after setup repair"
+
+# Remove chains of rebuffers
+# Setup repair can string dozens of buffers on a side branch and then stall behind them.
+set chained {}
+foreach buffer [get_cells -quiet rebuffer*] {
+  set input_driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] -filter "direction == output"]]
+  set output_loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/X]] -filter "direction == input"]
+  if {[string match rebuffer* [get_full_name $input_driver]] || ([llength $output_loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $output_loads]]])} {
+    lappend chained [get_full_name $buffer]
+  }
+}
+puts "cts: [llength $chained] chained rebuffers removed"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+}
+estimate_parasitics -placement
+report_corners "cts without buffer chains"
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_corners "cts after hold repair"
+
+# Legalize, then mend hold where legalization moved cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners cts
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast
+report_design_area
+
+save_stage $::env(OUTPUT)
