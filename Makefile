@@ -29,7 +29,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: ci signoff views all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -206,6 +206,24 @@ early: $(PLACE_ODB)
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
 	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(LOG_DIR)
+
+# Hand-off views of the routed design, one corner a session
+VIEW_DIR := $(FLOW_DIR)/views
+
+views: $(FINAL_GDS)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" INPUT=$(FINAL_ODB) \
+	  $(OPENROAD) -log $(LOG_DIR)/views_slow.log flow/views.tcl > /dev/null 2>&1
+	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" INPUT=$(FINAL_ODB) \
+	  $(OPENROAD) -log $(LOG_DIR)/views_fast.log flow/views.tcl > /dev/null 2>&1
+	cp $(FINAL_GDS) $(VIEW_DIR)/
+	cp $(SDC_FUNC) $(VIEW_DIR)/$(DESIGN).func.constraints.sdc
+	cp $(SDC_SHIFT) $(VIEW_DIR)/$(DESIGN).shift.constraints.sdc
+	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+# Every stage from the sources, then the sign-off command and the project's own scripts
+signoff: views
+	bash scripts/signoff.sh
 
 # Checks of every landing: model, bench and mutants, lane counts, flow through placement
 ci:

@@ -1,0 +1,71 @@
+Run r1: first full pass to GDS
+==============================
+
+The placed design of p3 went through scan stitching, the clock tree, routing
+and the final stage, at commit c003454. The flow was run twice; the first
+attempt is summarized at the end, and the figures are from the second.
+
+Scan stitching made eight chains by location: seven on ``clk_eq`` of 764 to
+767 flops and one of 151 flops on ``clk_ring``. The scan shift simulation
+passes 1,141 bits through the eight chains of the final netlist, and fails
+(34 of 1,141 bits wrong, chain 2) on a copy with one link tied low.
+
+=====================================  ================  ===============
+Stage                                  Setup WNS/TNS     Hold slow/fast
+                                       (slow, ns)        (ns)
+=====================================  ================  ===============
+after scan stitching                   -0.398            n/a
+after clock tree and repair            -0.116 / -1.59    +0.080 / +0.050
+global route, before repair            -1.797 / -102.9   -0.069 / -0.341
+global route, after repair             -0.761 / -19.8    -0.069 / -0.341
+final, flow's own extraction           -0.425 / -10.08   -0.248 / -0.263
+=====================================  ================  ===============
+
+Global routing had no overflow (30% of the resources used: Metal2 56%,
+Metal3 48%). Detailed routing ended with no violation, and again with none
+after the antenna repair reroute. The SRAMs were hung on early branches of
+the tree, so they lead their registers (the mean register arrival is 2.41 ns
+at the slow corner, the SRAM branches about 0.5 to 0.9 ns), per plan review
+case R8.
+
+Sign-off on the routed database (placement, macros, grid, routing, antenna,
+slack, clocks, electrical)::
+
+   PASS  placement    3 of 3 items passed
+   FAIL  antenna      3 nets break an antenna rule: u_trellis.state_metric[178] on Metal4
+                      (ratio 261.62, at most 200.00) and 2 more
+   FAIL  electrical   slew/func/slow_1p08V_125C: 19 pins over; worst
+                      u_trellis.u_llr.quad_minimum[22]$_DFF_P_/D 4.011 ns (at most 2.507)
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.88704 ns, u_trellis.state_metric[182]
+                      to u_trellis.u_llr.pair_minimum[113]; 146 of 11515 endpoints miss
+                      hold/func/fast_1p32V_m40C: -0.24615 ns, 82 of 11507 endpoints miss
+   PASS  grid         7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       23 of 23 items passed
+   FAIL  clocks       slew/func/typ_1p20V_25C: 709.23 ps (at most 150),
+                      u_trellis.metric_write_data[96]$_DFF_P_/CLK; 4 of 5507 pins over
+
+Diagnosis
+---------
+
+The misses are nearly all in the trellis. The four metric memories stand in
+a column at the east edge, and the ACS array with the LLR unit sits west of
+them, so the 256-bit metric buses and the write-data clock branch cross the
+bands between the memories, where Metal1 to Metal4 are blocked by the macros.
+The path from ``state_metric`` to the LLR unit's ``pair_minimum`` and the
+metric write registers' clock pins show it. Sign-off's extraction reads
+0.46 ns more setup violation than the flow's own.
+
+The first attempt had failed the same checks far worse (setup -2.79 ns, hold
+-2.06 ns, 16 antenna nets, 56 slew pins): a weak clock gate drove 0.44 pF of
+the write-data branch, and the read registers drove 300 to 380 fF. A buffer
+after every clock gate, clocks on Metal4 and Metal5, and repair after global
+routing took it to the figures above.
+
+Next
+----
+
+An ECO stage on the routed database for the remaining hold misses (scan links
+between differently gated branches) and the antenna nets, and for setup the
+placement of the LLR unit on the ACS array's side of the metric memories,
+with a slew margin on repair after global routing.

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Full sign-off: the sign-off command and the project's own scripts
+set -u
+cd "$(dirname "$0")/.."
+
+failed=0
+
+# run one check and remember a failure
+check() {
+  echo "=== $*"
+  if ! "$@"; then
+    failed=$((failed + 1))
+    echo "=== FAILED: $*"
+  fi
+}
+
+check signoff run signoff/serifos_saic.toml -j "${SIGNOFF_CORES:-8}"
+check bash scripts/scan_shift.sh build/flow/final/serifos_saic.v
+check bash scripts/xcheck.sh build/flow/final/serifos_saic.v
+check bash scripts/run_lanes.sh
+check python3 model/check_model.py
+
+echo "sign-off scripts: $failed failed"
+[ "$failed" -eq 0 ]
