@@ -45,6 +45,41 @@ slack, clocks, electrical)::
    FAIL  clocks       slew/func/typ_1p20V_25C: 709.23 ps (at most 150),
                       u_trellis.metric_write_data[96]$_DFF_P_/CLK; 4 of 5507 pins over
 
+Sign-off, every group
+---------------------
+
+The command then ran every group on the routed database of r1, as four
+``signoff run --only`` runs side by side (logic, gate simulation, the
+physical and timing checks, and the decks), after the function checks of
+run v1::
+
+   PASS  size         2 of 2 items passed (synth_cells 39,124)
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    6 of 6 items passed
+   FAIL  rtl          48 of 5529 registers' next states differ from the RTL:
+                      u_intake.entry_data[1][0] ... ; 24 registers of the final
+                      netlist have no partner: u_intake.entry_data[0][24] ...
+   PASS  gatesim      24 of 24 items passed (synthesized and final netlists,
+                      three random starts and all ones)
+   PASS  corners, parasitics, constrained, exceptions, placement, grid,
+         routing, macros
+   PASS  power        power_mw 29.714 on the workload
+   PASS  ir           ir_drop_pct 0.313 (3.76 mV), 196 feed points a rail
+   PASS  sdc          23 of 23 items passed (after the scan ports got a
+                      func-mode budget; it first failed 21 of 23 on them)
+   FAIL  slack, antenna, electrical, clocks, as above
+
+The ``rtl`` comparison fails on the intake's sample queue only. The same
+netlist passes ``equiv`` against the synthesized netlist, and the bench
+passes bit-exactly on both netlists in ``gatesim``, so the queue behaves as
+specified in simulation; the pairing of its registers with the RTL's, which
+the check makes by name, is the suspect, and it is open.
+
+The project's own scripts passed on the final netlist: the scan shift
+through all eight chains, and the four-state reset check (no unknown control
+output in 397 cycles after reset).
+
 Diagnosis
 ---------
 
