@@ -69,6 +69,8 @@ run v1::
    PASS  sdc          23 of 23 items passed (after the scan ports got a
                       func-mode budget; it first failed 21 of 23 on them)
    FAIL  slack, antenna, electrical, clocks, as above
+   PASS  lvs          14 of 14 items passed, 1779 s (the kit's SRAMs as black
+                      boxes, their pins compared)
 
 The ``rtl`` comparison fails on the intake's sample queue only. The same
 netlist passes ``equiv`` against the synthesized netlist, and the bench

@@ -37,6 +37,7 @@ the sign-off tool's timing is already the flat timing of the whole block.
 | Coverage | 90% of lines and branches | 99.4% and 98.8%, no exclusion | v1 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | v1 |
 | Crossings, equivalence, structure, constraints | pass | pass | r1, sign-off |
+| LVS | clean | pass (14 of 14 items) | r1, sign-off |
 | Scan | every chain shifts | 1,141 bits through 8 chains of the final netlist | r1 |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
