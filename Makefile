@@ -29,7 +29,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci signoff views all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: ci signoff views eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -175,6 +175,38 @@ $(FINAL_GDS): $(FINAL_ODB)
 	@echo "wrote $@"
 
 final: $(FINAL_GDS)
+
+# ECO on the routed database: repair on sign-off's parasitics, then route the changes
+# The final database is hashed but is no prerequisite, so that the ECO never rebuilds an earlier stage.
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
+ECO_GDS := $(ECO_DIR)/$(DESIGN).gds
+ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
+  REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS)
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	  ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(FINAL_ODB) OUTPUT=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > $(ECO_DIR)/eco.out 2>&1
+	@grep -E "^(eco|saved)|Number of violations =" $(ECO_DIR)/eco.log | tail -16
+
+$(ECO_GDS): $(ECO_ODB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
+	  --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(@D))/$(DESIGN).def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1
+	@grep -E "ERROR|orphan|matching" $(ECO_DIR)/gds.log
+	@echo "wrote $@"
+
+eco: $(ECO_GDS)
 
 # Floorplan and slice checks on the placed design
 CHECK_ODB ?= $(PLACE_ODB)
