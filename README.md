@@ -84,7 +84,8 @@ equivalence, crossings, structure, grid, IR drop and power in sign-off.
 
 Open (each in `signoff/pending`): setup and hold after routing, antennas,
 slew and capacitance in the trellis, clock slew behind one clock gate, the
-sign-off tool's RTL-to-netlist comparison of the intake's sample queue. Not
-yet done: an ECO stage on the routed database, RTL freeze, and a single full
-`make signoff` run from a clean checkout. The DRC and LVS results of r1 are in
-its run record.
+sign-off tool's RTL-to-netlist comparison of the intake's sample queue. The
+ECO stage (`make eco`, run e1) repairs setup and slow hold before routing, but
+its detailed routing still stops on a pin with no access point. Not yet done:
+RTL freeze, DRC (its first run had not ended at commit time), and a single
+full `make signoff` run from a clean checkout.
