@@ -72,6 +72,19 @@ run v1::
    PASS  lvs          14 of 14 items passed, 1779 s (the kit's SRAMs as black
                       boxes, their pins compared)
 
+DRC had not finished when this record was written. Its back-end rule set had
+ended with 2,580 markers, every one ``M2.b`` (Metal2 spacing), and every one
+on the line y = 536.735 to 536.785 um between x = 1,330 and 2,112 um::
+
+   edge-pair: (2014.725,536.735;2014.925,536.735)|(2014.925,536.785;2014.725,536.785)
+
+That line is the seam where ``u_metric_ram2`` (MX) sits on top of
+``u_metric_ram3`` (R0): the plan stands the two inner metric memories back to
+back, and the macro script abuts them, so their Metal2 edge shapes come
+0.05 um apart. The fix is a gap of at least the Metal2 spacing between the
+two in ``flow/macros.tcl``, which needs a new run from the macro stage. The
+extra rule sets that had ended reported no marker.
+
 The ``rtl`` comparison fails on the intake's sample queue only. The same
 netlist passes ``equiv`` against the synthesized netlist, and the bench
 passes bit-exactly on both netlists in ``gatesim``, so the queue behaves as

@@ -13,8 +13,9 @@ SRAMs and 37,473 logic cells at six MAC lanes.
 **Status: not signed off.** The design is routed to GDS at full size with no
 routing violation, and the sign-off command has run every group on it. Setup
 (-0.887 ns), hold (-0.279 ns), three antenna nets, slew and capacitance in the
-trellis, four clock pins' slew and the RTL-to-netlist comparison of the sample
-queue are open and listed in `signoff/pending`. The RTL is not frozen yet.
+trellis, four clock pins' slew, Metal2 spacing on the seam of two abutting
+SRAMs and the RTL-to-netlist comparison of the sample queue are open and listed
+in `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and measured results
 
@@ -38,6 +39,7 @@ the sign-off tool's timing is already the flat timing of the whole block.
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | v1 |
 | Crossings, equivalence, structure, constraints | pass | pass | r1, sign-off |
 | LVS | clean | pass (14 of 14 items) | r1, sign-off |
+| DRC | clean | 2,580 M2.b markers on the seam of the two abutting metric memories (run not finished) | r1, sign-off |
 | Scan | every chain shifts | 1,141 bits through 8 chains of the final netlist | r1 |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
@@ -87,5 +89,6 @@ slew and capacitance in the trellis, clock slew behind one clock gate, the
 sign-off tool's RTL-to-netlist comparison of the intake's sample queue. The
 ECO stage (`make eco`, run e1) repairs setup and slow hold before routing, but
 its detailed routing still stops on a pin with no access point. Not yet done:
-RTL freeze, DRC (its first run had not ended at commit time), and a single
-full `make signoff` run from a clean checkout.
+RTL freeze, a clean DRC (the two back-to-back metric memories abut and
+break Metal2 spacing on their seam; they need a gap), and a single full
+`make signoff` run from a clean checkout.
