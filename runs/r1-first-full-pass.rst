@@ -81,8 +81,8 @@ on the line y = 536.735 to 536.785 um between x = 1,330 and 2,112 um::
 That line is the seam where ``u_metric_ram2`` (MX) sits on top of
 ``u_metric_ram3`` (R0): the plan stands the two inner metric memories back to
 back, and the macro script abuts them, so their Metal2 edge shapes come
-0.05 um apart. The fix is a gap of at least the Metal2 spacing between the
-two in ``flow/macros.tcl``, which needs a new run from the macro stage. The
+0.05 um apart. A one-row gap (3.78 um) between the two in ``flow/macros.tcl``
+was tried in run p4 and taken back, as its record explains. The
 extra rule sets that had ended reported no marker.
 
 The ``rtl`` comparison fails on the intake's sample queue only. The same

@@ -89,6 +89,7 @@ slew and capacitance in the trellis, clock slew behind one clock gate, the
 sign-off tool's RTL-to-netlist comparison of the intake's sample queue. The
 ECO stage (`make eco`, run e1) repairs setup and slow hold before routing, but
 its detailed routing still stops on a pin with no access point. Not yet done:
-RTL freeze, a clean DRC (the two back-to-back metric memories abut and
-break Metal2 spacing on their seam; they need a gap), and a single full
+RTL freeze, a clean DRC (the two back-to-back metric memories abut and break
+Metal2 spacing on their seam; a one-row gap moved the placement to -0.984 ns,
+run p4, and was taken back), and a single full
 `make signoff` run from a clean checkout.
