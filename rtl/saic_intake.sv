@@ -133,7 +133,7 @@ module saic_intake (
   logic [3:0]  count_next;
   logic        entry_start [FIFO_DEPTH];
   logic        entry_bank [FIFO_DEPTH];
-  logic [23:0] entry_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][23:0] entry_data;
 
   assign push = burst_start || burst_extend;
   assign pop = write_request && write_grant;

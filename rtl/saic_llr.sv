@@ -13,6 +13,7 @@ module saic_llr (
 
   logic             gated_clk;
   logic [15:0][15:0] total;
+  logic [15:0][15:0] total_held;
   logic [7:0][15:0] pair_minimum;
   logic [3:0][15:0] quad_minimum;
   logic [15:0]      even_minimum;
@@ -46,11 +47,19 @@ module saic_llr (
     assign total[s] = alpha[s] + backward_metric[reverse4(s)];
   end
 
+  // register the sums
+  // The backward metrics leave the ACS array and the forward metrics the
+  // memory pins on opposite sides of the metric memories, so the wires get
+  // a cycle of their own ahead of the compare.
+  always_ff @(posedge gated_clk) begin
+    total_held <= total;
+  end
+
   // reduce pairs of even and of odd states
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 4; k++) begin
-      pair_minimum[2*k] <= smaller(total[4*k], total[4*k+2]);
-      pair_minimum[2*k+1] <= smaller(total[4*k+1], total[4*k+3]);
+      pair_minimum[2*k] <= smaller(total_held[4*k], total_held[4*k+2]);
+      pair_minimum[2*k+1] <= smaller(total_held[4*k+1], total_held[4*k+3]);
     end
   end
 

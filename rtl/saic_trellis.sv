@@ -64,7 +64,7 @@ module saic_trellis (
   logic        fetch_forward;
   logic        fetch_backward;
   logic [8:0]  sample_address_next;
-  logic [8:0]  fetch_pipe;
+  logic [9:0]  fetch_pipe;
   logic [7:0]  fetch_symbol;
   logic [3:0]  known_pipe;
   logic [3:0]  known_bit_pipe;
@@ -299,13 +299,13 @@ module saic_trellis (
     if (!rst_n) begin
       tap_pipe <= 3'd0;
       build_index <= 5'd0;
-      fetch_pipe <= 9'd0;
+      fetch_pipe <= 10'd0;
       known_pipe <= 4'd0;
       known_bit_pipe <= 4'd0;
     end else begin
       tap_pipe <= {tap_pipe[1:0], tap_request};
       build_index <= tap_pipe[2] ? build_index + 5'd1 : 5'd0;
-      fetch_pipe <= {fetch_pipe[7:0], sample_request};
+      fetch_pipe <= {fetch_pipe[8:0], sample_request};
       known_pipe <= {known_pipe[2:0], sample_request & symbol_known};
       known_bit_pipe <= {known_bit_pipe[2:0], symbol_bit};
     end
@@ -459,7 +459,7 @@ module saic_trellis (
   end
 
   // LLR unit
-  assign llr_enable = backward & (|fetch_pipe[8:4]);
+  assign llr_enable = backward & (|fetch_pipe[9:4]);
 
   saic_llr u_llr (
     .clk(clk),
@@ -473,7 +473,7 @@ module saic_trellis (
   );
 
   // hard decisions
-  assign decision_first = fetch_pipe[7] & ~fetch_pipe[8];
+  assign decision_first = fetch_pipe[8] & ~fetch_pipe[9];
   assign decision_next = decision_first ? 8'd147 : decision_index - 8'd1;
   assign decision_bit = raw_negative;
 
@@ -482,8 +482,8 @@ module saic_trellis (
       decision_write <= 1'b0;
       decision_index <= 8'd0;
     end else begin
-      decision_write <= backward && fetch_pipe[7] && data_symbol(decision_next);
-      if (backward && fetch_pipe[7]) begin
+      decision_write <= backward && fetch_pipe[8] && data_symbol(decision_next);
+      if (backward && fetch_pipe[8]) begin
         decision_index <= decision_next;
       end
     end
