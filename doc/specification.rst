@@ -430,24 +430,24 @@ Units
 ===================  ==============================================  ======
 Module               Function                                        Cells
 ===================  ==============================================  ======
-``saic_trellis``     branch-metric table and units (``saic_bm``),    14,817
+``saic_trellis``     branch-metric table and units (``saic_bm``),    15,169
                      16 ACS units (``saic_acs``), LLR unit
                      (``saic_llr``), LLR write queue
-``saic_corr``        regressor window, training sequence table       8,375
+``saic_corr``        regressor window, training sequence table       8,309
                      (``saic_corr_tsc``), ``LANES`` lanes
                      (``saic_corr_lane``), sweep control
 ``saic_solver``      sequencer, Booth multiplier datapath,           6,335
                      iterative divider
 ``saic_whiten``      8-tap two-branch filter on four time-shared     5,318
                      multipliers
-``saic_intake``      pin registers, sample queue, burst framing      1,074
+``saic_intake``      pin registers, sample queue, burst framing      1,148
 ``saic_ring``        register ring and both crossings                595
 ``saic_llr_out``     start-time queue, beats, LLR memory port        304
 ``saic_sched``       pass sequencing and memory ports                247
 ===================  ==============================================  ======
 
 Cell counts are logic cells without synthesis buffers at ``LANES`` = 6, from
-run p3. Every SRAM, clock gate, synchronizer and reset synchronizer is
+run p5. Every SRAM, clock gate, synchronizer and reset synchronizer is
 instantiated through its wrapper (``saic_sram``, ``saic_clock_gate``,
 ``saic_sync``, ``saic_reset_sync``), so each kind of cell stands in one place.
 
@@ -463,11 +463,11 @@ out) over the core area less the macros and their 30 um halos.
 ===================================  ============================
 Quantity                             Value
 ===================================  ============================
-standard-cell area at floorplan      737,100 um2 (run p3)
-free area needed at 52%              1,417,500 um2
-free area of the core                1,426,507 um2
-core                                 2,102.40 x 1,050.84 um
-die                                  2,122.56 x 1,073.52 um
+standard-cell area at floorplan      755,380 um2 (run p5)
+free area needed at 52%              1,452,654 um2
+free area of the core                1,450,019 um2 (52.1%)
+core                                 2,127.84 x 1,050.84 um
+die                                  2,148.00 x 1,073.52 um
 ===================================  ============================
 
 The north row holds the sample and matrix memories from the west, pins facing
@@ -476,8 +476,9 @@ stand in the south-west corner, pins facing north. The four metric memories
 form a column at the east edge: ``u_metric_ram0`` (R0) at the top,
 ``u_metric_ram2`` (MX) and ``u_metric_ram3`` (R0) back to back at mid height,
 and ``u_metric_ram1`` (MX) at the bottom, so that each memory's pins face one
-of two bands between them. A 300 um column west of the metric memories holds
-the ACS array, and the east region from x = 998 um holds the trellis and the
+of two bands between them. The inner pair stands one row (3.78 um) apart,
+because abutted, the Metal2 shapes on their edges come 0.05 um apart. A 300 um column west of the metric memories holds
+the ACS array, and the east region from x = 1,023 um holds the trellis and the
 output stage. Macros are R0 or MX only, so their Metal4 supply pins stay
 vertical and cross the Metal5 stripes.
 
@@ -485,6 +486,12 @@ Bit-ordered slices are placed and fixed before global placement: the 16 by 16
 path-metric registers and the branch-metric registers in the ACS column, the
 metric write and read registers along each metric memory's pins, and the
 ``LANES`` by 40 accumulators under the matrix memory.
+
+The backward metrics leave the ACS array and the forward metrics leave the
+read registers on the far side of the metric memories, so the LLR unit
+registers the 16 metric sums before its minimum tree. That stage adds one
+cycle to the LLR pipeline and none to the pass, whose done waits for the LLR
+write queue.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
 horizontal stripes (2.2 um at a pitch of eight rows, 30.24 um) over the core

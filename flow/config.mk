@@ -31,12 +31,12 @@ TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
 MIN_BUF_CELL_AND_PORTS := sg13g2_buf_1 A X
 
 # Floorplan: die and core in um, macro keep-out, and the cell area the outline is sized on
-DIE_AREA := 0 0 2122.56 1073.52
-CORE_AREA := 10.08 11.34 2112.48 1062.18
+DIE_AREA := 0 0 2148.00 1073.52
+CORE_AREA := 10.08 11.34 2137.92 1062.18
 MACRO_HALO := 30
-SIZED_CELL_AREA := 737100
+SIZED_CELL_AREA := 755400
 TARGET_UTILIZATION := 52
-EAST_REGION_X := 998
+EAST_REGION_X := 1023
 REGION_UTILIZATION_LIMIT := 65
 TIE_SEPARATION := 5
 
@@ -55,6 +55,7 @@ CTS_BUFFER_DISTANCE := 100
 CTS_MACRO_LEAD := 0.8
 CTS_MACRO_BUFFER := sg13g2_buf_8
 CTS_GATE_BUFFER := sg13g2_buf_16
+CTS_SINK_BUFFER := sg13g2_buf_8
 
 # Repair after the tree: share of failing endpoints, passes, and hold margin in ns
 CTS_REPAIR_TNS := 20

@@ -41,6 +41,54 @@ foreach gate [$block getInsts] {
   $buffer setLocation [$gate_box xMax] [$gate_box yMin]
   $buffer setPlacementStatus PLACED
 }
+
+# Give registers left on a trunk net a buffer of their own
+# The builder hangs a few sinks straight on a trunk that also drives buffers, and at the end of that wire their clock edge is far too slow.
+set sink_buffer [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[$master isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers == 0 || [llength $sinks] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [center [$iterm getInst]] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set name "clksink_[incr trunk_count]"
+  set buffer [odb::dbInst_create $block $sink_buffer $name]
+  set sink_net [odb::dbNet_create $block ${name}_net]
+  $sink_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $sink_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $sink_net
+  }
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %d registers on trunk %s moved behind %s" [llength $sinks] [$net getName] $name]
+}
+detailed_placement
+
 global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -57,8 +57,10 @@ set metric_x [expr {$core_right - [macro_width $metric]}]
 set metric_height [macro_height $metric]
 set middle [expr {($core_bottom + $core_top) / 2.0}]
 place_sram u_metric_ram0 $metric_x [expr {$core_top - $metric_height}] R0
-place_sram u_metric_ram2 $metric_x $middle MX
-place_sram u_metric_ram3 $metric_x [expr {$middle - $metric_height}] R0
+# Keep one row between the pair: abutted, their Metal2 edge shapes come 0.05 um apart (M2.b).
+set pair_gap 3.78
+place_sram u_metric_ram2 $metric_x [expr {$middle + $pair_gap / 2.0}] MX
+place_sram u_metric_ram3 $metric_x [expr {$middle - $pair_gap / 2.0 - $metric_height}] R0
 place_sram u_metric_ram1 $metric_x $core_bottom MX
 
 # Remove rows under the macros and their halos
