@@ -43,6 +43,7 @@ signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,be
   -j 4 --out build/signoff/ci_function &
 function_job=$!
 step lanes bash scripts/run_lanes.sh
+step trellis bash tests/unit/trellis_run.sh
 step flow make place
 step floorplan make check-floorplan
 step xcheck bash scripts/xcheck.sh
