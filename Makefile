@@ -137,7 +137,7 @@ cts: $(CTS_ODB)
 
 # Global route, antenna repair, fill and detailed route
 ROUTE_SETTINGS := LAYERS=$(SIGNAL_LAYERS),$(CLOCK_LAYERS) TRACKS=$(TRACK_PITCHES) ADJUST=$(ROUTE_ADJUSTMENTS) \
-  REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL) FILL=$(FILL_CELLS)
+  REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES) MARGINS=$(ROUTE_SLEW_MARGIN),$(ROUTE_CAP_MARGIN) ANTENNA=$(ANTENNA_CELL) FILL=$(FILL_CELLS)
 
 $(FLOW_DIR)/route/inputs.sha256: $(CTS_ODB) FORCE
 	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
@@ -145,7 +145,8 @@ $(FLOW_DIR)/route/inputs.sha256: $(CTS_ODB) FORCE
 $(ROUTE_ODB): $(FLOW_DIR)/route/inputs.sha256
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) TRACK_PITCHES="$(TRACK_PITCHES)" \
 	  ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_REPAIR_TNS=$(ROUTE_REPAIR_TNS) \
-	  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(CTS_ODB) OUTPUT=$@ \
+	  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
+	  ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(CTS_ODB) OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > $(LOG_DIR)/route.out 2>&1
 	@grep -E "^(global route|antenna repair|saved)|Total wire length =|Number of violations =" $(LOG_DIR)/route.log | tail -10
 
@@ -177,15 +178,23 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
+# Sign-off's parasitics of the routed database, for the ECO
+PRE_ECO_DIR := build/signoff/pre_eco
+
+$(PRE_ECO_DIR).sha256: $(FINAL_GDS) FORCE
+	$(call hash_inputs,$(FINAL_ODB) signoff/$(DESIGN).toml scripts/eco_parasitics.sh,)
+
+$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) &: $(PRE_ECO_DIR).sha256
+	bash scripts/eco_parasitics.sh $(PRE_ECO_DIR)
+
 # ECO on the routed database: repair on sign-off's parasitics, then route the changes
-# The final database is hashed but is no prerequisite, so that the ECO never rebuilds an earlier stage.
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
 ECO_GDS := $(ECO_DIR)/$(DESIGN).gds
 ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
   REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS)
 
-$(ECO_DIR)/inputs.sha256: FORCE
+$(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
 	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
@@ -238,17 +247,17 @@ early: $(PLACE_ODB)
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
-	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(LOG_DIR)
+	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
 
 # Hand-off views of the routed design, one corner a session
 VIEW_DIR := $(FLOW_DIR)/views
 
-views: $(FINAL_GDS)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" INPUT=$(FINAL_ODB) \
+views: $(ECO_GDS)
+	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" INPUT=$(ECO_ODB) \
 	  $(OPENROAD) -log $(LOG_DIR)/views_slow.log flow/views.tcl > /dev/null 2>&1
-	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" INPUT=$(FINAL_ODB) \
+	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" INPUT=$(ECO_ODB) \
 	  $(OPENROAD) -log $(LOG_DIR)/views_fast.log flow/views.tcl > /dev/null 2>&1
-	cp $(FINAL_GDS) $(VIEW_DIR)/
+	cp $(ECO_GDS) $(VIEW_DIR)/
 	cp $(SDC_FUNC) $(VIEW_DIR)/$(DESIGN).func.constraints.sdc
 	cp $(SDC_SHIFT) $(VIEW_DIR)/$(DESIGN).shift.constraints.sdc
 	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/

@@ -68,11 +68,13 @@ CLOCK_LAYERS := Metal4-Metal5
 ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_REPAIR_TNS := 20
 ROUTE_REPAIR_PASSES := 10
+ROUTE_SLEW_MARGIN := 20
+ROUTE_CAP_MARGIN := 20
 ANTENNA_CELL := sg13g2_antennanp
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO on the routed database: sign-off's parasitics, repair margins in percent and ns, threads
-ECO_SPEF_DIR := build/signoff/full_phys/parasitics
+ECO_SPEF_DIR := build/signoff/pre_eco/parasitics
 ECO_SLOW_SPEF := $(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 ECO_FAST_SPEF := $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 ECO_SLEW_MARGIN := 10
@@ -82,4 +84,4 @@ ECO_HOLD_MARGIN := 0.05
 ECO_REPAIR_TNS := 100
 ECO_REPAIR_PASSES := 10
 ECO_ANTENNA_ROUNDS := 2
-ECO_THREADS := 4
+ECO_THREADS := 8

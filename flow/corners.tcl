@@ -19,6 +19,26 @@ proc load_corners {odb {tree_built 1}} {
   read_db $odb
   read_sdc $::env(SDC_FUNC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_wire_capacitance 1.12 slow
+  scale_wire_capacitance 0.88 fast
+}
+
+# Read one extracted SPEF for both corners, its capacitance scaled as sign-off scales it
+proc read_corner_spefs {spef} {
+  foreach corner {slow fast} factor {1.12 0.88} {
+    set copy [file rootname $spef].$corner.spef
+    set input [open $spef]
+    set output [open $copy w]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $factor PF"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $copy
+  }
 }
 
 # Report worst slack and total negative slack at each corner

@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $moved] cells new, resized or moved"
 
 # Free the pins next to them as well
-# Pins of untouched neighbours lost their access points under old wires (DRT-1231), so their nets are routed again too.
+# Old wires of an untouched neighbour can cover the pins of a new or moved cell, so the nets within 3 um are routed again too.
 proc strip_near {cells rows} {
   set block [ord::get_db_block]
   set halo [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -160,7 +160,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Repair antennas with diodes, and free the pins around them
+# Repair antennas with diodes
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] 1
@@ -172,15 +172,20 @@ foreach inst [$block getInsts] {
     lappend diodes $inst
   }
 }
+
+# Strip the rerouted nets again, with the nets around the diodes
+# repair_antennas leaves its global routes as wires on every net that had none, with Metal2 stubs into the pin centres.
+# The detailed router takes them for real wiring, and the stubs cover the access points of the pins around them (DRT-1231).
+set rerouted [dict merge $touched [strip_near $diodes $rows]]
 set stripped 0
-dict for {name net} [strip_near $diodes $rows] {
+dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr stripped
   }
 }
-puts "eco: [llength $diodes] diodes, $stripped more nets to route again"
+puts "eco: [llength $diodes] diodes, $stripped wires stripped, [dict size $rerouted] nets to route again"
 
 # Keep a restart point ahead of detailed routing
 write_db $stage_dir/global.odb
@@ -189,8 +194,11 @@ write_db $stage_dir/global.odb
 detailed_route -output_drc $stage_dir/violations.rpt -verbose 1
 
 # Repair the antennas that detailed routing left, and route those nets again
+# The command's result is true even when it finds nothing, so the diodes are counted instead.
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  if {![repair_antennas $::env(ANTENNA_CELL)]} {
+  set cells_before [llength [$block getInsts]]
+  repair_antennas $::env(ANTENNA_CELL)
+  if {[llength [$block getInsts]] == $cells_before} {
     break
   }
   puts "eco: antenna round $round"
@@ -212,9 +220,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$design.spef
-}
+read_corner_spefs $stage_dir/$design.spef
 report_corners "eco end"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast

@@ -19,7 +19,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
-read_spef $stage_dir/$design.spef
+read_corner_spefs $stage_dir/$design.spef
 report_corners final
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast

@@ -6,6 +6,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 # Place globally with timing weights
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Buffer the ports
+# Every switching port must meet a buffer, not logic, at the block's edge.
+buffer_ports
+
 # Repair slew, capacitance and fanout on the placed nets
 estimate_parasitics -placement
 repair_design

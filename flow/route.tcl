@@ -27,7 +27,8 @@ estimate_parasitics -global_routing
 report_corners "global route"
 
 # Repair slew, capacitance and fanout on the global routes
-repair_design
+# The margins cover the coupling that extraction adds to the global routes' estimate.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
@@ -53,7 +54,10 @@ write_db $stage_dir/global.odb
 detailed_route -output_drc $stage_dir/violations.rpt -verbose 1
 
 # Repair the antennas that detailed routing made, and route those nets again
-if {[repair_antennas $::env(ANTENNA_CELL)]} {
+# The command's result is true even when it finds nothing, so the diodes are counted instead.
+set cells_before [llength [$block getInsts]]
+repair_antennas $::env(ANTENNA_CELL)
+if {[llength [$block getInsts]] > $cells_before} {
   detailed_route -output_drc $stage_dir/violations.rpt -verbose 1
 }
 check_antennas

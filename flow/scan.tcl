@@ -153,8 +153,19 @@ set total_length 0
 set chain_file [open [file dirname $::env(OUTPUT)]/chains.txt w]
 for {set k 0} {$k < [llength $chains]} {incr k} {
   set chain [lindex $chains $k]
-  set input_net [[$block findBTerm "scan_in\[$k\]"] getNet]
-  set previous $input_net
+  set input_term [$block findBTerm "scan_in\[$k\]"]
+  set input_net [$input_term getNet]
+
+  # Buffer scan_in at its pin, as every other port is buffered
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$k"]
+  [$input_buffer findITerm A] connect $input_net
+  [$input_buffer findITerm X] connect $previous
+  set pin_box [$input_term getBBox]
+  set core [$block getCoreArea]
+  $input_buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [ord::microns_to_dbu 10]))}] \
+    [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [ord::microns_to_dbu 10]))}]
+  $input_buffer setPlacementStatus PLACED
   set length 0
   set last_point [center [lindex $chain 0]]
   foreach inst $chain {

@@ -22,6 +22,20 @@ proc load_stage {odb} {
   read_db $odb
   read_sdc $::env(SDC_FUNC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_wire_capacitance 1.12
+}
+
+# Scale the platform's wire capacitance, for one corner or for all
+# Sign-off extracts the slow corner with 12% more capacitance than nominal and the fast corner with 12% less.
+proc scale_wire_capacitance {factor {corner {}}} {
+  set corner_args [expr {$corner eq {} ? {} : [list -corner $corner]}]
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(set_(?:layer|wire)_rc) (.*) -capacitance (\S+)} $line -> command head capacitance]} {
+      $command {*}$corner_args {*}$head -capacitance [expr {$capacitance * $factor}]
+    }
+  }
+  close $file
 }
 
 # Write a stage's database, then report where its time went

@@ -14,9 +14,9 @@ check() {
   fi
 }
 
-check signoff run signoff/serifos_saic.toml -j "${SIGNOFF_CORES:-8}"
-check bash scripts/scan_shift.sh build/flow/final/serifos_saic.v
-check bash scripts/xcheck.sh build/flow/final/serifos_saic.v
+check signoff run signoff/serifos_saic.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_ARGS:-}
+check bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
+check bash scripts/xcheck.sh build/flow/eco/serifos_saic.v
 check bash scripts/run_lanes.sh
 check python3 model/check_model.py
 
