@@ -45,6 +45,42 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Upsize the drivers that the extracted loads put over their limits
+# repair_design judges a net by its own estimate and not by the SPEF, so it leaves these.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set upsized {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} {
+    continue
+  }
+  if {![dict exists $instances $name] || $name in $upsized} {
+    continue
+  }
+  set inst [dict get $instances $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+    continue
+  }
+  if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
+    continue
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+      replace_cell [get_cells [$inst getName]] ${base}_$larger
+      lappend upsized $name
+      puts "eco: $name ${base}_$size to ${base}_$larger"
+      break
+    }
+  }
+}
+puts "eco: [llength $upsized] drivers upsized for slew and capacitance"
+
 # Repair slew and capacitance
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 report_corners "eco repair_design"
