@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow. WNS and TNS are setup slack at the slow
 corner in ns, hold is the worst hold slack, overflow is the global-route
 overflow and DRC the detailed-route violation count. Area is the standard
-cell area in um2. Slack of the final stage is sign-off's, on its own extraction.
+cell area in um2, fill aside (at placement, the synthesized area). Slack of r1, r2 and e2 is sign-off's, on its
+own extraction; r3 is the flow's, which from r3 on scales capacitance as sign-off does and read the same.
 
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
 Run  Stage      LANES  WNS     TNS     Hold    Overflow  DRC  Area     Record
@@ -14,4 +15,8 @@ p2   placement  6      -3.009  -40.38  n/a     n/a       n/a  733,346  p2-booth-
 p3   placement  6      -0.190  -1.32   n/a     n/a       n/a  737,100  p3-han-carlson.rst
 p4   placement  6      -0.984  n/a     n/a     n/a       n/a  n/a      p4-metric-gap.rst
 r1   final      6      -0.887  -56.85  -0.279  0         0    844,490  r1-first-full-pass.rst
+p5   placement  6      +0.082  0       n/a     n/a       n/a  755,380  p5-sum-register.rst
+r2   final      6      -1.208  -30.56  -0.145  0         0    865,815  r2-sum-register-routed.rst
+r3   final      6      -0.896  -2.77   -0.124  0         0    872,931  r3-corner-capacitance.rst
+e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
