@@ -20,3 +20,6 @@ r2   final      6      -1.208  -30.56  -0.145  0         0    865,815  r2-sum-re
 r3   final      6      -0.896  -2.77   -0.124  0         0    872,931  r3-corner-capacitance.rst
 e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
+
+The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, and the
+function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``.

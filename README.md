@@ -6,46 +6,56 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 37,473 logic cells at six MAC lanes.
+SRAMs and 37,833 logic cells at six MAC lanes.
 
-![Routed layout of run r1](runs/r1-routed.png)
+![Routed layout of run r3 after the ECO](runs/r3-routed.png)
 
-**Status: not signed off.** The design is routed to GDS at full size with no
-routing violation, and the sign-off command has run every group on it. Setup
-(-0.887 ns), hold (-0.279 ns), three antenna nets, slew and capacitance in the
-trellis, four clock pins' slew, Metal2 spacing on the seam of two abutting
-SRAMs and the RTL-to-netlist comparison of the sample queue are open and listed
-in `signoff/pending`. The RTL is not frozen yet.
+**Status: signed off.** The sign-off command reads SIGNOFF PASS on the
+routed and ECO-repaired database of run e2, with nothing pending (run s1, 29
+checks passed, at the layout of commit 1d898f5). The points that sign-off
+does not judge, chiefly density and metal fill, are listed under *Closed and
+open*.
+
+**RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
+unit's metric sums and packs the intake's sample queue for the reasons given
+in its message and in run p5. Every later RTL change must give its reason
+from a report, a review or a failing test, in its commit and its run record.
+At freeze the outline, from the measured standard-cell area of 755,380 um2 at
+the planned 52% utilization, is 2,148.00 by 1,073.52 um (die, 2.306 mm2) and
+2,127.84 by 1,050.84 um (core, 2.236 mm2); the specification's *Floorplan and
+clocking* derives it.
 
 ## Targets and measured results
 
-Figures are from the runs named, on the RTL of commit a1e45d0 (unchanged
-since), with the layout of commit c003454. The design is one flat level, so
-the sign-off tool's timing is already the flat timing of the whole block.
+Figures are from the runs named. The RTL is that of commit a884c8b; the
+layout is that of commit 1d898f5 (run r3 and its ECO, run e2), and the
+sign-off run is recorded in run s1. The design is one flat level, so the
+sign-off tool's timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack -0.887 ns, 146 of 11,515 endpoints | r1, sign-off |
-| Hold | slow, typical and fast corners | worst -0.279 ns (slow), -0.246 ns (fast) | r1, sign-off |
-| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists | v1, r1 |
-| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v1, r1 |
-| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,610 cycles | v1 |
-| Size | about 32,000 cells, at most 96,000 | 37,473 logic cells, buffers out | p3 |
-| Utilization | 52% as the plan defines it | 51.7% (sign-off's `utilisation_pct`, macros counted: 65.4%) | p3, r1 |
-| Static IR drop | 3% per rail | 0.31% (3.76 mV), at 29.7 mW on the workload | r1, sign-off |
-| Routing | Metal1 to Metal5, no violation | 0 violations, routing check passes | r1, sign-off |
-| Antennas | none | 3 nets over the ratio | r1, sign-off |
-| Coverage | 90% of lines and branches | 99.4% and 98.8%, no exclusion | v1 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | v1 |
-| Crossings, equivalence, structure, constraints | pass | pass | r1, sign-off |
-| LVS | clean | pass (14 of 14 items) | r1, sign-off |
-| DRC | clean | 2,580 M2.b markers on the seam of the two abutting metric memories (run not finished) | r1, sign-off |
-| Scan | every chain shifts | 1,141 bits through 8 chains of the final netlist | r1 |
+| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack +0.027 ns (func, slow); shift +4.794 ns | s1 |
+| Hold | slow, typical and fast corners, both modes | worst +0.046 ns (fast), +0.086 ns (typical), +0.089 ns (slow) | s1 |
+| Electrical, clocks | Liberty and SDC limits, clock slew 150 ps at typical | pass | s1 |
+| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, s1 |
+| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, s1 |
+| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | v2 |
+| Size | about 32,000 cells, at most 96,000 | 37,833 logic cells, buffers out | p5 |
+| Utilization | 52% as the plan defines it | 52.1% | p5 |
+| Static IR drop | 3% per rail | 0.142% (1.71 mV), at 29.88 mW on the workload | s1 |
+| Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | e2, s1 |
+| Antennas | none | pass | s1 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | v2 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 19 of 20 | v2, s1 |
+| Crossings, equivalence, structure, constraints | pass | pass | s1 |
+| RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 263 of 19,083 points by random simulation) | s1 |
+| LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | s1 |
+| DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | s1 |
+| Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | s1 |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
 flops in, synthesis buffers out) over the core area less the macros and their
-30 um halos. The outline is 2,122.56 by 1,073.52 um (die) and 2,102.40 by
-1,050.84 um (core), derived in the specification's *Floorplan and clocking*.
+30 um halos.
 
 ## Using the repository
 
@@ -56,10 +66,11 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench and mutants, lane counts 6 and 12, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
+| `make ci` | the test command: model check, bench and mutants, lane counts 6 and 12, the trellis unit bench, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
+| `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the slice placement script |
-| `make signoff` | every stage from the sources, the views, the sign-off command and the project's own scripts |
+| `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `bash scripts/run_lanes.sh` | the workload at `LANES` 6 and 12, bit-exact |
 | `bash scripts/scan_shift.sh`, `bash scripts/xcheck.sh` | scan shift through every chain, four-state reset check |
@@ -74,22 +85,29 @@ A stage of the flow reruns only when the content of its inputs changes.
   from outside.
 - `doc/design_review.rst`: the faults found in the plan and what covers them.
 - `runs/runs.rst`: the table of runs, with a record of each.
+- `runs/signoff.csv`: the main figures of run s1, written by `signoff run --record`;
+  the `record` check of later runs compares against it.
 
 ## Closed and open
 
 Closed: specification, reference model and test vectors; RTL of every unit at
-full size with all eight SRAMs; the testbench (bit-exact, fixed latency,
-resets, crossings, configuration changes), coverage and mutants; `LANES` set
-to 6 from the measured count; constraints for both modes; the flow from
-synthesis to GDS with scan, clock tree and routing; gate-level simulation,
-equivalence, crossings, structure, grid, IR drop and power in sign-off.
+full size with all eight SRAMs, frozen at commit a884c8b; the testbench
+(bit-exact, fixed latency, resets, crossings, configuration changes),
+coverage and mutants; constraints for both modes; the flow from synthesis
+through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
+the hand-off views (`make views`); every sign-off check in both modes at the
+slow, typical and fast corners (run s1); the project's own scan-shift,
+four-state, lane-count and slice checks on the final netlist and database.
 
-Open (each in `signoff/pending`): setup and hold after routing, antennas,
-slew and capacitance in the trellis, clock slew behind one clock gate, the
-sign-off tool's RTL-to-netlist comparison of the intake's sample queue. The
-ECO stage (`make eco`, run e1) repairs setup and slow hold before routing, but
-its detailed routing still stops on a pin with no access point. Not yet done:
-RTL freeze, a clean DRC (the two back-to-back metric memories abut and break
-Metal2 spacing on their seam; a one-row gap moved the placement to -0.984 ns,
-run p4, and was taken back), and a single full
-`make signoff` run from a clean checkout.
+Open and weak points, none of them a sign-off failure:
+- The DRC deck that sign-off runs does not check density, and the layout has
+  no metal fill. The chip's fill and density check are left to integration.
+- Four mutant survivors (14, 30, 31 and 90) stay as run v2 explains. Survivor
+  31 is caught by the trellis unit bench, which is not part of the sign-off
+  mutant run; the 12-lane workload does not fill the LLR write queue.
+- The `rtl` check rests 263 of its 19,083 compare points (correlation-lane
+  products) on random simulation rather than a proof, as its note says.
+- Setup margin at the slow corner is 27 ps after the ECO; the flow's own
+  repair before the ECO left -0.896 ns, so the ECO is a required stage.
+- `make signoff` from a clean checkout has not been timed end to end in one
+  run; its stages were run in order in this checkout (runs r3, e2, s1).
