@@ -26,6 +26,20 @@ setup, shift                +4.794      +6.272      +7.124
 hold, shift                 +0.089      +0.086      +0.046
 ==========================  ==========  ==========  ==========
 
+The worst path of each mode and corner, from the check's reports::
+
+   func  slow  setup +0.027  u_whiten.partial[1] to u_whiten.sample_write_data[5]
+   func  slow  hold  +0.089  u_corr.matrix_write_data[35] to u_corr.accumulator[36]
+   func  typ   setup +3.202  u_whiten.partial[1] to u_whiten.sample_write_data[5]
+   func  typ   hold  +0.086  u_corr.matrix_write_data[21] to u_corr.accumulator[147]
+   func  fast  setup +3.870  frame_strobe to u_ring.strobe
+   func  fast  hold  +0.046  metric_read_data[105] to u_trellis.u_llr.total_held[106]
+   shift slow  setup +4.794  rst_eq_n to u_solver.u_divider.step[4]
+   shift any   hold  as func (the same registers)
+
+The binding setup path is the whitening filter's output rounding, a chain
+of carry gates inside one unit, and no longer a trellis wire.
+
 =============================  ===========================
 Figure                         Value
 =============================  ===========================
