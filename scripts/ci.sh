@@ -39,7 +39,7 @@ signoff_step() {
 step model python3 model/check_model.py
 
 # function checks and the layout flow run side by side
-signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,bench,mutants \
+signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,bench,coverage,mutants \
   -j 4 --out build/signoff/ci_function &
 function_job=$!
 step lanes bash scripts/run_lanes.sh
@@ -53,7 +53,7 @@ step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early b
 cat "$out/early.run.log" >> "$out/early.log"
 grep -E "^(PASS|FAIL|SIGNOFF)" "$out/early.run.log"
 
-echo "--- function: waiting for lock, design, bench and mutants"
+echo "--- function: waiting for lock, design, bench, coverage and mutants"
 if wait $function_job; then
   passed=$((passed + 1))
   echo "--- function passed"

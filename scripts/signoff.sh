@@ -19,6 +19,8 @@ check bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
 check bash scripts/xcheck.sh build/flow/eco/serifos_saic.v
 check bash scripts/run_lanes.sh
 check python3 model/check_model.py
+check make -s check-floorplan
+check make -s check-slices CHECK_ODB=build/flow/eco/serifos_saic.odb
 
 echo "sign-off scripts: $failed failed"
 [ "$failed" -eq 0 ]

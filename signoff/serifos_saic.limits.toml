@@ -79,3 +79,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_burst_cycles"
 max = 67500
+
+# outline at RTL freeze: measured standard-cell area at 52% utilization, 2,148.00 x 1,073.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 2306000
