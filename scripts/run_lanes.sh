@@ -30,7 +30,7 @@ for lanes in 6 12; do
   echo "LANES=$lanes: building"
   packages=$(ls "$work"/rtl/*_pkg.sv 2>/dev/null || true)
   modules=$(ls "$work"/rtl/*.sv | grep -v '_pkg\.sv$')
-  if ! verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL \
+  if ! verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -DFUNCTIONAL \
       --top-module serifos_saic_tb -Mdir "$work/obj" -o sim \
       tb/serifos_saic_tb.sv tb/sg13g2_slgcp_1.v $packages $modules \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

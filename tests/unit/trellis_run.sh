@@ -19,7 +19,7 @@ rm -rf "$work/vectors"
 python3 "$root/tests/unit/trellis_vectors.py" --cases "$cases" --out "$work/vectors"
 
 echo "trellis: building the testbench"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-TIMESCALEMOD \
+verilator --binary --timing --assert -j "${JOBS:-4}" -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module trellis_tb -Mdir "$work/obj" \
   "$root/rtl/saic_clock_gate.sv" \
   "$root/rtl/saic_acs.sv" \

@@ -20,7 +20,7 @@ done
 
 # build and run
 echo "whiten_run: building"
-verilator --binary --timing --assert -j 4 -Wall -Wno-fatal \
+verilator --binary --timing --assert -j "${JOBS:-4}" -Wall -Wno-fatal \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   --top-module whiten_tb \
   --Mdir "$BUILD/obj" -o whiten_tb \
