@@ -7,6 +7,7 @@ module whiten_tb;
   localparam int BURST = 148;
   localparam int MAX_BURSTS = 64;
   localparam int OUTPUT_BASE = 320;
+  localparam int WHITEN_CYCLES = 312;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -107,7 +108,8 @@ module whiten_tb;
     end
   end
 
-  task automatic run_pass(input int burst, input int pass_number, input bit burst_bank, output int cycles);
+  task automatic run_pass(input int burst, input int pass_number, input bit burst_bank,
+                          input bit reset_at_done, output int cycles);
     string file_name;
     int    burst_slot;
     int    count;
@@ -157,6 +159,23 @@ module whiten_tb;
       end
     end
     cycles = count;
+
+    // Drop the reset halfway through the cycle of done. The reset is
+    // asynchronous, so done must fall at once and not wait for an edge.
+    if (reset_at_done) begin
+      rst_n = 1'b0;
+      #0.5;
+      if (done !== 1'b0 || sample_request !== 1'b0 || tap_request !== 1'b0) begin
+        errors++;
+        $display("ERROR: done %b, sample_request %b, tap_request %b 0.5 ns after rst_n fell",
+                 done, sample_request, tap_request);
+      end
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      $display("reset in the cycle of done: done %b after the reset", done);
+    end
+
     @(negedge clk);
     running <= 1'b0;
     if (done) begin
@@ -216,7 +235,12 @@ module whiten_tb;
       end
 
       for (int pass_number = 1; pass_number <= 3; pass_number++) begin
-        run_pass(burst, pass_number, burst_bank, cycles[pass_number]);
+        run_pass(burst, pass_number, burst_bank, burst == 0 && pass_number == 2, cycles[pass_number]);
+        if (cycles[pass_number] != WHITEN_CYCLES) begin
+          errors++;
+          $display("ERROR: burst %0d pass %0d took %0d cycles from start to done, expected %0d",
+                   burst, pass_number, cycles[pass_number], WHITEN_CYCLES);
+        end
       end
 
       $display("burst %0d bank %0d slot %0d: cycles %0d %0d %0d, %0d errors so far",
