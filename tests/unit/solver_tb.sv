@@ -6,6 +6,7 @@ module solver_tb;
 
   localparam int ELEMENTS = 91;
   localparam int TAPS = 13;
+  localparam int ORDER = 12;
   localparam int CASE_WORDS = 1 + ELEMENTS + TAPS;
   localparam int MAX_CASES = 256;
   localparam int CYCLE_LIMIT = 2000;
@@ -92,6 +93,22 @@ module solver_tb;
     end
   end
 
+  // count divider starts, one for each column's finished pivot
+  int divide_starts;
+  int busy_starts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_starts <= 0;
+      busy_starts <= 0;
+    end else if (u_dut.divide_start) begin
+      divide_starts <= divide_starts + 1;
+      if (u_dut.divider_busy) begin
+        busy_starts <= busy_starts + 1;
+      end
+    end
+  end
+
   logic [47:0] cases [MAX_CASES * CASE_WORDS + 1];
   logic [15:0] tap_before [256];
 
@@ -108,6 +125,8 @@ module solver_tb;
     int    base;
     int    case_slot;
     int    pulses_before;
+    int    starts_before;
+    int    busy_before;
     int    mismatches;
     logic [15:0] expected;
     logic [15:0] observed;
@@ -174,6 +193,8 @@ module solver_tb;
         tap_writes[a] = 0;
       end
       pulses_before = done_pulses;
+      starts_before = divide_starts;
+      busy_before = busy_starts;
 
       // start, then move the slot input away
       @(posedge clk);
@@ -212,6 +233,11 @@ module solver_tb;
       if (done_pulses != pulses_before + 1) begin
         mismatches++;
         $display("solver_tb: case %0d gave %0d done pulses", c, done_pulses - pulses_before);
+      end
+      if (divide_starts - starts_before != ORDER || busy_starts != busy_before) begin
+        mismatches++;
+        $display("solver_tb: case %0d started the divider %0d times, %0d of them while it was busy, expected %0d and 0",
+                 c, divide_starts - starts_before, busy_starts - busy_before, ORDER);
       end
       if (cycles > CYCLE_LIMIT) begin
         mismatches++;
