@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Workload at LANES 6 and 12
+# Workload at LANES 6 and 12, and output reads against pass-3 writes at 12
 
 set -euo pipefail
 
@@ -9,7 +9,29 @@ cd "$root"
 build=${BUILD_DIR:-$root/build/lanes}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period=8.547
+queue_depth=8
 failed=0
+
+# run one test of the bench, check its verdict and print the LLR write queue's occupancy
+run_test() {
+  local lanes=$1 test=$2
+  local log=$work/$test.log
+  echo "LANES=$lanes: running +test=$test"
+  "$work/obj/sim" +test=$test +period_ns=$period > "$log" 2>&1 || true
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
+  echo "LANES=$lanes: $test: ${verdict:-no verdict}"
+  grep -E '^FIGURE burst_cycles' "$log" || true
+  occupancy=$(sed -n 's/^LLR write queue: largest occupancy \([0-9]*\) .*/\1/p' "$log" | tail -1)
+  if [[ "$verdict" != "BENCH PASS" ]] || grep -q '^BENCH FAIL' "$log"; then
+    grep -E '^BENCH FAIL' "$log" | head -3 || true
+    failed=1
+  elif [[ -z "$occupancy" ]]; then
+    echo "LANES=$lanes: $test: the LLR write queue probe printed nothing"
+    failed=1
+  else
+    grep -E '^LLR write queue' "$log"
+  fi
+}
 
 # The bench may not override parameters, so each lane count gets its own copy of rtl/.
 for lanes in 6 12; do
@@ -32,7 +54,7 @@ for lanes in 6 12; do
   modules=$(ls "$work"/rtl/*.sv | grep -v '_pkg\.sv$')
   if ! verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -DFUNCTIONAL \
       --top-module serifos_saic_tb -Mdir "$work/obj" -o sim \
-      tb/serifos_saic_tb.sv tb/sg13g2_slgcp_1.v $packages $modules \
+      tb/serifos_saic_tb.sv tb/llr_queue_probe.sv tb/sg13g2_slgcp_1.v $packages $modules \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
@@ -45,15 +67,16 @@ for lanes in 6 12; do
     continue
   fi
 
-  # run the workload
-  echo "LANES=$lanes: running +test=workload"
-  "$work/obj/sim" +test=workload +period_ns=$period > "$work/run.log" 2>&1 || true
-  cycles=$(sed -n 's/^FIGURE burst_cycles \([0-9]*\).*/\1/p' "$work/run.log" | tail -1)
-  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$work/run.log" | tail -1 || true)
-  echo "LANES=$lanes: burst_cycles ${cycles:-none}, ${verdict:-no verdict}"
-  if [[ "$verdict" != "BENCH PASS" ]] || grep -q '^BENCH FAIL' "$work/run.log"; then
-    grep -E '^BENCH FAIL' "$work/run.log" | head -3 || true
-    failed=1
+  run_test "$lanes" workload
+
+  # The contention case must fill the queue to its depth, else its reads
+  # missed the pass-3 writes and the queue's upper entries went untested.
+  if [[ $lanes -eq 12 ]]; then
+    run_test "$lanes" contention
+    if [[ -n "$occupancy" && "$occupancy" -ne $queue_depth ]]; then
+      echo "LANES=$lanes: contention: the LLR write queue reached $occupancy words, not its depth of $queue_depth"
+      failed=1
+    fi
   fi
 done
 

@@ -1623,6 +1623,62 @@ module serifos_saic_tb;
     finish_run();
   endtask
 
+  // +test=contention, output reads over the pass-3 LLR writes of the next burst
+  // Every burst carries the same file, so every burst takes the same
+  // processing time. From the third burst on, the last sample is held back
+  // until the burst's processing will end a set overlap after the first beat
+  // of the burst before it. Pass 3 writes its LLR words within the last 145
+  // cycles of processing, so overlaps from 160 down to 0 cycles move the 29
+  // reads of the burst before through every phase of those writes. The engine
+  // must be idle at each planned edge, which needs 7 lanes or more.
+  localparam int LONGEST_OVERLAP = 160;
+
+  task automatic run_contention();
+    int file;
+    int processing;
+    int last;
+    int target;
+    int k;
+
+    start_up(frame_of(8'h00));
+    file = 4;
+
+    // measure the processing time of the file
+    push_burst(file);
+    push_burst(file);
+    wait_completed(2);
+    processing = last_sample_edge[1] - last_sample_edge[0];
+    $display("processing time %0d cycles", processing);
+    if (2 * processing > LATENCY) begin
+      fail($sformatf("processing time %0d cycles: the engine is still busy when the reads of the burst before begin",
+                     processing));
+      finish_run();
+      return;
+    end
+
+    // hold each last sample back to its planned edge
+    for (int overlap = LONGEST_OVERLAP; overlap >= 0; overlap--) begin
+      last = last_sample_edge[(bursts_completed - 1) % RECORDS];
+      target = last + LATENCY - processing + overlap;
+      push_part(file, 0, SAMPLES - 1);
+      wait_source_empty();
+      if (eq_edge > target - 2) begin
+        fail($sformatf("bench fault: last sample for edge %0d placed too late", target));
+      end
+      wait_until_edge(target - 2);
+      push_sample(burst_samples[file * SAMPLES + SAMPLES - 1], 1'b0, 3'(burst_slot[file]), file,
+                  SAMPLES - 1);
+      wait_completed(bursts_completed + 1);
+      k = (bursts_completed - 1) % RECORDS;
+      if (last_sample_edge[k] != target) begin
+        fail($sformatf("last sample accepted at edge %0d, planned for edge %0d", last_sample_edge[k], target));
+      end
+      $display("[edge %0d] last sample accepted, processing to end %0d cycles after the first beat at edge %0d",
+               last_sample_edge[k], overlap, last + LATENCY);
+    end
+    finish_run();
+  endtask
+
   // vectors and run selection
   task automatic load_vectors();
     int handle;
@@ -1680,6 +1736,7 @@ module serifos_saic_tb;
       "transfer_ring": watchdog_cycles = 900000.0;
       "transfer_eq":   watchdog_cycles = 900000.0;
       "phase_resets":  watchdog_cycles = 300000.0;
+      "contention":    watchdog_cycles = 3000000.0;
       default:         watchdog_cycles = 1000.0;
     endcase
     load_vectors();
@@ -1697,6 +1754,7 @@ module serifos_saic_tb;
       "transfer_ring": run_transfer_ring();
       "transfer_eq":   run_transfer_eq();
       "phase_resets":  run_phase_resets();
+      "contention":    run_contention();
       default: begin
         fail({"unknown test ", test});
         $finish;
