@@ -23,7 +23,7 @@ step() {
     echo "--- $name FAILED in $((SECONDS - start)) s"
     tail -40 "$out/$name.log"
   fi
-  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN|SLICE)|FIGURE|burst_cycles" "$out/$name.log" | head -40
+  grep -E "^(PASS|FAIL|SIGNOFF|FLOORPLAN|SLICE|LLR write queue)|FIGURE|burst_cycles|_tb: (PASS|FAIL)" "$out/$name.log" | head -40
 }
 
 # require a verdict line that is not FAIL or ERROR
@@ -44,6 +44,8 @@ signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,be
 function_job=$!
 step lanes bash scripts/run_lanes.sh
 step trellis bash tests/unit/trellis_run.sh
+step whiten sh tests/unit/whiten_run.sh
+step solver sh tests/unit/solver_run.sh
 step flow make place
 step floorplan make check-floorplan
 step xcheck bash scripts/xcheck.sh

@@ -66,13 +66,13 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12, the trellis unit bench, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
+| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the slice placement script |
 | `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts: scan shift, four-state reset check, lanes 6 and 12, model check, floorplan check on the placed design and slice check on the ECO database (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
-| `bash scripts/run_lanes.sh` | the workload at `LANES` 6 and 12, bit-exact |
+| `bash scripts/run_lanes.sh` | the workload at `LANES` 6 and 12, bit-exact, and at 12 the contention case, which must fill the LLR write queue to its eight words |
 | `bash scripts/scan_shift.sh`, `bash scripts/xcheck.sh` | scan shift through every chain, four-state reset check |
 
 A stage of the flow reruns only when the content of its inputs changes.
