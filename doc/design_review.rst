@@ -20,10 +20,10 @@ Plan review
      - Fix
      - Covered by
    * - R1
-     - At 11 or 12 lanes a burst takes under 10,240 cycles. Burst k+2 waits until burst k leaves the start-time queue, so its pass-3 LLR writes fall on burst k+1's 29 output reads of the single-port LLR memory.
+     - From 7 lanes on a burst takes under 10,240 cycles. Burst k+2 waits until burst k leaves the start-time queue, so its pass-3 LLR writes fall on burst k+1's 29 output reads of the single-port LLR memory.
      - high
      - Output reads own the LLR memory's port, and the trellis writes through an eight-word queue.
-     - ``scripts/run_lanes.sh`` (workload at ``LANES`` 6 and 12, bit-exact), bench run ``workload``
+     - ``scripts/run_lanes.sh`` (workload at ``LANES`` 6 and 12, bit-exact, and the contention case at 12, which fills the queue), bench run ``workload``
    * - R2
      - A frame strobe inside a burst's processing applies a new training code between two sweeps of pass 1, so one matrix mixes two codes.
      - high

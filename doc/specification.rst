@@ -262,7 +262,7 @@ Correlation     ``(K-1)*(N+LANES-5) + N + W + 8``, where
                 ``N`` is 26 in pass 1 and 148 in passes 2 and 3
 Solve           1,118 to 1,232
 Whitening       312
-Trellis         343 (pass 3: up to 361 while output reads hold the
+Trellis         343 (pass 3: up to 371 while output reads hold the
                 LLR memory)
 ==============  ===================================================
 
@@ -287,8 +287,8 @@ source never idle, the interval between accepted bursts is the longer of the
 processing time and 10,240 cycles, because a burst's last sample waits until
 the burst accepted two before it has started its output (20,480 / 2). At
 ``LANES`` = 6 the engine sets the pace. From 7 lanes on the output queue does,
-and from 11 lanes on the pass-3 writes of one burst meet the output reads of
-the previous one, which the LLR write queue absorbs.
+and the pass-3 writes of one burst can meet the output reads of an earlier
+one, which the LLR write queue absorbs (see *LLR write queue*).
 
 The design uses ``LANES`` = 6 (see the run record of the first synthesis).
 
@@ -331,17 +331,44 @@ Memory              Requesters                  Rule
 ==================  ==========================  ================================
 ``u_sample_ram``    engine unit, intake         the engine unit wins; the intake
                                                 writes from its queue in free
-                                                cycles, and the correlation
-                                                engine leaves at least one free
-                                                cycle in every sweep
+                                                cycles, the correlation engine
+                                                leaves at least one free cycle
+                                                in every sweep, and the
+                                                whitening filter at least one
+                                                in every 160 cycles
 ``u_llr_ram``       output stage, trellis       the output stage's reads win;
                                                 the trellis writes through an
-                                                eight-word queue, which 31
-                                                blocked cycles at one word in
-                                                four cycles cannot fill
+                                                eight-word queue
 ``u_matrix_ram``    correlation, solver         never at the same time
 ``u_tap_ram``       solver, whitening, trellis  never at the same time
 ==================  ==========================  ================================
+
+LLR write queue
+~~~~~~~~~~~~~~~
+
+In pass 3 the backward recursion decides one symbol a cycle, so the trellis
+completes an LLR word every fourth cycle, in two runs of 14 words on either
+side of the training sequence with word 14 between them. Each word enters the
+eight-word queue, and while the port is free it leaves in the next cycle. The
+output stage reads a burst's 29 words in 29 consecutive cycles and holds the
+port throughout. The queue then keeps every word completed from the cycle
+before the first read to the second-last read, a span of 29 cycles, which
+holds at most eight words. The queue can therefore fill but never overflows,
+because a ninth word would need the port held for 33 cycles.
+After the reads the queue drains one word a cycle while it gains at most one
+in four, and the pass ends at most 28 cycles late.
+
+The reads of one burst can meet the pass-3 writes of a later one only if the
+engine is idle early enough, that is from 7 lanes on, where two bursts'
+processing takes less than the 20,480-cycle latency. At 6 lanes two bursts
+take at least 21,116 cycles, so every pass-3 write comes after the last read
+of the burst before and the queue never holds more than one word. With the
+source never idle, the reads of burst ``k+1`` fall at the end of the writes of
+burst ``k+2`` when bursts ``k`` and ``k+2`` take about the same time. A source
+that holds a last sample back can place the reads anywhere among the writes.
+The testbench's contention case does so at 12 lanes, at every phase of both
+runs, and must fill the queue to eight words. Every entry is therefore needed,
+and the depth cannot be reduced.
 
 Burst acceptance and output timing
 ----------------------------------
