@@ -19,7 +19,9 @@ p5   placement  6      +0.082  0       n/a     n/a       n/a  755,380  p5-sum-re
 r2   final      6      -1.208  -30.56  -0.145  0         0    865,815  r2-sum-register-routed.rst
 r3   final      6      -0.896  -2.77   -0.124  0         0    872,931  r3-corner-capacitance.rst
 e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rst
+v3   function   6, 12  n/a     n/a     n/a     n/a       n/a  n/a      v3-survivors.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
 
-The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, and the
-function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``.
+The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
+function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``,
+and the tests for the four mutant survivors of run v2 in ``v3-survivors.rst``.

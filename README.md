@@ -46,7 +46,7 @@ sign-off tool's timing is already the flat timing of the whole block.
 | Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | e2, s1 |
 | Antennas | none | pass | s1 |
 | Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | v2 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 19 of 20 | v2, s1 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 19 of 20; the 4 survivors fail unit benches or the 12-lane contention case | v3, s1 |
 | Crossings, equivalence, structure, constraints | pass | pass | s1 |
 | RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 263 of 19,083 points by random simulation) | s1 |
 | LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | s1 |
@@ -102,9 +102,12 @@ four-state, lane-count and slice checks on the final netlist and database.
 Open and weak points, none of them a sign-off failure:
 - The DRC deck that sign-off runs does not check density, and the layout has
   no metal fill. The chip's fill and density check are left to integration.
-- Four mutant survivors (14, 30, 31 and 90) stay as run v2 explains. Survivor
-  31 is caught by the trellis unit bench, which is not part of the sign-off
-  mutant run; the 12-lane workload does not fill the LLR write queue.
+- Four mutants (14, 30, 31 and 90) survive the sign-off mutant run, which
+  runs only the top-level bench at six lanes. There 14, 30 and 31 change no
+  output, and 90 moves `smp_ready` by a few cycles within the bounds that the
+  interface states. Each fails a test of its own in `make ci`: the whitening
+  or solver unit bench, or the contention case at 12 lanes, which fills the
+  LLR write queue to its eight words (run v3).
 - The `rtl` check rests 263 of its 19,083 compare points (correlation-lane
   products) on random simulation rather than a proof, as its note says.
 - Setup margin at the slow corner is 27 ps after the ECO; the flow's own
