@@ -1,0 +1,377 @@
+Serifos-SAIC integration
+========================
+
+Serifos-SAIC is delivered as one flat hard macro, ``serifos_saic``, on IHP
+SG13G2. ``make views`` writes what you need to integrate it: the GDS, an
+abstract LEF, Liberty timing models at the slow and fast corners, the
+netlist, SPEF and the constraints of both modes. The ports and their protocols
+are described in the *Serifos-SAIC interface* document.
+
+The figures in this guide are those of the layout of run e2 (commit 1d898f5),
+signed off in run s1. A later closure run may renew them, and each table
+names the run that made its figures.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,148.00 by 1,073.52 um with its origin at the
+lower left corner. Its core, which holds the standard cells, runs from
+(10.08, 11.34) to (2,137.92, 1,062.18) um.
+
+The signal pins are rectangles on the edge of the outline, and you connect
+to each on its layer. The three tables below are printed by
+``scripts/pin_table.py`` from the LEF of run e2's views::
+
+   python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
+
+A position is the centre of a pin along its edge, measured as y on the west
+and east edges and as x on the south and north edges, and a shape is the
+pin's width along the edge by its depth into the outline. The bits of a bus are
+not placed in order, so take the position of a single bit from the LEF, or add
+``--bits`` to the command above for one row per pin.
+
+=====  ==============  ======  ======  ===========  ================
+Side   Port            Dir     Layer   Shape (um)   Position (um)
+=====  ==============  ======  ======  ===========  ================
+west   smp_q[11:0]     input   Metal3  0.20 x 0.72  472.80 to 598.08
+west   smp_i[11:0]     input   Metal3  0.20 x 0.72  477.12 to 572.16
+west   smp_slot[2:0]   input   Metal3  0.20 x 0.72  485.76 to 520.32
+west   smp_first       input   Metal3  0.20 x 0.72  503.04
+west   smp_valid       input   Metal3  0.20 x 0.72  533.28
+west   smp_ready       output  Metal3  0.20 x 0.72  589.44
+west   frame_strobe    input   Metal3  0.20 x 0.72  602.40
+south  scan_out[7:0]   output  Metal2  0.20 x 0.72  724.08 to 753.48
+south  clk_eq          input   Metal2  0.20 x 0.72  757.68
+south  scan_in[7:0]    input   Metal2  0.20 x 0.72  761.88 to 791.28
+south  rst_eq_n        input   Metal2  0.20 x 0.72  1068.48
+south  scan_mode       input   Metal2  0.20 x 0.72  1072.68
+south  scan_en         input   Metal2  0.20 x 0.72  1076.88
+east   llr_data[23:0]  output  Metal3  0.20 x 0.72  261.12 to 382.08
+east   llr_valid       output  Metal3  0.20 x 0.72  265.44
+east   llr_slot[2:0]   output  Metal3  0.20 x 0.72  269.76 to 278.40
+east   llr_first       output  Metal3  0.20 x 0.72  282.72
+north  ring_shift      input   Metal2  0.20 x 0.72  1085.28
+north  ring_si         input   Metal2  0.20 x 0.72  1089.48
+north  ring_so         output  Metal2  0.20 x 0.72  1093.68
+north  ring_update     input   Metal2  0.20 x 0.72  1097.88
+north  rst_ring_n      input   Metal2  0.20 x 0.72  1102.08
+north  clk_ring        input   Metal2  0.20 x 0.72  1106.28
+=====  ==============  ======  ======  ===========  ================
+
+======  =========  =======  ==========  ==========  ================  ====================
+Supply  Layer      Stripes  Width (um)  Pitch (um)  x (um)            y, every stripe (um)
+======  =========  =======  ==========  ==========  ================  ====================
+VSS     TopMetal1  28       2.20        75.60       23.68 to 2064.88  11.12 to 1062.40
+VDD     TopMetal1  28       2.20        75.60       61.48 to 2102.68  11.12 to 1062.40
+======  =========  =======  ==========  ==========  ================  ====================
+
+================  =============
+Obstructed layer  Extent
+================  =============
+Metal1            whole outline
+Metal2            whole outline
+Metal3            whole outline
+Metal4            whole outline
+Metal5            whole outline
+TopMetal1         whole outline
+================  =============
+
+Keep-outs and routing over the block
+------------------------------------
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
+nothing inside it and route over it on TopMetal2 only. The block routes its
+signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
+check of run s1 found no net above either layer), and it has no shape on
+TopMetal2. The TopMetal2 over the block also carries the straps that feed it
+(see *Power*), so your signal routes there must leave room for them.
+
+Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
+cells, made by removing the rows under it. The database holds no other
+placement or routing blockage. The SRAMs' obstructions reach Metal4, and
+the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
+follows in the layout of run e2.
+
+===================  ==========  ====================  ====================  ===========
+Memory               Macro       Lower left (um)       Upper right (um)      Orientation
+===================  ==========  ====================  ====================  ===========
+``u_sample_ram``     512x32      (10.44, 870.84)       (427.08, 1,062.18)    R0
+``u_matrix_ram``     256x48      (456.90, 943.40)      (1,053.38, 1,062.18)  R0
+``u_tap_ram``        256x16      (10.44, 11.34)        (247.24, 130.12)      MX
+``u_llr_ram``        256x32      (277.14, 11.34)       (693.78, 130.12)      MX
+``u_metric_ram0``    256x64      (1,353.60, 943.40)    (2,138.08, 1,062.18)  R0
+``u_metric_ram2``    256x64      (1,353.60, 538.65)    (2,138.08, 657.43)    MX
+``u_metric_ram3``    256x64      (1,353.60, 416.09)    (2,138.08, 534.87)    R0
+``u_metric_ram1``    256x64      (1,353.60, 11.34)     (2,138.08, 130.12)    MX
+===================  ==========  ====================  ====================  ===========
+
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, each on 28 vertical
+TopMetal1 stripes (the supply table above). The stripes of the two nets
+alternate 37.80 um apart. You feed them from horizontal TopMetal2 straps
+through TopVia2 where a strap crosses a stripe of its net.
+
+The static IR-drop analysis of sign-off assumed one strap of each net every
+150 um, with the VSS straps halfway between the VDD straps and both sets
+centred on the die. That puts the VDD straps at y = 49.26 + 150k um and the
+VSS straps at y = 124.26 + 150k um, for k = 0 to 6. The supply was taken as
+ideal at each of the 196 crossings of a net. ``flow/ir.tcl`` (``make ir``)
+computes these points, and they stand as the ``[power]`` sources of the
+sign-off configuration. If your straps lie elsewhere or farther apart, the
+drop below no longer holds, and you must change the strap pitch and offset in
+``flow/ir.tcl``, write the points again and repeat the analysis.
+
+=====  ==========  ==========  ===========================================
+Rail   Worst drop  Of 1.20 V   Where (um)
+=====  ==========  ==========  ===========================================
+VSS    1.71 mV     0.142%      ``clkbuf_leaf_7_clk_eq`` (1,468.08, 706.47)
+VDD    1.07 mV     0.089%      ``hold18023`` (1,447.40, 702.76)
+=====  ==========  ==========  ===========================================
+
+The drop is static, at the typical corner with the workload power of the next
+table, from run s1. Sign-off applied the limit of 3% of the supply (36 mV) to
+this level alone, but the drop of your grid from the supply to the feed
+points adds to the block's. To keep the sum within 3%, your grid may drop at
+most 34.3 mV (2.86%) to the VSS feed points and 34.9 mV (2.91%) to the VDD
+feed points at this load.
+
+The power of run s1 was computed on the bench's sustained workload
+(``test=workload``) in the functional mode at the typical corner (1.20 V,
+25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
+
+=============================  ==========
+Figure                         Value
+=============================  ==========
+total power                    29.88 mW
+internal                       22.73 mW
+switching                      7.14 mW
+leakage                        0.013 mW
+clock network                  14.14 mW
+registers                      10.79 mW
+combinational logic            2.99 mW
+SRAMs                          1.96 mW
+average supply current         24.9 mA
+length of the workload         1.99 ms
+energy of the workload         59.5 uJ
+=============================  ==========
+
+The figures are averages over the whole run, start-up and drain included. The
+activity comes from a simulation without cell delays, so glitch power is left
+out, and no other corner was computed.
+
+Clocks
+------
+
+``clk_eq`` runs at 117 MHz (8.547 ns) and ``clk_ring`` at 26 MHz (38.461 ns)
+in functional use, and both run at 20 MHz in scan shift. The two clocks are
+asynchronous, as the specification's *Configuration and clock-domain
+crossings* describes. The block needs no phase or frequency relation between
+them, so you need not balance one against the other, and your chip timing
+should treat them as asynchronous clock groups. The Liberty views have no
+arc between the ports of one clock and the other.
+
+The insertion delay of each clock is the arrival of its edge at the block's
+registers, in ns, from the timing reports of run s1.
+
+============  =======================  ======  ========  ======  =========
+Clock         Corner                   Mean    Earliest  Latest  Registers
+============  =======================  ======  ========  ======  =========
+``clk_eq``    slow, 1.08 V, 125 C      2.493   2.171     2.874   5,613
+``clk_eq``    typical, 1.20 V, 25 C    1.594   1.390     1.925   5,613
+``clk_eq``    fast, 1.32 V, -40 C      1.096   0.965     1.386   5,613
+``clk_ring``  slow, 1.08 V, 125 C      0.754   0.744     0.761   151
+``clk_ring``  typical, 1.20 V, 25 C    0.478   0.467     0.484   151
+``clk_ring``  fast, 1.32 V, -40 C      0.319   0.308     0.325   151
+============  =======================  ======  ========  ======  =========
+
+Each register's arrival is taken midway between its early and late arrival,
+in the functional mode (the shift mode gives the same figures). The time
+counts from the clock edge at the input of the ``sg13g2_buf_4`` that the
+constraints put at each input port, so it includes that driver. The SRAM
+clock pins hang on an earlier branch and are not counted. The clock-tree-path
+values of the Liberty views differ from this table (2.07 ns latest for
+``clk_eq`` at the slow corner), so use the table when you build your tree.
+Note also that the LEF marks ``clk_eq`` and ``clk_ring`` as signal pins,
+while the Liberty views mark them as clocks.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget of the constraints counts from the mean register arrival
+of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
+must have settled at its pin 3.8 ns after the edge reaches the block's mean
+register, and it may change from that instant on, because the minimum
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.38 ns of
+the mean at the slow corner (sign-off's limit is 0.5 ns) and those of
+``clk_ring`` within 0.01 ns, and that spread is covered by the block's
+timing.
+
+===================================  ============  ==========  ===========
+Ports                                Clock         Input max   Output max
+                                                   (ns)        (ns)
+===================================  ============  ==========  ===========
+``smp_*``, ``frame_strobe``          ``clk_eq``    3.8         3.8
+``llr_*``                            ``clk_eq``                3.4
+``ring_*``                           ``clk_ring``  17.0        17.0
+``scan_in[6:0]``, ``scan_out[6:0]``  ``clk_eq``    1.709       1.709
+``scan_in[7]``, ``scan_out[7]``      ``clk_ring``  7.692       7.692
+every port, shift mode               per chain     10.0        10.0
+===================================  ============  ==========  ===========
+
+In the functional mode the scan ports get a fifth of their clock's period,
+and in the shift mode each port gets a fifth of the 50 ns period against the
+clock of its chain (``clk_ring`` for the ring ports and ``scan_*[7]``,
+``clk_eq`` for the others). The reset pins and ``scan_en`` and ``scan_mode`` have no budget (see
+*Resets* and *Scan*).
+
+Your interface registers get these budgets only if their clock arrives at
+the block's mean register arrival, and an offset moves margin from one side
+of a path to the other. A path here runs from the clock pin of your register,
+clock-to-output included, to the block's pin, or from the block's pin to the
+data pin of your register.
+
+==========================  ================================  ================================
+Your clock, against the     Your input paths                  Your output paths
+block's mean arrival
+==========================  ================================  ================================
+later by t                  budget less t                     shortest path, less your hold
+                                                              time, at least t
+earlier by t                shortest path at least t          budget less t
+==========================  ================================  ================================
+
+Your clock must therefore reach your interface registers within a window
+around the mean arrival of the table, at every corner. The window opens
+before the mean by your shortest input path and closes after it by your
+shortest output path less your hold time, and it narrows where one of your
+paths uses most of its budget. The simplest way to stay in the window is to
+balance ``clk_eq`` and ``clk_ring`` as sinks whose insertion delay is the
+mean of the table.
+
+The budgets were timed with a ``sg13g2_buf_4`` driving each input and
+20 fF on each output, so a weaker driver or a longer wire at an input, or a
+heavier load at an output, comes out of your budget. The clock pins present
+32.5 fF (``clk_eq``) and 16.2 fF (``clk_ring``) in the slow Liberty view,
+and with that driver the clock slew at the registers was 48.5 ps at the
+typical corner (limit 150 ps).
+
+Resets
+------
+
+``rst_eq_n`` and ``rst_ring_n`` are active low. They assert asynchronously
+and are released through two-flop synchronizers inside the block, so you can
+drive them from any source without synchronizing them to either clock. Hold
+each pin low for the length that the interface document's section *Resets*
+gives, which also describes what each reset does. The two may be asserted in
+either order or together. A reset is released only while its domain's clock
+runs, because the synchronizer is clocked by it. Drive the pins from a
+register or another glitch-free source, because a short low pulse reaches the
+registers at once.
+
+The constraints time each reset pin as an asynchronous input, bounded to
+8.5 ns from the pin to its synchronizer and with no hold relation, so your
+reset net needs no timing relation to either clock.
+
+When ``rst_eq_n`` rises, the block fetches the configuration held in the
+register ring and applies it at once. If the first burst must use your
+configuration, release ``rst_ring_n`` first, then write the ring and pulse
+``ring_update`` before you release ``rst_eq_n``. A configuration written
+later takes effect at the next ``frame_strobe``.
+
+In scan mode the synchronizers are bypassed, and the reset pins reach the
+registers directly. Hold both pins high while shifting and pulse them only
+between shifts, so your test control must be able to drive them.
+
+Scan
+----
+
+The block has full scan with mux-D flip-flops in eight chains, stitched in
+the layout (the specification's *Scan and clock gating*). Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
+appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
+the chain has flops. The lengths are those of the scan stage of run r3, which
+the ECO of run e2 kept.
+
+=====  ============  =====
+Chain  Clock         Flops
+=====  ============  =====
+0      ``clk_eq``    801
+1      ``clk_eq``    803
+2      ``clk_eq``    801
+3      ``clk_eq``    804
+4      ``clk_eq``    801
+5      ``clk_eq``    801
+6      ``clk_eq``    802
+7      ``clk_ring``  151
+=====  ============  =====
+
+To shift, hold ``scan_mode`` high for the whole test and ``scan_en`` high
+while shifting, and run both clocks at 20 MHz from their pins. Each chain stays
+on one clock, so you can run ``clk_eq`` and ``clk_ring`` from one tester
+clock, as ``scripts/scan_shift.sh`` does, or from two. The shift constraints
+(``constraints/shift.sdc``) give the budgets of the table above with the
+same uncertainty and derates as the functional mode.
+
+``scripts/scan_shift.sh`` simulates a shift of random bits through each
+chain of a netlist, with the chain lengths of the scan stage, and compares
+each bit that has crossed its chain. On the netlist of run e2 it passed
+1,180 bits through the eight chains (run s1)::
+
+   bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
+
+Capture is not covered. ``scan_en`` and ``scan_mode`` are constants in both
+modes of the constraints, so neither their switching nor a capture cycle
+(``scan_en`` low with ``scan_mode`` high) has been timed. No test patterns
+have been generated, so the fault coverage is unknown. The Liberty views
+model the functional mode only, so you time the shift mode at chip level
+from the budgets above.
+
+SRAMs in DRC and LVS
+--------------------
+
+The GDS contains the layouts of the kit's SRAMs, and sign-off found them
+identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
+violation) and LVS (116,903 instances, 51,710 nets and 88 ports compared, no
+fault) treated the five SRAM macros as black boxes and checked only their
+pins and edges, in run s1. Your chip's DRC must check inside the SRAMs, and
+your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
+the PDK).
+
+Metal fill and density
+----------------------
+
+The block has no fill, and its GDS carries no shape on the kit's filler or
+no-fill datatypes, so no part of the outline is closed to fill. Density was
+not checked at this level. The block is wider than the 800 um windows of the
+kit's local density rules, so windows that lie inside the outline must meet
+the rules with your fill. Your fill must therefore cover the outline on each
+layer that has a density rule (Activ, GatPoly, Metal1 to Metal5, TopMetal1
+and TopMetal2).
+
+Inside the outline your fill may place floating shapes on any of these
+layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
+well unless your flow keeps fill out of them. Fill adds wire capacitance
+that sign-off did not see, and the setup margin at the slow corner is 27 ps
+(hold 46 ps at the fast corner), so you must extract the block with its fill
+and time it again at both corners.
+
+What was checked
+----------------
+
+Run s1 checked the ECO database and GDS of run e2. It timed both modes at
+the slow, typical and fast corners (setup, hold, electrical limits, the clock
+tree and port skew), and it checked static IR drop and power, routing and
+antennas, DRC and LVS with the SRAMs as black boxes, gate-level simulation of
+the final netlist and equivalence. The project's scan shift ran on the same
+netlist. The README's table of results gives the figures.
+
+These were not checked at this level and are left to you:
+
+- density, metal fill and timing with fill
+- DRC and LVS inside the SRAMs
+- IR drop with your straps, dynamic IR drop and electromigration
+- power at the slow and fast corners, and glitch power
+- scan capture, test patterns and fault coverage
+- the hand-off LEF and Liberty views themselves, which the flow writes from
+  the signed-off database and sign-off does not read
