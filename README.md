@@ -84,6 +84,7 @@ A stage of the flow reruns only when the content of its inputs changes.
 - `doc/interface.rst`: ports, stream rules, register ring and resets, as seen
   from outside.
 - `doc/design_review.rst`: the faults found in the plan and what covers them.
+- `doc/integration.rst`: pins, keep-outs, power feed, clock insertion, resets, scan and fill, for the chip team.
 - `runs/runs.rst`: the table of runs, with a record of each.
 - `runs/signoff.csv`: the main figures of run s1, written by `signoff run --record`;
   the `record` check of later runs compares against it.
