@@ -65,7 +65,7 @@ FLOORPLAN_SETTINGS := DIE=$(DIE_AREA) CORE=$(CORE_AREA) TIE=$(TIE_SEPARATION)
 MACRO_SETTINGS := HALO=$(MACRO_HALO) PINS=$(PIN_LAYER_HORIZONTAL),$(PIN_LAYER_VERTICAL)
 
 $(FLOW_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS))
+	$(call hash_inputs,$(SYNTH_NETLIST) flow/setup.tcl flow/rc.tcl flow/floorplan.tcl $(SDC_FUNC),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_ODB): $(FLOW_DIR)/floorplan/inputs.sha256
 	@mkdir -p $(LOG_DIR)
@@ -75,7 +75,7 @@ $(FLOORPLAN_ODB): $(FLOW_DIR)/floorplan/inputs.sha256
 	@grep -E "^(floorplan|saved)" $(LOG_DIR)/floorplan.log
 
 $(FLOW_DIR)/macros/inputs.sha256: $(FLOORPLAN_ODB) FORCE
-	$(call hash_inputs,$(FLOORPLAN_ODB) flow/setup.tcl flow/macros.tcl flow/pins.tcl $(SDC_FUNC),$(MACRO_SETTINGS))
+	$(call hash_inputs,$(FLOORPLAN_ODB) flow/setup.tcl flow/rc.tcl flow/macros.tcl flow/pins.tcl $(SDC_FUNC),$(MACRO_SETTINGS))
 
 $(MACROS_ODB): $(FLOW_DIR)/macros/inputs.sha256
 	MACRO_HALO=$(MACRO_HALO) PIN_LAYER_HORIZONTAL=$(PIN_LAYER_HORIZONTAL) \
@@ -84,7 +84,7 @@ $(MACROS_ODB): $(FLOW_DIR)/macros/inputs.sha256
 	@grep -E "^(macro|pins|saved)" $(LOG_DIR)/macros.log
 
 $(FLOW_DIR)/grid/inputs.sha256: $(MACROS_ODB) FORCE
-	$(call hash_inputs,$(MACROS_ODB) flow/setup.tcl flow/grid.tcl flow/slices.tcl $(SDC_FUNC),HALO=$(MACRO_HALO))
+	$(call hash_inputs,$(MACROS_ODB) flow/setup.tcl flow/rc.tcl flow/grid.tcl flow/slices.tcl $(SDC_FUNC),HALO=$(MACRO_HALO))
 
 $(GRID_ODB): $(FLOW_DIR)/grid/inputs.sha256
 	MACRO_HALO=$(MACRO_HALO) INPUT=$(MACROS_ODB) OUTPUT=$@ \
@@ -97,7 +97,7 @@ floorplan: $(GRID_ODB)
 PLACE_SETTINGS := DENSITY=$(PLACE_DENSITY) LAYERS=$(SIGNAL_LAYERS)
 
 $(FLOW_DIR)/place/inputs.sha256: $(GRID_ODB) FORCE
-	$(call hash_inputs,$(GRID_ODB) flow/setup.tcl flow/place.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
+	$(call hash_inputs,$(GRID_ODB) flow/setup.tcl flow/rc.tcl flow/place.tcl $(SDC_FUNC),$(PLACE_SETTINGS))
 
 $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha256
 	PLACE_DENSITY=$(PLACE_DENSITY) SIGNAL_LAYERS=$(SIGNAL_LAYERS) INPUT=$(GRID_ODB) OUTPUT=$@ \
@@ -108,7 +108,7 @@ place: $(PLACE_ODB)
 
 # Scan chains stitched by location
 $(FLOW_DIR)/scan/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call hash_inputs,$(PLACE_ODB) flow/setup.tcl flow/scan.tcl $(SDC_FUNC),)
+	$(call hash_inputs,$(PLACE_ODB) flow/setup.tcl flow/rc.tcl flow/scan.tcl $(SDC_FUNC),)
 
 $(SCAN_ODB): $(FLOW_DIR)/scan/inputs.sha256
 	INPUT=$(PLACE_ODB) OUTPUT=$@ \
@@ -122,7 +122,7 @@ CTS_SETTINGS := CLUSTER=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER) DISTANCE=$(C
   MACRO=$(CTS_MACRO_LEAD),$(CTS_MACRO_BUFFER) GATE=$(CTS_GATE_BUFFER) SINK=$(CTS_SINK_BUFFER) REPAIR=$(CTS_REPAIR_TNS),$(CTS_REPAIR_PASSES),$(HOLD_MARGIN)
 
 $(FLOW_DIR)/cts/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call hash_inputs,$(SCAN_ODB) flow/setup.tcl flow/corners.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	$(call hash_inputs,$(SCAN_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha256
 	CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
@@ -140,7 +140,7 @@ ROUTE_SETTINGS := LAYERS=$(SIGNAL_LAYERS),$(CLOCK_LAYERS) TRACKS=$(TRACK_PITCHES
   REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES) MARGINS=$(ROUTE_SLEW_MARGIN),$(ROUTE_CAP_MARGIN) ANTENNA=$(ANTENNA_CELL) FILL=$(FILL_CELLS)
 
 $(FLOW_DIR)/route/inputs.sha256: $(CTS_ODB) FORCE
-	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/corners.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
 
 $(ROUTE_ODB): $(FLOW_DIR)/route/inputs.sha256
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) TRACK_PITCHES="$(TRACK_PITCHES)" \
@@ -154,7 +154,7 @@ route: $(ROUTE_ODB)
 
 # Final database, netlist, parasitics and layout
 $(FLOW_DIR)/final/inputs.sha256: $(ROUTE_ODB) FORCE
-	$(call hash_inputs,$(ROUTE_ODB) flow/setup.tcl flow/corners.tcl flow/final.tcl $(SDC_FUNC),FILL=$(FILL_CELLS))
+	$(call hash_inputs,$(ROUTE_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/final.tcl $(SDC_FUNC),FILL=$(FILL_CELLS))
 
 $(FINAL_ODB): $(FLOW_DIR)/final/inputs.sha256
 	FILL_CELLS="$(FILL_CELLS)" INPUT=$(ROUTE_ODB) OUTPUT=$@ \
@@ -195,7 +195,7 @@ ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN)
   REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
-	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
+	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \

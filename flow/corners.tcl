@@ -18,7 +18,7 @@ proc load_corners {odb {tree_built 1}} {
   }
   read_db $odb
   read_sdc $::env(SDC_FUNC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::rc_file
   scale_wire_capacitance 1.12 slow
   scale_wire_capacitance 0.88 fast
 }

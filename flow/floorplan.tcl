@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FUNC)
 # Set the outline
 initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site CoreSite
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::rc_file
 
 # Spread tie cells before any buffer is removed
 foreach {cell port} [list {*}$::env(TIELO_CELL_AND_PORT) {*}$::env(TIEHI_CELL_AND_PORT)] {

@@ -14,7 +14,7 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC_FUNC)
 
 # Estimate the wire loads from the placement
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::rc_file
 estimate_parasitics -placement
 
 # List the feed points of one net, where the chip's TopMetal2 straps cross its TopMetal1 stripes.

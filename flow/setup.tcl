@@ -21,15 +21,20 @@ proc load_stage {odb} {
   read_views
   read_db $odb
   read_sdc $::env(SDC_FUNC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::rc_file
   scale_wire_capacitance 1.12
 }
 
-# Scale the platform's wire capacitance, for one corner or for all
+# Wire RC of the parasitic estimates
+# The platform's values put 0.086 fF/um on Metal5, where sign-off's extraction reads 0.18, so long wires
+# came out of repair a third under their extracted load; flow/rc.tcl is fitted to that extraction instead.
+set ::rc_file [file join [file dirname [info script]] rc.tcl]
+
+# Scale the nominal wire capacitance, for one corner or for all
 # Sign-off extracts the slow corner with 12% more capacitance than nominal and the fast corner with 12% less.
 proc scale_wire_capacitance {factor {corner {}}} {
   set corner_args [expr {$corner eq {} ? {} : [list -corner $corner]}]
-  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set file [open $::rc_file]
   foreach line [split [read $file] \n] {
     if {[regexp {^(set_(?:layer|wire)_rc) (.*) -capacitance (\S+)} $line -> command head capacitance]} {
       $command {*}$corner_args {*}$head -capacitance [expr {$capacitance * $factor}]
