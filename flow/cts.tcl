@@ -20,6 +20,11 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets
 
+# Legalize the tree and the clock gates
+# The builder moves each clock gate to its subtree's root, which can lie inside a macro; legalized later
+# together with its output buffer, a gate and its buffer were pushed to opposite sides of the metric memories.
+detailed_placement
+
 # Buffer every clock gate's output right beside the gate
 # The builder leaves the gate to drive its subtree's root across the block, and the kit's gate is too weak for that wire.
 set gate_buffer [[ord::get_db] findMaster $::env(CTS_GATE_BUFFER)]
@@ -88,6 +93,21 @@ foreach net [$block getNets] {
   puts [format "cts: %d registers on trunk %s moved behind %s" [llength $sinks] [$net getName] $name]
 }
 detailed_placement
+
+# Check that every gate kept its output buffer beside it
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set buffer [$block findInst "[string map {. _} [$gate getName]]_output_buffer"]
+  lassign [center $gate] gate_x gate_y
+  lassign [center $buffer] buffer_x buffer_y
+  set distance [ord::dbu_to_microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
+  puts [format "cts: %s output buffer %.1f um from the gate" [$gate getName] $distance]
+  if {$distance > 20.0} {
+    error "clock gate [$gate getName] is $distance um from its output buffer"
+  }
+}
 
 global_connect
 set_propagated_clock [all_clocks]
