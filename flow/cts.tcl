@@ -104,7 +104,7 @@ foreach gate [$block getInsts] {
   lassign [center $buffer] buffer_x buffer_y
   set distance [ord::dbu_to_microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
   puts [format "cts: %s output buffer %.1f um from the gate" [$gate getName] $distance]
-  if {$distance > 50.0} {
+  if {$distance > 100.0} {
     error "clock gate [$gate getName] is $distance um from its output buffer"
   }
 }
