@@ -249,19 +249,40 @@ clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
 	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
 
-# Hand-off views of the routed design, one corner a session
+# Hand-off views of the ECO database
 VIEW_DIR := $(FLOW_DIR)/views
+VIEW_WORK := $(FLOW_DIR)/views_work
+VIEWS_RUN ?= e2
+VIEW_OPENROAD := openroad -no_init -no_splash -exit
+VIEW_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_WORK)/$(mode).$(corner).tcl))
+export VIEW_DIR VIEW_WORK VIEWS_RUN
+export VIEW_SDC_func := $(SDC_FUNC)
+export VIEW_SDC_shift := $(SDC_SHIFT)
 
 views: $(ECO_GDS)
-	VIEW_CORNER=slow VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" INPUT=$(ECO_ODB) \
-	  $(OPENROAD) -log $(LOG_DIR)/views_slow.log flow/views.tcl > /dev/null 2>&1
-	VIEW_CORNER=fast VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$(FAST_LIB) $(MACRO_FAST_LIBS)" INPUT=$(ECO_ODB) \
-	  $(OPENROAD) -log $(LOG_DIR)/views_fast.log flow/views.tcl > /dev/null 2>&1
+	rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(LOG_DIR)
+	INPUT=$(ECO_ODB) THREADS=$(VIEW_THREADS) VIEW_CAP_SCALES="slow $(VIEW_SLOW_CAP_SCALE) fast $(VIEW_FAST_CAP_SCALE)" \
+	  $(VIEW_OPENROAD) -threads $(VIEW_THREADS) -log $(LOG_DIR)/views_layout.log flow/views_layout.tcl > $(LOG_DIR)/views_layout.out 2>&1 \
+	  || { tail -5 $(LOG_DIR)/views_layout.out; exit 1; }
+	@grep "^views" $(LOG_DIR)/views_layout.log
+	$(MAKE) --no-print-directory -j $(VIEW_THREADS) $(VIEW_SESSIONS)
+	$(VIEW_OPENROAD) flow/views_sdc.tcl
 	cp $(ECO_GDS) $(VIEW_DIR)/
-	cp $(SDC_FUNC) $(VIEW_DIR)/$(DESIGN).func.constraints.sdc
-	cp $(SDC_SHIFT) $(VIEW_DIR)/$(DESIGN).shift.constraints.sdc
 	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/
-	@ls $(VIEW_DIR)
+	bash scripts/views_manifest.sh $(ECO_ODB)
+
+# One session for each mode and corner, on one thread, so that VIEW_THREADS of them run at a time
+$(VIEW_WORK)/%.tcl:
+	@mkdir -p $(@D)
+	VIEW_MODE=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_SDC=$(VIEW_SDC_$(basename $*)) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(subst .,,$(suffix $*)))" INPUT=$(ECO_ODB) THREADS=1 \
+	  $(VIEW_OPENROAD) -threads 1 -log $(LOG_DIR)/views_$*.log flow/views.tcl > $(LOG_DIR)/views_$*.out 2>&1 \
+	  || { tail -5 $(LOG_DIR)/views_$*.out; exit 1; }
+	@grep "^views" $(LOG_DIR)/views_$*.log
+
+VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 # Every stage from the sources, then the sign-off command and the project's own scripts
 signoff: views

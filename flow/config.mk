@@ -85,3 +85,8 @@ ECO_REPAIR_TNS := 100
 ECO_REPAIR_PASSES := 10
 ECO_ANTENNA_ROUNDS := 2
 ECO_THREADS := 8
+
+# Hand-off views: sign-off's capacitance scale at the slow and fast corners, and threads
+VIEW_SLOW_CAP_SCALE := 1.12
+VIEW_FAST_CAP_SCALE := 0.88
+VIEW_THREADS := 2

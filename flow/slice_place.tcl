@@ -1,5 +1,5 @@
 # Place and fix the slices
-source flow/slices.tcl
+source [file join [file dirname [info script]] slices.tcl]
 
 set counts [dict create]
 foreach entry $slice_plan {

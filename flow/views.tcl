@@ -1,39 +1,162 @@
-# Hand-off views of serifos_saic
+# Timing views of serifos_saic at one corner and mode
 source flow/setup.tcl
 
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set output_dir $::env(VIEW_DIR)
-file mkdir $output_dir
+set spef $output_dir/$design.$corner.spef
 
-# Read the routed design with the corner's libraries only
-# Each corner is written in a session of its own, because with several corners
+# Read the ECO database with this corner's libraries only
+# Each corner is timed in a session of its own, because with several corners
 # loaded the fast timing model takes the slow clock-to-output.
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(INPUT)
-read_sdc $::env(SDC_FUNC)
+read_spef $spef
 
-# Extract parasitics at this corner's RC
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $output_dir/$design.$corner.spef
+# Record every port delay with the line of the constraints that set it
+set port_delays {}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} [format {
+    set frame [info frame -1]
+    if {[dict get $frame type] ne "source"} {
+      error "views: %1$s must be called from the top level of the constraints"
+    }
+    lappend ::port_delays [list %1$s [dict get $frame line] $args]
+    uplevel 1 [list ::sdc_%1$s {*}$args]
+  } $command]
+}
 
-# Time the model from ideal input transitions
+# Keep loads off the supply ports
+# OpenSTA crashes when set_load reaches a supply port after the timing graph exists.
+rename ::set_load ::set_load_on_ports
+proc ::set_load {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[sta::port_direction $port] in {input output bidirect}} {
+      lappend ports $port
+    }
+  }
+  ::set_load_on_ports {*}[lrange $args 0 end-1] $ports
+}
+
+# Read the mode's constraints on the built tree, as sign-off reads them
+set ::clock_tree_built 1
+source $::env(VIEW_SDC)
+read_spef $spef
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+sta::set_analysis_type_cmd on_chip_variation
+
+# Resolve each port delay against its reference register's clock arrival
+# An input delay moves later by the arrival and an output delay earlier, early arrival for -min and late for -max.
+set resolved {}
+foreach call $port_delays {
+  lassign $call command line arguments
+  unset -nocomplain keys flags
+  sta::parse_key_args $command arguments keys {-clock -reference_pin} \
+    flags {-rise -fall -max -min -clock_fall -level_sensitive -add_delay -network_latency_included -source_latency_included}
+  foreach flag {-level_sensitive -network_latency_included -source_latency_included} {
+    if {[info exists flags($flag)]} {
+      error "views: line $line of $::env(VIEW_SDC) uses $flag, which the views do not resolve"
+    }
+  }
+  set sides {}
+  foreach side {max min} {
+    if {[info exists flags(-$side)]} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set options {}
+  foreach flag {-rise -fall -clock_fall -add_delay} {
+    if {[info exists flags($flag)]} {
+      lappend options $flag
+    }
+  }
+  if {![info exists keys(-clock)]} {
+    error "views: line $line of $::env(VIEW_SDC) sets a port delay without a clock"
+  }
+  set clock [get_name [sta::get_clock_error -clock $keys(-clock)]]
+  set budget [lindex $arguments 0]
+  foreach side $sides {
+    set reference {}
+    set arrival 0.0
+    if {[info exists keys(-reference_pin)]} {
+      set reference [get_full_name $keys(-reference_pin)]
+      set edge [expr {[info exists flags(-clock_fall)] ? "fall" : "rise"}]
+      set arrival [get_property $keys(-reference_pin) arrival_${side}_$edge]
+    }
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    lappend resolved [dict create line $line command $command clock $clock side $side options $options \
+      budget $budget reference $reference arrival $arrival delay [expr {$budget + $sign * $arrival}]]
+  }
+}
+
+# Note each clock's insertion delay and reference register
+set clocks {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  dict set clocks $name mean [format %.6f [mean_clock_arrival $name]]
+  foreach entry $resolved {
+    if {[dict get $entry clock] ne $name || [dict get $entry reference] eq ""} {
+      continue
+    }
+    if {[dict exists $clocks $name reference] && [dict get $clocks $name reference] ne [dict get $entry reference]} {
+      error "views: $name counts from two reference registers, which one header line can't state"
+    }
+    dict set clocks $name reference [dict get $entry reference]
+    dict set clocks $name [dict get $entry side] [dict get $entry arrival]
+  }
+  puts "views: $mode $corner $name mean register arrival [dict get $clocks $name mean] ns"
+}
+regexp {(slow|fast|typ)_[0-9p]+V_m?[0-9]+C} [file tail [lindex $::env(VIEW_LIBS) 0]] corner_name
+set output [open $::env(VIEW_WORK)/$mode.$corner.tcl w]
+puts $output [list set corner_name $corner_name]
+puts $output [list set port_delays $resolved]
+puts $output [list set clocks $clocks]
+close $output
+
+# Time the model of the functional mode from ideal input transitions
 # The ports' driving cell would otherwise enter every arc of the model.
-set_input_transition 0.0 [all_inputs]
-write_timing_model -library_name ${design}_$corner $output_dir/$design.$corner.lib
-puts "wrote $output_dir/$design.$corner.lib"
+if {$mode eq "func"} {
+  set_input_transition 0.0 [all_inputs]
+  set library $output_dir/$design.$corner.lib
+  write_timing_model -library_name ${design}_$corner $library
 
-# Corner-independent views, once
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output_dir/$design.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $output_dir/$design.v
-  write_sdc $output_dir/$design.func.sdc
-  puts "wrote $output_dir/$design.lef, .v and .func.sdc"
+  # Turn the supply ports into pg_pin groups
+  # The model writer lists VDD and VSS as signal inputs, which no integration netlist connects.
+  set input [open $library]
+  set text [read $input]
+  close $input
+  regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+  set supplies {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set name [$term getName]
+    switch [$term getSigType] {
+      POWER {lappend supplies $name primary_power $voltage}
+      GROUND {lappend supplies $name primary_ground 0.0}
+    }
+  }
+  set maps {}
+  foreach {name type level} $supplies {
+    if {![regexp -indices [format {\n( *)pin\("%s"\) \{[^\}]*\}} $name] $text group indent]} {
+      error "views: no supply pin $name in $library"
+    }
+    set pad [string range $text {*}$indent]
+    set text [string replace $text {*}$group "\n${pad}pg_pin(\"$name\") \{\n$pad  voltage_name : $name;\n$pad  pg_type : $type;\n$pad\}"]
+    append maps "  voltage_map ($name, $level);\n"
+  }
+  if {![regsub {(\n *nom_voltage[^\n]*\n)} $text "\\1$maps" text]} {
+    error "views: no nom_voltage in $library"
+  }
+  set output [open $library w]
+  puts -nonewline $output $text
+  close $output
+  puts "views: wrote $design.$corner.lib with the supplies [lmap {name type level} $supplies {set name}] as pg_pin"
 }
