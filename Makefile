@@ -254,7 +254,8 @@ VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= e2
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
-VIEW_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_WORK)/$(mode).$(corner).tcl))
+VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
+  $(VIEW_DIR)/$(DESIGN).$(corner).lib)
 export VIEW_DIR VIEW_WORK VIEWS_RUN
 export VIEW_SDC_func := $(SDC_FUNC)
 export VIEW_SDC_shift := $(SDC_SHIFT)
@@ -272,7 +273,7 @@ views: $(ECO_GDS)
 	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/
 	bash scripts/views_manifest.sh $(ECO_ODB)
 
-# One session for each mode and corner, on one thread, so that VIEW_THREADS of them run at a time
+# One session on one thread for each mode and corner and for each model, VIEW_THREADS at a time
 $(VIEW_WORK)/%.tcl:
 	@mkdir -p $(@D)
 	VIEW_MODE=$(basename $*) VIEW_CORNER=$(subst .,,$(suffix $*)) VIEW_SDC=$(VIEW_SDC_$(basename $*)) \
@@ -280,6 +281,12 @@ $(VIEW_WORK)/%.tcl:
 	  $(VIEW_OPENROAD) -threads 1 -log $(LOG_DIR)/views_$*.log flow/views.tcl > $(LOG_DIR)/views_$*.out 2>&1 \
 	  || { tail -5 $(LOG_DIR)/views_$*.out; exit 1; }
 	@grep "^views" $(LOG_DIR)/views_$*.log
+
+$(VIEW_DIR)/$(DESIGN).%.lib:
+	VIEW_CORNER=$* VIEW_SDC=$(SDC_FUNC) VIEW_LIBS="$(VIEW_LIBS_$*)" INPUT=$(ECO_ODB) THREADS=1 \
+	  $(VIEW_OPENROAD) -threads 1 -log $(LOG_DIR)/views_model.$*.log flow/views_model.tcl > $(LOG_DIR)/views_model.$*.out 2>&1 \
+	  || { tail -5 $(LOG_DIR)/views_model.$*.out; exit 1; }
+	@grep "^views" $(LOG_DIR)/views_model.$*.log
 
 VIEW_LIBS_slow := $(SLOW_LIB) $(MACRO_SLOW_LIBS)
 VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
@@ -291,3 +298,4 @@ signoff: views
 # Checks of every landing: model, bench and mutants, lane counts, flow through placement
 ci:
 	bash scripts/ci.sh
+

@@ -1,18 +1,6 @@
-# Timing views of serifos_saic at one corner and mode
-source flow/setup.tcl
-
-set corner $::env(VIEW_CORNER)
+# Port delays of serifos_saic resolved at one corner and mode
+source flow/views_setup.tcl
 set mode $::env(VIEW_MODE)
-set output_dir $::env(VIEW_DIR)
-set spef $output_dir/$design.$corner.spef
-
-# Read the ECO database with this corner's libraries only
-# Each corner is timed in a session of its own, because with several corners
-# loaded the fast timing model takes the slow clock-to-output.
-foreach lib $::env(VIEW_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(INPUT)
 read_spef $spef
 
 # Record every port delay with the line of the constraints that set it
@@ -29,21 +17,7 @@ foreach command {set_input_delay set_output_delay} {
   } $command]
 }
 
-# Keep loads off the supply ports
-# OpenSTA crashes when set_load reaches a supply port after the timing graph exists.
-rename ::set_load ::set_load_on_ports
-proc ::set_load {args} {
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[sta::port_direction $port] in {input output bidirect}} {
-      lappend ports $port
-    }
-  }
-  ::set_load_on_ports {*}[lrange $args 0 end-1] $ports
-}
-
 # Read the mode's constraints on the built tree, as sign-off reads them
-set ::clock_tree_built 1
 source $::env(VIEW_SDC)
 read_spef $spef
 foreach clock [all_clocks] {
@@ -121,42 +95,3 @@ puts $output [list set corner_name $corner_name]
 puts $output [list set port_delays $resolved]
 puts $output [list set clocks $clocks]
 close $output
-
-# Time the model of the functional mode from ideal input transitions
-# The ports' driving cell would otherwise enter every arc of the model.
-if {$mode eq "func"} {
-  set_input_transition 0.0 [all_inputs]
-  set library $output_dir/$design.$corner.lib
-  write_timing_model -library_name ${design}_$corner $library
-
-  # Turn the supply ports into pg_pin groups
-  # The model writer lists VDD and VSS as signal inputs, which no integration netlist connects.
-  set input [open $library]
-  set text [read $input]
-  close $input
-  regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-  set supplies {}
-  foreach term [[ord::get_db_block] getBTerms] {
-    set name [$term getName]
-    switch [$term getSigType] {
-      POWER {lappend supplies $name primary_power $voltage}
-      GROUND {lappend supplies $name primary_ground 0.0}
-    }
-  }
-  set maps {}
-  foreach {name type level} $supplies {
-    if {![regexp -indices [format {\n( *)pin\("%s"\) \{[^\}]*\}} $name] $text group indent]} {
-      error "views: no supply pin $name in $library"
-    }
-    set pad [string range $text {*}$indent]
-    set text [string replace $text {*}$group "\n${pad}pg_pin(\"$name\") \{\n$pad  voltage_name : $name;\n$pad  pg_type : $type;\n$pad\}"]
-    append maps "  voltage_map ($name, $level);\n"
-  }
-  if {![regsub {(\n *nom_voltage[^\n]*\n)} $text "\\1$maps" text]} {
-    error "views: no nom_voltage in $library"
-  }
-  set output [open $library w]
-  puts -nonewline $output $text
-  close $output
-  puts "views: wrote $design.$corner.lib with the supplies [lmap {name type level} $supplies {set name}] as pg_pin"
-}
