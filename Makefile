@@ -29,7 +29,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci signoff views eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: ci signoff views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -299,3 +299,6 @@ signoff: views
 ci:
 	bash scripts/ci.sh
 
+# The standalone constraints against their source, on sign-off's parasitics
+check-views-sdc:
+	VIEW_DIR=$(VIEW_DIR) ECO_ODB=$(ECO_ODB) bash scripts/views_sdc_check.sh
