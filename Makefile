@@ -29,7 +29,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci signoff views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -299,6 +299,9 @@ signoff: views
 ci:
 	bash scripts/ci.sh
 
-# The standalone constraints against their source, on sign-off's parasitics
+# The views as an integrator loads them, and the standalone constraints against their source
+check-views:
+	bash scripts/views_check.sh $(VIEW_DIR)
+
 check-views-sdc:
 	VIEW_DIR=$(VIEW_DIR) ECO_ODB=$(ECO_ODB) bash scripts/views_sdc_check.sh
