@@ -36,13 +36,19 @@ set input [open $library]
 set lines [split [read $input] \n]
 close $input
 set kept {}
-set dropped 0
+set dropped {}
+set pin ""
 for {set index 0} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
   if {[regexp {^( *)(timing\(\)|pin\("(\w+)"\)) \{$} $line -> pad group name]} {
     set end [lsearch -exact -start $index $lines "$pad\}"]
-    if {$group eq "timing()" && [lsearch -glob [lrange $lines $index $end] "*_clock_tree_path;"] >= 0} {
-      incr dropped
+    if {$name ne ""} {
+      set pin $name
+    }
+    set body [join [lrange $lines $index $end] \n]
+    if {$group eq "timing()" && [regexp {timing_type : (min|max)_clock_tree_path;} $body -> side]} {
+      regexp {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body -> rise
+      lappend dropped "$pin $side $rise"
       set index $end
       continue
     }
@@ -66,4 +72,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 set output [open $library w]
 puts -nonewline $output [join $kept \n]
 close $output
-puts "views: wrote $design.$corner.lib, area $footprint um2, supplies [dict keys $supplies] as pg_pin, $dropped clock tree path arcs dropped"
+puts "views: wrote $design.$corner.lib, area $footprint um2, supplies [dict keys $supplies] as pg_pin"
+foreach entry $dropped {
+  puts "views: dropped the [lindex $entry 1] clock tree path of [lindex $entry 0], [lindex $entry 2] ns rising"
+}
