@@ -271,6 +271,7 @@ views: $(ECO_GDS)
 	$(VIEW_OPENROAD) flow/views_sdc.tcl
 	cp $(ECO_GDS) $(VIEW_DIR)/
 	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/
+	cp doc/views.rst $(VIEW_DIR)/README.rst
 	bash scripts/views_manifest.sh $(ECO_ODB)
 
 # One session on one thread for each mode and corner and for each model, VIEW_THREADS at a time

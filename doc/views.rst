@@ -1,0 +1,208 @@
+Serifos-SAIC hand-off views
+===========================
+
+``serifos_saic`` is one flat hard macro on IHP SG13G2, 2,148.00 by 1,073.52 um,
+with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
+26 MHz. Its hand-off views are everything that chip integration needs to
+place, route and time the macro without this repository. ``make views``
+writes them to ``build/flow/views`` from the ECO database. The views and the
+figures in this guide are those of run e2, the database that sign-off run s1
+passed. The ports themselves are described in the *Serifos-SAIC interface*.
+
+Files
+-----
+
+====================================  =====================================================
+File                                  Contents
+====================================  =====================================================
+``serifos_saic.gds``                  layout, with the kit's cells and SRAMs merged
+``serifos_saic.lef``                  abstract: outline, pins, obstructions
+``serifos_saic.v``                    netlist, without fill cells and supply ports
+``serifos_saic.slow.lib``             timing model at slow_1p08V_125C
+``serifos_saic.fast.lib``             timing model at fast_1p32V_m40C (SRAMs at m55C)
+``serifos_saic.slow.spef``            parasitics that sign-off timed at the slow corner
+``serifos_saic.fast.spef``            parasitics that sign-off timed at the fast corner
+``serifos_saic.func.slow.sdc``        functional constraints with the slow corner's values
+``serifos_saic.func.fast.sdc``        functional constraints with the fast corner's values
+``serifos_saic.shift.slow.sdc``       scan shift constraints with the slow corner's values
+``serifos_saic.shift.fast.sdc``       scan shift constraints with the fast corner's values
+``slices.tcl``, ``slice_place.tcl``   slice placement script of the floorplan
+``README.rst``                        this guide
+``MANIFEST``                          size, sha256, run and commit of every file
+====================================  =====================================================
+
+The ``MANIFEST`` is written by ``scripts/views_manifest.sh`` at ``make
+views``. Its header names the run (the make variable ``VIEWS_RUN``, ``e2`` by
+default), the commit of the repository that built the views, whether that
+working tree was modified, and the sha256 of the ECO database. That checksum
+is also in sign-off's record of run s1, so you can tell that the views come
+from the database that was signed off.
+
+Placing and routing the macro
+-----------------------------
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so only
+TopMetal2 can cross the macro. The signal pins sit on the edges, on Metal2 on
+the north and south edges and on Metal3 on the east and west edges. VDD and
+VSS are TopMetal1 stripes, 2.2 um wide at 75.6 um pitch per net, and the chip's
+TopMetal2 straps connect to them where they cross. The block was analysed
+for IR drop with straps every 150 um per net, as the specification's
+*Floorplan and clocking* describes.
+
+The netlist leaves out the fill cells (``sg13g2_fill_1`` to ``_8``), which
+have no signal pin, and has no supply ports. It keeps the antenna diodes,
+because the SPEF names their pins.
+
+Clock insertion delay
+---------------------
+
+The block's own constraints count every port budget from the mean clock
+arrival at the registers, the insertion delay of the clock tree. Sign-off
+takes the register nearest that mean as a reference pin. The standalone
+constraints replace the reference pin by its arrival, so their port delays
+count from the clock's edge at its port, and they need no file of the
+sign-off tool. The arrivals of run e2, in ns, with the SDC's ``sg13g2_buf_4``
+driving each clock port:
+
+==========  ===============  ========  ======  ======  =====================================
+Clock       Corner           Mean      Early   Late    Reference register
+==========  ===============  ========  ======  ======  =====================================
+clk_eq      slow_1p08V_125C  2.493     2.367   2.616   ``metric_read_data[204]$_DFF_P_``
+clk_ring    slow_1p08V_125C  0.754     0.716   0.792   ``u_ring.ring_config[29]$_DFFE_PN1P_``
+clk_eq      fast_1p32V_m40C  1.096     1.041   1.150   ``u_trellis.branch_metric[212]$_DFF_P_``
+clk_ring    fast_1p32V_m40C  0.319     0.303   0.335   ``u_ring.ring_config[26]$_DFFE_PN0P_``
+==========  ===============  ========  ======  ======  =====================================
+
+An input delay is its budget plus the reference register's arrival, and an
+output delay is its budget less that arrival, the early arrival for ``-min``
+and the late one for ``-max``. The functional input budget of 3.8 ns on the
+sample stream thus becomes ``-max 6.416379`` at the slow corner. Every
+standalone file states this table in its header.
+
+The insertion delay differs between the corners by 1.4 ns on ``clk_eq``, so
+each corner has its own file. You must read the file of the corner that you
+time. The slow file at the fast corner would leave the input hold checks
+1.3 ns optimistic.
+
+Apart from the port delays, the standalone files hold the text of
+``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
+clocks and their uncertainty, propagated clocks, the case analysis on
+``scan_en`` and ``scan_mode``, the ``sg13g2_buf_4`` driver and the 20 fF load
+on every port, the 5% early and late derates, and the exceptions at the clock
+crossings and the reset pins. Sign-off times with on-chip variation and with
+the recovery, removal and clock gating checks enabled, which are session
+settings and not part of an SDC. ``make check-views-sdc`` times the ECO
+database with each standalone file and with its source on sign-off's SPEF,
+in both modes at both corners, and compares the worst slack of the design and
+of every port. For run e2 with the SPEF of run s1:
+
+=====  ======  ==============  ==============  ==============  ==============
+Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
+=====  ======  ==============  ==============  ==============  ==============
+func   slow    0.027033        0.027033        0.089083        0.089083
+shift  slow    4.794003        4.794003        0.089139        0.089139
+func   fast    3.870408        3.870408        0.045973        0.045973
+shift  fast    7.124179        7.124179        0.045996        0.045996
+=====  ======  ==============  ==============  ==============  ==============
+
+The 164 slacks of each pair, the design's and every port's, agree within
+4 fs, the rounding of the arrivals to 1 fs. The worst slacks are those that
+run s1 recorded.
+
+Timing model
+------------
+
+Each Liberty file models the functional mode at one corner. It was written
+by OpenSTA's ``write_timing_model`` on the ECO database with the corner's
+SPEF loaded, the clocks propagated through the built tree and an ideal
+transition at every input. It contains:
+
+* the capacitance of every signal pin, wire included, at the corner's RC;
+* a setup and a hold check of every clocked input against its clock pin, and
+  the recovery check of ``rst_eq_n`` and ``rst_ring_n``, written as a setup
+  check;
+* a clock-to-output arc of every output, with delay and transition tables
+  over a load of 1 to 300 fF;
+* the outline as its area, 2,305,920.96 um2, and VDD and VSS as ``pg_pin``
+  with their voltages.
+
+The checks count from the clock pin, so the clock tree is inside them. The
+setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
+positive (about -1.5 ns and +1.6 ns at the slow corner), because data at the
+pin reaches the registers before the clock does. The model leaves out:
+
+* the effect of your input transition, since every check was measured from
+  an ideal transition at the pin;
+* the port budgets, which only the SDC carries;
+* paths inside the macro, the crossings and the reset synchronizers, which
+  sign-off covered;
+* the shift mode, so ``scan_en`` and ``scan_mode`` have no arcs, and the scan
+  ports keep only the arcs that the functional mode gives them;
+* derates and clock uncertainty, which you apply at the chip level;
+* power, slew and capacitance limits, and pulse width checks;
+* the writer's min and max clock tree path arcs.
+
+The clock tree path arcs are removed because OpenSTA shifts every check on
+the macro by them once more. In a model that kept them, the hold check at
+``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
+block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
+at its clock pins, take it from this table of the removed arcs (run e2, ideal
+transition at the pin, the earliest sinks are the SRAMs):
+
+==========  ================  ================
+Clock pin   Slow, min to max  Fast, min to max
+==========  ================  ================
+clk_eq      0.487 to 2.642    0.250 to 1.311
+clk_ring    0.469 to 0.486    0.226 to 0.243
+==========  ================  ================
+
+These are shorter than the insertion delays of the constraints by the delay
+of the ``sg13g2_buf_4`` that the SDC puts in front of each clock port.
+
+Parasitics
+----------
+
+Sign-off extracts the layout once with the kit's OpenRCX rules
+(``IHP_rcx_patterns.rules``, model index 0) and via resistances equal to those
+of the kit's technology LEF, and times each corner on that extraction with its
+capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
+and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
+by ``flow/views_layout.tcl``. The two SPEF files of run e2 differ from
+sign-off's slow and fast SPEF of run s1 only in the ``*DATE`` line, so they
+hold exactly the RC that sign-off timed. Read the SPEF with the
+netlist, and note that a tool that ignores ``*C_UNIT`` would time both
+corners at nominal capacitance.
+
+Loading the views
+-----------------
+
+``make check-views`` loads the views as an integrator does, in OpenROAD, one
+corner a session. It reads the kit's technology LEF, ``serifos_saic.lef`` and
+one Liberty file under the small top level ``scripts/views_top.v``, which
+instantiates the macro, and reports every pin with its layer, edge,
+capacitance, clock and arcs (in ``build/views_check``). It fails when the
+pins of the LEF, the Liberty and the netlist differ in name or direction,
+when the supplies differ, when the top level leaves a pin open or when the
+model's area is not the outline. Its summary for run e2, with ideal clocks at
+the top and 20 fF on every output:
+
+=========================  ==========================  ==========================
+Figure (ns)                slow                        fast
+=========================  ==========================  ==========================
+longest clock to output    4.137 at ``llr_valid``      1.694 at ``llr_valid``
+shortest clock to output   1.289 at ``scan_out[7]``    0.547 at ``scan_out[7]``
+largest setup              0.974 at ``ring_si``        0.262 at ``ring_si``
+largest hold               1.645 at ``smp_q[9]``       0.774 at ``smp_i[1]``
+=========================  ==========================  ==========================
+
+Both corners have 86 signal pins in all three views and VDD and VSS as
+supplies.
+
+Slice placement script
+----------------------
+
+``slice_place.tcl`` places and fixes the bit-ordered register slices in the
+rows that the floorplan gives them, and is needed only if the block is placed
+again. It sources ``slices.tcl`` from its own folder, runs in OpenROAD on a
+floorplanned database of ``serifos_saic``, and reads the macro halo (30 um)
+from ``MACRO_HALO`` in the environment.

@@ -69,13 +69,27 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 | `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12, the trellis unit bench, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
-| `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the slice placement script |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `e2` by default) |
+| `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
 | `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts: scan shift, four-state reset check, lanes 6 and 12, model check, floorplan check on the placed design and slice check on the ECO database (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `bash scripts/run_lanes.sh` | the workload at `LANES` 6 and 12, bit-exact |
 | `bash scripts/scan_shift.sh`, `bash scripts/xcheck.sh` | scan shift through every chain, four-state reset check |
 
 A stage of the flow reruns only when the content of its inputs changes.
+
+## Hand-off views
+
+`make views` writes the views of the ECO database in about three and a half
+minutes. The SPEF of each corner is one extraction with the kit's OpenRCX
+rules whose `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as
+sign-off sets it, so the files of run e2 differ from those that run s1 timed
+only in their date. The Liberty models are timed on that SPEF through the
+built clock tree. The SDC of each mode and corner gives the port delays as
+numbers, so that it needs nothing from the sign-off tool, and its header
+states the clock insertion delay they assume (`clk_eq` 2.493 ns at the slow
+corner and 1.096 ns at the fast corner in run e2). The user guide is
+`doc/views.rst`.
 
 ## Documents
 
@@ -84,6 +98,8 @@ A stage of the flow reruns only when the content of its inputs changes.
 - `doc/interface.rst`: ports, stream rules, register ring and resets, as seen
   from outside.
 - `doc/design_review.rst`: the faults found in the plan and what covers them.
+- `doc/views.rst`: the hand-off views, how they are made and what they leave
+  out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
 - `runs/signoff.csv`: the main figures of run s1, written by `signoff run --record`;
   the `record` check of later runs compares against it.
@@ -109,5 +125,7 @@ Open and weak points, none of them a sign-off failure:
   products) on random simulation rather than a proof, as its note says.
 - Setup margin at the slow corner is 27 ps after the ECO; the flow's own
   repair before the ECO left -0.896 ns, so the ECO is a required stage.
+- The timing models cover the functional mode only, so chip-level timing of
+  the scan shift has no model, and the models carry no power.
 - `make signoff` from a clean checkout has not been timed end to end in one
   run; its stages were run in order in this checkout (runs r3, e2, s1).
