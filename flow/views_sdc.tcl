@@ -81,7 +81,7 @@ foreach mode {func shift} {
     set used {}
 
     foreach {line command} [commands $source] {
-      # Title and header
+      # Write the title and the header
       if {$line == 1} {
         set other [lsearch -inline -not $corners $corner]
         lappend text "$command, standalone at the $corner corner"
