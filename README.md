@@ -80,7 +80,7 @@ A stage of the flow reruns only when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes the views of the ECO database in about three
+`make views` writes the views of the ECO database in three to four
 minutes. The SPEF of each corner is one extraction with the kit's OpenRCX
 rules whose `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as
 sign-off sets it, so the files of run e2 differ from those that run s1 timed
