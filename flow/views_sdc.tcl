@@ -100,7 +100,7 @@ foreach mode {func shift} {
         continue
       }
 
-      # Drop the sign-off helper
+      # Drop the sign-off procedures of sdc.tcl
       if {[regexp {^source\s+\S*/sdc\.tcl\s*$} $command]} {
         continue
       }
@@ -135,7 +135,7 @@ foreach mode {func shift} {
         continue
       }
       if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival::} $command]} {
-        error "views: line $line of $source needs the sign-off helper: $command"
+        error "views: line $line of $source needs sign-off's sdc.tcl: $command"
       }
       dict for {variable clock} $arrival_vars {
         if {[string first "\$$variable" $command] >= 0} {
