@@ -252,7 +252,7 @@ clean:
 # Hand-off views of the ECO database
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
-VIEWS_RUN ?= e2
+VIEWS_RUN ?= unrecorded
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
   $(VIEW_DIR)/$(DESIGN).$(corner).lib)

@@ -32,7 +32,7 @@ File                                  Contents
 ====================================  =====================================================
 
 The ``MANIFEST`` is written by ``scripts/views_manifest.sh`` at ``make
-views``. Its header names the run (the make variable ``VIEWS_RUN``, ``e2`` by
+views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded`` by
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the ECO database. That checksum
 is also in sign-off's record of run s1, so you can tell that the views come

@@ -21,6 +21,8 @@ check bash scripts/run_lanes.sh
 check python3 model/check_model.py
 check make -s check-floorplan
 check make -s check-slices CHECK_ODB=build/flow/eco/serifos_saic.odb
+check make -s check-views
+check make -s check-views-sdc SIGNOFF_RUN_DIR=build/signoff/serifos_saic
 
 echo "sign-off scripts: $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 views=${VIEW_DIR:-build/flow/views}
-signoff_run=${SIGNOFF_RUN_DIR:-build/signoff/run3}
+signoff_run=${SIGNOFF_RUN_DIR:-build/signoff/serifos_saic}
 corners=${CHECK_CORNERS:-slow fast}
 database=${ECO_ODB:-build/flow/eco/serifos_saic.odb}
 out=${CHECK_OUT_DIR:-build/views_sdc_check}
