@@ -20,9 +20,23 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets
 
-# Legalize the tree and the clock gates
-# The builder moves each clock gate to its subtree's root, which can lie inside a macro; legalized later
-# together with its output buffer, a gate and its buffer were pushed to opposite sides of the metric memories.
+# Legalize the tree, then put every clock gate beside its subtree's root buffer
+# The builder moves each gate to the root's point, which can lie inside a macro. Legalized apart, the metric
+# write gate landed below the metric memories and its root above them, and that branch arrived 0.6 ns late.
+detailed_placement
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set root [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkbuf_* [$root getName]]} {
+      set root_box [$root getBBox]
+      $gate setLocation [$root_box xMax] [$root_box yMin]
+      break
+    }
+  }
+}
 detailed_placement
 
 # Buffer every clock gate's output right beside the gate
@@ -103,7 +117,15 @@ foreach gate [$block getInsts] {
   lassign [center $gate] gate_x gate_y
   lassign [center $buffer] buffer_x buffer_y
   set distance [ord::dbu_to_microns [expr {abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)}]]
-  puts [format "cts: %s output buffer %.1f um from the gate" [$gate getName] $distance]
+  set root_distance 0.0
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lassign [center [$iterm getInst]] root_x root_y
+      set root_distance [ord::dbu_to_microns [expr {abs($root_x - $buffer_x) + abs($root_y - $buffer_y)}]]
+    }
+  }
+  puts [format "cts: %s output buffer %.1f um from the gate and %.1f um from the subtree root" \
+    [$gate getName] $distance $root_distance]
   if {$distance > 100.0} {
     error "clock gate [$gate getName] is $distance um from its output buffer"
   }

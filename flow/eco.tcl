@@ -64,7 +64,29 @@ foreach line [split $violators \n] {
   }
   set inst [dict get $instances $name]
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+  if {$iterm eq "NULL"} {
+    continue
+  }
+
+  # Take the driver of a load pin over its limit, such as an SRAM input with its 0.6 ns limit
+  if {[$iterm isInputSignal]} {
+    set net [$iterm getNet]
+    set iterm NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set iterm $candidate
+      }
+    }
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name in $upsized} {
+      continue
+    }
+  }
+  if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
     continue
   }
   if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
