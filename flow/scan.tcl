@@ -141,6 +141,62 @@ foreach inst $ring_flops {
 }
 lappend chains [with_followers [serpentine $ring_leaders]]
 
+# End every chain on a flop of the ungated tree
+# The last flop times the scan_out port from the mean clock arrival, and the tree builder balances gated
+# branches only coarsely: a chain that ended in the metric write gate's branch missed the port skew by 0.13 ns.
+set gated [dict create]
+foreach gate_inst [$block getInsts] {
+  if {[[$gate_inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set nets [list [[$gate_inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isBlock]} {
+        continue
+      }
+      if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict set gated [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+set ended {}
+foreach chain $chains {
+  set end [expr {[llength $chain] - 1}]
+  if {![dict exists $gated [[lindex $chain end] getName]]} {
+    lappend ended $chain
+    continue
+  }
+  for {set index $end} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index] getName]
+    if {![dict exists $gated $name] && ![dict exists $follower $name] && ![dict exists $followers $name]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < $end} {
+    set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+  }
+  lappend ended $chain
+}
+set chains $ended
+set ungated_ends 0
+foreach chain $chains {
+  if {![dict exists $gated [[lindex $chain end] getName]]} {
+    incr ungated_ends
+  }
+}
+puts "scan: [dict size $gated] flops behind clock gates, $ungated_ends of [llength $chains] chains end on an ungated flop"
+
 # Enable every scan flop from scan_en
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [concat $eq_flops $ring_flops] {
