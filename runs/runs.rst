@@ -20,6 +20,8 @@ r2   final      6      -1.208  -30.56  -0.145  0         0    865,815  r2-sum-re
 r3   final      6      -0.896  -2.77   -0.124  0         0    872,931  r3-corner-capacitance.rst
 e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rst
 v3   function   6, 12  n/a     n/a     n/a     n/a       n/a  n/a      v3-survivors.rst
+r4   final      6      -0.133  -0.13   -0.197  0         0    877,444  r4-wire-rc.rst
+r4   ECO        6      +0.187  0       +0.043  0         0    879,298  r4-wire-rc.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
 
 The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
