@@ -133,8 +133,8 @@ moved gate beside its subtree's root buffer before it buffers the gate,
 which on r4's placement brought that register from 0.56 to 0.44 ns after
 the mean at the tree stage. The scan stage ends every chain on a flop of the
 ungated tree, whose arrivals the tree builder balances. On r4's placement
-that changed the last flop of chains 0, 4, 5 and 6 and added 0.8 mm to the
-110 mm of chain wire.
+that changed the last flop of chains 0, 4, 5 and 6 and added 1.0 mm to the
+108.5 mm of chain wire.
 
 These fixes came after r4, so r4 was not rerun with them. The clean-checkout
 run of the next record builds them from the floorplan on.
