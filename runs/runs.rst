@@ -22,8 +22,10 @@ e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rs
 v3   function   6, 12  n/a     n/a     n/a     n/a       n/a  n/a      v3-survivors.rst
 r4   final      6      -0.133  -0.13   -0.197  0         0    877,444  r4-wire-rc.rst
 r4   ECO        6      +0.187  0       +0.043  0         0    879,298  r4-wire-rc.rst
+c1   ECO        6      +0.027  0       +0.046  0         0    874,570  c1-clean-checkout.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
 
-The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
+Run c1 is ``make signoff`` from a clean checkout of the r3 flow, and its
+slack is sign-off's. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
 function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``,
 and the tests for the four mutant survivors of run v2 in ``v3-survivors.rst``.
