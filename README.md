@@ -10,11 +10,16 @@ SRAMs and 37,833 logic cells at six MAC lanes.
 
 ![Routed layout of run r3 after the ECO](runs/r3-routed.png)
 
-**Status: signed off.** The sign-off command reads SIGNOFF PASS on the
-routed and ECO-repaired database of run e2, with nothing pending (run s1, 29
-checks passed, at the layout of commit 1d898f5). The points that sign-off
-does not judge, chiefly density and metal fill, are listed under *Closed and
-open*.
+**Status.** The sign-off command read SIGNOFF PASS on the ECO database of
+run e2 (run s1), and again from a clean checkout: `make signoff` at commit
+ff88158 rebuilt every stage from the RTL, read SIGNOFF PASS with nothing
+pending, passed every own script and reproduced every figure of s1 exactly
+(run c1). The flow has changed since then (run r4: wire RC fitted to
+sign-off's extraction, clock gates beside their subtree roots, scan chains
+ending on ungated flops, and the ECO's upsizing of load-pin violators), and
+the clean-checkout run of the current flow is outstanding. The points that
+sign-off does not judge, chiefly density and metal fill, are listed under
+*Closed and open*.
 
 **RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
 unit's metric sums and packs the intake's sample queue for the reasons given
@@ -131,5 +136,5 @@ Open and weak points, none of them a sign-off failure:
   repair before the ECO left -0.896 ns, so the ECO is a required stage.
 - The timing models cover the functional mode only, so chip-level timing of
   the scan shift has no model, and the models carry no power.
-- `make signoff` from a clean checkout has not been timed end to end in one
-  run; its stages were run in order in this checkout (runs r3, e2, s1).
+- The clean-checkout `make signoff` of the current flow (after run r4) is
+  outstanding; run c1 covered the flow of commit ff88158.
