@@ -190,11 +190,11 @@ Each register's arrival is taken midway between its early and late arrival,
 in the functional mode (the shift mode gives the same figures). The time
 counts from the clock edge at the input of the ``sg13g2_buf_4`` that the
 constraints put at each input port, so it includes that driver. The SRAM
-clock pins hang on an earlier branch and are not counted. The clock-tree-path
-values of the Liberty views differ from this table (2.07 ns latest for
-``clk_eq`` at the slow corner), so use the table when you build your tree.
-Note also that the LEF marks ``clk_eq`` and ``clk_ring`` as signal pins,
-while the Liberty views mark them as clocks.
+clock pins hang on an earlier branch and are not counted. The Liberty views
+carry no clock tree path arcs (the *Serifos-SAIC hand-off views* explain
+why), so use this table when you build your tree. Note also that the LEF
+marks ``clk_eq`` and ``clk_ring`` as signal pins, while the Liberty views
+mark them as clocks.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -373,5 +373,6 @@ These were not checked at this level and are left to you:
 - IR drop with your straps, dynamic IR drop and electromigration
 - power at the slow and fast corners, and glitch power
 - scan capture, test patterns and fault coverage
-- the hand-off LEF and Liberty views themselves, which the flow writes from
-  the signed-off database and sign-off does not read
+- the hand-off LEF and Liberty views against flat timing: sign-off does not
+  read them, and ``make check-views`` only loads them and compares their
+  pins with the netlist's

@@ -136,6 +136,10 @@ ungated tree, whose arrivals the tree builder balances. On r4's placement
 that changed the last flop of chains 0, 4, 5 and 6 and added 1.0 mm to the
 108.5 mm of chain wire.
 
+The other checks of sign-off (``--only`` gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc and lvs) all passed on the r4 ECO database, 15 of 15.
+
 These fixes came after r4, so r4 was not rerun with them. The clean-checkout
 run of the next record builds them from the floorplan on.
 
