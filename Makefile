@@ -188,35 +188,22 @@ $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) &: $(PRE_ECO_DIR).sha256
 	bash scripts/eco_parasitics.sh $(PRE_ECO_DIR)
 
 # ECO on the routed database: repair on sign-off's parasitics, then route the changes
-# A second round repairs on the first round's own extraction, which reads as sign-off does, because rerouting
-# the first round's nets can lengthen a wire (run c2: a buffer's net grew to 365 fF and setup fell to -0.650 ns).
 ECO_DIR := $(FLOW_DIR)/eco
 ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
 ECO_GDS := $(ECO_DIR)/$(DESIGN).gds
-ECO_FIRST_DIR := $(ECO_DIR)/first
-ECO_FIRST_ODB := $(ECO_FIRST_DIR)/$(DESIGN).odb
 ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
   REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS)
-ECO_RUN = SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
-  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) \
-  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" THREADS=$(ECO_THREADS) \
-  openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 
-$(ECO_FIRST_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
+$(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
 	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
 
-$(ECO_FIRST_ODB): $(ECO_FIRST_DIR)/inputs.sha256
-	ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) INPUT=$(FINAL_ODB) OUTPUT=$@ \
-	  $(ECO_RUN) -log $(ECO_FIRST_DIR)/eco.log flow/eco.tcl > $(ECO_FIRST_DIR)/eco.out 2>&1
-	@grep -E "^(eco|saved)|Number of violations =" $(ECO_FIRST_DIR)/eco.log | tail -16
-
-$(ECO_DIR)/inputs.sha256: $(ECO_FIRST_ODB) FORCE
-	$(call hash_inputs,$(ECO_FIRST_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
-
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
-	ECO_SLOW_SPEF=$(ECO_FIRST_DIR)/$(DESIGN).slow.spef ECO_FAST_SPEF=$(ECO_FIRST_DIR)/$(DESIGN).fast.spef \
-	  INPUT=$(ECO_FIRST_ODB) OUTPUT=$@ $(ECO_RUN) -log $(ECO_DIR)/eco.log flow/eco.tcl > $(ECO_DIR)/eco.out 2>&1
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	  ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(FINAL_ODB) OUTPUT=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > $(ECO_DIR)/eco.out 2>&1
 	@grep -E "^(eco|saved)|Number of violations =" $(ECO_DIR)/eco.log | tail -16
 
 $(ECO_GDS): $(ECO_ODB)
