@@ -23,6 +23,7 @@ v3   function   6, 12  n/a     n/a     n/a     n/a       n/a  n/a      v3-surviv
 r4   final      6      -0.133  -0.13   -0.197  0         0    877,444  r4-wire-rc.rst
 r4   ECO        6      +0.187  0       +0.043  0         0    879,298  r4-wire-rc.rst
 c1   ECO        6      +0.027  0       +0.046  0         0    874,570  c1-clean-checkout.rst
+c2   ECO        6      -0.650  -1.48   +0.048  0         0    n/a      c2-clean-checkout.rst
 ===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
 
 Run c1 is ``make signoff`` from a clean checkout of the r3 flow, and its

@@ -17,7 +17,10 @@ pending, passed every own script and reproduced every figure of s1 exactly
 (run c1). The flow has changed since then (run r4: wire RC fitted to
 sign-off's extraction, clock gates beside their subtree roots, scan chains
 ending on ungated flops, and the ECO's upsizing of load-pin violators), and
-the clean-checkout run of the current flow is outstanding. The points that
+its clean-checkout run c2 (commit 737f4af) read SIGNOFF FAIL on two
+misses that the ECO's rerouting made (setup -0.650 ns, two buffers over
+300 fF), listed in `signoff/pending`. The current flow is therefore not
+signed off, and release 1.0 is not named. The points that
 sign-off does not judge, chiefly density and metal fill, are listed under
 *Closed and open*.
 
@@ -136,5 +139,6 @@ Open and weak points, none of them a sign-off failure:
   repair before the ECO left -0.896 ns, so the ECO is a required stage.
 - The timing models cover the functional mode only, so chip-level timing of
   the scan shift has no model, and the models carry no power.
-- The clean-checkout `make signoff` of the current flow (after run r4) is
-  outstanding; run c1 covered the flow of commit ff88158.
+- Run c2, the clean-checkout `make signoff` of the current flow, failed
+  slack and electrical after the ECO (run c2 record); run c1 covered the
+  flow of commit ff88158 and passed.
