@@ -85,6 +85,12 @@ ECO_REPAIR_TNS := 100
 ECO_REPAIR_PASSES := 10
 ECO_ANTENNA_ROUNDS := 2
 ECO_THREADS := 8
+# Cells that the ECO may not add or size to, the margin within which round 1 upsizes a driver ahead of the reroute,
+# and the rounds that resize on the routed result, with their margin
+ECO_DONT_USE := sg13g2_buf_1
+ECO_RESIZE_MARGIN := 20
+ECO_ROUTED_ROUNDS := 2
+ECO_ROUTED_MARGIN := 5
 
 # Hand-off views: sign-off's capacitance scale at the slow and fast corners, and threads
 VIEW_SLOW_CAP_SCALE := 1.12

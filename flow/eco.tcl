@@ -1,4 +1,7 @@
 # ECO on the routed serifos_saic
+# Round 1 repairs on sign-off's parasitics and routes the changes. Each later round extracts the routed result,
+# upsizes the drivers that the new routes put over their limits, resizes the cells of any setup miss, and routes
+# those changes again, so that a net lengthened by the reroute is mended on its routed load.
 source flow/corners.tcl
 load_corners $::env(INPUT)
 set block [ord::get_db_block]
@@ -14,10 +17,172 @@ report_check_types -max_slew -max_capacitance -violators
 # Take out the fill
 remove_fillers
 
-# Note each cell's master and place, and each net's pins
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# Limits of each Liberty pin at the slow corner, as cell/pin -> {capacitance transition}
+# Groups are followed by their braces, since a bus can state its limit after its member pins.
+# A pin without its own limit takes its bus's, then the library's default: the capacitance default holds for outputs only.
+proc read_liberty_limits {files} {
+  set limits [dict create]
+  foreach file $files {
+    set default_cap {}
+    set default_slew {}
+    set cell {}
+    set groups {}
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*"?([-0-9.eE+]+)} $line -> value]} {
+        set default_cap $value
+      } elseif {[regexp {^\s*default_max_transition\s*:\s*"?([-0-9.eE+]+)} $line -> value]} {
+        set default_slew $value
+      } elseif {[regexp {^\s*(max_capacitance|max_transition)\s*:\s*"?([-0-9.eE+]+)} $line -> attribute value]} {
+        lassign [lindex $groups end] kind name
+        if {$kind in {pin bus}} {
+          set index [expr {$attribute eq "max_capacitance" ? 0 : 1}]
+          dict set limits $cell/$name [lreplace [dict get $limits $cell/$name] $index $index $value]
+        }
+      }
+      foreach brace [regexp -all -inline {[{}]} $line] {
+        if {$brace eq "\}"} {
+          set groups [lrange $groups 0 end-1]
+          continue
+        }
+        if {[regexp {^\s*(cell|pin|bus)\s*\(\s*"?([^")]+?)"?\s*\)\s*\{} $line -> kind name]} {
+          if {$kind eq "cell"} {
+            set cell $name
+            dict set limits $cell/* [list $default_cap $default_slew]
+          } elseif {![dict exists $limits $cell/$name]} {
+            dict set limits $cell/$name [list {} {}]
+          }
+          lappend groups [list $kind $name]
+        } else {
+          lappend groups [list other {}]
+        }
+      }
+    }
+    close $input
+  }
+  if {[dict size $limits] == 0} {
+    error "eco: no Liberty limits read from $files"
+  }
+  return $limits
+}
+set ::liberty_limits [read_liberty_limits [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]]
+
+# The Liberty limit of one kind (0 capacitance, 1 transition) for a pin of a master
+proc liberty_limit {master pin kind} {
+  set bus [regsub {\[[0-9]+\]$} $pin {}]
+  foreach key [list $master/$pin $master/$bus] {
+    if {[dict exists $::liberty_limits $key]} {
+      set value [lindex [dict get $::liberty_limits $key] $kind]
+      if {$value ne {}} {
+        return $value
+      }
+    }
+  }
+  if {![dict exists $::liberty_limits $master/*]} {
+    error "eco: no Liberty cell $master"
+  }
+  return [lindex [dict get $::liberty_limits $master/*] $kind]
+}
+
+# Pins within margin percent of their Liberty capacitance or transition limit, as a list of {instance pin}
+# The design's own limits are set to nothing for the report, so that it lists every pin with its load and slew;
+# each figure is then held against the pin's Liberty limit less the margin, and the design limits are lifted again.
+proc pins_near_limits {margin} {
+  set_max_capacitance 1e-9 [current_design]
+  set_max_transition 1e-9 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set report [sta::redirect_string_end]
+  set_max_capacitance 1e6 [current_design]
+  set_max_transition 1e6 [current_design]
+
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+  }
+  set near {}
+  set kind {}
+  set listed 0
+  foreach line [split $report \n] {
+    if {[regexp {^max slew} $line]} {
+      set kind 1
+      continue
+    } elseif {[regexp {^max capacitance} $line]} {
+      set kind 0
+      continue
+    }
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> name pin value]} {
+      continue
+    }
+    if {$kind eq {}} {
+      error "eco: a pin line ahead of any section: $line"
+    }
+    incr listed
+    set name [string map {\\ {}} $name]
+    if {![dict exists $instances $name]} {
+      continue
+    }
+    set inst [dict get $instances $name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ($kind == 0 && ![$iterm isOutputSignal])} {
+      continue
+    }
+    set limit [liberty_limit [[$inst getMaster] getName] $pin $kind]
+    if {$limit ne {} && $value > $limit * (1.0 - $margin / 100.0)} {
+      lappend near [list $inst $pin [expr {$kind ? "transition" : "capacitance"}] $value $limit]
+    }
+  }
+  if {$listed == 0} {
+    error "eco: the limit report listed no pin"
+  }
+  puts "eco: $listed pin figures read, [llength $near] within $margin% of their limits"
+  return $near
+}
+
+# Upsize the driver of each pin within margin percent of its limit
+# For a load pin over its limit, such as an SRAM input with its 0.6 ns limit, the net's driver is upsized.
+proc upsize_near_limits {margin} {
+  set upsized {}
+  foreach entry [pins_near_limits $margin] {
+    lassign $entry inst pin kind value limit
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set iterm NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set iterm $candidate
+        }
+      }
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+    }
+    set name [$inst getName]
+    if {$name in $upsized || ![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+        replace_cell [get_cells [$inst getName]] ${base}_$larger
+        lappend upsized $name
+        puts "eco: $name ${base}_$size to ${base}_$larger ($pin $kind $value, limit $limit)"
+        break
+      }
+    }
+  }
+  puts "eco: [llength $upsized] drivers upsized within $margin% of their slew or capacitance limits"
+  return [llength $upsized]
 }
 
 proc net_pins {net} {
@@ -31,150 +196,24 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# Route globally around the edits
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Upsize the drivers that the extracted loads put over their limits
-# repair_design judges a net by its own estimate and not by the SPEF, so it leaves these.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
-set instances [dict create]
-foreach inst [$block getInsts] {
-  dict set instances [string map {\\ {}} [$inst getName]] $inst
-}
-set upsized {}
-foreach line [split $violators \n] {
-  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name pin]} {
-    continue
-  }
-  if {![dict exists $instances $name] || $name in $upsized} {
-    continue
-  }
-  set inst [dict get $instances $name]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-
-  # Take the driver of a load pin over its limit, such as an SRAM input with its 0.6 ns limit
-  if {[$iterm isInputSignal]} {
-    set net [$iterm getNet]
-    set iterm NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set iterm $candidate
-      }
-    }
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    if {$name in $upsized} {
-      continue
-    }
-  }
-  if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
-    continue
-  }
-  if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
-    continue
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
-      replace_cell [get_cells [$inst getName]] ${base}_$larger
-      lappend upsized $name
-      puts "eco: $name ${base}_$size to ${base}_$larger"
-      break
-    }
-  }
-}
-puts "eco: [llength $upsized] drivers upsized for slew and capacitance"
-
-# Repair slew and capacitance
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-report_corners "eco repair_design"
-
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-  -max_passes $::env(ECO_REPAIR_PASSES)
-report_corners "eco repair setup"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
-report_corners "eco repair hold"
-
-# Legalize new and resized cells and their overlapped neighbours
-# Every other placed cell is locked for the placer and released after it, so the routed cells stay where they are.
-# A resized cell that overlaps a locked neighbour was left in place by the placer, so that neighbour is freed too.
-set changed {}
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set freed {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach neighbour [dict get $rows [$box yMin]] {
-    lassign $neighbour x_min x_max other
-    if {$x_min < [$box xMax] && $x_max > [$box xMin]} {
-      lappend freed $other
-    }
-  }
-}
-set locked {}
-foreach cells [dict values $rows] {
-  foreach cell $cells {
-    set inst [lindex $cell 2]
-    if {$inst ni $freed} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [llength $freed] neighbours freed"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Strip the wires of nets whose pins changed or moved
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] ||
-      [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend moved $inst
-  }
-}
-puts "eco: [llength $moved] cells new, resized or moved"
-
-# Free the pins next to them as well
-# Old wires of an untouched neighbour can cover the pins of a new or moved cell, so the nets within 3 um are routed again too.
-proc strip_near {cells rows} {
+# Note each cell's master and place, and each net's pins, ahead of a round's edits
+proc note_layout {} {
   set block [ord::get_db_block]
-  set halo [expr {3 * [$block getDbUnitsPerMicron]}]
-  set nearby $cells
+  set ::cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set ::pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# Cells of the rows dictionary (row -> {x_min x_max instance}) that lie within halo of the cells given in their row
+proc row_neighbours {cells rows halo} {
+  set neighbours {}
   foreach inst $cells {
     set box [$inst getBBox]
     if {![dict exists $rows [$box yMin]]} {
@@ -183,10 +222,18 @@ proc strip_near {cells rows} {
     foreach neighbour [dict get $rows [$box yMin]] {
       lassign $neighbour x_min x_max other
       if {$x_min < [$box xMax] + $halo && $x_max > [$box xMin] - $halo} {
-        lappend nearby $other
+        lappend neighbours $other
       }
     }
   }
+  return $neighbours
+}
+
+# Nets on the cells given and on their row neighbours within 3 um
+# Old wires of an untouched neighbour can cover the pins of a new or moved cell, so those nets are routed again too.
+proc nets_near {cells rows} {
+  set halo [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set nearby [concat $cells [row_neighbours $cells $rows $halo]]
   set nets [dict create]
   foreach inst $nearby {
     foreach iterm [$inst getITerms] {
@@ -199,70 +246,176 @@ proc strip_near {cells rows} {
   return $nets
 }
 
-set touched [strip_near $moved $rows]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc strip_wires {nets} {
+  set stripped 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
   }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-
-# Repair antennas with diodes
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] 1
-}
-repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
-set diodes {}
-foreach inst [$block getInsts] {
-  if {![dict exists $placed [$inst getName]]} {
-    lappend diodes $inst
-  }
+  return $stripped
 }
 
-# Strip the rerouted nets again, with the nets around the diodes
-# repair_antennas leaves its global routes as wires on every net that had none, with Metal2 stubs into the pin centres.
-# The detailed router takes them for real wiring, and the stubs cover the access points of the pins around them (DRT-1231).
-set rerouted [dict merge $touched [strip_near $diodes $rows]]
-set stripped 0
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+# Legalize the round's new and resized cells, route their nets and those around them, and repair antennas
+# Every other placed cell is locked for the placer and released after it, so the routed cells stay where they are.
+# A resized cell that overlaps a locked neighbour was left in place by the placer, so that neighbour is freed too.
+# Returns the number of cells that the round changed; with none, it closes the incremental route and routes nothing.
+proc route_round {round} {
+  set block [ord::get_db_block]
+  set changed {}
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name] || [lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
   }
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    puts "eco: round $round changed no cell"
+    return 0
+  }
+  set freed [row_neighbours $changed $rows 0]
+  set locked {}
+  foreach cells [dict values $rows] {
+    foreach cell $cells {
+      set inst [lindex $cell 2]
+      if {$inst ni $freed} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  puts "eco: round $round, [llength $changed] new or resized cells, [llength $freed] neighbours freed"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Strip the wires of nets whose pins changed or moved, and of the nets next to them
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name] ||
+        [dict get $::cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $inst
+    }
+  }
+  puts "eco: round $round, [llength $moved] cells new, resized or moved"
+  set touched [nets_near $moved $rows]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  strip_wires $touched
+  puts "eco: round $round, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion.$round.rpt
+
+  # Repair antennas with diodes
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin 30
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      lappend diodes $inst
+    }
+  }
+
+  # Strip the rerouted nets again, with the nets around the diodes
+  # repair_antennas leaves its global routes as wires on every net that had none, with Metal2 stubs into the pin centres.
+  # The detailed router takes them for real wiring, and the stubs cover the access points of the pins around them (DRT-1231).
+  set rerouted [dict merge $touched [nets_near $diodes $rows]]
+  set stripped [strip_wires $rerouted]
+  puts "eco: round $round, [llength $diodes] diodes, $stripped wires stripped, [dict size $rerouted] nets to route again"
+
+  # Keep a restart point ahead of detailed routing
+  write_db $::stage_dir/global.$round.odb
+
+  # Route in detail
+  detailed_route -output_drc $::stage_dir/violations.rpt -verbose 1
+
+  # Repair the antennas that detailed routing left, and route those nets again
+  # The command's result is true even when it finds nothing, so the diodes are counted instead.
+  for {set antenna_round 1} {$antenna_round <= $::env(ECO_ANTENNA_ROUNDS)} {incr antenna_round} {
+    set count [llength [$block getInsts]]
+    repair_antennas $::env(ANTENNA_CELL)
+    if {[llength [$block getInsts]] == $count} {
+      break
+    }
+    puts "eco: round $round, antenna round $antenna_round"
+    detailed_route -output_drc $::stage_dir/violations.rpt -verbose 1
+  }
+  check_antennas
+  return [llength $changed]
 }
-puts "eco: [llength $diodes] diodes, $stripped wires stripped, [dict size $rerouted] nets to route again"
 
-# Keep a restart point ahead of detailed routing
-write_db $stage_dir/global.odb
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Route in detail
-detailed_route -output_drc $stage_dir/violations.rpt -verbose 1
+# Keep the smallest buffer out of the ECO's repair
+# Every buffer that the ECO adds drives a net that is routed after its size was chosen, around the metric memories;
+# in run c2 a sg13g2_buf_1 whose net the reroute lengthened came to 365 fF against its 300 fF limit.
+foreach cell $::env(ECO_DONT_USE) {
+  set_dont_use [get_lib_cells */$cell]
+}
 
-# Repair the antennas that detailed routing left, and route those nets again
-# The command's result is true even when it finds nothing, so the diodes are counted instead.
-for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
-  set cells_before [llength [$block getInsts]]
-  repair_antennas $::env(ANTENNA_CELL)
-  if {[llength [$block getInsts]] == $cells_before} {
+# Round 1 on sign-off's parasitics
+note_layout
+global_route -start_incremental
+
+# Upsize the drivers that the extracted loads put near or over their limits
+# repair_design judges a net by its own estimate and not by the SPEF, so it leaves these.
+# A net that is routed again can come out longer, so a driver within the margin of its limit is upsized too.
+upsize_near_limits $::env(ECO_RESIZE_MARGIN)
+
+# Repair slew and capacitance
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_corners "eco repair_design"
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+  -max_passes $::env(ECO_REPAIR_PASSES)
+report_corners "eco repair setup"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
+report_corners "eco repair hold"
+route_round 1
+
+# Later rounds on the routed result, with the flow's extraction scaled to each corner as sign-off scales it
+# These rounds only resize cells, so that no new net has to be routed on an estimate.
+define_process_corner -ext_model_index 0 X
+for {set round 2} {$round <= $::env(ECO_ROUTED_ROUNDS) + 1} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $stage_dir/$design.$round.spef
+  read_corner_spefs $stage_dir/$design.$round.spef
+  report_corners "eco round $round start"
+  note_layout
+  global_route -start_incremental
+  upsize_near_limits $::env(ECO_ROUTED_MARGIN)
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+      -max_passes $::env(ECO_REPAIR_PASSES) -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  }
+  report_corners "eco round $round resized"
+  if {[route_round $round] == 0} {
     break
   }
-  puts "eco: antenna round $round"
-  detailed_route -output_drc $stage_dir/violations.rpt -verbose 1
 }
-check_antennas
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
@@ -275,7 +428,6 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
 
 # Time on the flow's extraction at both corners
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 read_corner_spefs $stage_dir/$design.spef
