@@ -196,7 +196,7 @@ ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN)
   DONT_USE=$(ECO_DONT_USE) RESIZE=$(ECO_RESIZE_MARGIN) ROUTED=$(ECO_ROUTED_ROUNDS),$(ECO_ROUTED_MARGIN)
 
 $(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
-	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl $(SDC_FUNC),$(ECO_SETTINGS))
+	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FUNC),$(ECO_SETTINGS))
 
 $(ECO_ODB): $(ECO_DIR)/inputs.sha256
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \

@@ -397,12 +397,16 @@ report_corners "eco repair hold"
 route_round 1
 
 # Later rounds on the routed result, with the flow's extraction scaled to each corner as sign-off scales it
-# These rounds only resize cells, so that no new net has to be routed on an estimate.
-define_process_corner -ext_model_index 0 X
+# These rounds only resize cells, so that no new net has to be routed on an estimate. Extraction drops the
+# router's patches (run c3 lost them all and failed Metal2 to Metal4 minimum area), so each round extracts
+# a written copy in a session of its own.
 for {set round 2} {$round <= $::env(ECO_ROUTED_ROUNDS) + 1} {incr round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $stage_dir/$design.$round.spef
-  read_corner_spefs $stage_dir/$design.$round.spef
+  set ::env(EXTRACT_INPUT) $stage_dir/routed.$round.odb
+  set ::env(EXTRACT_OUTPUT) $stage_dir/$design.$round.spef
+  write_db $::env(EXTRACT_INPUT)
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $stage_dir/extract.$round.log \
+    flow/eco_extract.tcl > $stage_dir/extract.$round.out 2>@1
+  read_corner_spefs $::env(EXTRACT_OUTPUT)
   report_corners "eco round $round start"
   note_layout
   global_route -start_incremental
@@ -428,6 +432,7 @@ write_def $stage_dir/$design.def
 write_verilog -remove_cells $::env(FILL_CELLS) $stage_dir/$design.v
 
 # Time on the flow's extraction at both corners
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 read_corner_spefs $stage_dir/$design.spef
