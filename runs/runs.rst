@@ -7,26 +7,30 @@ overflow and DRC the detailed-route violation count. Area is the standard
 cell area in um2, fill aside (at placement, the synthesized area). Slack of r1, r2 and e2 is sign-off's, on its
 own extraction; r3 is the flow's, which from r3 on scales capacitance as sign-off does and read the same.
 
-===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
-Run  Stage      LANES  WNS     TNS     Hold    Overflow  DRC  Area     Record
-===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
-p1   placement  8      +1.198  0       n/a     n/a       n/a  994,268  p1-first-synthesis.rst
-p2   placement  6      -3.009  -40.38  n/a     n/a       n/a  733,346  p2-booth-ripple.rst
-p3   placement  6      -0.190  -1.32   n/a     n/a       n/a  737,100  p3-han-carlson.rst
-p4   placement  6      -0.984  n/a     n/a     n/a       n/a  n/a      p4-metric-gap.rst
-r1   final      6      -0.887  -56.85  -0.279  0         0    844,490  r1-first-full-pass.rst
-p5   placement  6      +0.082  0       n/a     n/a       n/a  755,380  p5-sum-register.rst
-r2   final      6      -1.208  -30.56  -0.145  0         0    865,815  r2-sum-register-routed.rst
-r3   final      6      -0.896  -2.77   -0.124  0         0    872,931  r3-corner-capacitance.rst
-e2   ECO        6      +0.027  0       +0.046  0         0    874,570  e2-eco.rst
-v3   function   6, 12  n/a     n/a     n/a     n/a       n/a  n/a      v3-survivors.rst
-r4   final      6      -0.133  -0.13   -0.197  0         0    877,444  r4-wire-rc.rst
-r4   ECO        6      +0.187  0       +0.043  0         0    879,298  r4-wire-rc.rst
-c1   ECO        6      +0.027  0       +0.046  0         0    874,570  c1-clean-checkout.rst
-c2   ECO        6      -0.650  -1.48   +0.048  0         0    n/a      c2-clean-checkout.rst
-===  =========  =====  ======  ======  ======  ========  ===  =======  ======================
+===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
+Run  Stage      LANES  WNS     TNS     Hold    Overflow  DRC   Area     Record
+===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
+p1   placement  8      +1.198  0       n/a     n/a       n/a   994,268  p1-first-synthesis.rst
+p2   placement  6      -3.009  -40.38  n/a     n/a       n/a   733,346  p2-booth-ripple.rst
+p3   placement  6      -0.190  -1.32   n/a     n/a       n/a   737,100  p3-han-carlson.rst
+p4   placement  6      -0.984  n/a     n/a     n/a       n/a   n/a      p4-metric-gap.rst
+r1   final      6      -0.887  -56.85  -0.279  0         0     844,490  r1-first-full-pass.rst
+p5   placement  6      +0.082  0       n/a     n/a       n/a   755,380  p5-sum-register.rst
+r2   final      6      -1.208  -30.56  -0.145  0         0     865,815  r2-sum-register-routed.rst
+r3   final      6      -0.896  -2.77   -0.124  0         0     872,931  r3-corner-capacitance.rst
+e2   ECO        6      +0.027  0       +0.046  0         0     874,570  e2-eco.rst
+v3   function   6, 12  n/a     n/a     n/a     n/a       n/a   n/a      v3-survivors.rst
+r4   final      6      -0.133  -0.13   -0.197  0         0     877,444  r4-wire-rc.rst
+r4   ECO        6      +0.187  0       +0.043  0         0     879,298  r4-wire-rc.rst
+c1   ECO        6      +0.027  0       +0.046  0         0     874,570  c1-clean-checkout.rst
+c2   ECO        6      -0.650  -1.48   +0.048  0         0     n/a      c2-clean-checkout.rst
+c3   ECO        6      +0.181  0       +0.049  0         9646  879,420  c3-clean-checkout.rst
+c4   ECO        6      +0.181  0       +0.049  0         0     879,420  c4-clean-checkout.rst
+===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
-Run c1 is ``make signoff`` from a clean checkout of the r3 flow, and its
-slack is sign-off's. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
+Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
+sign-off's: c1 of the r3 flow, c2 to c4 of the current one. The DRC count of
+c3 is the router checker's count in sign-off (minimum area, after the ECO's
+extraction dropped the router's patches); c4 is the signed-off run. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
 function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``,
 and the tests for the four mutant survivors of run v2 in ``v3-survivors.rst``.
