@@ -31,7 +31,9 @@ BURST_CONDITIONS = [
 
 # Per-slot configurations as (tsc, llr_shift)
 CONFIG0 = [(SLOT_TSC[slot], 2) for slot in range(SLOTS)]
-CONFIG1 = [(0, 0), (1, 1), (5, 3), (3, 0), (4, 1), (5, 2), (6, 3), (2, 1)]
+# config1 gives each slot the complement of its TSC, so that every TSC bit of every slot is
+# seen at 0 and at 1 between the two configurations, and llr_shift from 0 to 3
+CONFIG1 = [(7 - SLOT_TSC[slot], shift) for slot, shift in enumerate([0, 1, 3, 0, 1, 2, 3, 1])]
 
 
 # Laurent main pulse
