@@ -7,9 +7,9 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-The figures in this guide are those of the layout of run e2 (commit 1d898f5),
-signed off in run s1. A later closure run may renew them, and each table
-names the run that made its figures.
+The figures in this guide are those of run c4, a ``make signoff`` from a
+clean checkout of commit d9f4c88 that rebuilt the layout from the RTL and
+read SIGNOFF PASS. Each table names the run that made its figures.
 
 Outline and pins
 ----------------
@@ -20,7 +20,7 @@ lower left corner. Its core, which holds the standard cells, runs from
 
 The signal pins are rectangles on the edge of the outline, and you connect
 to each on its layer. The three tables below are printed by
-``scripts/pin_table.py`` from the LEF of run e2's views::
+``scripts/pin_table.py`` from the LEF of run c4's views::
 
    python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
 
@@ -82,7 +82,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run s1 found no net above either layer), and it has no shape on
+check of run c4 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -90,7 +90,7 @@ Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
 cells, made by removing the rows under it. The database holds no other
 placement or routing blockage. The SRAMs' obstructions reach Metal4, and
 the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
-follows in the layout of run e2.
+follows in the layout of run c4.
 
 ===================  ==========  ====================  ====================  ===========
 Memory               Macro       Lower left (um)       Upper right (um)      Orientation
@@ -126,31 +126,31 @@ drop below no longer holds, and you must change the strap pitch and offset in
 =====  ==========  ==========  ===========================================
 Rail   Worst drop  Of 1.20 V   Where (um)
 =====  ==========  ==========  ===========================================
-VSS    1.71 mV     0.142%      ``clkbuf_leaf_7_clk_eq`` (1,468.08, 706.47)
-VDD    1.07 mV     0.089%      ``hold18023`` (1,447.40, 702.76)
+VSS    1.84 mV     0.153%      ``clksink_6`` (1,552.28, 706.56)
+VDD    1.17 mV     0.098%      ``hold17888`` (1,537.64, 702.76)
 =====  ==========  ==========  ===========================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run s1. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c4. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
-most 34.3 mV (2.86%) to the VSS feed points and 34.9 mV (2.91%) to the VDD
+most 34.1 mV (2.85%) to the VSS feed points and 34.8 mV (2.90%) to the VDD
 feed points at this load.
 
-The power of run s1 was computed on the bench's sustained workload
+The power of run c4 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    29.88 mW
-internal                       22.73 mW
-switching                      7.14 mW
+total power                    29.89 mW
+internal                       22.75 mW
+switching                      7.13 mW
 leakage                        0.013 mW
-clock network                  14.14 mW
+clock network                  14.12 mW
 registers                      10.79 mW
-combinational logic            2.99 mW
+combinational logic            3.02 mW
 SRAMs                          1.96 mW
 average supply current         24.9 mA
 length of the workload         1.99 ms
@@ -173,21 +173,23 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the timing reports of run s1.
+registers, in ns, from the timing check of run c4.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      2.493   2.171     2.874   5,613
-``clk_eq``    typical, 1.20 V, 25 C    1.594   1.390     1.925   5,613
-``clk_eq``    fast, 1.32 V, -40 C      1.096   0.965     1.386   5,613
-``clk_ring``  slow, 1.08 V, 125 C      0.754   0.744     0.761   151
-``clk_ring``  typical, 1.20 V, 25 C    0.478   0.467     0.484   151
-``clk_ring``  fast, 1.32 V, -40 C      0.319   0.308     0.325   151
+``clk_eq``    slow, 1.08 V, 125 C      2.552   2.273     2.888   5,613
+``clk_eq``    typical, 1.20 V, 25 C    1.633   1.453     1.929   5,613
+``clk_eq``    fast, 1.32 V, -40 C      1.123   1.002     1.382   5,613
+``clk_ring``  slow, 1.08 V, 125 C      0.759   0.751     0.765   151
+``clk_ring``  typical, 1.20 V, 25 C    0.480   0.471     0.485   151
+``clk_ring``  fast, 1.32 V, -40 C      0.320   0.312     0.327   151
 ============  =======================  ======  ========  ======  =========
 
-Each register's arrival is taken midway between its early and late arrival,
-in the functional mode (the shift mode gives the same figures). The time
+Each register's arrival is the one that sign-off lists for its clock pin in
+the functional mode (``timing/func/CORNER/sta.tsv``, printed by
+``scripts/run_figures.py``); the mean equals sign-off's port-skew reference in
+both modes. The time
 counts from the clock edge at the input of the ``sg13g2_buf_4`` that the
 constraints put at each input port, so it includes that driver. The SRAM
 clock pins hang on an earlier branch and are not counted. The Liberty views
@@ -203,9 +205,9 @@ Every port budget of the constraints counts from the mean register arrival
 of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
 must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
-budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.38 ns of
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.27 ns of
 the mean at the slow corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.01 ns, and that spread is covered by the block's
+``clk_ring`` within 0.01 ns (run c4), and that spread is covered by the block's
 timing.
 
 ===================================  ============  ==========  ===========
@@ -290,8 +292,8 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths are those of the scan stage of run r3, which
-the ECO of run e2 kept.
+the chain has flops. The lengths are those of the scan stage of run c4, which
+its ECO kept.
 
 =====  ============  =====
 Chain  Clock         Flops
@@ -315,8 +317,8 @@ same uncertainty and derates as the functional mode.
 
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage, and compares
-each bit that has crossed its chain. On the netlist of run e2 it passed
-1,180 bits through the eight chains (run s1)::
+each bit that has crossed its chain. On the ECO netlist of run c4 it passed
+1,180 bits through the eight chains::
 
    bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
 
@@ -332,9 +334,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (116,903 instances, 51,710 nets and 88 ports compared, no
+violation) and LVS (116,769 instances, 51,897 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run s1. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c4. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -352,14 +354,14 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 27 ps
-(hold 46 ps at the fast corner), so you must extract the block with its fill
+that sign-off did not see, and the setup margin at the slow corner is 181 ps
+(hold 49 ps at the fast corner), so you must extract the block with its fill
 and time it again at both corners.
 
 What was checked
 ----------------
 
-Run s1 checked the ECO database and GDS of run e2. It timed both modes at
+Run c4 checked the ECO database and GDS that it built. It timed both modes at
 the slow, typical and fast corners (setup, hold, electrical limits, the clock
 tree and port skew), and it checked static IR drop and power, routing and
 antennas, DRC and LVS with the SRAMs as black boxes, gate-level simulation of

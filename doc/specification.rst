@@ -576,7 +576,7 @@ Slot   TSC sent    ``config0``  ``config1``
 2      2           2, 2         5, 3
 3      3           3, 2         4, 0
 4      4           4, 2         3, 1
-5      5           5, 2         2, 2
+5      5           5, 2         2, 3
 6      6           6, 2         1, 3
 7      7           7, 2         0, 1
 =====  ==========  ===========  ===========
@@ -584,8 +584,9 @@ Slot   TSC sent    ``config0``  ``config1``
 Each configuration entry is given as ``tsc, llr_shift``. In ``config1``, each
 slot carries the complement of its training sequence code, so its LLRs differ
 from those of ``config0`` by more than the shift, and each ``tsc`` bit of each
-slot is 0 in one configuration and 1 in the other. A change of one such bit in
-the configuration path therefore alters the output of a burst in that slot.
+slot is 0 in one configuration and 1 in the other. With the directed set,
+each ``llr_shift`` bit of each slot also takes both values. A change of one
+configuration bit therefore alters the output of a burst in that slot.
 
 A burst is built from random data bits, tail bits 0 and the slot's training
 sequence, with GMSK approximated by the main pulse of P. A. Laurent, *Exact

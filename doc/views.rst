@@ -6,8 +6,8 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 26 MHz. Its hand-off views are everything that chip integration needs to
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the ECO database. The views and the
-figures in this guide are those of run e2, the database that sign-off run s1
-passed. The ports themselves are described in the *Serifos-SAIC interface*.
+figures in this guide are those of run c4, a clean-checkout ``make signoff``
+of commit d9f4c88 that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -35,8 +35,9 @@ The ``MANIFEST`` is written by ``scripts/views_manifest.sh`` at ``make
 views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded`` by
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the ECO database. That checksum
-is also in sign-off's record of run s1, so you can tell that the views come
-from the database that was signed off.
+is the database that the sign-off run of the same ``make signoff`` judged
+(run c4), so you can tell that the views come from the database that was
+signed off.
 
 Placing and routing the macro
 -----------------------------
@@ -61,28 +62,28 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run e2, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c4, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port:
 
 ==========  ===============  ========  ======  ======  =====================================
 Clock       Corner           Mean      Early   Late    Reference register
 ==========  ===============  ========  ======  ======  =====================================
-clk_eq      slow_1p08V_125C  2.493     2.367   2.616   ``metric_read_data[204]$_DFF_P_``
-clk_ring    slow_1p08V_125C  0.754     0.716   0.792   ``u_ring.ring_config[29]$_DFFE_PN1P_``
-clk_eq      fast_1p32V_m40C  1.096     1.041   1.150   ``u_trellis.branch_metric[212]$_DFF_P_``
-clk_ring    fast_1p32V_m40C  0.319     0.303   0.335   ``u_ring.ring_config[26]$_DFFE_PN0P_``
+clk_eq      slow_1p08V_125C  2.552     2.424   2.679   ``u_trellis.metric_write_data[96]$_DFF_P_``
+clk_ring    slow_1p08V_125C  0.759     0.721   0.796   ``u_ring.config_transfer[21]$_DFFE_PP_``
+clk_eq      fast_1p32V_m40C  1.123     1.067   1.180   ``metric_read_data[187]$_DFF_P_``
+clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.ring_config[5]$_DFFE_PN0P_``
 ==========  ===============  ========  ======  ======  =====================================
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 6.416379`` at the slow corner. Every
+sample stream thus becomes ``-max 6.478648`` at the slow corner. Every
 standalone file states this table in its header.
 
 The insertion delay differs between the corners by 1.4 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
-1.3 ns optimistic.
+1.4 ns optimistic.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -94,20 +95,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the ECO
 database with each standalone file and with its source on sign-off's SPEF,
 in both modes at both corners, and compares the worst slack of the design and
-of every port. For run e2 with the SPEF of run s1:
+of every port. For run c4 with its own sign-off SPEF:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.027033        0.027033        0.089083        0.089083
-shift  slow    4.794003        4.794003        0.089139        0.089139
-func   fast    3.870408        3.870408        0.045973        0.045973
-shift  fast    7.124179        7.124179        0.045996        0.045996
+func   slow    0.180898        0.180898        0.171130        0.171130
+shift  slow    4.227722        4.227722        0.171239        0.171239
+func   fast    3.775455        3.775456        0.048639        0.048639
+shift  fast    6.900939        6.900939        0.048633        0.048633
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
-4 fs, the rounding of the arrivals to 1 fs. The worst slacks are those that
-run s1 recorded.
+8 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
+mode are those that sign-off recorded in run c4.
 
 Timing model
 ------------
@@ -128,7 +129,7 @@ transition at every input. It contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (about -1.5 ns and +1.6 ns at the slow corner), because data at the
+positive (about -1.0 ns and +1.1 ns at the slow corner), because data at the
 pin reaches the registers before the clock does. The model leaves out:
 
 * the effect of your input transition, since every check was measured from
@@ -143,17 +144,17 @@ pin reaches the registers before the clock does. The model leaves out:
 * the writer's min and max clock tree path arcs.
 
 The clock tree path arcs are removed because OpenSTA shifts every check on
-the macro by them once more. In a model that kept them, the hold check at
+the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run e2, ideal
+at its clock pins, take it from this table of the removed arcs (run c4, ideal
 transition at the pin, the earliest sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      0.487 to 2.642    0.250 to 1.311
-clk_ring    0.469 to 0.486    0.226 to 0.243
+clk_eq      0.530 to 2.649    0.259 to 1.303
+clk_ring    0.462 to 0.477    0.226 to 0.241
 ==========  ================  ================
 
 These are shorter than the insertion delays of the constraints by the delay
@@ -167,8 +168,8 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run e2 differ from
-sign-off's slow and fast SPEF of run s1 only in the ``*DATE`` line, so they
+by ``flow/views_layout.tcl``. The two SPEF files of run c4 differ from
+sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
 corners at nominal capacitance.
@@ -183,16 +184,16 @@ instantiates the macro, and reports every pin with its layer, edge,
 capacitance, clock and arcs (in ``build/views_check``). It fails when the
 pins of the LEF, the Liberty and the netlist differ in name or direction,
 when the supplies differ, when the top level leaves a pin open or when the
-model's area is not the outline. Its summary for run e2, with ideal clocks at
+model's area is not the outline. Its summary for run c4, with ideal clocks at
 the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    4.137 at ``llr_valid``      1.694 at ``llr_valid``
-shortest clock to output   1.289 at ``scan_out[7]``    0.547 at ``scan_out[7]``
-largest setup              0.974 at ``ring_si``        0.262 at ``ring_si``
-largest hold               1.645 at ``smp_q[9]``       0.774 at ``smp_i[1]``
+longest clock to output    3.742 at ``scan_out[5]``    1.596 at ``llr_data[21]``
+shortest clock to output   1.296 at ``scan_out[7]``    0.545 at ``scan_out[7]``
+largest setup              0.959 at ``rst_ring_n``     0.240 at ``rst_ring_n``
+largest hold               1.488 at ``scan_in[2]``     0.745 at ``smp_first``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -31,9 +31,9 @@ BURST_CONDITIONS = [
 
 # Per-slot configurations as (tsc, llr_shift)
 CONFIG0 = [(SLOT_TSC[slot], 2) for slot in range(SLOTS)]
-# config1 gives each slot the complement of its TSC, so that every TSC bit of every slot is
-# seen at 0 and at 1 between the two configurations, and llr_shift from 0 to 3
-CONFIG1 = [(7 - SLOT_TSC[slot], shift) for slot, shift in enumerate([0, 1, 3, 0, 1, 2, 3, 1])]
+# config1 gives each slot the complement of its TSC and an llr_shift from 0 to 3, so that with the
+# directed set every configuration bit of every slot is 0 in some configuration and 1 in another
+CONFIG1 = [(7 - SLOT_TSC[slot], shift) for slot, shift in enumerate([0, 1, 3, 0, 1, 3, 3, 1])]
 
 
 # Laurent main pulse

@@ -6,23 +6,20 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 37,833 logic cells at six MAC lanes.
+SRAMs and 37,809 logic cells at six MAC lanes (run c4).
 
-![Routed layout of run r3 after the ECO](runs/r3-routed.png)
+![Routed layout of run c4 after the ECO](runs/c4-routed.png)
 
-**Status.** The sign-off command read SIGNOFF PASS on the ECO database of
-run e2 (run s1), and again from a clean checkout: `make signoff` at commit
-ff88158 rebuilt every stage from the RTL, read SIGNOFF PASS with nothing
-pending, passed every own script and reproduced every figure of s1 exactly
-(run c1). The flow has changed since then (run r4: wire RC fitted to
-sign-off's extraction, clock gates beside their subtree roots, scan chains
-ending on ungated flops, and the ECO's upsizing of load-pin violators), and
-its clean-checkout run c2 (commit 737f4af) read SIGNOFF FAIL on two
-misses that the ECO's rerouting made (setup -0.650 ns, two buffers over
-300 fF), listed in `signoff/pending`. The current flow is therefore not
-signed off, and release 1.0 is not named. The points that
-sign-off does not judge, chiefly density and metal fill, are listed under
-*Closed and open*.
+**Status.** Signed off. `make signoff` from a clean checkout of commit
+d9f4c88 rebuilt every stage from the RTL through the ECO and the hand-off
+views, read SIGNOFF PASS with nothing pending (29 checks passed, both modes,
+slow, typical and fast corners), and every own script passed (run c4, 55
+minutes at 8 threads). The figures below are that run's. Later commits add
+run records and documents, and one test-data change (a stronger `config1`
+for mutant 32, run v4), which the bench, gate simulation and mutant checks
+read; the release run of 1.0 repeats `make signoff` from a clean checkout
+with it. The points that sign-off does not judge, chiefly density and metal
+fill, are listed under *Closed and open*.
 
 **RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
 unit's metric sums and packs the intake's sample queue for the reasons given
@@ -36,30 +33,31 @@ clocking* derives it.
 ## Targets and measured results
 
 Figures are from the runs named. The RTL is that of commit a884c8b; the
-layout is that of commit 1d898f5 (run r3 and its ECO, run e2), and the
-sign-off run is recorded in run s1. The design is one flat level, so the
-sign-off tool's timing is already the flat timing of the whole block.
+layout and its sign-off are those of run c4 (clean checkout of commit
+d9f4c88). The design is one flat level, so the sign-off tool's timing is
+already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack +0.027 ns (func, slow); shift +4.794 ns | s1 |
-| Hold | slow, typical and fast corners, both modes | worst +0.046 ns (fast), +0.086 ns (typical), +0.089 ns (slow) | s1 |
-| Electrical, clocks | Liberty and SDC limits, clock slew 150 ps at typical | pass | s1 |
-| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, s1 |
-| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, s1 |
-| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | v2 |
-| Size | about 32,000 cells, at most 96,000 | 37,833 logic cells, buffers out | p5 |
+| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack +0.181 ns (func, slow); shift +4.228 ns | c4 |
+| Hold | slow, typical and fast corners, both modes | worst +0.049 ns (fast), +0.103 ns (typical), +0.171 ns (slow) | c4 |
+| Electrical, clocks | Liberty and SDC limits, clock slew 150 ps at typical | pass; worst slew 0.475 of 0.595 ns (an SRAM address pin), clock slew 144 ps | c4 |
+| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, c4 |
+| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, c4 |
+| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | c4 |
+| Size | about 32,000 cells, at most 96,000 | 37,809 logic cells, buffers and ties aside | c4 |
 | Utilization | 52% as the plan defines it | 52.1% | p5 |
-| Static IR drop | 3% per rail | 0.142% (1.71 mV), at 29.88 mW on the workload | s1 |
-| Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | e2, s1 |
-| Antennas | none | pass | s1 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | v2 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 19 of 20; the 4 survivors fail unit benches or the 12-lane contention case | v3, s1 |
-| Crossings, equivalence, structure, constraints | pass | pass | s1 |
-| RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 263 of 19,083 points by random simulation) | s1 |
-| LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | s1 |
-| DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | s1 |
-| Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | s1 |
+| Die area (goal) | at most 2,306,000 um2 | 2,305,921 um2 (2,148.00 by 1,073.52 um) | c4 |
+| Static IR drop | 3% per rail | 0.153% (1.84 mV), at 29.89 mW on the workload | c4 |
+| Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | c4 |
+| Antennas | none | pass | c4 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | c4 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20; survivors 30, 31 and 90, and 14 or 32 (see *Closed and open*) | c4, v4 |
+| Crossings, equivalence, structure, constraints | pass | pass | c4 |
+| RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 212 of 19,083 points by random simulation) | c4 |
+| LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c4 |
+| DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c4 |
+| Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c4 |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
 flops in, synthesis buffers out) over the core area less the macros and their
@@ -88,16 +86,19 @@ A stage of the flow reruns only when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes the views of the ECO database in three to four
-minutes. The SPEF of each corner is one extraction with the kit's OpenRCX
-rules whose `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as
-sign-off sets it, so the files of run e2 differ from those that run s1 timed
-only in their date. The Liberty models are timed on that SPEF through the
-built clock tree. The SDC of each mode and corner gives the port delays as
-numbers, so that it needs nothing from the sign-off tool, and its header
-states the clock insertion delay they assume (`clk_eq` 2.493 ns at the slow
-corner and 1.096 ns at the fast corner in run e2). The user guide is
-`doc/views.rst`.
+`make views` writes the views of the ECO database in about a minute and a
+half. The SPEF of each corner is one extraction with the kit's OpenRCX rules
+whose `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets
+it, so the files of run c4 differ from those that its sign-off timed only in
+their date. The Liberty models are timed on that SPEF through the built clock
+tree, one corner a session. The SDC of each mode and corner gives the port
+delays as numbers, so that it needs nothing from the sign-off tool, and its
+header states the clock insertion delay they assume (`clk_eq` 2.552 ns at the
+slow corner and 1.123 ns at the fast corner in run c4). In run c4 the views
+were loaded under a small top (`make check-views`) and the standalone SDC
+reproduced the source constraints' 164 slacks per mode and corner within
+8 fs (`make check-views-sdc`). The user guide is `doc/views.rst`, and the
+integration guide for the chip team is `doc/integration.rst`.
 
 ## Documents
 
@@ -110,8 +111,10 @@ corner and 1.096 ns at the fast corner in run e2). The user guide is
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run s1, written by `signoff run --record`;
+- `runs/signoff.csv`: the main figures of run c4, written by `signoff run --record`;
   the `record` check of later runs compares against it.
+- `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
+  and power tables for a run record.
 
 ## Closed and open
 
@@ -120,25 +123,29 @@ full size with all eight SRAMs, frozen at commit a884c8b; the testbench
 (bit-exact, fixed latency, resets, crossings, configuration changes),
 coverage and mutants; constraints for both modes; the flow from synthesis
 through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
-the hand-off views (`make views`); every sign-off check in both modes at the
-slow, typical and fast corners (run s1); the project's own scan-shift,
-four-state, lane-count and slice checks on the final netlist and database.
+the hand-off views (`make views`) with their load test and constraint check;
+every sign-off check in both modes at the slow, typical and fast corners from
+a clean checkout (run c4); the project's own scan-shift, four-state,
+lane-count, floorplan and slice checks on the final netlist and database.
 
 Open and weak points, none of them a sign-off failure:
+- Release 1.0 is named once the clean-checkout `make signoff` of the release
+  commit, with the test data of run v4, has read SIGNOFF PASS.
 - The DRC deck that sign-off runs does not check density, and the layout has
   no metal fill. The chip's fill and density check are left to integration.
-- Four mutants (14, 30, 31 and 90) survive the sign-off mutant run, which
-  runs only the top-level bench at six lanes. There 14, 30 and 31 change no
-  output, and 90 moves `smp_ready` by a few cycles within the bounds that the
-  interface states. Each fails a test of its own in `make ci`: the whitening
-  or solver unit bench, or the contention case at 12 lanes, which fills the
-  LLR write queue to its eight words (run v3).
-- The `rtl` check rests 263 of its 19,083 compare points (correlation-lane
+- Three or four mutants survive the sign-off mutant run, which runs only the
+  top-level bench at six lanes: 30, 31 and 90 always, and 14 when the tool
+  does not set it aside. There they change no output, or move `smp_ready` by
+  a few cycles within the bounds that the interface states (90). Each fails a
+  test of its own in `make ci`: the whitening or solver unit bench, or the
+  contention case at 12 lanes, which fills the LLR write queue to its eight
+  words (run v3). When the tool sets 14 aside it draws mutant 32 (a stuck
+  configuration bit), which survived run c4 and which the test data of run v4
+  now catches. Whether 14 is set aside varied between runs on the same RTL.
+- The `rtl` check rests 212 of its 19,083 compare points (correlation-lane
   products) on random simulation rather than a proof, as its note says.
-- Setup margin at the slow corner is 27 ps after the ECO; the flow's own
-  repair before the ECO left -0.896 ns, so the ECO is a required stage.
+- The ECO is a required stage: the routed database reaches it at +0.140 ns
+  setup but -0.151 ns hold, and the ECO's hold repair rebuilds 1,367 nets.
 - The timing models cover the functional mode only, so chip-level timing of
   the scan shift has no model, and the models carry no power.
-- Run c2, the clean-checkout `make signoff` of the current flow, failed
-  slack and electrical after the ECO (run c2 record); run c1 covered the
-  flow of commit ff88158 and passed.
+- `set_load` is wrapped the same way in three of the views and check scripts.
