@@ -27,12 +27,13 @@ c2   ECO        6      -0.650  -1.48   +0.048  0         0     n/a      c2-clean
 c3   ECO        6      +0.181  0       +0.049  0         9646  879,420  c3-clean-checkout.rst
 c4   ECO        6      +0.181  0       +0.049  0         0     879,420  c4-clean-checkout.rst
 v4   function   6      n/a     n/a     n/a     n/a       n/a   n/a      v4-survivor-32.rst
+c5   ECO        6      +0.181  0       +0.049  0         0     879,420  c5-release.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
 sign-off's: c1 of the r3 flow, c2 to c4 of the current one. The DRC count of
 c3 is the router checker's count in sign-off (minimum area, after the ECO's
-extraction dropped the router's patches); c4 is the signed-off run. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
+extraction dropped the router's patches); c4 is the signed-off run, and c5 the release run of 1.0. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
 function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``,
 the tests for the four mutant survivors of run v2 in ``v3-survivors.rst``,
 and the test for mutant 32 in ``v4-survivor-32.rst``.

@@ -10,15 +10,14 @@ SRAMs and 37,809 logic cells at six MAC lanes (run c4).
 
 ![Routed layout of run c4 after the ECO](runs/c4-routed.png)
 
-**Status.** Signed off. `make signoff` from a clean checkout of commit
-d9f4c88 rebuilt every stage from the RTL through the ECO and the hand-off
-views, read SIGNOFF PASS with nothing pending (29 checks passed, both modes,
-slow, typical and fast corners), and every own script passed (run c4, 55
-minutes at 8 threads). The figures below are that run's. Later commits add
-run records and documents, and one test-data change (a stronger `config1`
-for mutant 32, run v4), which the bench, gate simulation and mutant checks
-read; the release run of 1.0 repeats `make signoff` from a clean checkout
-with it. The points that sign-off does not judge, chiefly density and metal
+**Status.** Signed off, and released as **Serifos-SAIC 1.0 at commit
+f3e06ad**. `make signoff` from a clean checkout of f3e06ad rebuilt every
+stage from the RTL through the ECO and the hand-off views, read SIGNOFF PASS
+with nothing pending (29 checks passed, both modes, slow, typical and fast
+corners), and every own script passed (run c5). Its figures are byte for byte
+those of run c4 (clean checkout of d9f4c88), whose record holds the tables.
+Commits after f3e06ad change only run records and documents, no input of the
+build. The points that sign-off does not judge, chiefly density and metal
 fill, are listed under *Closed and open*.
 
 **RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
@@ -34,7 +33,7 @@ clocking* derives it.
 
 Figures are from the runs named. The RTL is that of commit a884c8b; the
 layout and its sign-off are those of run c4 (clean checkout of commit
-d9f4c88). The design is one flat level, so the sign-off tool's timing is
+d9f4c88), which the release run c5 (commit f3e06ad) reproduced exactly. The design is one flat level, so the sign-off tool's timing is
 already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
@@ -125,12 +124,10 @@ coverage and mutants; constraints for both modes; the flow from synthesis
 through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
 the hand-off views (`make views`) with their load test and constraint check;
 every sign-off check in both modes at the slow, typical and fast corners from
-a clean checkout (run c4); the project's own scan-shift, four-state,
+a clean checkout (runs c4 and c5, release 1.0); the project's own scan-shift, four-state,
 lane-count, floorplan and slice checks on the final netlist and database.
 
 Open and weak points, none of them a sign-off failure:
-- Release 1.0 is named once the clean-checkout `make signoff` of the release
-  commit, with the test data of run v4, has read SIGNOFF PASS.
 - The DRC deck that sign-off runs does not check density, and the layout has
   no metal fill. The chip's fill and density check are left to integration.
 - Three or four mutants survive the sign-off mutant run, which runs only the
