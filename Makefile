@@ -5,7 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/config.mk
 
-FLOW_DIR := build/flow
+FLOW_DIR ?= build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANES ?=
@@ -22,14 +22,14 @@ FINAL_ODB := $(FLOW_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
 
 export DESIGN THREADS TECH_LEF CELL_LEF SLOW_LIB MACRO_LEFS MACRO_SLOW_LIBS PLATFORM_DIR
-export FAST_LIB MACRO_FAST_LIBS
+export FAST_LIB MACRO_FAST_LIBS TYP_LIB MACRO_TYP_LIBS
 export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 export SDC_FUNC := constraints/func.sdc
 export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: power-report ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -119,6 +119,7 @@ scan: $(SCAN_ODB)
 
 # Clock tree, then setup and hold repair at both corners
 CTS_SETTINGS := CLUSTER=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER) DISTANCE=$(CTS_BUFFER_DISTANCE) \
+  BUFFERS=$(CTS_BUFFERS),$(CTS_ROOT_BUFFER),$(CTS_LEAF_BUFFER) SIZES=$(CTS_SIZES),$(CTS_LOAD_PER_DRIVE) DELAY=$(CTS_DELAY_BUFFER),$(CTS_DELAY_STEP) \
   MACRO=$(CTS_MACRO_LEAD),$(CTS_MACRO_BUFFER) GATE=$(CTS_GATE_BUFFER) SINK=$(CTS_SINK_BUFFER) REPAIR=$(CTS_REPAIR_TNS),$(CTS_REPAIR_PASSES),$(HOLD_MARGIN)
 
 $(FLOW_DIR)/cts/inputs.sha256: $(SCAN_ODB) FORCE
@@ -127,6 +128,9 @@ $(FLOW_DIR)/cts/inputs.sha256: $(SCAN_ODB) FORCE
 $(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha256
 	CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	  CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_MACRO_LEAD=$(CTS_MACRO_LEAD) \
+	  CTS_BUFFERS="$(CTS_BUFFERS)" CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CTS_LEAF_BUFFER=$(CTS_LEAF_BUFFER) \
+	  CTS_SIZES="$(CTS_SIZES)" CTS_LOAD_PER_DRIVE=$(CTS_LOAD_PER_DRIVE) \
+	  CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) \
 	  CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) CTS_GATE_BUFFER=$(CTS_GATE_BUFFER) \
 	  CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) CTS_REPAIR_TNS=$(CTS_REPAIR_TNS) \
 	  CTS_REPAIR_PASSES=$(CTS_REPAIR_PASSES) HOLD_MARGIN=$(HOLD_MARGIN) INPUT=$(SCAN_ODB) OUTPUT=$@ \
@@ -298,6 +302,11 @@ VIEW_LIBS_fast := $(FAST_LIB) $(MACRO_FAST_LIBS)
 # Every stage from the sources, then the sign-off command and the project's own scripts
 signoff: views
 	bash scripts/signoff.sh
+
+# Power breakdown of a stage's database with the workload's activity (POWER_STAGE=cts before routing)
+POWER_STAGE ?= cts
+power-report:
+	bash scripts/power_report.sh $(FLOW_DIR)/$(POWER_STAGE)/$(DESIGN).odb build/power/$(notdir $(FLOW_DIR))_$(POWER_STAGE)
 
 # Checks of every landing: model, bench and mutants, lane counts, flow through placement
 ci:

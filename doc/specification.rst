@@ -534,6 +534,37 @@ clock tree respects the kit's fanout limit of 8, and the SRAM clock pins hang
 on an early branch so that the macros lead their registers, which widens the
 read window and eases hold at the SRAM inputs.
 
+Power
+-----
+
+Power is specified on the testbench's sustained workload (``test=workload``: 20
+bursts at the full slot rate, 1.99 ms), in the functional mode at the typical
+corner (1.20 V, 25 C), with parasitics extracted from the final layout. From
+release 1.1 it is at most 24.0 mW.
+
+The target follows from the breakdown of release 1.0 (run c4, 29.89 mW) in the
+power breakdown record (run t0). The clock tree's 1,396 buffers, every one the
+kit's largest buffer (``sg13g2_buf_16``), drew 12.3 mW: 7.9 mW inside the
+buffers and 4.4 mW to switch the clock wires and pins. The kit's typical
+Liberty gives a buffer's internal energy per output edge as nearly
+proportional to its size:
+
+=================  ===================
+Buffer             Energy per edge
+=================  ===================
+``sg13g2_buf_16``  0.077 pJ
+``sg13g2_buf_8``   0.039 pJ
+``sg13g2_buf_4``   0.019 pJ
+``sg13g2_buf_2``   0.010 pJ
+=================  ===================
+
+A leaf drives at most 8 registers within 60 um, about 40 fF, which a
+``sg13g2_buf_2`` or ``sg13g2_buf_4`` switches in about 0.1 ns at the typical
+corner. With the tree's buffers sized to their loads, so that on average a
+buffer draws no more than a ``sg13g2_buf_4``, three quarters of their internal
+power goes: 29.89 - 0.75 x 7.9 = 24.0 mW. The estimate leaves the switching of
+the clock wires and pins, the registers, the logic and the SRAMs as they were.
+
 Test vectors
 ------------
 

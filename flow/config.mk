@@ -15,6 +15,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 MACRO_SLOW_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_FAST_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Threads, fixed so that runs repeat exactly
 THREADS := 8
@@ -52,6 +54,16 @@ SIGNAL_LAYERS := Metal2-Metal5
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUFFER_DISTANCE := 100
+# Buffers that the tree builder may use, at its root and at its leaves; then every clock buffer is sized
+# to the smallest of CTS_SIZES whose drive (its size number) times CTS_LOAD_PER_DRIVE in fF covers its load
+CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER := sg13g2_buf_8
+CTS_LEAF_BUFFER := sg13g2_buf_2
+CTS_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_LOAD_PER_DRIVE := 23.4
+# Cell of the chains that balance the gated subtrees, and the delay in ns that each adds at the slow corner
+CTS_DELAY_BUFFER := sg13g2_buf_2
+CTS_DELAY_STEP := 0.09
 CTS_MACRO_LEAD := 0.8
 CTS_MACRO_BUFFER := sg13g2_buf_8
 CTS_GATE_BUFFER := sg13g2_buf_16

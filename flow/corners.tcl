@@ -76,3 +76,22 @@ proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Report the registers' clock arrivals of each clock at each corner: earliest, mean and latest
+# The arrivals are those that the port budgets count from (the sign-off command's clock_arrival helpers, macros left out).
+proc report_register_arrivals {stage} {
+  foreach clock {clk_eq clk_ring} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+    dict for {corner values} $times {
+      puts [format "%s: %s at the %s corner, %d registers, arrival %.3f to %.3f ns, mean %.3f ns" $stage $clock \
+        $corner [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
+        [expr {[tcl::mathfunc::max {*}$values] * 1e9}] [expr {[dict get $means $corner] * 1e9}]]
+    }
+  }
+}

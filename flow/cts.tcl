@@ -3,6 +3,214 @@ source flow/corners.tcl
 load_corners $::env(INPUT) 0
 set block [ord::get_db_block]
 
+# Size the clock buffers from their loads, the deepest first
+# The kit's buffers switch their output in about 0.1 ns at the typical corner (0.16 ns at the slow one) when each
+# unit of drive carries CTS_LOAD_PER_DRIVE of load, whatever their size. The buffers that this script adds beside the
+# clock gates, the SRAMs and the trunk sinks get the smallest size whose drive covers the load of their net, wire
+# included. The tree builder's own buffers are only enlarged where their load exceeds that: sized down to their
+# lumped load, its trunks of 100 um segments became chains of the smallest buffer, and the registers' arrivals
+# spread over 2.7 ns at the slow corner instead of 1.1. Deeper buffers go first, since a buffer's size sets its parent's load.
+proc clock_buffers_by_depth {} {
+  set block [ord::get_db_block]
+  set depth_of [dict create]
+  set front {}
+  foreach clock {clk_eq clk_ring} {
+    lappend front [list [$block findNet $clock] 0]
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net depth
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output {}
+        if {[string match sg13g2_buf_* $master]} {
+          set output [[$inst findITerm X] getNet]
+          if {![dict exists $depth_of $inst]} {
+            dict set depth_of $inst [expr {$depth + 1}]
+          }
+        } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+        }
+        if {$output ne {} && $output ne "NULL"} {
+          lappend next [list $output [expr {$depth + 1}]]
+        }
+      }
+    }
+    set front $next
+  }
+  set ordered {}
+  dict for {inst depth} $depth_of {
+    lappend ordered [list $depth $inst]
+  }
+  return [lmap entry [lsort -integer -decreasing -index 0 $ordered] {lindex $entry 1}]
+}
+proc size_clock_buffers {stage} {
+  estimate_parasitics -placement
+  set scene [sta::find_scene slow]
+  set sizes [lsort -integer [lmap master $::env(CTS_SIZES) {regsub {.*_} $master {}}]]
+  set changed 0
+  set count [dict create]
+  foreach inst [clock_buffers_by_depth] {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    set chosen [lindex $sizes end]
+    foreach size $sizes {
+      if {$load <= $size * $::env(CTS_LOAD_PER_DRIVE)} {
+        set chosen $size
+        break
+      }
+    }
+    set current [regsub {.*_} [[$inst getMaster] getName] {}]
+    if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+      set chosen [expr {max($chosen, $current)}]
+    }
+    set master "sg13g2_buf_$chosen"
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr changed
+    }
+    dict incr count $master
+  }
+  puts "cts: $stage, $changed clock buffers resized from their loads; [join [lmap {master number} [lsort -stride 2 -dictionary $count] {list $number $master}] {, }]"
+}
+
+# Balance the gated subtrees against each other
+# The builder balances the clock gates as the leaves of one tree, from its own estimate of each subtree's delay. With
+# small buffers that estimate misses: the subtrees' mean register arrivals lay up to 0.4 ns either side of the mean at
+# the slow corner, while each subtree's own registers lay within 0.1 ns of one another. Each subtree's mean is measured,
+# and every subtree that arrives earlier than the latest by more than half a step gets a chain of CTS_DELAY_BUFFER
+# cells behind its gate's output buffer, where it switches only while the gate is open. The ungated registers' tree
+# gets its chain ahead of its root buffer. Two rounds: the second mends what the first step estimate missed.
+proc domain_roots {} {
+  set block [ord::get_db_block]
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set buffer [$block findInst "[string map {. _} [$inst getName]]_output_buffer"]
+      dict set roots [$inst getName] [$buffer findITerm X]
+    }
+  }
+  set regs_root [$block findInst clkbuf_0_clk_eq_regs]
+  if {$regs_root eq "NULL"} {
+    error "cts: no root buffer of the ungated registers' tree"
+  }
+  dict set roots ungated [$regs_root findITerm A]
+  return $roots
+}
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[registers_below $output]
+      }
+    } elseif {[$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"} {
+      lappend found [string map {\\ {}} [$inst getName]]
+    }
+  }
+  return $found
+}
+proc domain_arrivals {roots} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk_eq] name pins means
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [string map {\\ {}} [get_full_name [$pin instance]]] [dict get $corners slow]
+  }
+  set result [dict create]
+  dict for {domain root} $roots {
+    if {$domain eq "ungated"} {
+      set net [[[$root getInst] findITerm X] getNet]
+    } else {
+      set net [$root getNet]
+    }
+    set times {}
+    foreach register [registers_below $net] {
+      if {[dict exists $arrival $register]} {
+        lappend times [dict get $arrival $register]
+      }
+    }
+    if {[llength $times] > 0} {
+      dict set result $domain [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e9}]
+    }
+  }
+  return $result
+}
+proc insert_delay_chain {root count name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+  set inst [$root getInst]
+  lassign [center $inst] x y
+  if {[$root isOutputSignal]} {
+    # behind a driver: the chain takes over the driver's net, and the driver feeds the chain
+    set far_net [$root getNet]
+    set near_net [odb::dbNet_create $block ${name}_in]
+    $near_net setSigType CLOCK
+    $root disconnect
+    $root connect $near_net
+  } else {
+    # ahead of a load: the chain takes the load off its net
+    set near_net [$root getNet]
+    set far_net [odb::dbNet_create $block ${name}_out]
+    $far_net setSigType CLOCK
+    $root disconnect
+    $root connect $far_net
+  }
+  set input_net $near_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master ${name}_$i]
+    [$buffer findITerm A] connect $input_net
+    if {$i == $count} {
+      set output_net $far_net
+    } else {
+      set output_net [odb::dbNet_create $block ${name}_net_$i]
+      $output_net setSigType CLOCK
+    }
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input_net $output_net
+  }
+}
+proc balance_gated_subtrees {} {
+  set roots [domain_roots]
+  foreach round {1 2} {
+    set means [domain_arrivals $roots]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    set chains 0
+    dict for {domain mean} $means {
+      set count [expr {int(($latest - $mean) / $::env(CTS_DELAY_STEP) + 0.5)}]
+      if {$count > 0} {
+        insert_delay_chain [dict get $roots $domain] $count "clkdelay_${round}_[string map {. _ \\ {} [ _ ] _} $domain]"
+        incr added $count
+        incr chains
+      }
+    }
+    set values [dict values $means]
+    puts [format "cts: balance round %d, subtree means %.3f to %.3f ns at the slow corner, %d buffers in %d chains" \
+      $round [tcl::mathfunc::min {*}$values] $latest $added $chains]
+    detailed_placement
+  }
+  set values [dict values [domain_arrivals $roots]]
+  puts [format "cts: balanced subtree means %.3f to %.3f ns at the slow corner" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 # Take the SRAM clock pins off the net
 # The tree builder would balance them with the registers, and the macros must lead instead.
 set srams {}
@@ -16,7 +224,9 @@ foreach inst [$block getInsts] {
 
 # Build the register tree
 # The kit's cells allow a fanout of 8, clock buffers included, so leaves are clustered by 8 at most.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets
 
@@ -133,6 +343,9 @@ foreach gate [$block getInsts] {
 
 global_connect
 set_propagated_clock [all_clocks]
+size_clock_buffers "before the SRAMs"
+detailed_placement
+balance_gated_subtrees
 estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk_eq slow]
 puts [format "cts: %d clock buffers, mean register arrival %.3f ns at the slow corner" \
@@ -200,6 +413,8 @@ foreach entry $srams {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 }
+size_clock_buffers "with the SRAMs"
+detailed_placement
 global_connect
 
 # Time against the built tree
@@ -240,6 +455,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_corners cts
+report_register_arrivals cts
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast
 report_design_area
