@@ -123,7 +123,7 @@ CTS_SETTINGS := CLUSTER=$(CTS_CLUSTER_SIZE),$(CTS_CLUSTER_DIAMETER) DISTANCE=$(C
   MACRO=$(CTS_MACRO_LEAD),$(CTS_MACRO_BUFFER) GATE=$(CTS_GATE_BUFFER) SINK=$(CTS_SINK_BUFFER) REPAIR=$(CTS_REPAIR_TNS),$(CTS_REPAIR_PASSES),$(HOLD_MARGIN)
 
 $(FLOW_DIR)/cts/inputs.sha256: $(SCAN_ODB) FORCE
-	$(call hash_inputs,$(SCAN_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	$(call hash_inputs,$(SCAN_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 
 $(CTS_ODB): $(FLOW_DIR)/cts/inputs.sha256
 	CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \

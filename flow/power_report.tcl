@@ -3,15 +3,7 @@
 # and the stage's parasitics: placement estimates, or a SPEF where one is given. Writes one row per instance.
 source flow/setup.tcl
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-read_liberty $::env(TYP_LIB)
-foreach lib $::env(MACRO_TYP_LIBS) {
-  read_liberty $lib
-}
+read_views TYP
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -3,15 +3,15 @@
 set design $::env(DESIGN)
 set_thread_count $::env(THREADS)
 
-# Read the kit and the macros
-proc read_views {} {
+# Read the kit and the macros, with the Liberty of one corner (SLOW, FAST or TYP)
+proc read_views {{corner SLOW}} {
   read_lef $::env(TECH_LEF)
   read_lef $::env(CELL_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty $::env(SLOW_LIB)
-  foreach lib $::env(MACRO_SLOW_LIBS) {
+  read_liberty $::env(${corner}_LIB)
+  foreach lib $::env(MACRO_${corner}_LIBS) {
     read_liberty $lib
   }
 }
