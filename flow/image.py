@@ -1,4 +1,4 @@
-# Layout picture from a placed DEF
+# Layout picture from a placed DEF: macros, supply stripes, cells, registers, fixed slices and clock buffers
 import os
 import re
 
@@ -39,6 +39,7 @@ groups = [
     ("cell", "#a0a0a0", "#a0a0a0", 0),
     ("register", "#3f78c0", "#3f78c0", 0),
     ("slice", "#d9472b", "#d9472b", 0),
+    ("clock", "#1e9e4a", "#1e9e4a", 0),
 ]
 layers = {name: layout.layer(index, 0, name) for index, (name, *_) in enumerate(groups)}
 
@@ -56,6 +57,8 @@ for name, master, status, x, y, orientation in placed:
         text.halign = pya.Text.HAlignCenter
         text.valign = pya.Text.VAlignCenter
         top.shapes(layers["macro"]).insert(text)
+    elif re.match(r"(clkbuf|clkdelay|delaybuf|clksink)_", name) or re.search(r"_(output|clock)_buffer$", name):
+        top.shapes(layers["clock"]).insert(box)
     elif status != "PLACED":
         top.shapes(layers["slice"]).insert(box)
     elif "$_" in name or "DFF" in name:
