@@ -532,7 +532,10 @@ every 150 um, cross the TopMetal1 stripes, and this one level carries the whole
 ``clk_eq`` enters on the south edge and ``clk_ring`` on the north edge. The
 clock tree respects the kit's fanout limit of 8, and the SRAM clock pins hang
 on an early branch so that the macros lead their registers, which widens the
-read window and eases hold at the SRAM inputs.
+read window and eases hold at the SRAM inputs. From release 1.1 the tree's
+buffers are sized from their loads (see *Power*), and the gated subtrees are
+balanced against each other by delay chains behind their gates, where the
+chains switch only while their gate is open.
 
 Power
 -----
@@ -543,7 +546,7 @@ corner (1.20 V, 25 C), with parasitics extracted from the final layout. From
 release 1.1 it is at most 24.0 mW.
 
 The target follows from the breakdown of release 1.0 (run c4, 29.89 mW) in the
-power breakdown record (run t0). The clock tree's 1,396 buffers, every one the
+power breakdown record (run t1, tree t0). The clock tree's 1,396 buffers, every one the
 kit's largest buffer (``sg13g2_buf_16``), drew 12.3 mW: 7.9 mW inside the
 buffers and 4.4 mW to switch the clock wires and pins. The kit's typical
 Liberty gives a buffer's internal energy per output edge as nearly

@@ -6,8 +6,8 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 26 MHz. Its hand-off views are everything that chip integration needs to
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the ECO database. The views and the
-figures in this guide are those of run c4, a clean-checkout ``make signoff``
-of commit d9f4c88 that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
+figures in this guide are those of run c6 (release 1.1), a clean-checkout
+``make signoff`` of commit 3c7027b that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -36,7 +36,7 @@ views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the ECO database. That checksum
 is the database that the sign-off run of the same ``make signoff`` judged
-(run c4), so you can tell that the views come from the database that was
+(run c6), so you can tell that the views come from the database that was
 signed off.
 
 Placing and routing the macro
@@ -62,28 +62,28 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c4, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c6, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port:
 
 ==========  ===============  ========  ======  ======  =====================================
 Clock       Corner           Mean      Early   Late    Reference register
 ==========  ===============  ========  ======  ======  =====================================
-clk_eq      slow_1p08V_125C  2.552     2.424   2.679   ``u_trellis.metric_write_data[96]$_DFF_P_``
-clk_ring    slow_1p08V_125C  0.759     0.721   0.796   ``u_ring.config_transfer[21]$_DFFE_PP_``
-clk_eq      fast_1p32V_m40C  1.123     1.067   1.180   ``metric_read_data[187]$_DFF_P_``
-clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.ring_config[5]$_DFFE_PN0P_``
+clk_eq      slow_1p08V_125C  3.581     3.401   3.759   ``u_ring.status_transfer[6]$_DFFE_PP_``
+clk_ring    slow_1p08V_125C  0.766     0.728   0.804   ``u_ring.chain[3]$_DFFE_PN0P_``
+clk_eq      fast_1p32V_m40C  1.457     1.384   1.530   ``u_solver.u_datapath.accumulator[20]$_DFF_P_``
+clk_ring    fast_1p32V_m40C  0.309     0.293   0.324   ``u_ring.ring_config[18]$_DFFE_PN0P_``
 ==========  ===============  ========  ======  ======  =====================================
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 6.478648`` at the slow corner. Every
+sample stream thus becomes ``-max 7.559499`` at the slow corner. Every
 standalone file states this table in its header.
 
-The insertion delay differs between the corners by 1.4 ns on ``clk_eq``, so
+The insertion delay differs between the corners by 2.1 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
-1.4 ns optimistic.
+2.1 ns optimistic.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -95,20 +95,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the ECO
 database with each standalone file and with its source on sign-off's SPEF,
 in both modes at both corners, and compares the worst slack of the design and
-of every port. For run c4 with its own sign-off SPEF:
+of every port. For run c6 with its own sign-off SPEF:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.180898        0.180898        0.171130        0.171130
-shift  slow    4.227722        4.227722        0.171239        0.171239
-func   fast    3.775455        3.775456        0.048639        0.048639
-shift  fast    6.900939        6.900939        0.048633        0.048633
+func   slow    0.111282        0.111282        0.064045        0.064045
+shift  slow    4.294072        4.294072        0.064136        0.064136
+func   fast    3.765383        3.765383        0.044698        0.044698
+shift  fast    6.920367        6.920367        0.044684        0.044684
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
-8 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
-mode are those that sign-off recorded in run c4.
+4 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
+mode are those that sign-off recorded in run c6.
 
 Timing model
 ------------
@@ -147,14 +147,14 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c4, ideal
+at its clock pins, take it from this table of the removed arcs (run c6, ideal
 transition at the pin, the earliest sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      0.530 to 2.649    0.259 to 1.303
-clk_ring    0.462 to 0.477    0.226 to 0.241
+clk_eq      0.648 to 3.697    0.273 to 1.625
+clk_ring    0.480 to 0.496    0.221 to 0.230
 ==========  ================  ================
 
 These are shorter than the insertion delays of the constraints by the delay
@@ -168,7 +168,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c4 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c6 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -184,16 +184,16 @@ instantiates the macro, and reports every pin with its layer, edge,
 capacitance, clock and arcs (in ``build/views_check``). It fails when the
 pins of the LEF, the Liberty and the netlist differ in name or direction,
 when the supplies differ, when the top level leaves a pin open or when the
-model's area is not the outline. Its summary for run c4, with ideal clocks at
+model's area is not the outline. Its summary for run c6, with ideal clocks at
 the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    3.742 at ``scan_out[5]``    1.596 at ``llr_data[21]``
-shortest clock to output   1.296 at ``scan_out[7]``    0.545 at ``scan_out[7]``
-largest setup              0.959 at ``rst_ring_n``     0.240 at ``rst_ring_n``
-largest hold               1.488 at ``scan_in[2]``     0.745 at ``smp_first``
+longest clock to output    4.913 at ``scan_out[5]``    2.000 at ``scan_out[5]``
+shortest clock to output   1.331 at ``scan_out[7]``    0.545 at ``scan_out[7]``
+largest setup              0.889 at ``rst_ring_n``     0.235 at ``rst_ring_n``
+largest hold               2.501 at ``smp_slot[1]``    1.116 at ``smp_slot[1]``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -28,6 +28,8 @@ c3   ECO        6      +0.181  0       +0.049  0         9646  879,420  c3-clean
 c4   ECO        6      +0.181  0       +0.049  0         0     879,420  c4-clean-checkout.rst
 v4   function   6      n/a     n/a     n/a     n/a       n/a   n/a      v4-survivor-32.rst
 c5   ECO        6      +0.181  0       +0.049  0         0     879,420  c5-release.rst
+t1   CTS        6      -0.046  -0.06   +0.050  n/a       n/a   n/a      t1-tree-power.rst
+c6   ECO        6      +0.111  0       +0.045  0         0     836,384  c6-release-1.1.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -36,4 +38,8 @@ c3 is the router checker's count in sign-off (minimum area, after the ECO's
 extraction dropped the router's patches); c4 is the signed-off run, and c5 the release run of 1.0. The full sign-off of the e2 database is recorded in ``s1-signoff.rst``, the
 function checks of the bench in ``v1-function.rst`` and ``v2-function.rst``,
 the tests for the four mutant survivors of run v2 in ``v3-survivors.rst``,
-and the test for mutant 32 in ``v4-survivor-32.rst``.
+and the test for mutant 32 in ``v4-survivor-32.rst``. Run t1 is the power
+breakdown of release 1.0 at the clock-tree stage and seven trees judged there
+(its row gives tree t7, the one released, with the flow's slack after the clock-tree
+stage's repair); run c6 is the clean-checkout
+``make signoff`` of release 1.1, with its figures against c4.
