@@ -16,8 +16,9 @@ eb10b1c**. `make signoff` from a clean checkout of 3c7027b rebuilt every
 stage from the RTL through the ECO and the hand-off views, read SIGNOFF PASS
 with nothing pending (29 checks passed, both modes, slow, typical and fast
 corners), and every own script passed (run c6, with `--record`). Commit
-eb10b1c adds that run's `runs/signoff.csv`, the layout picture and the run
-records, and changes no other input of the build. The points that sign-off
+eb10b1c adds that run's `runs/signoff.csv`, the layout picture (with its
+script, which now marks the clock buffers) and the run records, and changes no
+other input of the build. The points that sign-off
 does not judge, chiefly density and metal fill, are listed under *Closed and
 open*.
 
@@ -31,7 +32,10 @@ on the workload fell from 29.89 mW (run c4) to 22.71 mW (run c6), against the
 1.1 target of 24.0 mW that the specification's *Power* section derives. The
 RTL, the testbench, the constraints and the floorplan are those of 1.0. Run
 t1 holds the power breakdown of 1.0 and the trees judged at the clock-tree
-stage, run c6 the release run with its figures against c4.
+stage, run c6 the release run with its figures against c4. New beside the
+flow: `make power-report`, which breaks a stage's power down on the workload's
+activity, and the `odb` variable of the sign-off configuration that points it
+at an earlier stage's database.
 
 **Release 1.0** is rebuilt from its commit: `git checkout f3e06ad`, then
 `make signoff` (run c5, 29.89 mW).
