@@ -30,6 +30,7 @@ v4   function   6      n/a     n/a     n/a     n/a       n/a   n/a      v4-survi
 c5   ECO        6      +0.181  0       +0.049  0         0     879,420  c5-release.rst
 t1   CTS        6      -0.046  -0.06   +0.050  n/a       n/a   n/a      t1-tree-power.rst
 c6   ECO        6      +0.111  0       +0.045  0         0     836,384  c6-release-1.1.rst
+c7   ECO        6      +0.111  0       +0.045  0         0     836,384  c7-release-1.1.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -42,4 +43,5 @@ and the test for mutant 32 in ``v4-survivor-32.rst``. Run t1 is the power
 breakdown of release 1.0 at the clock-tree stage and seven trees judged there
 (its row gives tree t7, the one released, with the flow's slack after the clock-tree
 stage's repair); run c6 is the clean-checkout
-``make signoff`` of release 1.1, with its figures against c4.
+``make signoff`` of 3c7027b with its figures against c4, and c7 the same of
+the release commit eb10b1c, which reproduced c6.

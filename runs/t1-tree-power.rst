@@ -197,11 +197,11 @@ Largest first:
 
 1. The tree builder's buffers, 12.29 mW. Sized to their loads, their internal
    power falls nearly with their size (the specification's *Power* section
-   derives the 24.0 mW target from this alone). Taken: trees t1 to t6.
+   derives the 24.0 mW target from this alone). Taken: trees t1 to t7.
 2. The ungated registers and the buffers above them, 6.3 mW for the registers.
    The largest group is the SRAM read-data capture registers of
    ``saic_sram`` (the top-level ``*_read_data`` rows, 368 bits, 1.66 mW),
-   which load on every cycle while their value changes on 1% to 25% of the
+   which load on every cycle while each bit changes on 0.1% to 25% of the
    cycles. A gate on each, opened in the cycle after a read, would save most
    of their 1.66 mW. Not taken: the tree alone reaches the target (t6), and
    the RTL stays frozen where the target is met without it.

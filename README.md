@@ -12,13 +12,15 @@ are unchanged since).
 ![Routed layout of run c6 after the ECO; clock buffers in green](runs/c6-routed.png)
 
 **Status.** Signed off, and released as **Serifos-SAIC 1.1 at commit
-eb10b1c**. `make signoff` from a clean checkout of 3c7027b rebuilt every
+eb10b1c**. `make signoff` from a clean checkout of eb10b1c rebuilt every
 stage from the RTL through the ECO and the hand-off views, read SIGNOFF PASS
-with nothing pending (29 checks passed, both modes, slow, typical and fast
-corners), and every own script passed (run c6, with `--record`). Commit
-eb10b1c adds that run's `runs/signoff.csv`, the layout picture (with its
-script, which now marks the clock buffers) and the run records, and changes no
-other input of the build. The points that sign-off
+with nothing pending (30 checks passed, the `record` check included; both
+modes, slow, typical and fast corners), and every own script passed (run c7).
+Its figures equal those of run c6, the same from a clean checkout of 3c7027b
+with `--record`, whose record holds the tables. Commit eb10b1c adds that run's
+`runs/signoff.csv`, the layout picture (with its script, which now marks the
+clock buffers) and a run record to 3c7027b. Later commits change only
+documents and run records, no input of the build. The points that sign-off
 does not judge, chiefly density and metal fill, are listed under *Closed and
 open*.
 
@@ -148,7 +150,7 @@ coverage and mutants; constraints for both modes; the flow from synthesis
 through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
 the hand-off views (`make views`) with their load test and constraint check;
 every sign-off check in both modes at the slow, typical and fast corners from
-a clean checkout (runs c4 and c5, release 1.0; run c6, release 1.1); the 1.1
+a clean checkout (runs c4 and c5, release 1.0; runs c6 and c7, release 1.1); the 1.1
 power target of 24.0 mW (22.71 mW); the project's own scan-shift, four-state,
 lane-count, floorplan and slice checks on the final netlist and database.
 
