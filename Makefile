@@ -262,7 +262,7 @@ VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= unrecorded
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
-  $(VIEW_DIR)/$(DESIGN).$(corner).lib)
+  $(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).shift.$(corner).lib)
 export VIEW_DIR VIEW_WORK VIEWS_RUN
 export VIEW_SDC_func := $(SDC_FUNC)
 export VIEW_SDC_shift := $(SDC_SHIFT)
@@ -290,8 +290,13 @@ $(VIEW_WORK)/%.tcl:
 	  || { tail -5 $(LOG_DIR)/views_$*.out; exit 1; }
 	@grep "^views" $(LOG_DIR)/views_$*.log
 
+# The functional models keep the names serifos_saic.slow.lib and .fast.lib, which integrators load
+model_mode = $(if $(findstring .,$*),$(basename $*),func)
+model_corner = $(lastword $(subst ., ,$*))
+
 $(VIEW_DIR)/$(DESIGN).%.lib:
-	VIEW_CORNER=$* VIEW_SDC=$(SDC_FUNC) VIEW_LIBS="$(VIEW_LIBS_$*)" INPUT=$(ECO_ODB) THREADS=1 \
+	VIEW_MODE=$(model_mode) VIEW_CORNER=$(model_corner) VIEW_SDC=$(VIEW_SDC_$(model_mode)) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(model_corner))" INPUT=$(ECO_ODB) THREADS=1 \
 	  $(VIEW_OPENROAD) -threads 1 -log $(LOG_DIR)/views_model.$*.log flow/views_model.tcl > $(LOG_DIR)/views_model.$*.out 2>&1 \
 	  || { tail -5 $(LOG_DIR)/views_model.$*.out; exit 1; }
 	@grep "^views" $(LOG_DIR)/views_model.$*.log

@@ -332,8 +332,9 @@ Capture is not covered. ``scan_en`` and ``scan_mode`` are constants in both
 modes of the constraints, so neither their switching nor a capture cycle
 (``scan_en`` low with ``scan_mode`` high) has been timed. No test patterns
 have been generated, so the fault coverage is unknown. The Liberty views
-model the functional mode only, so you time the shift mode at chip level
-from the budgets above.
+include timing models of the shift mode, as the *Serifos-SAIC hand-off
+views* describe in *Shift-mode models*, so you time the shift mode at chip
+level with those models and the budgets above.
 
 SRAMs in DRC and LVS
 --------------------

@@ -18,8 +18,10 @@ File                                  Contents
 ``serifos_saic.gds``                  layout, with the kit's cells and SRAMs merged
 ``serifos_saic.lef``                  abstract: outline, pins, obstructions
 ``serifos_saic.v``                    netlist, without fill cells and supply ports
-``serifos_saic.slow.lib``             timing model at slow_1p08V_125C
-``serifos_saic.fast.lib``             timing model at fast_1p32V_m40C (SRAMs at m55C)
+``serifos_saic.slow.lib``             functional timing model at slow_1p08V_125C
+``serifos_saic.fast.lib``             functional timing model at fast_1p32V_m40C (SRAMs at m55C)
+``serifos_saic.shift.slow.lib``       scan shift timing model at slow_1p08V_125C
+``serifos_saic.shift.fast.lib``       scan shift timing model at fast_1p32V_m40C (SRAMs at m55C)
 ``serifos_saic.slow.spef``            parasitics that sign-off timed at the slow corner
 ``serifos_saic.fast.spef``            parasitics that sign-off timed at the fast corner
 ``serifos_saic.func.slow.sdc``        functional constraints with the slow corner's values
@@ -78,7 +80,9 @@ An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
 sample stream thus becomes ``-max 7.559499`` at the slow corner. Every
-standalone file states this table in its header.
+standalone file states this table in its header, together with the pin
+capacitance of each clock port at both corners as the timing model of the
+same mode gives it. Take the load of your clock drivers from there.
 
 The insertion delay differs between the corners by 2.1 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
@@ -110,13 +114,18 @@ The 164 slacks of each pair, the design's and every port's, agree within
 4 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
 mode are those that sign-off recorded in run c6.
 
-Timing model
-------------
+Timing models
+-------------
 
-Each Liberty file models the functional mode at one corner. It was written
-by OpenSTA's ``write_timing_model`` on the ECO database with the corner's
-SPEF loaded, the clocks propagated through the built tree and an ideal
-transition at every input. It contains:
+Each Liberty file models one mode at one corner. ``serifos_saic.slow.lib``
+and ``serifos_saic.fast.lib`` model the functional mode and keep the names
+of release 1.1, so your scripts load them as before. The models of the scan
+shift mode are described below. Each model was written by OpenSTA's
+``write_timing_model`` on the ECO database with the corner's SPEF loaded, the
+mode's constraints read, the clocks propagated through the built tree and an
+ideal transition at every input. ``make views`` writes each model in an
+OpenROAD session of its own on one thread, because with both corners loaded
+the fast model would take the slow clock-to-output. A model contains:
 
 * the capacitance of every signal pin, wire included, at the corner's RC;
 * a setup and a hold check of every clocked input against its clock pin, and
@@ -137,8 +146,8 @@ pin reaches the registers before the clock does. The model leaves out:
 * the port budgets, which only the SDC carries;
 * paths inside the macro, the crossings and the reset synchronizers, which
   sign-off covered;
-* the shift mode, so ``scan_en`` and ``scan_mode`` have no arcs, and the scan
-  ports keep only the arcs that the functional mode gives them;
+* ``scan_en`` and ``scan_mode``, which both modes hold by case analysis, so
+  they have no arcs and a capture cycle is not modelled;
 * derates and clock uncertainty, which you apply at the chip level;
 * power, slew and capacitance limits, and pulse width checks;
 * the writer's min and max clock tree path arcs.
@@ -160,6 +169,44 @@ clk_ring    0.480 to 0.496    0.221 to 0.230
 These are shorter than the insertion delays of the constraints by the delay
 of the ``sg13g2_buf_4`` that the SDC puts in front of each clock port.
 
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+``serifos_saic.shift.slow.lib`` and ``serifos_saic.shift.fast.lib`` let you
+time the scan shift at chip level. They are written from
+``constraints/shift.sdc``, with ``scan_en`` and ``scan_mode`` held high, so
+every clock gate is open and the reset pins bypass their synchronizers. Their
+libraries are named ``serifos_saic_shift_slow`` and
+``serifos_saic_shift_fast``, and the cell is ``serifos_saic`` as in the
+functional models. Load one model at a time, of one mode and one corner,
+because all four hold the same cell.
+
+===================  ==================================  ==================================
+Model                Slow corner                         Fast corner
+===================  ==================================  ==================================
+Functional           ``serifos_saic.slow.lib``           ``serifos_saic.fast.lib``
+Scan shift           ``serifos_saic.shift.slow.lib``     ``serifos_saic.shift.fast.lib``
+===================  ==================================  ==================================
+
+The shift models have the same pins, area, supplies and kinds of arcs as the
+functional ones, and their clock tree path arcs are removed in the same way.
+Two things set them apart:
+
+* the checks of ``rst_eq_n`` and ``rst_ring_n`` are much larger than in the
+  functional models, because in scan mode the reset pins bypass their
+  synchronizers and reach the registers' reset pins through the reset
+  buffers;
+* the clock-to-output arcs differ by less than a picosecond, because the
+  kit's scan flop has a clock-to-output arc for each value of its scan
+  enable.
+
+The kit's scan flop checks its data input and its scan input whatever
+``scan_en`` is, so both modes give setup and hold arcs at the scan inputs and
+at the functional inputs alike. At chip level, time the shift with the shift
+models, the periods and port budgets of ``serifos_saic.shift.slow.sdc`` or
+``serifos_saic.shift.fast.sdc``, and the case analysis on ``scan_en`` and
+``scan_mode`` at your own ports.
+
 Parasitics
 ----------
 
@@ -178,14 +225,20 @@ Loading the views
 -----------------
 
 ``make check-views`` loads the views as an integrator does, in OpenROAD, one
-corner a session. It reads the kit's technology LEF, ``serifos_saic.lef`` and
-one Liberty file under the small top level ``scripts/views_top.v``, which
-instantiates the macro, and reports every pin with its layer, edge,
-capacitance, clock and arcs (in ``build/views_check``). It fails when the
-pins of the LEF, the Liberty and the netlist differ in name or direction,
-when the supplies differ, when the top level leaves a pin open or when the
-model's area is not the outline. Its summary for run c6, with ideal clocks at
-the top and 20 fF on every output:
+model a session, the functional and the shift models at both corners. It
+reads the kit's technology LEF, ``serifos_saic.lef`` and one Liberty file
+under the small top level ``scripts/views_top.v``, which instantiates the
+macro, constrains the top with the clock periods and the port load of the
+standalone file of the same mode and corner, and reports every pin with its
+layer, edge, capacitance, clock and arcs (in ``build/views_check``). It fails
+when a model is missing or empty, when the library name is not the one of its
+mode and corner, when the pins of the LEF, the Liberty and the netlist differ
+in name or direction, when the supplies differ, when the top level leaves a
+pin open or when the model's area is not the outline. It also fails when a
+port that the constraints hold by case analysis has an arc, and, for a shift
+model, when a scan input lacks its setup and hold or a scan output its clock
+to output. Its summary of the functional models for run c6, with ideal clocks
+at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
@@ -197,7 +250,7 @@ largest hold               2.501 at ``smp_slot[1]``    1.116 at ``smp_slot[1]``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as
-supplies.
+supplies. The same summary of the shift models is printed for each corner.
 
 Slice placement script
 ----------------------

@@ -72,10 +72,15 @@ foreach call $port_delays {
   }
 }
 
-# Note each clock's insertion delay and reference register
+# Note each clock's port, insertion delay and reference register
 set clocks {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "views: $name has [llength $sources] sources, where the header names one clock port"
+  }
+  dict set clocks $name port [get_full_name [lindex $sources 0]]
   dict set clocks $name mean [format %.6f [mean_clock_arrival $name]]
   foreach entry $resolved {
     if {[dict get $entry clock] ne $name || [dict get $entry reference] eq ""} {

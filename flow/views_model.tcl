@@ -1,7 +1,8 @@
-# Timing model of serifos_saic at one corner
+# Timing model of serifos_saic at one mode and corner
 source flow/views_setup.tcl
+set mode $::env(VIEW_MODE)
 
-# Read the functional constraints without the ports' driving cell
+# Read the mode's constraints without the ports' driving cell
 # The model is timed from ideal input transitions, and set_input_transition does not replace a
 # driving cell in OpenSTA (with the cell, the clock tree path at clk_eq was 0.23 ns longer).
 proc ::set_driving_cell {args} {}
@@ -13,8 +14,11 @@ foreach clock [all_clocks] {
 set_input_transition 0.0 [all_inputs]
 
 # Write the model
-set library $output_dir/$design.$corner.lib
-write_timing_model -library_name ${design}_$corner $library
+# The functional models keep their names of release 1.1, and the shift models carry the mode in
+# both the file name and the library name.
+set model [expr {$mode eq "func" ? "$design.$corner" : "$design.$mode.$corner"}]
+set library $output_dir/$model.lib
+write_timing_model -library_name [string map {. _} $model] $library
 
 # Find the supply ports and the outline
 set supplies {}
@@ -72,7 +76,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 set output [open $library w]
 puts -nonewline $output [join $kept \n]
 close $output
-puts "views: wrote $design.$corner.lib, area $footprint um2, supplies [dict keys $supplies] as pg_pin"
+puts "views: wrote $model.lib, area $footprint um2, supplies [dict keys $supplies] as pg_pin"
 foreach entry $dropped {
   puts "views: dropped the [lindex $entry 1] clock tree path of [lindex $entry 0], [lindex $entry 2] ns rising"
 }

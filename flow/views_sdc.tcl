@@ -52,7 +52,8 @@ proc arrival_table {data} {
         set early [format %.6f [dict get $values min]]
         set late [format %.6f [dict get $values max]]
       }
-      lappend rows [format "#   %-9s %-16s %9.6f  %9s  %9s  %s" $clock $corner_name [dict get $values mean] $early $late $reference]
+      lappend rows [format "#   %-9s %-16s %9.6f  %9s  %9s  %7s  %s" $clock $corner_name [dict get $values mean] $early $late \
+        [dict get $values capacitance] $reference]
     }
   }
   return [join $rows \n]
@@ -68,7 +69,18 @@ foreach mode {func shift} {
     set port_delays {}
     set clocks {}
     source $::env(VIEW_WORK)/$mode.$corner.tcl
-    dict set data $corner [dict create corner_name $corner_name port_delays $port_delays clocks $clocks]
+
+    # Read each clock port's pin capacitance from the mode's timing model at this corner
+    set model [expr {$mode eq "func" ? "$design.$corner" : "$design.$mode.$corner"}]
+    read_liberty $output_dir/$model.lib
+    dict for {clock values} $clocks {
+      set pin [get_lib_pins -quiet [string map {. _} $model]/$design/[dict get $values port]]
+      if {[llength $pin] != 1} {
+        error "views: $model.lib has no pin [dict get $values port] for the clock $clock"
+      }
+      dict set clocks $clock capacitance [format %.4f [get_property $pin capacitance]]
+    }
+    dict set data $corner [dict create corner_name $corner_name port_delays $port_delays clocks $clocks model $model.lib]
   }
 
   foreach corner $corners {
@@ -90,9 +102,10 @@ foreach mode {func shift} {
         lappend text "#"
         lappend text "# The port delays below count from the clock's edge at its port. Each is the budget of"
         lappend text "# $source moved by the clock arrival at its reference register, the register nearest"
-        lappend text "# the mean clock arrival (insertion delay). Arrivals in ns, at both corners:"
+        lappend text "# the mean clock arrival (insertion delay). Arrivals in ns, at both corners, with the pin"
+        lappend text "# capacitance of the clock port in pF from [join [lmap name $corners {dict get $data $name model}] " and "]:"
         lappend text "#"
-        lappend text [format "#   %-9s %-16s %9s  %9s  %9s  %s" clock corner mean early late "reference register"]
+        lappend text [format "#   %-9s %-16s %9s  %9s  %9s  %7s  %s" clock corner mean early late "pin pF" "reference register"]
         lappend text [arrival_table $data]
         lappend text "#"
         lappend text "# This file holds the values of the $corner corner. At the $other corner, read"

@@ -1,16 +1,28 @@
 # Integration load test of the serifos_saic views
 set views $::env(VIEW_DIR)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set design serifos_saic
+set model [expr {$mode eq "func" ? "$design.$corner" : "$design.$mode.$corner"}]
+set model_file $model.lib
+set label "$mode $corner"
 set problems {}
 
-# Load the abstract and one corner's model under a top level that instantiates the macro
+# Load the abstract and one mode's model at one corner under a top level that instantiates the macro
 read_lef $::env(TECH_LEF)
 read_lef $views/$design.lef
-read_liberty $views/$design.$corner.lib
+read_liberty $views/$model_file
 read_verilog scripts/views_top.v
 link_design saic_top
-puts "views_check: $corner, saic_top linked on $design.lef and $design.$corner.lib"
+puts "views_check: $label, saic_top linked on $design.lef and $model_file"
+
+# Check the library name, which must tell the modes and corners apart
+set library [get_name [lindex [get_libs *] 0]]
+set expected [string map {. _} $model]
+puts "views_check: $label, library $library in $model_file"
+if {[llength [get_libs *]] != 1 || $library ne $expected} {
+  lappend problems "$model_file holds the library $library, not $expected"
+}
 
 # Collect the pins of the abstract
 set master [[ord::get_db] findMaster $design]
@@ -80,7 +92,7 @@ foreach {-> direction range names} [regexp -all -inline {\n\s*(input|output|inou
 }
 
 # Compare the three by name and direction
-foreach {view pins} [list "$design.$corner.lib" $lib_pins "$design.v" $netlist_pins] {
+foreach {view pins} [list $model_file $lib_pins "$design.v" $netlist_pins] {
   dict for {name direction} $lef_pins {
     if {![dict exists $pins $name]} {
       lappend problems "$name of $design.lef is missing in $view"
@@ -95,10 +107,10 @@ foreach {view pins} [list "$design.$corner.lib" $lib_pins "$design.v" $netlist_p
   }
 }
 if {[lsort [dict keys $lef_supplies]] ne [lsort [dict keys $lib_supplies]]} {
-  lappend problems "supplies [dict keys $lef_supplies] in $design.lef, [dict keys $lib_supplies] in $design.$corner.lib"
+  lappend problems "supplies [dict keys $lef_supplies] in $design.lef, [dict keys $lib_supplies] in $model_file"
 }
-puts "views_check: $corner, [dict size $lef_pins] signal pins in $design.lef, [dict size $lib_pins] in\
-  $design.$corner.lib, [dict size $netlist_pins] in $design.v; supplies [dict keys $lef_supplies]"
+puts "views_check: $label, [dict size $lef_pins] signal pins in $design.lef, [dict size $lib_pins] in\
+  $model_file, [dict size $netlist_pins] in $design.v; supplies [dict keys $lef_supplies]"
 
 # Check that the top level reaches every signal pin
 set instance [[ord::get_db_block] findInst u_saic]
@@ -124,15 +136,50 @@ dict for {name direction} $lef_pins {
   dict set related $name [lsort -unique $clocks]
 }
 
-# Constrain the top level with ideal clocks and no delay outside
-# The periods and the port load are those of the views' constraints.
-set input [open $views/$design.func.$corner.sdc]
-set constraints [read $input]
-close $input
-foreach {-> clock period} [regexp -all -inline -line {^create_clock -name (\S+) -period (\S+)} $constraints] {
-  create_clock -name $clock -period $period [get_ports $clock]
+# Read the clocks, the port load and the held ports of the views' constraints of the same mode
+# The constraints set their values through Tcl variables, so they are evaluated in an interpreter of
+# their own that records these three commands and ignores every other one.
+set constraints_file $design.$mode.$corner.sdc
+set reader [interp create]
+$reader eval {
+  set clocks {}
+  set load {}
+  set held {}
+  proc unknown {args} {}
+  proc get_ports {args} {
+    lindex $args end
+  }
+  proc create_clock {args} {
+    set options {}
+    for {set index 0} {$index < [llength $args] - 1} {incr index 2} {
+      dict set options [lindex $args $index] [lindex $args $index+1]
+    }
+    lappend ::clocks [list [dict get $options -name] [dict get $options -period] [lindex $args end]]
+  }
+  proc set_load {args} {
+    set ::load [lindex $args end-1]
+  }
+  proc set_case_analysis {value ports} {
+    lappend ::held {*}$ports
+  }
 }
-regexp -line {^set_load (\S+)} $constraints -> load
+$reader eval [list source $views/$constraints_file]
+set sdc_clocks [$reader eval {set clocks}]
+set load [$reader eval {set load}]
+set held_ports [$reader eval {set held}]
+interp delete $reader
+if {![llength $sdc_clocks] || $load eq ""} {
+  puts "views_check: $label, no clocks or no port load in $constraints_file"
+  exit 1
+}
+puts "views_check: $label, clocks [join [lmap entry $sdc_clocks {format "%s at %s ns" {*}[lrange $entry 0 1]}] {, }]\
+  and [format %.0f [expr {$load * 1000}]] fF on every output from $constraints_file"
+
+# Constrain the top level with ideal clocks and no delay outside
+foreach entry $sdc_clocks {
+  lassign $entry clock period port
+  create_clock -name $clock -period $period [get_ports $port]
+}
 set_input_transition 0.0 [all_inputs]
 set_load $load [all_outputs]
 dict for {name clocks} $related {
@@ -176,7 +223,7 @@ dict for {name clocks} $related {
 # Report the pins
 set die_width [ord::dbu_to_microns [$master getWidth]]
 set die_height [ord::dbu_to_microns [$master getHeight]]
-puts "views_check: $corner, pins of $design (setup and hold at inputs, longest and shortest clock to output at $load pF):"
+puts "views_check: $label, pins of $design (setup and hold at inputs, longest and shortest clock to output at $load pF):"
 puts [format "views_check:   %-16s %-6s %-9s %-4s %9s %9s %8s  %-8s %7s %7s" pin dir layer edge x_um y_um cap_pf clock max_ns min_ns]
 foreach name [lsort -dictionary [dict keys $lef_pins]] {
   set shape [lindex [[lindex [[$master findMTerm $name] getMPins] 0] getGeometry] 0]
@@ -204,8 +251,8 @@ foreach name [lsort -dictionary [dict keys $lef_pins]] {
 
 # Report the area
 set model_area [get_property $cell area]
-puts [format "views_check: %s, area %.3f by %.3f um, %.2f um2 in %s.lef, %.2f um2 in %s.%s.lib" $corner \
-  $die_width $die_height [expr {$die_width * $die_height}] $design $model_area $design $corner]
+puts [format "views_check: %s, area %.3f by %.3f um, %.2f um2 in %s.lef, %.2f um2 in %s" $label \
+  $die_width $die_height [expr {$die_width * $die_height}] $design $model_area $model_file]
 if {abs($model_area - $die_width * $die_height) > 1.0} {
   lappend problems "the model's area $model_area differs from the abstract's outline"
 }
@@ -224,15 +271,41 @@ foreach {title side direction pick} {"longest clock to output" max output max "s
     }
   }
   lassign $worst value name
-  puts "views_check: $corner, $title $value ns at $name ([join [dict get $related $name] ,])"
+  puts "views_check: $label, $title $value ns at $name ([join [dict get $related $name] ,])"
 }
+
+# Check the ports held by case analysis and the scan ports
+# A held port must have no arc, or the model was written without the mode's case analysis. In the
+# shift mode every scan port must have its arcs, because the scan chains are what that mode times.
+if {![llength $held_ports]} {
+  lappend problems "$constraints_file holds no port by case analysis"
+}
+foreach name $held_ports {
+  if {![dict exists $related $name]} {
+    lappend problems "$name is held by case analysis in $constraints_file but is no pin of $design.lef"
+  } elseif {[llength [dict get $related $name]]} {
+    lappend problems "$name is held by case analysis but has arcs from [dict get $related $name] in $model_file"
+  }
+}
+set scan_ports [lsort -dictionary [lsearch -all -inline -regexp [dict keys $lef_pins] {^scan_(in|out)\[}]]
+if {$mode eq "shift"} {
+  if {![llength $scan_ports]} {
+    lappend problems "$design.lef has no scan ports to check"
+  }
+  foreach name $scan_ports {
+    if {![dict exists $arcs $name max] || ![dict exists $arcs $name min]} {
+      lappend problems "$name has no setup and hold or no longest and shortest arc in $model_file"
+    }
+  }
+}
+puts "views_check: $label, held by case analysis [join $held_ports {, }], [llength $scan_ports] scan ports"
 
 # Give the verdict
 foreach text $problems {
-  puts "views_check: $corner, $text"
+  puts "views_check: $label, $text"
 }
 if {[llength $problems]} {
-  puts "views_check: $corner FAIL, [llength $problems] problems"
+  puts "views_check: $label FAIL, [llength $problems] problems"
   exit 1
 }
-puts "views_check: $corner PASS"
+puts "views_check: $label PASS"
