@@ -29,7 +29,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: power-report ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: clock-paths power-report ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -236,6 +236,20 @@ check-floorplan: $(CHECK_ODB)
 
 check-slices: $(CHECK_ODB)
 	MACRO_HALO=$(MACRO_HALO) INPUT=$(CHECK_ODB) $(OPENROAD) flow/slice_check.tcl
+
+# Clock interface targets of a finished run: register insertion, port buffers, pin capacitance, the ECO's start
+.PHONY: check-clock
+check-clock:
+	python3 scripts/clock_check.py --flow $(FLOW_DIR) --signoff $(or $(SIGNOFF_RUN_DIR),build/signoff/$(DESIGN))
+
+# Clock path stages from each clock pin to its earliest and latest registers, at the slow corner
+# CLOCK_SPEF names an extraction of CLOCK_ODB; without it the flow's placement estimate is used.
+CLOCK_ODB ?= $(ECO_ODB)
+CLOCK_SPEF ?=
+
+clock-paths:
+	INPUT=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) CLOCK_CORNER=SLOW $(OPENROAD) -log $(LOG_DIR)/clock_paths.log flow/clock_paths.tcl > /dev/null
+	@grep "^clock_paths" $(LOG_DIR)/clock_paths.log
 
 # Layout picture of the placed design
 image: $(FLOW_DIR)/place/$(DESIGN).png

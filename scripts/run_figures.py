@@ -15,6 +15,23 @@ MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 
 
+# Clock arrivals in ns at the registers of one clock, from the sink rows of a sign-off sta.tsv
+def sink_arrivals(sta_file, clock):
+    arrivals = []
+    for line in pathlib.Path(sta_file).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "sink":
+            continue
+        if len(fields) != 4:
+            raise ValueError(f"{sta_file}: a sink row of {len(fields)} fields: {line}")
+        if fields[1] == clock:
+            try:
+                arrivals.append(float(fields[3]))
+            except ValueError:
+                raise ValueError(f"{sta_file}: a sink row without an arrival: {line}") from None
+    return arrivals
+
+
 def table(header, rows):
     widths = [max(len(str(r[i])) for r in [header] + rows) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
@@ -42,11 +59,7 @@ def main():
     rows = []
     for clock in ("clk_eq", "clk_ring"):
         for corner in CORNERS:
-            arrivals = []
-            for line in (folder / "timing" / "func" / corner / "sta.tsv").read_text().splitlines():
-                fields = line.split("\t")
-                if fields[0] == "sink" and fields[1] == clock:
-                    arrivals.append(float(fields[3]))
+            arrivals = sink_arrivals(folder / "timing" / "func" / corner / "sta.tsv", clock)
             if not arrivals:
                 sys.exit(f"run_figures: no sink rows for {clock} at {corner}")
             rows.append([clock, corner, f"{statistics.mean(arrivals):.3f}", f"{min(arrivals):.3f}",

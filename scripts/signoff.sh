@@ -23,6 +23,7 @@ check make -s check-floorplan
 check make -s check-slices CHECK_ODB=build/flow/eco/serifos_saic.odb
 check make -s check-views
 check make -s check-views-sdc SIGNOFF_RUN_DIR=build/signoff/serifos_saic
+check python3 scripts/clock_check.py build
 
 echo "sign-off scripts: $failed failed"
 [ "$failed" -eq 0 ]

@@ -140,6 +140,11 @@ integration guide for the chip team is `doc/integration.rst`.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
+- `scripts/clock_check.py` (`make check-clock`, and the last check of
+  `make signoff`): holds a finished run's outputs against the clock interface
+  targets: `clk_eq` register insertion delay and spread at the slow corner, one
+  buffer at each clock pin, clock pin capacitance in the slow Liberty views,
+  the routed slack before the ECO and the nets the ECO routes again.
 
 ## Closed and open
 
