@@ -1,13 +1,89 @@
-# Balance of the gated clock subtrees of serifos_saic, for the clock-tree stage
+# Balance of the clock subtrees of serifos_saic, for the clock-tree stage
 #
-# The builder balances the clock gates as the leaves of one tree, from its own estimate of each subtree's delay. With
-# small buffers that estimate misses: the subtrees' mean register arrivals lay up to 0.4 ns either side of the mean at
-# the slow corner, while the registers of most subtrees lay within 0.1 ns of one another. Each subtree's mean is
-# measured on the parasitics at hand, and every subtree that arrives earlier than the latest by more than half a step
-# gets a chain of CTS_DELAY_BUFFER cells behind its gate's output buffer, where it switches only while the gate is
-# open. The ungated registers' tree gets its chain ahead of its root buffer. The caller estimates the parasitics
-# before each round and legalizes after it, and has sourced flow/corners.tcl.
+# Each clock gate and each group of ungated registers roots a subtree, and the tree builder balances the roots as
+# plain sinks (-no_insertion_delay). A subtree's own delay then ranges from 0.5 ns (24 registers behind a gate) to
+# 1.2 ns (600 registers), so the late subtrees are moved up the tree and the early ones get a chain of
+# CTS_DELAY_BUFFER cells, behind a gate's output buffer, where it switches only while the gate is open, or ahead of
+# an ungated group's root buffer. The caller
+# estimates the parasitics before each round and legalizes after it, and has sourced flow/corners.tcl.
 
+# Split the ungated registers of a clock into groups by location, each behind a buffer of its own
+# The groups are found by k-means on the registers' centers, seeded along x so that runs repeat.
+proc group_ungated_registers {clock group_size master_name} {
+  set block [ord::get_db_block]
+  set clock_net [$block findNet $clock]
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+      lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+    }
+  }
+  set count [expr {max(1, int(ceil([llength $sinks] / double($group_size))))}]
+  set sorted [lsort -integer -index 1 $sinks]
+  set centers {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend centers [lrange [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]] 1 2]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance {}
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centers $index] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    set moved {}
+    for {set index 0} {$index < $count} {incr index} {
+      set group [lindex $members $index]
+      if {[llength $group] == 0} {
+        lappend moved [lindex $centers $index]
+        continue
+      }
+      set xs [lsort -integer [lmap sink $group {lindex $sink 1}]]
+      set ys [lsort -integer [lmap sink $group {lindex $sink 2}]]
+      lappend moved [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+    }
+    if {$moved eq $centers} {
+      break
+    }
+    set centers $moved
+  }
+
+  # Put each group behind its root buffer
+  set master [[ord::get_db] findMaster $master_name]
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lindex $members $index]
+    if {[llength $group] == 0} {
+      continue
+    }
+    set root [odb::dbInst_create $block $master ${clock}_ungated_root_$index]
+    set net [odb::dbNet_create $block ${clock}_ungated_$index]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $clock_net
+    [$root findITerm X] connect $net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [lindex $centers $index] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts [format "cts: %d ungated registers of %s behind %s at (%.0f, %.0f)" [llength $group] $clock [$root getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+# Subtree roots: each gate's output buffer, and each ungated group's root buffer
 proc domain_roots {} {
   set block [ord::get_db_block]
   set roots [dict create]
@@ -15,15 +91,21 @@ proc domain_roots {} {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       set buffer [$block findInst "[string map {. _} [$inst getName]]_output_buffer"]
       dict set roots [$inst getName] [$buffer findITerm X]
+    } elseif {[string match clk_eq_ungated_root_* [$inst getName]]} {
+      dict set roots [$inst getName] [$inst findITerm A]
     }
   }
-  set regs_root [$block findInst clkbuf_0_clk_eq_regs]
-  if {$regs_root eq "NULL"} {
-    error "cts: no root buffer of the ungated registers' tree"
-  }
-  dict set roots ungated [$regs_root findITerm A]
   return $roots
 }
+
+# Clock input of a subtree, where it hangs on the tree above
+proc domain_input {domain root} {
+  if {[$root isOutputSignal]} {
+    return [list [[ord::get_db_block] findInst $domain] CLK]
+  }
+  return [list [$root getInst] A]
+}
+
 proc registers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -43,6 +125,7 @@ proc registers_below {net} {
   }
   return $found
 }
+
 proc domain_arrivals {roots} {
   lassign [::clock_arrival::measure clk_eq] name pins means
   set arrival [dict create]
@@ -51,10 +134,10 @@ proc domain_arrivals {roots} {
   }
   set result [dict create]
   dict for {domain root} $roots {
-    if {$domain eq "ungated"} {
-      set net [[[$root getInst] findITerm X] getNet]
-    } else {
+    if {[$root isOutputSignal]} {
       set net [$root getNet]
+    } else {
+      set net [[[$root getInst] findITerm X] getNet]
     }
     set times {}
     foreach register [registers_below $net] {
@@ -68,6 +151,63 @@ proc domain_arrivals {roots} {
   }
   return $result
 }
+
+# Hang a clock input higher on the tree, on the nearest net above that has room for one more load, at most levels up
+# Neither the port's net nor the entry buffer's is taken, since the port must drive one buffer and the entry
+# buffer's long wire to the root would carry the load. A driver left without loads is removed with its net.
+proc advance_input {input {levels 8}} {
+  set net [$input getNet]
+  set upper $net
+  for {set level 1} {1} {incr level} {
+    if {$level > $levels} {
+      return 0
+    }
+    set driver [$upper getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set above [$upper getFirstOutput]
+    if {[llength [$upper getBTerms]] > 0 || ($above ne "NULL" && [string match *_entry [[$above getInst] getName]])} {
+      return 0
+    }
+    set loads [llength [lmap iterm [$upper getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads < 8} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect $upper
+  set left [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {$left == 0} {
+    set buffer [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+proc advance_domain {domain root} {
+  lassign [domain_input $domain $root] inst pin
+  return [advance_input [$inst findITerm $pin]]
+}
+
+# Move every subtree later than the goal one level up the tree
+proc advance_round {stage goal} {
+  set roots [domain_roots]
+  set means [domain_arrivals $roots]
+  set moved 0
+  dict for {domain mean} $means {
+    if {$mean > $goal + $::env(CTS_DELAY_STEP) / 2 && [advance_domain $domain [dict get $roots $domain]]} {
+      incr moved
+    }
+  }
+  set values [dict values $means]
+  puts [format "%s: subtree means %.3f to %.3f ns at the slow corner, %d subtrees moved up" $stage \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $moved]
+  return $moved
+}
+
 proc insert_delay_chain {root count name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
@@ -104,14 +244,21 @@ proc insert_delay_chain {root count name} {
     set input_net $output_net
   }
 }
-proc balance_round {stage tag} {
+
+# Delay every subtree that arrives earlier than the target, the latest subtree or the goal unless given
+# The ungated groups' chains sit ahead of their root buffers and switch on every edge. Their subtrees lack the gate and
+# its output buffer (0.3 ns), so they arrive 0.2 to 0.5 ns early, and a few chain buffers there cost less than
+# the alternative of larger groups, whose registers spread further.
+proc balance_round {stage tag goal {target {}}} {
   set roots [domain_roots]
   set means [domain_arrivals $roots]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq {}} {
+    set target [tcl::mathfunc::max $goal {*}[dict values $means]]
+  }
   set added 0
   set chains 0
   dict for {domain mean} $means {
-    set count [expr {int(($latest - $mean) / $::env(CTS_DELAY_STEP) + 0.5)}]
+    set count [expr {int(($target - $mean) / $::env(CTS_DELAY_STEP) + 0.5)}]
     if {$count > 0} {
       insert_delay_chain [dict get $roots $domain] $count "clkdelay_${tag}_[string map {. _ \\ {} [ _ ] _} $domain]"
       incr added $count
@@ -119,13 +266,78 @@ proc balance_round {stage tag} {
     }
   }
   set values [dict values $means]
-  puts [format "%s: subtree means %.3f to %.3f ns at the slow corner, %d buffers added in %d chains" \
-    $stage [tcl::mathfunc::min {*}$values] $latest $added $chains]
+  puts [format "%s: subtree means %.3f to %.3f ns at the slow corner, target %.3f ns, %d buffers added in %d chains" \
+    $stage [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target $added $chains]
+  return $target
 }
 
-# Report the spread of the subtrees' mean arrivals
+# Clock buffers that drive registers of clk_eq, each with its registers
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
+        lappend registers [string map {\\ {}} [[$iterm getInst] getName]]
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend leaves $inst $registers
+    }
+  }
+  return $leaves
+}
+
+# Bring each leaf whose registers' mean arrival strays from the mean of clk_eq by more than the window back into it
+# Early leaves get a chain ahead of the leaf buffer, and late ones are hung one level higher where that net has room.
+proc balance_leaves {stage window} {
+  lassign [::clock_arrival::measure clk_eq] name pins means
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [string map {\\ {}} [get_full_name [$pin instance]]] [expr {[dict get $corners slow] * 1e9}]
+  }
+  set center [expr {[dict get $means slow] * 1e9}]
+  set added 0
+  set chains 0
+  set advanced 0
+  set late 0
+  foreach {leaf registers} [leaf_buffers] {
+    set times [lmap register $registers {expr {[dict exists $arrival $register] ? [dict get $arrival $register] : [continue]}}]
+    if {[llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean < $center - $window} {
+      set count [expr {int(($center - $window / 2 - $mean) / $::env(CTS_DELAY_STEP) + 0.5)}]
+      if {$count > 0} {
+        insert_delay_chain [$leaf findITerm A] $count "clkdelay_leaf_[$leaf getName]"
+        incr added $count
+        incr chains
+      }
+    } elseif {$mean > $center + $window} {
+      incr late
+      incr advanced [advance_input [$leaf findITerm A] 1]
+    }
+  }
+  puts [format "%s: mean %.3f ns at the slow corner, %d buffers added in %d chains, %d of %d late leaves moved up" \
+    $stage $center $added $chains $advanced $late]
+}
+
+# Report each subtree's mean arrival
 proc report_subtree_means {stage} {
-  set values [dict values [domain_arrivals [domain_roots]]]
+  set means [domain_arrivals [domain_roots]]
+  dict for {domain mean} $means {
+    puts [format "%s: subtree %s, mean %.3f ns at the slow corner" $stage $domain $mean]
+  }
+  set values [dict values $means]
   puts [format "%s: subtree means %.3f to %.3f ns at the slow corner" $stage \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }

@@ -5,14 +5,48 @@ read_views $::env(CLOCK_CORNER)
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  source $::rc_file
-  scale_wire_capacitance 1.12
-  estimate_parasitics -placement
-}
+source $::rc_file
+scale_wire_capacitance 1.12
+estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# Register arrivals in ns by clock pin
+proc register_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] [expr {[lindex $corners 1] * 1e9}]
+  }
+  return $arrivals
+}
+
+# Compare the placement estimate with the extraction, by unit
+# Each register's arrival on the estimate less its arrival on the extracted wires: the mean and spread of the
+# differences show where the flow's estimate misleads the tree stage.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set estimated [register_arrivals clk_eq]
+  read_spef $::env(SPEF)
+  set extracted [register_arrivals clk_eq]
+  set differences [dict create]
+  dict for {pin time} $estimated {
+    set unit [lindex [split [lindex [split $pin /] 0] .] 0]
+    if {[llength [split [lindex [split $pin /] 0] .]] == 1} {
+      set unit top
+    }
+    dict lappend differences $unit [expr {$time - [dict get $extracted $pin]}]
+    dict lappend differences all [expr {$time - [dict get $extracted $pin]}]
+  }
+  dict for {unit values} $differences {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set square 0.0
+    foreach value $values {
+      set square [expr {$square + ($value - $mean) ** 2}]
+    }
+    puts [format "clock_paths: estimate less extraction, %-16s %5d registers, mean %+.3f ns, deviation %.3f ns, %+.3f to %+.3f ns" \
+      $unit [llength $values] $mean [expr {sqrt($square / [llength $values])}] [tcl::mathfunc::min {*}$values] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+}
 
 # Name the part of the tree that a cell belongs to
 proc stage_kind {inst master below_gate} {

@@ -53,7 +53,7 @@ SIGNAL_LAYERS := Metal2-Metal5
 # Clock tree: leaves of 8 at most for the kit's fanout limit, SRAMs ahead of the registers in ns
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
-CTS_BUFFER_DISTANCE := 100
+CTS_BUFFER_DISTANCE := 400
 # Buffers that the tree builder may use, at its root and at its leaves; then every clock buffer is sized
 # to the smallest of CTS_SIZES whose drive (its size number) times CTS_LOAD_PER_DRIVE in fF covers its load
 CTS_BUFFERS := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
@@ -61,9 +61,17 @@ CTS_ROOT_BUFFER := sg13g2_buf_8
 CTS_LEAF_BUFFER := sg13g2_buf_2
 CTS_SIZES := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_LOAD_PER_DRIVE := 23.4
+CTS_TRUNK_LOAD_PER_DRIVE := 10
 # Cell of the chains that balance the gated subtrees, and the delay in ns that each adds at the slow corner
 CTS_DELAY_BUFFER := sg13g2_buf_2
-CTS_DELAY_STEP := 0.09
+CTS_DELAY_STEP := 0.105
+# Ungated registers of clk_eq in each group behind a buffer of its own, the buffer at each clock pin,
+# and the mean register arrival in ns at the slow corner that the balance aims at
+CTS_UNGATED_GROUP := 256
+CTS_ENTRY_BUFFER := sg13g2_buf_8
+CTS_INSERTION_GOAL := 2.05
+# Largest difference in ns between a leaf's mean register arrival and the clock's mean, on global routes
+CTS_LEAF_WINDOW := 0.15
 CTS_MACRO_LEAD := 0.8
 CTS_MACRO_BUFFER := sg13g2_buf_8
 CTS_GATE_BUFFER := sg13g2_buf_16
@@ -80,6 +88,7 @@ CLOCK_LAYERS := Metal4-Metal5
 ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_REPAIR_TNS := 20
 ROUTE_REPAIR_PASSES := 10
+ROUTE_HOLD_MARGIN := 0.1
 ROUTE_SLEW_MARGIN := 20
 ROUTE_CAP_MARGIN := 20
 ANTENNA_CELL := sg13g2_antennanp

@@ -95,3 +95,23 @@ proc report_register_arrivals {stage} {
     }
   }
 }
+
+# Lay the tracks on the cells' grid, and set the routing layers and their global-route adjustments
+# The kit's tracks miss the 0.48 um site and the 3.78 um row, so pins fall between them and routing takes far longer.
+# Clock nets keep to Metal4 and Metal5, whose resistance is a quarter of the lower layers', because many must go round the SRAMs.
+proc route_layers {} {
+  set block [ord::get_db_block]
+  lassign $::env(TRACK_PITCHES) x_pitch y_pitch
+  foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    if {$grid ne "NULL"} {
+      odb::dbTrackGrid_destroy $grid
+    }
+    make_tracks $layer_name -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+  }
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # included. The tree builder's own buffers are only enlarged where their load exceeds that: sized down to their
 # lumped load, its trunks of 100 um segments became chains of the smallest buffer, and the registers' arrivals
 # spread over 2.7 ns at the slow corner instead of 1.1. Deeper buffers go first, since a buffer's size sets its parent's load.
+# The few buffers of clk_eq above the subtrees carry CTS_TRUNK_LOAD_PER_DRIVE, because every register waits for them,
+# and the entry buffer stays at CTS_ENTRY_BUFFER, whose input is the port's load.
 proc clock_buffers_by_depth {} {
   set block [ord::get_db_block]
   set depth_of [dict create]
@@ -62,9 +64,10 @@ proc size_clock_buffers {stage} {
       continue
     }
     set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
+    set per_drive [expr {[string match clkbuf_*_clk_eq [$inst getName]] ? $::env(CTS_TRUNK_LOAD_PER_DRIVE) : $::env(CTS_LOAD_PER_DRIVE)}]
     set chosen [lindex $sizes end]
     foreach size $sizes {
-      if {$load <= $size * $::env(CTS_LOAD_PER_DRIVE)} {
+      if {$load <= $size * $per_drive} {
         set chosen $size
         break
       }
@@ -72,6 +75,9 @@ proc size_clock_buffers {stage} {
     set current [regsub {.*_} [[$inst getMaster] getName] {}]
     if {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
       set chosen [expr {max($chosen, $current)}]
+    }
+    if {[string match *_entry [$inst getName]]} {
+      set chosen [expr {min($chosen, [regsub {.*_} $::env(CTS_ENTRY_BUFFER) {}])}]
     }
     set master "sg13g2_buf_$chosen"
     if {[[$inst getMaster] getName] ne $master} {
@@ -94,23 +100,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Put the ungated registers of clk_eq behind buffers of their own, by location
+group_ungated_registers clk_eq $::env(CTS_UNGATED_GROUP) $::env(CTS_ROOT_BUFFER)
+detailed_placement
+
 # Build the register tree
-# The kit's cells allow a fanout of 8, clock buffers included, so leaves are clustered by 8 at most.
+# The kit's cells allow a fanout of 8, clock buffers included, so leaves are clustered by 8 at most. The builder takes
+# the clock gates and the ungated groups' buffers as plain sinks: balanced by its own estimate of each subtree's delay,
+# it held the small subtrees back by 0.5 ns too much, and its delay buffers switched on every edge.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets \
+  -no_insertion_delay -delay_buffer_derate 0
 
-# Legalize the tree, then put every clock gate beside its subtree's root buffer
+# Legalize the tree, then put every clock gate and ungated group buffer beside its subtree's root buffer
 # The builder moves each gate to the root's point, which can lie inside a macro. Legalized apart, the metric
 # write gate landed below the metric memories and its root above them, and that branch arrived 0.6 ns late.
 detailed_placement
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
+  switch -glob -- [[$gate getMaster] getName]/[$gate getName] {
+    sg13g2_slgcp_1/* {set output GCLK}
+    sg13g2_buf_*/clk_eq_ungated_root_* {set output X}
+    default {continue}
   }
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  foreach iterm [[[$gate findITerm $output] getNet] getITerms] {
     set root [$iterm getInst]
     if {[$iterm isInputSignal] && [string match clkbuf_* [$root getName]]} {
       set root_box [$root getBBox]
@@ -213,6 +228,33 @@ foreach gate [$block getInsts] {
   }
 }
 
+# Drive each clock port's net from one buffer at its pin
+# The port then presents the buffer's input to the chip instead of the wire to the tree's root.
+foreach clock {clk_eq clk_ring} {
+  set port [$block findBTerm $clock]
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ENTRY_BUFFER)] ${clock}_entry]
+  set tree_net [odb::dbNet_create $block ${clock}_tree]
+  $tree_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $tree_net
+  set pin_box [$port getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+foreach clock {clk_eq clk_ring} {
+  set port [$block findBTerm $clock]
+  lassign [center [$block findInst ${clock}_entry]] x y
+  set pin_box [$port getBBox]
+  puts [format "cts: %s_entry placed %.1f um from its pin" $clock \
+    [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]]
+}
+
 global_connect
 set_propagated_clock [all_clocks]
 size_clock_buffers "before the SRAMs"
@@ -224,6 +266,7 @@ puts [format "cts: %d clock buffers, mean register arrival %.3f ns at the slow c
 
 # Hang each SRAM on the nearest branch that arrives early enough
 # A branch is taken where its driver leads the mean register arrival by the lead and still drives fewer than 8 pins.
+# The nets of the entry buffer and of the root are left alone, since a wire out to an SRAM there slows every register.
 proc rise_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -237,11 +280,12 @@ proc ungated_branches {net} {
   set branches {}
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match clkbuf_* [$buffer getName]]} {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] ||
+        [string match *_clock_buffer [$buffer getName]] || [string match *_clock_tap [$buffer getName]]} {
       continue
     }
     foreach output [$buffer getITerms] {
-      if {[$output isOutputSignal]} {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         set arrival [rise_arrival [$buffer getName]/[[$output getMTerm] getName]]
         lappend branches [list $buffer [$output getNet] $arrival] {*}[ungated_branches [$output getNet]]
       }
@@ -256,7 +300,9 @@ foreach entry $srams {
   set best_score {}
   foreach branch [ungated_branches $clock_net] {
     lassign $branch buffer net arrival
-    if {$arrival eq {} || $arrival > $latest || [llength [$net getITerms]] >= 8} {
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$arrival eq {} || $arrival > $latest || $loads >= 8 || [string match *_entry [$buffer getName]] ||
+        [string match clkbuf_0_* [$buffer getName]]} {
       continue
     }
     lassign [center $buffer] bx by
@@ -272,12 +318,23 @@ foreach entry $srams {
   puts [format "cts: %s on %s of %s, driver at %.3f ns" [$sram getName] [[lindex $best 1] getName] \
     [$clock_net getName] [lindex $best 2]]
 
-  # Drive the SRAM clock pin from its own buffer, so that the long branch wire leaves its edge sharp
+  # Tap the branch with a buffer beside its driver, and drive the SRAM clock pin from a buffer of its own
+  # The branch then carries one buffer input instead of the wire out to the SRAM, which held every register
+  # behind that branch back by up to 0.25 ns. The SRAM's buffer keeps the edge at its pin sharp.
   set name [string map {. _} [$sram getName]]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] ${name}_clock_buffer]
+  set master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+  set tap [odb::dbInst_create $block $master ${name}_clock_tap]
+  set tap_net [odb::dbNet_create $block ${name}_clock_feed]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [lindex $best 1]
+  [$tap findITerm X] connect $tap_net
+  set driver_box [[lindex $best 0] getBBox]
+  $tap setLocation [$driver_box xMax] [$driver_box yMin]
+  $tap setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $net
   [$sram findITerm A_CLK] connect $net
   set pin_box [[$sram findITerm A_CLK] getBBox]
@@ -287,16 +344,42 @@ foreach entry $srams {
 size_clock_buffers "with the SRAMs"
 detailed_placement
 
-# Balance the gated subtrees (flow/clock_balance.tcl), once the SRAMs hang on the tree
+# Balance the subtrees (flow/clock_balance.tcl), once the SRAMs hang on the tree
 # Balanced ahead of the SRAMs, the subtrees that share a branch with an SRAM's clock buffer came out up to 0.3 ns late.
-# Two rounds: the second mends what the first one's step missed.
+# Subtrees later than the goal move up the tree first, then the early ones are delayed to the latest. The second
+# round keeps the first one's target and mends only what is still early.
+for {set round 1} {$round <= 3} {incr round} {
+  size_clock_buffers "advance round $round"
+  estimate_parasitics -placement
+  if {[advance_round "cts: advance round $round" $::env(CTS_INSERTION_GOAL)] == 0} {
+    break
+  }
+}
+size_clock_buffers "after the advance"
+detailed_placement
+set target {}
 foreach round {1 2} {
   estimate_parasitics -placement
-  balance_round "cts: balance round $round" $round
+  set target [balance_round "cts: balance round $round" $round $::env(CTS_INSERTION_GOAL) $target]
   detailed_placement
 }
 estimate_parasitics -placement
 report_subtree_means "cts: balanced"
+
+# Balance the leaves on global routes
+# The placement estimate misses the routes round the SRAMs, so routed, the registers behind the LLR gate, the
+# metric write gate and the eastern ungated group spread over 0.4 to 0.7 ns where the estimate gave 0.3 or less.
+# Global routes show most of it, and this stage's later steps go back to the placement estimate.
+route_layers
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+report_register_arrivals "cts on global routes"
+balance_leaves "cts: leaf balance" $::env(CTS_LEAF_WINDOW)
+size_clock_buffers "after the leaf balance"
+detailed_placement
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+report_register_arrivals "cts on global routes, leaves balanced"
 global_connect
 
 # Time against the built tree

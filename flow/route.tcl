@@ -4,24 +4,8 @@ load_corners $::env(INPUT)
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(OUTPUT)]
 
-# Lay the tracks on the cells' grid
-# The kit's tracks miss the 0.48 um site and the 3.78 um row, so pins fall between them and routing takes far longer.
-lassign $::env(TRACK_PITCHES) x_pitch y_pitch
-foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {$grid ne "NULL"} {
-    odb::dbTrackGrid_destroy $grid
-  }
-  make_tracks $layer_name -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
-}
-
 # Route globally on Metal2 to Metal5
-# Clock nets keep to Metal4 and Metal5, whose resistance is a quarter of the lower layers', because many must go round the SRAMs.
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+route_layers
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
@@ -34,7 +18,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_design.rpt
 
 # Repair setup on the global routes
-# Hold is left to the tree stage, because hold repair on global routes legalized and rerouted after every few buffers and did not finish in 20 minutes.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(ROUTE_REPAIR_TNS) -max_passes $::env(ROUTE_REPAIR_PASSES)
 global_route -start_incremental
@@ -42,6 +25,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_corners "global route repair"
+
+# Repair hold on the global routes, against the skew that routing leaves
+# Routed, the registers' clock arrivals move against the tree stage's estimate by up to 0.3 ns, which that stage's hold
+# repair cannot see. With a tree of 11 stages this repair took under a minute, where with 28 it did not end in 20.
+# It comes ahead of the antenna repair: after the diodes and jumpers, repair_timing stopped with EST-0104.
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_hold.rpt
+estimate_parasitics -global_routing
+report_corners "global route hold repair"
 
 # Repair antennas with diodes
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30

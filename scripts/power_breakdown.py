@@ -35,10 +35,14 @@ def clock_role(row):
         return "gate output buffers"
     if name.startswith("clksink_"):
         return "trunk sink buffers"
-    if name.endswith("_clock_buffer"):
-        return "SRAM clock buffers"
+    if name.endswith("_clock_buffer") or name.endswith("_clock_tap"):
+        return "SRAM clock buffers and taps"
+    if name.endswith("_entry"):
+        return "clock entry buffers"
     if name.startswith("clkdelay_"):
         return "subtree balancing chains"
+    if "_ungated_root_" in name:
+        return "ungated group roots"
     if name.startswith("delaybuf_"):
         return "tree builder's delay buffers"
     if name.startswith("clkbuf_"):
