@@ -533,9 +533,79 @@ every 150 um, cross the TopMetal1 stripes, and this one level carries the whole
 clock tree respects the kit's fanout limit of 8, and the SRAM clock pins hang
 on an early branch so that the macros lead their registers, which widens the
 read window and eases hold at the SRAM inputs. From release 1.1 the tree's
-buffers are sized from their loads (see *Power*), and the gated subtrees are
-balanced against each other by delay chains behind their gates, where the
-chains switch only while their gate is open.
+buffers are sized from their loads (see *Power*).
+
+Clock tree
+~~~~~~~~~~
+
+From release 1.2 the tree is built as follows.
+
+* Each clock port drives one ``sg13g2_buf_8`` placed at its pin, so the chip
+  sees that buffer's input (8.0 fF at the slow corner) and a few um of wire.
+* The 46 clock gates each root a subtree. The 1,346 ungated registers of
+  ``clk_eq`` are split by location into six groups of 115 to 275 (one for
+  every 256 registers, rounded up), and each group hangs behind a buffer of
+  its own, so that every register sits in a
+  subtree below one tree.
+* The tree builder places each subtree's root at its registers' centre and
+  each gate beside it, and it takes the subtree roots as plain sinks. Its
+  buffers stand at most 400 um apart. The few buffers above the subtrees are
+  sized at 10 fF of load per unit of drive, and the rest at 23.4 fF.
+* Each SRAM taps an early branch through a buffer beside the branch's driver,
+  and a second buffer at its clock pin drives the pin.
+* Subtrees that arrive later than the goal (2.05 ns at the slow corner, on
+  the placement estimate) hang higher on the tree. The early subtrees then
+  get chains of ``sg13g2_buf_2`` (0.105 ns each) to the latest one: behind
+  the gate's output buffer, where the chain switches only while the gate is
+  open, or ahead of an ungated group's buffer.
+* The tree is routed globally, and every leaf whose registers' mean arrival
+  lies more than 0.15 ns from the clock's mean is delayed by a chain or hung
+  one level higher. The placement estimate misses the routes round the
+  SRAMs, which global routes show.
+* Hold is repaired again on the global routes of the routing stage with a
+  margin of 0.1 ns, against the skew that routing leaves.
+
+The insertion delay follows from the stages between the pin and a register.
+At the slow corner, on the placement estimate of the clock-tree stage (run
+t3, tree I):
+
+===================================  ======  ==============
+Stage                                Count   Delay (ns)
+===================================  ======  ==============
+entry buffer, 730 um to the root     1       0.29
+root and trunk above the subtrees    1 to 3  0.52 to 0.71
+clock gate and its output buffer     2       0.25 to 0.43
+subtree root, levels and leaf        1 to 4  0.18 to 0.88
+balancing chain                      0 to 5  0 to 0.49
+===================================  ======  ==============
+
+A register therefore arrives 2.0 to 2.4 ns after the pin, 2.11 ns on average,
+where release 1.1 took 28 stages and 3.6 ns. The large subtrees hang higher
+on the tree and the small ones carry the chains. An ungated group lacks the
+gate and its output buffer (0.3 ns), so most groups carry a chain of two to
+four buffers too, which switches on every edge and costs a few microwatts a
+buffer. Routed, the tree is 0.28 ns faster than this estimate on average,
+because the estimate's clock wire is fitted over all clock nets, most of them
+short leaf nets whose vias dominate, and gives the long trunks too much
+resistance.
+
+Release 1.2 holds the clock interface to these targets, which the sign-off
+command does not measure and ``scripts/clock_check.py`` checks in
+``make signoff``:
+
+=================================================  =================
+Target                                             Limit
+=================================================  =================
+``clk_eq`` mean register insertion, slow corner    2.3 ns at most
+``clk_eq`` register arrivals, slow corner          within 0.50 ns
+buffers on each clock port                         exactly one, at
+                                                   its pin
+clock pin capacitance, slow Liberty views          20 fF at most
+power on the workload (see *Power*)                23.0 mW at most
+routed setup before the ECO, slow and fast         0 ns at least
+routed hold before the ECO, slow and fast          -0.05 ns at least
+nets that the ECO routes again                     400 at most
+=================================================  =================
 
 Power
 -----
@@ -543,7 +613,7 @@ Power
 Power is specified on the testbench's sustained workload (``test=workload``: 20
 bursts at the full slot rate, 1.99 ms), in the functional mode at the typical
 corner (1.20 V, 25 C), with parasitics extracted from the final layout. From
-release 1.1 it is at most 24.0 mW.
+release 1.1 it is at most 24.0 mW, and from release 1.2 at most 23.0 mW.
 
 The target follows from the breakdown of release 1.0 (run c4, 29.89 mW) in the
 power breakdown record (run t1, tree t0). The clock tree's 1,396 buffers, every one the
@@ -567,6 +637,13 @@ corner. With the tree's buffers sized to their loads, so that on average a
 buffer draws no more than a ``sg13g2_buf_4``, three quarters of their internal
 power goes: 29.89 - 0.75 x 7.9 = 24.0 mW. The estimate leaves the switching of
 the clock wires and pins, the registers, the logic and the SRAMs as they were.
+
+Release 1.1 drew 22.71 mW (run c6), 0.89 mW of it in the tree builder's delay
+buffers and the balancing chains. The shallow tree of release 1.2 removes the
+delay buffers and most stages of the trunks, and adds entry buffers, group
+buffers and SRAM taps (0.3 mW at the clock-tree stage, run t3). The 1.2
+target of 23.0 mW leaves 0.3 mW over 1.1 for them and for the chains of the
+leaf balance.
 
 Test vectors
 ------------

@@ -94,7 +94,8 @@ proc clock_path {clock_pin clock} {
     set inst [get_cells -of_objects [lindex $driver 0]]
     set inst_name [get_full_name $inst]
     set input [expr {[get_property $inst ref_name] eq "sg13g2_slgcp_1" ? "$inst_name/CLK" : "$inst_name/A"}]
-    lappend stages [list $inst_name [get_property $inst ref_name] $driver_name $input [pin_arrival $input $clock]]
+    lappend stages [list $inst_name [get_property $inst ref_name] $driver_name $input [pin_arrival $input $clock] \
+      [sta::sta_to_db_inst $inst]]
     set pin $input
   }
   return [lreverse $stages]
@@ -107,7 +108,7 @@ proc report_clock_path {label clock_pin clock} {
   set below_gate 0
   set rows {}
   for {set index 0} {$index < [llength $stages]} {incr index} {
-    lassign [lindex $stages $index] inst master output input start
+    lassign [lindex $stages $index] inst master output input start db_inst
     set next [expr {$index + 1 < [llength $stages] ? [lindex $stages [expr {$index + 1}] 4] : [pin_arrival $clock_pin $clock]}]
     if {$inst eq "port"} {
       set kind "pin wire"
@@ -120,7 +121,6 @@ proc report_clock_path {label clock_pin clock} {
       if {$index == [llength $stages] - 1 && $kind in {"subtree level" "trunk level" "trunk sink buffer"}} {
         set kind "leaf"
       }
-      set db_inst [$block findInst $inst]
       lassign [center $db_inst] x y
       set location [format "%s %s (%.0f, %.0f)" $inst $master [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }

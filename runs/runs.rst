@@ -31,6 +31,8 @@ c5   ECO        6      +0.181  0       +0.049  0         0     879,420  c5-relea
 t1   CTS        6      -0.046  -0.06   +0.050  n/a       n/a   n/a      t1-tree-power.rst
 c6   ECO        6      +0.111  0       +0.045  0         0     836,384  c6-release-1.1.rst
 c7   ECO        6      +0.111  0       +0.045  0         0     836,384  c7-release-1.1.rst
+t2   ECO        6      +0.111  0       +0.045  0         0     836,384  t2-insertion-breakdown.rst
+t3   final      6      +0.222  0       +0.049  0         0     n/a      t3-shallow-tree.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -44,4 +46,7 @@ breakdown of release 1.0 at the clock-tree stage and seven trees judged there
 (its row gives tree t7, the one released, with the flow's slack after the clock-tree
 stage's repair); run c6 is the clean-checkout
 ``make signoff`` of 3c7027b with its figures against c4, and c7 the same of
-the release commit eb10b1c, which reproduced c6.
+the release commit eb10b1c, which reproduced c6. Run t2 breaks the insertion
+delay of c7's database into the stages of its tree, and run t3 judges the
+trees of release 1.2 (its row gives tree I, routed, before the ECO, on
+sign-off's extraction).
