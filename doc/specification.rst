@@ -549,8 +549,11 @@ From release 1.2 the tree is built as follows.
   subtree below one tree.
 * The tree builder places each subtree's root at its registers' centre and
   each gate beside it, and it takes the subtree roots as plain sinks. Its
-  buffers stand at most 400 um apart. The few buffers above the subtrees are
-  sized at 10 fF of load per unit of drive, and the rest at 23.4 fF.
+  buffers stand at most 400 um apart. Where it leaves out the upper levels of
+  a compact subtree, so that a buffer drives more than 8 pins, the loads are
+  split into groups of at most 8 behind buffers of their own. The few buffers
+  above the subtrees are sized at 10 fF of load per unit of drive, and the
+  rest at 23.4 fF.
 * Each SRAM taps an early branch through a buffer beside the branch's driver,
   and a second buffer at its clock pin drives the pin.
 * Subtrees that arrive later than the goal (2.05 ns at the slow corner, on
@@ -559,8 +562,8 @@ From release 1.2 the tree is built as follows.
   the gate's output buffer, where the chain switches only while the gate is
   open, or ahead of an ungated group's buffer.
 * The tree is routed globally, and every leaf whose registers' mean arrival
-  lies more than 0.15 ns from the clock's mean is delayed by a chain or hung
-  one level higher. The placement estimate misses the routes round the
+  lies more than 0.10 ns before the clock's mean is delayed by a chain to
+  0.05 ns before it. The placement estimate misses the routes round the
   SRAMs, which global routes show.
 * Hold is repaired again on the global routes of the routing stage with a
   margin of 0.1 ns, against the skew that routing leaves.

@@ -83,6 +83,74 @@ proc group_ungated_registers {clock group_size master_name} {
   }
 }
 
+# Split the loads of every clock net that drives more than 8 pins into groups of 8 at most, each behind a buffer
+# The groups halve the loads along the longer side of their bounding box until each holds 8 or fewer.
+proc split_load_groups {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_load_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_load_groups [lrange $sorted $half end]]]
+}
+proc split_clock_fanout {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[center [$iterm getInst]]]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    incr nets
+    foreach group [split_load_groups $loads] {
+      incr count
+      set buffer [odb::dbInst_create $block $master clkfanout_$count]
+      set group_net [odb::dbNet_create $block clkfanout_${count}_net]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $group_net
+        incr x $load_x
+        incr y $load_y
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $nets clock nets over a fanout of 8 split behind $count buffers"
+}
+
+# Fail on a clock net that drives more than 8 pins
+proc check_clock_fanout {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > 8} {
+      error "cts: clock net [$net getName] drives $loads pins, more than the kit's fanout limit of 8"
+    }
+  }
+}
+
 # Subtree roots: each gate's output buffer, and each ungated group's root buffer
 proc domain_roots {} {
   set block [ord::get_db_block]
@@ -152,16 +220,13 @@ proc domain_arrivals {roots} {
   return $result
 }
 
-# Hang a clock input higher on the tree, on the nearest net above that has room for one more load, at most levels up
+# Hang a clock input higher on the tree, on the nearest net above that has room for one more load
 # Neither the port's net nor the entry buffer's is taken, since the port must drive one buffer and the entry
 # buffer's long wire to the root would carry the load. A driver left without loads is removed with its net.
-proc advance_input {input {levels 8}} {
+proc advance_input {input} {
   set net [$input getNet]
   set upper $net
-  for {set level 1} {1} {incr level} {
-    if {$level > $levels} {
-      return 0
-    }
+  while {1} {
     set driver [$upper getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       return 0
@@ -296,18 +361,20 @@ proc leaf_buffers {} {
   return $leaves
 }
 
-# Bring each leaf whose registers' mean arrival strays from the mean of clk_eq by more than the window back into it
-# Early leaves get a chain ahead of the leaf buffer, and late ones are hung one level higher where that net has room.
-proc balance_leaves {stage window} {
+# Delay each leaf whose registers' mean arrival lies more than the window before the mean of clk_eq
+# A chain ahead of the leaf buffer brings it to half the window before the mean. Late leaves are only counted:
+# hung one level higher, they loaded the nets above them, and the latest register came later than before.
+proc balance_leaves {stage window {center {}}} {
   lassign [::clock_arrival::measure clk_eq] name pins means
   set arrival [dict create]
   dict for {pin corners} $pins {
     dict set arrival [string map {\\ {}} [get_full_name [$pin instance]]] [expr {[dict get $corners slow] * 1e9}]
   }
-  set center [expr {[dict get $means slow] * 1e9}]
+  if {$center eq {}} {
+    set center [expr {[dict get $means slow] * 1e9}]
+  }
   set added 0
   set chains 0
-  set advanced 0
   set late 0
   foreach {leaf registers} [leaf_buffers] {
     set times [lmap register $registers {expr {[dict exists $arrival $register] ? [dict get $arrival $register] : [continue]}}]
@@ -318,17 +385,17 @@ proc balance_leaves {stage window} {
     if {$mean < $center - $window} {
       set count [expr {int(($center - $window / 2 - $mean) / $::env(CTS_DELAY_STEP) + 0.5)}]
       if {$count > 0} {
-        insert_delay_chain [$leaf findITerm A] $count "clkdelay_leaf_[$leaf getName]"
+        insert_delay_chain [$leaf findITerm A] $count "clkdelay_leaf${::leaf_round}_[$leaf getName]"
         incr added $count
         incr chains
       }
     } elseif {$mean > $center + $window} {
       incr late
-      incr advanced [advance_input [$leaf findITerm A] 1]
     }
   }
-  puts [format "%s: mean %.3f ns at the slow corner, %d buffers added in %d chains, %d of %d late leaves moved up" \
-    $stage $center $added $chains $advanced $late]
+  puts [format "%s: mean %.3f ns at the slow corner, %d buffers added in %d chains, %d leaves later than the window" \
+    $stage $center $added $chains $late]
+  return $center
 }
 
 # Report each subtree's mean arrival

@@ -56,6 +56,7 @@ proc stage_kind {inst master below_gate} {
     *_clock_buffer { return "SRAM clock buffer" }
     *_clock_tap { return "SRAM clock tap" }
     clksink_* { return "trunk sink buffer" }
+    clkfanout_* { return "fanout split" }
     *_entry { return "entry buffer" }
     clk_eq_ungated_root_* { return "ungated group root" }
     delaybuf_* { return "builder delay buffer" }

@@ -71,7 +71,7 @@ CTS_UNGATED_GROUP := 256
 CTS_ENTRY_BUFFER := sg13g2_buf_8
 CTS_INSERTION_GOAL := 2.05
 # Largest difference in ns between a leaf's mean register arrival and the clock's mean, on global routes
-CTS_LEAF_WINDOW := 0.15
+CTS_LEAF_WINDOW := 0.10
 CTS_MACRO_LEAD := 0.8
 CTS_MACRO_BUFFER := sg13g2_buf_8
 CTS_GATE_BUFFER := sg13g2_buf_16

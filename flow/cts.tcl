@@ -52,8 +52,8 @@ proc clock_buffers_by_depth {} {
   }
   return [lmap entry [lsort -integer -decreasing -index 0 $ordered] {lindex $entry 1}]
 }
-proc size_clock_buffers {stage} {
-  estimate_parasitics -placement
+proc size_clock_buffers {stage {parasitics -placement}} {
+  estimate_parasitics $parasitics
   set scene [sta::find_scene slow]
   set sizes [lsort -integer [lmap master $::env(CTS_SIZES) {regsub {.*_} $master {}}]]
   set changed 0
@@ -114,6 +114,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -obstruction_aware -apply_ndr none -repair_clock_nets \
   -no_insertion_delay -delay_buffer_derate 0
+
+# Split the builder's wide nets
+# With buffers up to 400 um apart the builder leaves out the upper levels of a compact subtree, and its root then
+# drives up to 32 leaves, over the kit's fanout limit of 8.
+split_clock_fanout $::env(CTS_LEAF_BUFFER)
 
 # Legalize the tree, then put every clock gate and ungated group buffer beside its subtree's root buffer
 # The builder moves each gate to the root's point, which can lie inside a macro. Legalized apart, the metric
@@ -369,17 +374,23 @@ report_subtree_means "cts: balanced"
 # Balance the leaves on global routes
 # The placement estimate misses the routes round the SRAMs, so routed, the registers behind the LLR gate, the
 # metric write gate and the eastern ungated group spread over 0.4 to 0.7 ns where the estimate gave 0.3 or less.
-# Global routes show most of it, and this stage's later steps go back to the placement estimate.
+# Global routes show most of it: the buffers are sized again on their routed loads, since an LLR leaf net that the
+# estimate took for 800 um ran 1,850 um, and then the early leaves are delayed. This stage's later steps go back
+# to the placement estimate. The second round keeps the first one's mean, and mends the leaves that the
+# global routes of the changed tree show early.
 route_layers
 global_route -congestion_iterations 50 -allow_congestion
+size_clock_buffers "on global routes" -global_routing
 estimate_parasitics -global_routing
 report_register_arrivals "cts on global routes"
-balance_leaves "cts: leaf balance" $::env(CTS_LEAF_WINDOW)
-size_clock_buffers "after the leaf balance"
-detailed_placement
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
-report_register_arrivals "cts on global routes, leaves balanced"
+set center {}
+foreach ::leaf_round {1 2} {
+  set center [balance_leaves "cts: leaf balance $::leaf_round" $::env(CTS_LEAF_WINDOW) $center]
+  detailed_placement
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  report_register_arrivals "cts on global routes, leaf round $::leaf_round"
+}
 global_connect
 
 # Time against the built tree
@@ -421,6 +432,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners cts
 report_register_arrivals cts
+check_clock_fanout
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast
 report_design_area

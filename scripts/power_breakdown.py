@@ -35,6 +35,8 @@ def clock_role(row):
         return "gate output buffers"
     if name.startswith("clksink_"):
         return "trunk sink buffers"
+    if name.startswith("clkfanout_"):
+        return "fanout split buffers"
     if name.endswith("_clock_buffer") or name.endswith("_clock_tap"):
         return "SRAM clock buffers and taps"
     if name.endswith("_entry"):
