@@ -33,6 +33,7 @@ c6   ECO        6      +0.111  0       +0.045  0         0     836,384  c6-relea
 c7   ECO        6      +0.111  0       +0.045  0         0     836,384  c7-release-1.1.rst
 t2   ECO        6      +0.111  0       +0.045  0         0     836,384  t2-insertion-breakdown.rst
 t3   final      6      +0.222  0       +0.049  0         0     n/a      t3-shallow-tree.rst
+c8   ECO        6      n/a     n/a     n/a     0         n/a   n/a      c8-fanout.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -49,4 +50,5 @@ stage's repair); run c6 is the clean-checkout
 the release commit eb10b1c, which reproduced c6. Run t2 breaks the insertion
 delay of c7's database into the stages of its tree, and run t3 judges the
 trees of release 1.2 (its row gives tree I, routed, before the ECO, on
-sign-off's extraction).
+sign-off's extraction). Run c8 is the clean-checkout ``make signoff`` of tree
+I, stopped after its electrical check failed on clock fanout.

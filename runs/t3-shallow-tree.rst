@@ -3,13 +3,14 @@ Run t3: a shallow clock tree for release 1.2
 
 Run t2 found three causes of the 3.581 ns insertion delay of release 1.1:
 the builder's delay buffers, balancing chains on every path, and trunks cut
-into 100 um segments. This record judges nine trees built from the scan
-database of run c7 (commit eb10b1c, unchanged by the flow of these trees) and
-takes the last one, tree I, into release 1.2. Each tree ran the clock-tree
+into 100 um segments. This record judges eleven trees built from the scan
+database of run c7 (commit eb10b1c, unchanged by the flow of these trees).
+Tree I went through sign-off (run c8) and failed on fanout, trees J and K
+followed, and tree K is the tree of release 1.2. Each tree ran the clock-tree
 stage of ``make cts`` in a folder of its own, at 4 or 8 threads, with the
 settings or the script change that the table names. Trees E, F, G and I were
 then taken through routing and the ECO (``make eco``). The flow of trees A to
-H is not kept as such: each is an earlier state of ``flow/cts.tcl``, or of
+J is not kept as such: each is an earlier state of ``flow/cts.tcl``, or of
 the commit's settings with one changed on make's command line.
 
 At the clock-tree stage the figures are the flow's own (placement estimate,
@@ -113,6 +114,36 @@ database, it took 28 s and its incremental routing 12 s. In tree I's routing
 stage the repair inserted 247 hold buffers and left +0.248/+0.095 ns on the
 global routes. Placed after the antenna repair it stopped with EST-0104
 (inconsistent parasitics state), so it runs ahead of that repair.
+
+Trees after run c8
+------------------
+
+Run c8 took tree I through sign-off and failed its electrical check: ten
+clock nets drove more than the kit's fanout of 8, up to 32 (run record c8).
+Three more trees were built at the clock-tree stage with the nets split
+behind buffers of 8 loads at most. Figures on the clock-tree stage's own
+global routes, before and after the leaf balance:
+
+====  =====================================================  ===============  ===============
+Tree  Change                                                 Before           After
+====  =====================================================  ===============  ===============
+I     as taken through routing (no fanout split)             1.561 to 2.212   1.797 to 2.232
+J     I with the fanout split, window 0.10 ns                1.561 to 2.166   1.822 to 2.351
+K     J, buffers sized on the global routes, early leaves    1.578 to 2.168   1.843 to 2.168
+      delayed in two rounds, late leaves left in place
+====  =====================================================  ===============  ===============
+
+In tree J the leaf balance moved 70 of 215 late leaves one level up, which
+loaded the nets above them, and the latest register came 0.19 ns later. A
+variant of J that only delayed the early leaves still ended at 2.34 ns: the
+latest leaves hang on an LLR net that the placement estimate took for about
+800 um and that global routing ran for 1,850 um, and its ``sg13g2_buf_8``
+was too weak for that. Tree K sizes the clock buffers again on the global
+routes' loads (50 resized), delays the early leaves (267 buffers in 166
+chains, then 35 in 31 in the second round) and leaves the late ones alone.
+Its clock-tree stage ends at -0.032 ns setup and +0.066/+0.050 ns hold, with
+``clk_eq`` at 1.976 to 2.490 ns on the placement estimate (mean 2.117 ns).
+Tree K is the tree of commit b5ad235 and of release 1.2.
 
 Power
 -----
