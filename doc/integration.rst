@@ -7,12 +7,13 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-The figures in this guide are those of run c6 (release 1.1), a
-``make signoff`` from a clean checkout of commit 3c7027b that rebuilt the
-layout from the RTL and read SIGNOFF PASS. Each table names the run that made
-its figures. Release 1.1 differs from 1.0 only in its clock tree: the pins,
-outline, keep-outs, supply stripes and scan chains are those of 1.0, while the
-power, the clock insertion delay and the clock pins' load changed.
+The figures in this guide are those of run c9 (release 1.2), a
+``make signoff`` from a clean checkout of commit b5ad235 that rebuilt the
+layout from the RTL and read SIGNOFF PASS, where a table names no other run.
+Releases 1.1 and 1.2 differ from 1.0 only in their clock trees and, in 1.2,
+in the hold repair of the routing stage: the pins, outline, keep-outs, supply
+stripes and scan chains are those of 1.0, while the power, the clock
+insertion delay and the clock pins' load changed.
 
 Outline and pins
 ----------------
@@ -85,7 +86,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c6 found no net above either layer), and it has no shape on
+check of run c9 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -129,41 +130,42 @@ drop below no longer holds, and you must change the strap pitch and offset in
 =====  ==========  ==========  ===========================================
 Rail   Worst drop  Of 1.20 V   Where (um)
 =====  ==========  ==========  ===========================================
-VSS    1.07 mV     0.089%      ``clkbuf_4_15_0_clk_eq_regs`` (1,489.40, 707.16)
-VDD    0.90 mV     0.075%      ``clkbuf_0_clk_eq`` (866.84, 558.99)
+VSS    0.65 mV     0.054%      ``u_metric_ram1_g_256x64_u_macro_clock_tap`` (1,146.96, 706.47)
+VDD    0.83 mV     0.069%      ``clkdelay_1_clk_eq_ungated_root_5_1`` (1,768.39, 702.80)
 =====  ==========  ==========  ===========================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c6. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c9. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
-most 34.9 mV (2.91%) to the VSS feed points and 35.1 mV (2.93%) to the VDD
+most 35.3 mV (2.95%) to the VSS feed points and 35.2 mV (2.93%) to the VDD
 feed points at this load.
 
-The power of run c6 was computed on the bench's sustained workload
+The power of run c9 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    22.71 mW
-internal                       16.65 mW
-switching                      6.05 mW
+total power                    22.29 mW
+internal                       16.30 mW
+switching                      5.97 mW
 leakage                        0.012 mW
-clock network                  7.11 mW
-registers                      10.64 mW
-combinational logic            2.99 mW
+clock network                  6.69 mW
+registers                      10.66 mW
+combinational logic            2.97 mW
 SRAMs                          1.96 mW
-average supply current         18.9 mA
+average supply current         18.6 mA
 length of the workload         1.99 ms
-energy of the workload         45.2 uJ
+energy of the workload         44.4 uJ
 =============================  ==========
 
 The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
-out, and no other corner was computed. Release 1.0 drew 29.89 mW on the same
-workload (run c4), 14.12 mW of it in the clock network.
+out, and no other corner was computed. Release 1.1 drew 22.71 mW on the same
+workload (run c6), 7.11 mW of it in the clock network, and release 1.0
+29.89 mW (run c4), 14.12 mW of it in the clock network.
 
 Clocks
 ------
@@ -177,17 +179,17 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the timing check of run c6.
+registers, in ns, from the timing check of run c9.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      3.581   3.278     3.929   5,613
-``clk_eq``    typical, 1.20 V, 25 C    2.208   2.018     2.486   5,613
-``clk_eq``    fast, 1.32 V, -40 C      1.457   1.301     1.697   5,613
-``clk_ring``  slow, 1.08 V, 125 C      0.766   0.760     0.775   151
-``clk_ring``  typical, 1.20 V, 25 C    0.476   0.471     0.482   151
-``clk_ring``  fast, 1.32 V, -40 C      0.309   0.304     0.313   151
+``clk_eq``    slow, 1.08 V, 125 C      1.821   1.671     2.042   5,613
+``clk_eq``    typical, 1.20 V, 25 C    1.155   1.052     1.328   5,613
+``clk_eq``    fast, 1.32 V, -40 C      0.784   0.701     0.923   5,613
+``clk_ring``  slow, 1.08 V, 125 C      0.754   0.747     0.764   151
+``clk_ring``  typical, 1.20 V, 25 C    0.478   0.473     0.485   151
+``clk_ring``  fast, 1.32 V, -40 C      0.320   0.315     0.325   151
 ============  =======================  ======  ========  ======  =========
 
 Each register's arrival is the one that sign-off lists for its clock pin in
@@ -209,9 +211,9 @@ Every port budget of the constraints counts from the mean register arrival
 of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
 must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
-budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.25 ns of
-the mean at the slow corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.01 ns (run c6), and that spread is covered by the block's
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.11 ns of
+the mean at every corner (sign-off's limit is 0.5 ns) and those of
+``clk_ring`` within 0.01 ns (run c9), and that spread is covered by the block's
 timing.
 
 ===================================  ============  ==========  ===========
@@ -257,12 +259,13 @@ mean of the table.
 
 The budgets were timed with a ``sg13g2_buf_4`` driving each input and
 20 fF on each output, so a weaker driver or a longer wire at an input, or a
-heavier load at an output, comes out of your budget. The clock pins present
-99.9 fF (``clk_eq``) and 141.1 fF (``clk_ring``) in the slow Liberty view
-(32.5 and 16.2 fF in release 1.0), wire to the tree's root buffer included,
-and with that driver the worst clock slew at a register was 109 ps at the
-typical corner (limit 150 ps, run c6). Your clock driver must carry that load
-with an edge as sharp as a ``sg13g2_buf_4``'s.
+heavier load at an output, comes out of your budget. Each clock pin drives
+one ``sg13g2_buf_8`` placed at the pin, and presents 9.6 fF (``clk_eq``) and
+10.3 fF (``clk_ring``) in the slow Liberty view and 10.5 and 11.0 fF in the
+fast one (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
+the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
+register was 102 ps at the typical corner (limit 150 ps, run c9). Your clock
+driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
 ------
@@ -323,7 +326,7 @@ same uncertainty and derates as the functional mode.
 
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage, and compares
-each bit that has crossed its chain. On the ECO netlist of run c6 it passed
+each bit that has crossed its chain. On the ECO netlist of run c9 it passed
 1,180 bits through the eight chains::
 
    bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
@@ -341,9 +344,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (120,952 instances, 52,022 nets and 88 ports compared, no
+violation) and LVS (121,357 instances, 52,111 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c6. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c9. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -361,14 +364,14 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 111 ps
-(hold 45 ps at the fast corner, run c6), so you must extract the block with its fill
+that sign-off did not see, and the setup margin at the slow corner is 221 ps
+(hold 51 ps at the fast corner, run c9), so you must extract the block with its fill
 and time it again at both corners.
 
 What was checked
 ----------------
 
-Run c6 checked the ECO database and GDS that it built. It timed both modes at
+Run c9 checked the ECO database and GDS that it built. It timed both modes at
 the slow, typical and fast corners (setup, hold, electrical limits, the clock
 tree and port skew), and it checked static IR drop and power, routing and
 antennas, DRC and LVS with the SRAMs as black boxes, gate-level simulation of

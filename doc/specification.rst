@@ -570,27 +570,28 @@ From release 1.2 the tree is built as follows.
 
 The insertion delay follows from the stages between the pin and a register.
 At the slow corner, on the placement estimate of the clock-tree stage (run
-t3, tree I):
+c9):
 
 ===================================  ======  ==============
 Stage                                Count   Delay (ns)
 ===================================  ======  ==============
 entry buffer, 730 um to the root     1       0.29
-root and trunk above the subtrees    1 to 3  0.52 to 0.71
-clock gate and its output buffer     2       0.25 to 0.43
-subtree root, levels and leaf        1 to 4  0.18 to 0.88
-balancing chain                      0 to 5  0 to 0.49
+root and trunk above the subtrees    1 to 3  0.52 to 0.79
+clock gate and its output buffer     2       0.27 to 0.43
+subtree root, levels and leaf        2 to 4  0.47 to 0.88
+balancing chains                     0 to 5  0 to 0.5
 ===================================  ======  ==============
 
-A register therefore arrives 2.0 to 2.4 ns after the pin, 2.11 ns on average,
-where release 1.1 took 28 stages and 3.6 ns. The large subtrees hang higher
-on the tree and the small ones carry the chains. An ungated group lacks the
-gate and its output buffer (0.3 ns), so most groups carry a chain of two to
-four buffers too, which switches on every edge and costs a few microwatts a
-buffer. Routed, the tree is 0.28 ns faster than this estimate on average,
-because the estimate's clock wire is fitted over all clock nets, most of them
-short leaf nets whose vias dominate, and gives the long trunks too much
-resistance.
+A register therefore arrives 2.0 to 2.5 ns after the pin, 2.12 ns on average,
+where release 1.1 took up to 28 stages and 3.6 ns. The large subtrees hang
+higher on the tree and the small ones carry the chains. An ungated group
+lacks the gate and its output buffer (0.3 ns), so most groups carry a chain
+of two to four buffers too, which switches on every edge and costs a few
+microwatts a buffer. Routed, the tree is 0.29 ns faster than this estimate on
+average, because the estimate's clock wire is fitted over all clock nets,
+most of them short leaf nets whose vias dominate, and gives the long trunks
+too much resistance. Routed and extracted before the ECO, the registers of
+``clk_eq`` arrive from 1.673 to 2.117 ns, 1.825 ns on average (run c9).
 
 Release 1.2 holds the clock interface to these targets, which the sign-off
 command does not measure and ``scripts/clock_check.py`` checks in

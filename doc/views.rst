@@ -6,8 +6,8 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 26 MHz. Its hand-off views are everything that chip integration needs to
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the ECO database. The views and the
-figures in this guide are those of run c6 (release 1.1), a clean-checkout
-``make signoff`` of commit 3c7027b that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
+figures in this guide are those of run c9 (release 1.2), a clean-checkout
+``make signoff`` of commit b5ad235 that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -38,7 +38,7 @@ views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the ECO database. That checksum
 is the database that the sign-off run of the same ``make signoff`` judged
-(run c6), so you can tell that the views come from the database that was
+(run c9), so you can tell that the views come from the database that was
 signed off.
 
 Placing and routing the macro
@@ -64,30 +64,33 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c6, in ns, with the SDC's ``sg13g2_buf_4``
-driving each clock port:
+sign-off tool. The arrivals of run c9, in ns, with the SDC's ``sg13g2_buf_4``
+driving each clock port, and the clock port's pin capacitance in the timing
+model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
+corner, the wire to the tree's root included; each port now drives one
+buffer at its pin):
 
-==========  ===============  ========  ======  ======  =====================================
-Clock       Corner           Mean      Early   Late    Reference register
-==========  ===============  ========  ======  ======  =====================================
-clk_eq      slow_1p08V_125C  3.581     3.401   3.759   ``u_ring.status_transfer[6]$_DFFE_PP_``
-clk_ring    slow_1p08V_125C  0.766     0.728   0.804   ``u_ring.chain[3]$_DFFE_PN0P_``
-clk_eq      fast_1p32V_m40C  1.457     1.384   1.530   ``u_solver.u_datapath.accumulator[20]$_DFF_P_``
-clk_ring    fast_1p32V_m40C  0.309     0.293   0.324   ``u_ring.ring_config[18]$_DFFE_PN0P_``
-==========  ===============  ========  ======  ======  =====================================
+==========  ===============  ========  ======  ======  ================================================  =======
+Clock       Corner           Mean      Early   Late    Reference register                                Pin pF
+==========  ===============  ========  ======  ======  ================================================  =======
+clk_eq      slow_1p08V_125C  1.821     1.730   1.912   ``u_trellis.u_llr.pair_minimum[49]$_DFF_P_``      0.0096
+clk_ring    slow_1p08V_125C  0.754     0.716   0.792   ``u_ring.config_transfer[20]$_DFFE_PP_``          0.0103
+clk_eq      fast_1p32V_m40C  0.784     0.745   0.823   ``u_trellis.state_metric[152]$_DFF_P_``           0.0105
+clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.config_transfer[17]$_DFFE_PP_``          0.0110
+==========  ===============  ========  ======  ======  ================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 7.559499`` at the slow corner. Every
+sample stream thus becomes ``-max 5.711894`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
 
-The insertion delay differs between the corners by 2.1 ns on ``clk_eq``, so
+The insertion delay differs between the corners by 1.0 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
-2.1 ns optimistic.
+1.0 ns optimistic.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -99,20 +102,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the ECO
 database with each standalone file and with its source on sign-off's SPEF,
 in both modes at both corners, and compares the worst slack of the design and
-of every port. For run c6 with its own sign-off SPEF:
+of every port. For run c9 with its own sign-off SPEF:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.111282        0.111282        0.064045        0.064045
-shift  slow    4.294072        4.294072        0.064136        0.064136
-func   fast    3.765383        3.765383        0.044698        0.044698
-shift  fast    6.920367        6.920367        0.044684        0.044684
+func   slow    0.221369        0.221369        0.155949        0.155949
+shift  slow    4.150335        4.150335        0.155956        0.155956
+func   fast    3.793594        3.793594        0.051237        0.051237
+shift  fast    6.872864        6.872864        0.051255        0.051255
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
-4 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
-mode are those that sign-off recorded in run c6.
+8 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
+mode are those that sign-off recorded in run c9.
 
 Timing models
 -------------
@@ -156,14 +159,14 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c6, ideal
+at its clock pins, take it from this table of the removed arcs (run c9, ideal
 transition at the pin, the earliest sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      0.648 to 3.697    0.273 to 1.625
-clk_ring    0.480 to 0.496    0.221 to 0.230
+clk_eq      1.061 to 1.964    0.432 to 0.895
+clk_ring    0.668 to 0.685    0.287 to 0.297
 ==========  ================  ================
 
 These are shorter than the insertion delays of the constraints by the delay
@@ -215,7 +218,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c6 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c9 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -237,16 +240,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c6, with ideal clocks
+to output. Its summary of the functional models for run c9, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    4.913 at ``scan_out[5]``    2.000 at ``scan_out[5]``
-shortest clock to output   1.331 at ``scan_out[7]``    0.545 at ``scan_out[7]``
-largest setup              0.889 at ``rst_ring_n``     0.235 at ``rst_ring_n``
-largest hold               2.501 at ``smp_slot[1]``    1.116 at ``smp_slot[1]``
+longest clock to output    3.294 at ``scan_out[5]``    1.396 at ``scan_out[5]``
+shortest clock to output   1.501 at ``scan_out[7]``    0.605 at ``scan_out[7]``
+largest setup              0.587 at ``rst_ring_n``     0.132 at ``rst_ring_n``
+largest hold               1.072 at ``frame_strobe``   0.492 at ``frame_strobe``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

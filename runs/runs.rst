@@ -34,6 +34,7 @@ c7   ECO        6      +0.111  0       +0.045  0         0     836,384  c7-relea
 t2   ECO        6      +0.111  0       +0.045  0         0     836,384  t2-insertion-breakdown.rst
 t3   final      6      +0.222  0       +0.049  0         0     n/a      t3-shallow-tree.rst
 c8   ECO        6      n/a     n/a     n/a     0         n/a   n/a      c8-fanout.rst
+c9   ECO        6      +0.221  0       +0.051  0         0     834,236  c9-release-1.2.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -51,4 +52,5 @@ the release commit eb10b1c, which reproduced c6. Run t2 breaks the insertion
 delay of c7's database into the stages of its tree, and run t3 judges the
 trees of release 1.2 (its row gives tree I, routed, before the ECO, on
 sign-off's extraction). Run c8 is the clean-checkout ``make signoff`` of tree
-I, stopped after its electrical check failed on clock fanout.
+I, stopped after its electrical check failed on clock fanout, and run c9 the
+release run of 1.2, the same of commit b5ad235 (tree K).

@@ -1,15 +1,15 @@
 name,figure,value
 serifos_saic,bench_burst_cycles,10609
-serifos_saic,cell_area_um2,836384
+serifos_saic,cell_area_um2,834236
 serifos_saic,core_area_um2,2.23602e+06
 serifos_saic,die_area_um2,2.30592e+06
-serifos_saic,excepted_endpoints,1528
+serifos_saic,excepted_endpoints,1530
 serifos_saic,exceptions,16
-serifos_saic,hold_slack_ns,0.044684
+serifos_saic,hold_slack_ns,0.051237
 serifos_saic,max_delays_ns,8.5
 serifos_saic,period_ns,8.547
-serifos_saic,power_mw,22.7119
-serifos_saic,setup_slack_ns,0.111282
+serifos_saic,power_mw,22.2866
+serifos_saic,setup_slack_ns,0.221369
 serifos_saic,synth_cells,39496
-serifos_saic,timed_endpoints,25434
-serifos_saic,wire_length_um,2.50979e+06
+serifos_saic,timed_endpoints,25435
+serifos_saic,wire_length_um,2.5026e+06
