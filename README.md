@@ -9,38 +9,48 @@ is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
 SRAMs and 37,809 logic cells at six MAC lanes (run c4; the RTL and synthesis
 are unchanged since).
 
-![Routed layout of run c6 after the ECO; clock buffers in green](runs/c6-routed.png)
+![Routed layout of run c9 after the ECO; clock buffers in green](runs/c9-routed.png)
 
-**Status.** Signed off, and released as **Serifos-SAIC 1.1 at commit
-eb10b1c**. `make signoff` from a clean checkout of eb10b1c rebuilt every
-stage from the RTL through the ECO and the hand-off views, read SIGNOFF PASS
-with nothing pending (30 checks passed, the `record` check included; both
-modes, slow, typical and fast corners), and every own script passed (run c7).
-Its figures equal those of run c6, the same from a clean checkout of 3c7027b
-with `--record`, whose record holds the tables. Commit eb10b1c adds that run's
-`runs/signoff.csv`, the layout picture (with its script, which now marks the
-clock buffers) and a run record to 3c7027b. Later commits change only
-documents and run records, no input of the build. The points that sign-off
-does not judge, chiefly density and metal fill, are listed under *Closed and
-open*.
+**Status.** Signed off, and released as **Serifos-SAIC 1.2 at commit
+77d3881**. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+b5ad235 rebuilt every stage from the RTL through the ECO and the hand-off
+views, read SIGNOFF PASS with nothing pending (29 checks passed; both modes,
+slow, typical and fast corners), and every own script passed, the new clock
+check included (run c9). Commit 77d3881 adds that run's `runs/signoff.csv`,
+the layout picture and the run records to b5ad235, and brings the
+specification and the views and integration guides to its figures; it
+changes no script, setting or constraint of the flow or of sign-off (the
+views guide is copied into the views as their `README.rst`). Later commits
+change only this file. The points that sign-off does not judge, chiefly
+density and metal fill, are listed under *Closed and open*.
 
-**What changed since 1.0.** Only the clock tree. The tree builder now gets a
-list of buffers (`sg13g2_buf_2`, `_4`, `_8`, with a `sg13g2_buf_8` root and
-`sg13g2_buf_2` leaves) instead of taking the kit's largest buffer for all
-1,396; the buffers that `flow/cts.tcl` adds beside the clock gates, the SRAMs
-and the trunk sinks are sized from their loads; and the gated subtrees are
-balanced by delay chains behind their gates (`flow/clock_balance.tcl`). Power
-on the workload fell from 29.89 mW (run c4) to 22.71 mW (run c6), against the
-1.1 target of 24.0 mW that the specification's *Power* section derives. The
-RTL, the testbench, the constraints and the floorplan are those of 1.0. Run
-t1 holds the power breakdown of 1.0 and the trees judged at the clock-tree
-stage, run c6 the release run with its figures against c4. New beside the
-flow: `make power-report`, which breaks a stage's power down on the workload's
-activity, and the `odb` variable of the sign-off configuration that points it
-at an earlier stage's database.
+**What changed since 1.1.** The clock tree and the hold repair of the routing
+stage; the RTL, the testbench, the constraints and the floorplan are those of
+1.0. Run t2 broke the 3.581 ns insertion delay of 1.1 into its stages, and
+run t3 judged eleven trees. In 1.2:
+- each clock port drives one `sg13g2_buf_8` at its pin, so the pins present
+  9.6 fF (`clk_eq`) and 10.3 fF (`clk_ring`) at the slow corner, against 99.9
+  and 141.1 fF;
+- the ungated registers stand in six groups behind buffers of their own, and
+  the tree builder takes the gates and the group buffers as plain sinks, with
+  no delay buffers and buffers up to 400 um apart; nets over the kit's fanout
+  of 8 are split (run c8 failed sign-off on them);
+- each SRAM taps its branch through a buffer, late subtrees hang higher on the
+  tree and early ones get delay chains, and the tree is routed globally within
+  the clock-tree stage to size its buffers on their routed loads and delay the
+  early leaves;
+- the routing stage repairs hold on the global routes (`ROUTE_HOLD_MARGIN`).
 
-**Release 1.0** is rebuilt from its commit: `git checkout f3e06ad`, then
-`make signoff` (run c5, 29.89 mW).
+The `clk_eq` insertion delay fell from 3.581 to 1.821 ns at the slow corner
+(spread 0.651 to 0.371 ns), the routed database reaches the ECO with hold
++0.157/+0.022 ns instead of -0.192/-0.172 ns, and the ECO routes 340 nets
+again instead of 1,655. Power on the workload is 22.29 mW (1.1: 22.71 mW).
+New beside the flow: `scripts/clock_check.py` in `make signoff`,
+`make clock-paths`, and the timing models of the shift mode in the views.
+
+**Earlier releases** are rebuilt from their commits with `make signoff`:
+1.1 at `git checkout eb10b1c` (run c7, 22.71 mW), 1.0 at `git checkout
+f3e06ad` (run c5, 29.89 mW).
 
 **RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
 unit's metric sums and packs the intake's sample queue for the reasons given
@@ -54,33 +64,36 @@ clocking* derives it.
 ## Targets and measured results
 
 Figures are from the runs named. The RTL is that of commit a884c8b; the
-layout and its sign-off are those of run c6 (clean checkout of commit
-3c7027b, release 1.1). The design is one flat level, so the sign-off tool's
+layout and its sign-off are those of run c9 (clean checkout of commit
+b5ad235, release 1.2). The design is one flat level, so the sign-off tool's
 timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack +0.111 ns (func, slow); shift +4.294 ns | c6 |
-| Hold | slow, typical and fast corners, both modes | worst +0.045 ns (fast), +0.059 ns (typical), +0.064 ns (slow) | c6 |
-| Power (1.1) | at most 24.0 mW on the workload, typical corner | 22.71 mW (1.0: 29.89 mW, run c4); clock network 7.11 mW (1.0: 14.12 mW) | c6 |
-| Electrical, clocks | Liberty and SDC limits, clock slew 150 ps at typical | pass; worst slew 0.531 of 0.595 ns (an SRAM enable pin), clock slew 109 ps | c6 |
-| Clock insertion | registers on port paths within 0.5 ns of the mean | `clk_eq` mean 3.581 ns at slow (3.278 to 3.929), 1.457 ns at fast; port registers within 0.247 ns | c6 |
-| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, c6 |
-| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, c6 |
-| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | c6 |
-| Size | about 32,000 cells, at most 96,000 | 37,809 logic cells, buffers and ties aside | c4 |
+| Clock, setup | 8.547 ns at 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | worst slack +0.221 ns (func, slow); shift +4.150 ns | c9 |
+| Hold | slow, typical and fast corners, both modes | worst +0.051 ns (fast), +0.089 ns (typical), +0.156 ns (slow) | c9 |
+| Power (1.2) | at most 23.0 mW on the workload, typical corner | 22.29 mW (1.1: 22.71 mW, run c6; 1.0: 29.89 mW, run c4); clock network 6.69 mW | c9 |
+| Electrical, clocks | Liberty and SDC limits, fanout 8, clock slew 150 ps at typical | pass; worst slew 0.556 of 0.595 ns (an SRAM data pin), clock slew 102 ps | c9 |
+| Clock insertion (1.2) | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns | mean 1.821 ns (1.671 to 2.042, 0.370 ns); 0.784 ns at fast (1.1: 3.581 ns, 0.651 ns) | c9 |
+| Clock pins (1.2) | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 11.2 and 22.1 um from the pin; 9.6 fF (`clk_eq`), 10.3 fF (`clk_ring`) | c9 |
+| Routed before the ECO (1.2) | setup at least 0, hold at least -0.05 ns, at most 400 nets rerouted | setup +0.167 ns, hold +0.157 / +0.022 ns (slow / fast); the ECO changed 53 cells and routed 340 nets | c9 |
+| Port skew | registers on port paths within 0.5 ns of the mean | within 0.110 ns (`clk_eq`), 0.009 ns (`clk_ring`) | c9 |
+| Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, c9 |
+| Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, c9 |
+| Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | c9 |
+| Size | about 32,000 cells, at most 96,000 | 37,809 logic cells, buffers and ties aside | c9 |
 | Utilization | 52% as the plan defines it | 52.1% | p5 |
-| Die area (goal) | at most 2,306,000 um2 | 2,305,921 um2 (2,148.00 by 1,073.52 um) | c6 |
-| Static IR drop | 3% per rail | 0.089% (1.07 mV), at 22.71 mW on the workload | c6 |
-| Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | c6 |
-| Antennas | none | pass | c6 |
-| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | c6 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20; survivors 30, 31 and 90 (see *Closed and open*) | c6 |
-| Crossings, equivalence, structure, constraints | pass | pass | c6 |
-| RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 212 of 19,083 points by random simulation) | c6 |
-| LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c6 |
-| DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c6 |
-| Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c6 |
+| Die area (goal) | at most 2,306,000 um2 | 2,305,921 um2 (2,148.00 by 1,073.52 um) | c9 |
+| Static IR drop | 3% per rail | 0.069% (0.83 mV), at 22.29 mW on the workload | c9 |
+| Routing | Metal1 to Metal5, no violation | 0 violations after the ECO, routing check passes | c9 |
+| Antennas | none | pass | c9 |
+| Coverage | 90% of lines and branches | 99.4% and 98.6%, no exclusion | c9 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20; survivors 14, 30, 31 and 90 (see *Closed and open*) | c9 |
+| Crossings, equivalence, structure, constraints | pass | pass | c9 |
+| RTL against netlist (`rtl`) | pass | pass (7 of 7 items; 264 of 19,083 points by random simulation) | c9 |
+| LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c9 |
+| DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
+| Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
 flops in, synthesis buffers out) over the core area less the macros and their
@@ -98,10 +111,12 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 | `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
-| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
-| `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts: scan shift, four-state reset check, lanes 6 and 12, model check, floorplan check on the placed design, slice check on the ECO database, and the views load test and constraint check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts: scan shift, four-state reset check, lanes 6 and 12, model check, floorplan check on the placed design, slice check on the ECO database, the views load test and constraint check, and the clock check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
+| `make clock-paths` | the stages of the clock path from each clock pin to its earliest and latest registers, and each clock gate's register arrivals (`CLOCK_ODB`, and `CLOCK_SPEF` for an extraction, which also compares the flow's estimate with it by unit) |
+| `make check-clock` | a finished run against the clock interface targets of 1.2 (`scripts/clock_check.py`, also the last check of `make signoff`) |
 | `make power-report POWER_STAGE=cts` | the power of a stage's database on the workload's activity, by clock-tree depth, gated subtree and ungated register (`build/power/`); before routing an estimate of the flow, on a routed database with sign-off's extraction |
 | `bash scripts/run_lanes.sh` | the workload at `LANES` 6 and 12, bit-exact, and at 12 the contention case, which must fill the LLR write queue to its eight words |
 | `bash scripts/scan_shift.sh`, `bash scripts/xcheck.sh` | scan shift through every chain, four-state reset check |
@@ -110,18 +125,19 @@ A stage of the flow reruns only when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes the views of the ECO database in about a minute and a
-half. The SPEF of each corner is one extraction with the kit's OpenRCX rules
-whose `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets
-it, so the files of run c6 differ from those that its sign-off timed only in
-their date. The Liberty models are timed on that SPEF through the built clock
-tree, one corner a session. The SDC of each mode and corner gives the port
-delays as numbers, so that it needs nothing from the sign-off tool, and its
-header states the clock insertion delay they assume (`clk_eq` 3.581 ns at the
-slow corner and 1.457 ns at the fast corner in run c6). In run c6 the views
-were loaded under a small top (`make check-views`) and the standalone SDC
-reproduced the source constraints' 164 slacks per mode and corner within
-4 fs (`make check-views-sdc`). The user guide is `doc/views.rst`, and the
+`make views` writes the views of the ECO database in about two minutes. The
+SPEF of each corner is one extraction with the kit's OpenRCX rules whose
+`*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets it, so
+the files of run c9 differ from those that its sign-off timed only in their
+date. The Liberty models of the functional and the shift mode are timed on
+that SPEF through the built clock tree, one model a session. The SDC of each
+mode and corner gives the port delays as numbers, so that it needs nothing
+from the sign-off tool, and its header states the clock insertion delay they
+assume and each clock pin's load (`clk_eq` 1.821 ns and 9.6 fF at the slow
+corner, 0.784 ns and 10.5 fF at the fast corner in run c9). In run c9 the
+views were loaded under a small top (`make check-views`) and the standalone
+SDC reproduced the source constraints' 164 slacks per mode and corner within
+8 fs (`make check-views-sdc`). The user guide is `doc/views.rst`, and the
 integration guide for the chip team is `doc/integration.rst`.
 
 ## Documents
@@ -135,11 +151,13 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c6, written by `signoff run --record`;
+- `runs/signoff.csv`: the main figures of run c9, written by `signoff run --record`;
   the `record` check of later runs compares against it.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
+- `flow/clock_paths.tcl` (`make clock-paths`): the clock path breakdown of
+  runs t2 and t3.
 - `scripts/clock_check.py` (`make check-clock`, and the last check of
   `make signoff`): holds a finished run's outputs against the clock interface
   targets: `clk_eq` register insertion delay and spread at the slow corner, one
@@ -153,47 +171,49 @@ full size with all eight SRAMs, frozen at commit a884c8b; the testbench
 (bit-exact, fixed latency, resets, crossings, configuration changes),
 coverage and mutants; constraints for both modes; the flow from synthesis
 through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
-the hand-off views (`make views`) with their load test and constraint check;
-every sign-off check in both modes at the slow, typical and fast corners from
-a clean checkout (runs c4 and c5, release 1.0; runs c6 and c7, release 1.1); the 1.1
-power target of 24.0 mW (22.71 mW); the project's own scan-shift, four-state,
-lane-count, floorplan and slice checks on the final netlist and database.
+the hand-off views (`make views`) with timing models of both modes, their
+load test and constraint check; every sign-off check in both modes at the
+slow, typical and fast corners from a clean checkout (runs c4 and c5, release
+1.0; runs c6 and c7, release 1.1; run c9, release 1.2); the 1.2 targets of
+the clock interface (insertion delay, spread, one buffer at each pin and its
+load, the routed slack before the ECO and the nets the ECO routes again) and
+of power (23.0 mW), each met in run c9; the project's own scan-shift,
+four-state, lane-count, floorplan, slice and clock checks on the final
+netlist and database.
 
 Open and weak points, none of them a sign-off failure:
 - The DRC deck that sign-off runs does not check density, and the layout has
   no metal fill. The chip's fill and density check are left to integration.
 - Three or four mutants survive the sign-off mutant run, which runs only the
   top-level bench at six lanes: 30, 31 and 90 always, and 14 when the tool
-  does not set it aside (it set 14 aside in run c6). There they change no
-  output, or move `smp_ready` by a few cycles within the bounds that the
-  interface states (90). Each fails a test of its own in `make ci`: the
-  whitening or solver unit bench, or the contention case at 12 lanes, which
-  fills the LLR write queue to its eight words (run v3). When the tool sets 14
-  aside it draws mutant 32 (a stuck configuration bit), which the test data of
-  run v4 catches. Whether 14 is set aside varied between runs on the same RTL.
-- The `rtl` check rests 212 of its 19,083 compare points (correlation-lane
-  products) on random simulation rather than a proof, as its note says.
-- The ECO is a required stage, and in 1.1 it does more: the routed database
-  reaches it at +0.107 ns setup but -0.192 ns hold (1.0: -0.151 ns), and the
-  ECO changes 298 cells and routes 1,655 nets again (1.0: 248 and 1,367). The
-  tree stage balances the gated subtrees on placement estimates, and routing
-  moves the western subtrees 0.13 to 0.21 ns earlier and the eastern ones up
-  to 0.19 ns later against the mean (run t1). A second balance on the global
-  routes narrowed the subtrees' spread but stopped the routing stage's repair
-  (EST-0104), and was taken out.
-- The clock insertion delay of `clk_eq` rose by 1.0 ns (3.581 ns at the slow
-  corner), since every gated subtree is delayed to the latest one, and the
-  clock pins present 99.9 fF (`clk_eq`) and 141.1 fF (`clk_ring`) in the slow
-  Liberty view, against 32.5 and 16.2 fF in 1.0.
-- The tree above the clock gates and the ungated registers' tree switch on
-  every edge: the tree builder's 60 delay buffers draw 0.76 mW. The 1,346
-  ungated `clk_eq` registers draw 6.2 mW, 1.66 mW of it in the SRAM read-data
-  capture registers, which could take a clock gate; the RTL stays frozen
-  because the target is met without it (run t1).
+  does not set it aside (it survived in run c9 and was set aside in c6 and
+  c7). There they change no output, or move `smp_ready` by a few cycles
+  within the bounds that the interface states (90). Each fails a test of its
+  own in `make ci`: the whitening or solver unit bench, or the contention case
+  at 12 lanes, which fills the LLR write queue to its eight words (run v3).
+  When the tool sets 14 aside it draws mutant 32 (a stuck configuration bit),
+  which the test data of run v4 catches.
+- The `rtl` check rests 264 of its 19,083 compare points (correlation-lane
+  products) on random simulation rather than a proof, as its note says (212
+  in run c6).
+- The clock-tree stage's placement estimate reads the routed tree 0.29 ns
+  slow on average (deviation 0.076 ns), because the estimate's clock wire is
+  fitted over all clock nets. The tree stage therefore routes the tree
+  globally to balance its leaves, and the routing stage repairs hold on its
+  global routes; a fit for the long clock nets alone moved every unit alike
+  and was not taken (run t2).
+- The ECO still runs and changes 53 cells. Its count of 340 rerouted nets,
+  which the clock check reads, is printed before its two antenna rounds, and
+  those added 10 diodes more (101 in the ECO database against 60 before it),
+  so it routed at most 350 nets again.
+- The tree above the subtrees and the ungated groups switch on every edge,
+  the groups with chains of two to four buffers each. The 1,346 ungated
+  `clk_eq` registers draw about 6 mW, and the SRAM read-data capture registers
+  among them could take a clock gate; the RTL stays frozen because the target
+  is met without it (run t1).
 - The flow's power estimate before routing reads the sign-off command's
   activity file from a power check that cannot finish there (it finds no
   routed net to extract), so `make power-report` depends on that file's
   place and format.
-- The timing models cover the functional mode only, so chip-level timing of
-  the scan shift has no model, and the models carry no power.
+- The timing models carry no power.
 - `set_load` is wrapped the same way in three of the views and check scripts.
