@@ -21,8 +21,8 @@ the layout picture and the run records to b5ad235, and brings the
 specification and the views and integration guides to its figures; it
 changes no script, setting or constraint of the flow or of sign-off (the
 views guide is copied into the views as their `README.rst`). Later commits
-change only this file. The points that sign-off does not judge, chiefly
-density and metal fill, are listed under *Closed and open*.
+change only this file and the run records. The points that sign-off does not
+judge, chiefly density and metal fill, are listed under *Closed and open*.
 
 **What changed since 1.1.** The clock tree and the hold repair of the routing
 stage; the RTL, the testbench, the constraints and the floorplan are those of
@@ -42,7 +42,7 @@ run t3 judged eleven trees. In 1.2:
 - the routing stage repairs hold on the global routes (`ROUTE_HOLD_MARGIN`).
 
 The `clk_eq` insertion delay fell from 3.581 to 1.821 ns at the slow corner
-(spread 0.651 to 0.371 ns), the routed database reaches the ECO with hold
+(spread 0.651 to 0.370 ns), the routed database reaches the ECO with hold
 +0.157/+0.022 ns instead of -0.192/-0.172 ns, and the ECO routes 340 nets
 again instead of 1,655. Power on the workload is 22.29 mW (1.1: 22.71 mW).
 New beside the flow: `scripts/clock_check.py` in `make signoff`,
