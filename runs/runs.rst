@@ -35,6 +35,7 @@ t2   ECO        6      +0.111  0       +0.045  0         0     836,384  t2-inser
 t3   final      6      +0.222  0       +0.049  0         0     n/a      t3-shallow-tree.rst
 c8   ECO        6      n/a     n/a     n/a     0         n/a   n/a      c8-fanout.rst
 c9   ECO        6      +0.221  0       +0.051  0         0     834,236  c9-release-1.2.rst
+c10  ECO        6      +0.221  0       +0.051  0         0     834,236  c10-release-1.2.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -53,4 +54,5 @@ delay of c7's database into the stages of its tree, and run t3 judges the
 trees of release 1.2 (its row gives tree I, routed, before the ECO, on
 sign-off's extraction). Run c8 is the clean-checkout ``make signoff`` of tree
 I, stopped after its electrical check failed on clock fanout, and run c9 the
-release run of 1.2, the same of commit b5ad235 (tree K).
+release run of 1.2, the same of commit b5ad235 (tree K); run c10 repeated it
+from 0e133b4, which holds the release commit, and reproduced c9.

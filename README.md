@@ -21,7 +21,10 @@ the layout picture and the run records to b5ad235, and brings the
 specification and the views and integration guides to its figures; it
 changes no script, setting or constraint of the flow or of sign-off (the
 views guide is copied into the views as their `README.rst`). Later commits
-change only this file and the run records. The points that sign-off does not
+change only this file and the run records. Run c10, the same `make signoff`
+from a clean checkout of 0e133b4 without `--record`, read SIGNOFF PASS with
+30 checks, the `record` check against c9's `runs/signoff.csv` included, every
+own script passed, and its figures equal those of c9. The points that sign-off does not
 judge, chiefly density and metal fill, are listed under *Closed and open*.
 
 **What changed since 1.1.** The clock tree and the hold repair of the routing
