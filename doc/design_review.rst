@@ -101,3 +101,46 @@ column checks each case.
      - medium
      - The strobe takes effect first, and the new value is passed straight to the new context.
      - bench run ``config``
+
+Release 1.3 review
+------------------
+
+The plan of the status clear in release 1.3 was reviewed by reading, with
+the signed-off interface and ring RTL of 1.2 at hand. The plan was changed
+for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - If an update after shifts were a write, a poll would clear the status. The host reads ``late`` = 1 with an update and 48 shifts that feed ``ring_so`` back into the chain, so the next poll's update follows shifts and clears ``late`` although nothing was written. A read-modify-write of one slot's ``tsc`` would clear both bits, and an unchanged 1.2 driver would clear status.
+     - high
+     - A clear is taken only from an update sampled with ``ring_shift`` also high, which the write and read procedures of 1.2 never produce. Updates with ``ring_shift`` low never clear.
+     - bench runs ``clear_polling`` and ``clear_masks``
+   * - E2
+     - A bound that counts only the internal delay of the clear (4 ``clk_ring`` plus 6 ``clk_eq`` cycles) is too short. The status copy that a read loads can be 12 ``clk_ring`` plus 8 ``clk_eq`` cycles old, so a read 8 ``clk_ring`` cycles after the clear update can still show ``late`` = 1.
+     - medium
+     - The bound is stated as the host sees it: 16 ``clk_ring`` plus 14 ``clk_eq`` cycles from the clear update to the read's update, 18 plus 19 with another copy in flight.
+     - bench run ``clear_bound``
+   * - E3
+     - Most ``clk_eq`` registers are gated (4,267 of 5,613). A pulse register on a gated leaf loses a clear while the gate is closed, or holds the pulse until the gate opens and erases every event set meanwhile.
+     - medium
+     - The pulse registers hang on a leaf of the ungated group that clocks the ring's receiving side, and the ECO script fails if a new register's clock pin lies behind a gate.
+     - ``make status-clear-probe``, which shows the script refusing a gated leaf, and ``equiv`` and ``rtl`` on the ECO netlist
+   * - E4
+     - Routing only new and changed nets cannot hold. A new cell in a free site under a neighbour's Metal2 wire leaves its pin without access, so detailed routing leaves an open or a short.
+     - low
+     - The nets of neighbouring cells whose pins the new cells block are routed again too, and the count of rerouted nets is reported and held to 400.
+     - ``frozen`` figure ``nets_rerouted``, and ``routing``, ``drc`` and ``lvs`` on the ECO database
+
+The same reading found these cases to close without a change: a clear update
+at the same edge as a copy start, two clear updates before one copy, a copy
+repeated by a reset of either domain, a clear carried by the fetch copy after
+a ``clk_eq`` reset, and an event and a clear in the same cycle (the event
+wins).

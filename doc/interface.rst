@@ -159,10 +159,14 @@ Inputs sampled at an edge               Effect at the next edge
 =====================================  =========================================
 ``ring_shift`` high, ``ring_update``    ``chain`` moves one bit toward bit 0,
 low                                     ``ring_si`` enters at bit 47
-``ring_update`` high (``ring_shift``    the configuration registers load
-either)                                 ``chain[39:0]``, ``chain[47:40]``
+``ring_update`` high, ``ring_shift``    the configuration registers load
+low                                     ``chain[39:0]``, ``chain[47:40]``
                                         loads the latest status, and the chain
                                         does not shift
+``ring_update`` and ``ring_shift``      a clear update: as the row above, and
+both high                               ``chain[41:40]`` requests a clear of
+                                        ``cut`` and ``late`` (see *Clearing
+                                        the status*)
 both low                                nothing
 =====================================  =========================================
 
@@ -189,12 +193,60 @@ Bits       Field               Reset    Meaning
 =========  ==================  =======  =======================================
 
 Slots are ``s = 0`` to ``7``, so bits 39 to 0 are the configuration. Bits 47
-to 40 are status, read-only: what is shifted into them is ignored. The status
-bits are cleared only by a reset of the ``clk_eq`` domain. The status in the
-chain after an update is at most 12 ``clk_ring`` cycles plus 8 ``clk_eq``
-cycles old. ``bursts`` counts up when the last beat of a burst is driven. After
-a ring reset the chain holds the configuration defaults in bits 39 to 0 and
-zeros in bits 47 to 40.
+to 40 are status, read-only: what is shifted into them is ignored, except that
+a clear update takes bits 41 and 40 as its clear request. ``late`` and ``cut``
+are cleared by a clear update or by a reset of the ``clk_eq`` domain. The
+status in the chain after an update is at most 12 ``clk_ring`` cycles plus 8
+``clk_eq`` cycles old. ``bursts`` counts up when the last beat of a burst is
+driven. After a ring reset the chain holds the configuration defaults in bits
+39 to 0 and zeros in bits 47 to 40.
+
+Clearing the status
+~~~~~~~~~~~~~~~~~~~
+
+An update sampled with ``ring_shift`` also high is a *clear update*. In it,
+``chain[40]`` = 1 requests a clear of ``late`` and ``chain[41]`` = 1 a clear
+of ``cut``, and a 0 leaves its bit alone. An update with ``ring_shift`` low
+never clears, whatever stands in bits 47 to 40, so the write and read
+procedures above, polling and a read-modify-write all leave the status as it
+is. Apart from its clear, a clear update is an ordinary update: bits 39 to 0
+become a pending configuration, and ``chain[47:40]`` loads the latest status,
+from before the clear.
+
+The clear request is held in the ``clk_ring`` domain until the next copy of
+the configuration to the ``clk_eq`` domain starts, travels with that copy, and
+clears its bits two ``clk_eq`` cycles after the copy is captured.
+
+=====================================  =========================================
+Case                                    Outcome
+=====================================  =========================================
+clear update with a copy in flight      the clear waits and goes with the
+                                        next copy, which the update starts
+two clear updates before one copy       both requests go with that copy: each
+                                        bit that either requested is cleared
+clear update at the edge at which a     the clear goes with the next copy,
+copy starts                             not with the one that starts
+a status event in the same cycle as     the event wins and the bit stays set
+the clear of its bit
+clear requested for a bit that is 0     nothing changes
+``rst_ring_n`` before the clear has     the clear can be dropped; repeat it
+landed                                  after the reset
+``rst_eq_n`` at any time                both bits are cleared by the reset; a
+                                        clear that has not landed goes with
+                                        the configuration fetch and lands
+                                        before ``smp_ready`` rises
+=====================================  =========================================
+
+A read shows a cleared bit, unless a new event has set it again, when the
+read's update is sampled at least 16 ``clk_ring`` cycles plus 14 ``clk_eq``
+cycles after the clear update. If another copy was in flight at the clear
+update, allow 18 ``clk_ring`` cycles plus 19 ``clk_eq`` cycles. A read that
+comes sooner can still show the bit set.
+
+To clear both bits, shift in the frame to be written with bits 41 and 40 set
+to 1, and sample ``ring_update`` together with ``ring_shift`` for one edge.
+The chain does not shift at that edge. Release 1.2 treats the same sequence
+as an ordinary update.
 
 Resets
 ------

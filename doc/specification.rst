@@ -414,6 +414,15 @@ repeat a copy but never corrupt one.
   Later copies are applied at the next frame strobe.
 * Status, ``clk_eq`` to ring: the eight status bits are copied continuously,
   and an update loads the latest copy into the chain.
+* Status clear, ring to ``clk_eq`` (from release 1.3): a clear update (an
+  update sampled with ``ring_shift`` high) ORs frame bits 41:40 into
+  ``clear_pending``, which is reset by ``rst_ring_n``. At copy start the
+  pending bits move into ``clear_transfer``, which rides the configuration
+  copy as one more held field, and the capture on the ``clk_eq`` side raises
+  ``clear_pulse`` for one cycle per bit. The pulse clears ``late`` or ``cut``
+  unless an event sets the bit in the same cycle. The pulse registers are
+  clocked from an ungated leaf of the tree that clocks the ring's receiving
+  side, because a gated leaf would lose a clear while its gate is closed.
 
 A frame strobe that coincides with a first sample takes effect first: the
 value that the strobe applies is passed straight to the new burst's context.
@@ -432,7 +441,8 @@ any reset length, because a reset side restarts from idle and the other side
 sees its acknowledge or request fall.
 
 A ``clk_eq`` reset drops every burst in flight and in the start-time queue,
-clears the status, and closes the intake until the configuration is fetched
+clears the status (from release 1.3 the host can also clear it from the ring,
+as the interface document describes), and closes the intake until the configuration is fetched
 again. A ``clk_ring`` reset returns the chain and the configuration registers
 to their reset values, while the ``clk_eq`` side keeps its applied
 configuration.
@@ -610,6 +620,30 @@ routed setup before the ECO, slow and fast         0 ns at least
 routed hold before the ECO, slow and fast          -0.05 ns at least
 nets that the ECO routes again                     400 at most
 =================================================  =================
+
+Release 1.3
+-----------
+
+Release 1.3 adds the status clear as a functional ECO on the signed-off
+database of release 1.2. The RTL and the flow scripts of 1.2 are kept, so
+that make rebuilds the 1.2 database, and the change is a patch to a copy of
+the RTL and the bench with a script on that database (``eco/``). Its own
+sign-off configuration ``signoff/serifos_saic_eco.toml`` keeps the limits of
+1.2 and adds these targets:
+
+=================================================  =================
+Target                                             Limit
+=================================================  =================
+cells of 1.2 moved or removed (fill aside)         none
+cells added                                        80 at most
+nets routed again                                  400 at most
+power on the workload                              23.0 mW at most
+=================================================  =================
+
+The frozen comparison keeps the ports, pin shapes, pin order, outline and
+placement of 1.2. The clock targets of release 1.2 above apply to the ECO's
+database as well, and the scan shift, four-state, slice and view checks run
+on its netlist and database.
 
 Power
 -----

@@ -9,6 +9,12 @@ png_path = os.environ["OUTPUT"]
 lef_paths = os.environ["LEFS"].split()
 width_px = 1200
 
+# Cells to mark, the first word of each line of MARKED, and a window to zoom to in um
+marked = set()
+if os.environ.get("MARKED"):
+    marked = {line.split()[0] for line in open(os.environ["MARKED"]) if line.strip()}
+zoom = [float(value) for value in os.environ.get("ZOOM", "").split()]
+
 # Read the cell and macro sizes
 sizes = {}
 for lef_path in lef_paths:
@@ -40,16 +46,26 @@ groups = [
     ("register", "#3f78c0", "#3f78c0", 0),
     ("slice", "#d9472b", "#d9472b", 0),
     ("clock", "#1e9e4a", "#1e9e4a", 0),
+    ("marked", "#d0148c", "#d0148c", 0),
 ]
 layers = {name: layout.layer(index, 0, name) for index, (name, *_) in enumerate(groups)}
 
 # Draw the die, the cells and the macros
+found = 0
 top.shapes(layers["die"]).insert(pya.Box(*die))
 for name, master, status, x, y, orientation in placed:
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
         width, height = height, width
     box = pya.Box(int(x), int(y), int(x) + round(width * dbu), int(y) + round(height * dbu))
+    if name.replace("\\", "") in marked or name in marked:
+        # Draw a frame around a marked cell, which is too small to see at full size
+        frame = (3 if zoom else 10) * dbu
+        ring = pya.Region(box.enlarged(frame + frame // 3, frame + frame // 3)) - pya.Region(box.enlarged(frame, frame))
+        top.shapes(layers["marked"]).insert(ring)
+        top.shapes(layers["marked"]).insert(box)
+        found += 1
+        continue
     if master.startswith("RM_IHPSG13"):
         top.shapes(layers["macro"]).insert(box)
         label = name.replace("\\", "").split(".")[0]
@@ -97,7 +113,13 @@ view.set_config("text-color", "#1a2a3a")
 view.set_config("text-font", "0")
 view.select_cell(top.cell_index(), 0)
 view.max_hier()
-view.zoom_box(pya.DBox(die[0] / dbu - 5, die[1] / dbu - 5, die[2] / dbu + 5, die[3] / dbu + 5))
-height_px = round(width_px * (die[3] - die[1] + 10 * dbu) / (die[2] - die[0] + 10 * dbu))
+if zoom:
+    window = pya.DBox(*zoom)
+else:
+    window = pya.DBox(die[0] / dbu - 5, die[1] / dbu - 5, die[2] / dbu + 5, die[3] / dbu + 5)
+view.zoom_box(window)
+height_px = round(width_px * window.height() / window.width())
 view.save_image(png_path, width_px, height_px)
-print(f"image: wrote {png_path} ({width_px} x {height_px} px)")
+if len(marked) != found:
+    raise SystemExit(f"image: {found} of the {len(marked)} cells to mark are placed")
+print(f"image: wrote {png_path} ({width_px} x {height_px} px), {found} cells marked")

@@ -104,11 +104,13 @@ def main():
     parser.add_argument("run", nargs="?", default="build", help="run folder with flow/ and signoff/ (default build)")
     parser.add_argument("--flow", help="flow outputs (default RUN/flow)")
     parser.add_argument("--signoff", help=f"sign-off outputs (default RUN/signoff/{DESIGN})")
+    parser.add_argument("--stage", default="eco", help="flow stage whose DEF holds the port buffers (default eco)")
     arguments = parser.parse_args()
     run = pathlib.Path(arguments.run)
     flow = pathlib.Path(arguments.flow or run / "flow")
     signoff = pathlib.Path(arguments.signoff or run / "signoff" / DESIGN)
-    print(f"clock check: flow {flow}, sign-off {signoff}")
+    stage = flow / arguments.stage
+    print(f"clock check: flow {flow}, stage {stage}, sign-off {signoff}")
 
     # Read the targets listed as open
     # A missed target listed there is reported as open, and a listed target that is met fails the check.
@@ -142,7 +144,7 @@ def main():
         judge(False, f"{CLOCK} register arrivals: {error}")
 
     # Check the buffer on each clock port in the ECO's DEF
-    def_file = flow / "eco" / f"{DESIGN}.def"
+    def_file = stage / f"{DESIGN}.def"
     try:
         text = def_file.read_text()
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 database=$1
 views=${VIEW_DIR:?}
 run=${VIEWS_RUN:?}
+release=${VIEWS_RELEASE:?}
 commit=$(git rev-parse --short HEAD)
 tree=clean
 if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
@@ -14,7 +15,7 @@ fi
 
 # list every view with its size and checksum
 {
-  echo "# Hand-off views of serifos_saic"
+  echo "# Hand-off views of serifos_saic, release $release"
   echo "# Written by scripts/views_manifest.sh (make views)."
   echo "# run $run, commit $commit ($tree working tree), database $database"
   echo "# database sha256 $(sha256sum "$database" | cut -d' ' -f1)"
@@ -24,4 +25,4 @@ fi
       "$(sha256sum "$views/$file" | cut -d' ' -f1)" "$run" "$commit"
   done
 } > "$views/MANIFEST"
-echo "views: wrote MANIFEST, $(($(wc -l < "$views/MANIFEST") - 5)) views of run $run at commit $commit ($tree)"
+echo "views: wrote MANIFEST of release $release, $(($(wc -l < "$views/MANIFEST") - 5)) views of run $run at commit $commit ($tree)"

@@ -1,0 +1,1 @@
+# Bench tests of the status clear, one plusargs line each
