@@ -408,7 +408,7 @@ $(STATUS_ODB): $(STATUS_FLOW)/inputs.sha256
 # Show that the ECO refuses a new register behind a clock gate and a clock net over the fanout limit
 STATUS_PROBE := $(FLOW_DIR)/status_clear_probe
 STATUS_PROBES := "STATUS_PULSE_LEAF=clknet_leaf_0_u_trellis.u_write_gate.gated_clk|is clocked behind" \
-  "STATUS_CLOCK_FANOUT=7|more than 7"
+  "STATUS_PULSE_LEAF=clknet_5_11__leaf_clk_ring|more than 8"
 
 status-clear-probe: $(STATUS_FLOW)/inputs.sha256
 	@mkdir -p $(STATUS_PROBE)

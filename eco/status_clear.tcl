@@ -253,7 +253,7 @@ proc clock_path {iterm} {
     lappend path $inst
     set next NULL
     foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] in {SIGNAL CLOCK}} {
         set name [[$input getMTerm] getName]
         if {$name in {A CLK}} {
           set next [$input getNet]
