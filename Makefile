@@ -353,7 +353,7 @@ check-views-sdc:
 
 # Patched copy of the sources, remade when a source or a patch changes
 $(STATUS_SRC).sha256: FORCE
-	$(call hash_inputs,$(RTL_FILES) tb/serifos_saic_tb.sv tests/unit/ring_tb.sv eco/rtl.patch eco/tb.patch eco/design.py eco/bench_tests.txt design.json,)
+	$(call hash_inputs,$(RTL_FILES) tb/serifos_saic_tb.sv tests/unit/ring_tb.sv tests/unit/intake_tb.sv tests/unit/llr_out_tb.sv eco/rtl.patch eco/tb.patch eco/design.py eco/bench_tests.txt design.json,)
 
 $(STATUS_DIR)/design.json: $(STATUS_SRC).sha256
 	rm -rf $(STATUS_SRC)

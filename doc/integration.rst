@@ -368,6 +368,28 @@ that sign-off did not see, and the setup margin at the slow corner is 221 ps
 (hold 51 ps at the fast corner, run c9), so you must extract the block with its fill
 and time it again at both corners.
 
+Clearing the status
+-------------------
+
+From release 1.3 the host can clear the sticky ``late`` and ``cut`` bits
+without a reset of the ``clk_eq`` domain. Your ring driver must be able to
+hold ``ring_update`` and ``ring_shift`` high at the same ``clk_ring`` edge,
+and must otherwise keep ``ring_shift`` low whenever it pulses
+``ring_update``, since that combination is now a clear update.
+
+To clear the status:
+
+1. Shift in the 48-bit frame, bit 0 first, with the configuration that you
+   want in bits 39 to 0 and a 1 in bit 40 (``late``), bit 41 (``cut``) or both.
+2. Hold ``ring_shift`` and ``ring_update`` high together for exactly one
+   ``clk_ring`` edge. The configuration is applied as by a write.
+3. Read the status no sooner than 16 ``clk_ring`` cycles plus 14 ``clk_eq``
+   cycles after that edge (18 plus 19 if another update or a fetch was in
+   flight). A bit that is still 1 was set again by a new event.
+
+A ``clk_ring`` reset before the clear has landed can drop it, so repeat the
+clear after such a reset. The interface document gives every case.
+
 What was checked
 ----------------
 

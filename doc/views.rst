@@ -5,9 +5,13 @@ Serifos-SAIC hand-off views
 with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 26 MHz. Its hand-off views are everything that chip integration needs to
 place, route and time the macro without this repository. ``make views``
-writes them to ``build/flow/views`` from the ECO database. The views and the
-figures in this guide are those of run c9 (release 1.2), a clean-checkout
-``make signoff`` of commit b5ad235 that read SIGNOFF PASS. The ports themselves are described in the *Serifos-SAIC interface*.
+writes them to ``build/flow/views`` from the database of release 1.3, the
+status clear ECO on the 1.2 database (``build/flow/status_clear``), and the
+manifest names the release. The figures in this guide are those of run c9
+(release 1.2), a clean-checkout ``make signoff`` of commit b5ad235 that read
+SIGNOFF PASS. The ECO of 1.3 keeps the pins, the outline and every cell of
+1.2 in its place, and adds 21 cells and 6 registers near the ring's receiving
+side. The figures below were not renewed for 1.3. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----

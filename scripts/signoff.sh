@@ -17,11 +17,19 @@ check() {
 }
 
 # run the base and the release 1.3 configurations side by side
+# With --record both runs write runs/signoff.csv, so they then run one after the other.
 echo "=== signoff run signoff/serifos_saic.toml -j $cores ${SIGNOFF_ARGS:-} (log build/signoff_base.log)"
 signoff run signoff/serifos_saic.toml -j "$cores" ${SIGNOFF_ARGS:-} > build/signoff_base.log 2>&1 &
 base_job=$!
-check signoff run signoff/serifos_saic_eco.toml -j "$cores"
-if ! wait $base_job; then
+case " ${SIGNOFF_ARGS:-} " in
+  *" --record "*) wait $base_job; base_status=$? ;;
+esac
+check signoff run signoff/serifos_saic_eco.toml -j "$cores" ${SIGNOFF_ARGS:-}
+if [ -z "${base_status:-}" ]; then
+  wait $base_job
+  base_status=$?
+fi
+if [ "$base_status" -ne 0 ]; then
   failed=$((failed + 1))
   echo "=== FAILED: signoff run signoff/serifos_saic.toml"
 fi
