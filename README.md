@@ -9,9 +9,27 @@ is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
 SRAMs and 37,809 logic cells at six MAC lanes (run c4; the RTL and synthesis
 are unchanged since).
 
-![Routed layout of run c9 after the ECO; clock buffers in green](runs/c9-routed.png)
+![Routed layout of release 1.3 (run e3): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
 
-**Status.** Signed off, and released as **Serifos-SAIC 1.2 at commit
+**Release 1.3, open.** Release 1.3 adds the status clear: a ring update
+sampled with `ring_shift` also high clears `late` (frame bit 40) and `cut`
+(bit 41), as the interface document's *Clearing the status* describes. It is
+a functional ECO on the signed-off 1.2 database: the RTL, constraints and
+flow scripts of 1.2 stay as they are, `eco/` holds the RTL and bench patches
+and the ECO script, and `signoff/serifos_saic_eco.toml` is its sign-off
+configuration. Run e3, in a development build on the 1.2 database of run c9,
+added 21 cells and 6 registers, moved and removed none, routed 114 nets of 1.2
+again, and passed every layout check of the ECO configuration (equivalence
+with the patched synthesis, `rtl`, crossings, timing in both modes at every
+corner, power 22.30 mW, IR drop, routing, antennas, DRC, LVS, `frozen` and
+its goals). **1.3 is not signed off**: no clean-checkout `make signoff` of it
+has been run, and its `record` check stays open until that run writes its
+row (`signoff/pending`). The figures of 1.3 below are those of run e3 at
+commit a3c6ba7 (layout) and 2d3af58 (bench); the run record is
+`runs/e3-status-clear.rst`.
+
+
+**Release 1.2.** Signed off, and released as **Serifos-SAIC 1.2 at commit
 77d3881**. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 b5ad235 rebuilt every stage from the RTL through the ECO and the hand-off
 views, read SIGNOFF PASS with nothing pending (29 checks passed; both modes,
@@ -52,8 +70,25 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
 **Earlier releases** are rebuilt from their commits with `make signoff`:
-1.1 at `git checkout eb10b1c` (run c7, 22.71 mW), 1.0 at `git checkout
-f3e06ad` (run c5, 29.89 mW).
+1.2 at `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout
+eb10b1c` (run c7, 22.71 mW), 1.0 at `git checkout f3e06ad` (run c5, 29.89
+mW). On later commits `make eco` still rebuilds the 1.2 database from the
+locked RTL and scripts, and `make signoff` judges it with the base
+configuration beside the ECO configuration of 1.3.
+
+**What changed in 1.3.** The function above, with its bench phases (appended
+to the runs `config`, `cuts` and `both_resets +seed=1`, since the bench
+already has the tool's twelve runs), ring, intake and LLR output unit benches,
+and the ECO script `eco/status_clear.tcl`: it finds the joined nets by
+register name, adds the cells and names the new registers as synthesis of the
+patched RTL names them, hangs the pulse registers on an ungated leaf of the
+ring's receiving side, stitches the new scan flops into the chains of their
+clocks (chain 7 now 155 flops, chain 2 now 803), puts each cell into the
+nearest run of fill, routes the new nets with those of the neighbours whose
+pins the new cells cover, and fails on a new register behind a clock gate or
+a net over the fanout of 8 (`make status-clear-probe` shows both refusals).
+The hand-off views are made from the 1.3 database, and their manifest names
+the release.
 
 **RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
 unit's metric sums and packs the intake's sample queue for the reasons given
@@ -98,6 +133,21 @@ timing is already the flat timing of the whole block.
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
 
+### Targets of release 1.3
+
+| Target | Requirement | Measured in run e3 |
+|---|---|---|
+| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | not yet: 26 checks passed in the full run; `record` open (no release run); bench, coverage, mutants and gatesim of the final bench in the table's last rows |
+| Frozen | ports, pins, pin order, outline and placement of 1.2 kept | 0 changes in each |
+| Cells | none moved or removed, at most 80 added | 0 moved, 0 removed, 21 added |
+| Nets | at most 400 routed again | 114 (`frozen`); the script counts 139 with the new nets |
+| Power | at most 23.0 mW on the workload | 22.30 mW |
+| Timing | setup and hold, both modes, every corner | setup +0.221 ns, hold +0.051 ns (fast), as in 1.2 |
+| Equivalence | `equiv` with the patched synthesis, `rtl` with the patched RTL | pass, pass (212 of 19,101 points by random simulation) |
+| Crossings | with `u_ring.clear_transfer` qualified | pass |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, 0.83 mV |
+| Clock checks of the ECO | no new register behind a clock gate, no clock net over 8 | pass; both refusals shown by `make status-clear-probe` |
+
 Utilization as the plan defines it is the synthesized standard-cell area (scan
 flops in, synthesis buffers out) over the core area less the macros and their
 30 um halos.
@@ -111,12 +161,14 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
+| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design; for release 1.3 the ECO configuration's lock, design, bench, coverage and mutants on the patched copy, the ECO configuration against its generator, and the ring, intake and LLR output unit benches of the patched copy |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
-| `make signoff` | every stage from the sources through the ECO, the views, the sign-off command and the project's own scripts: scan shift, four-state reset check, lanes 6 and 12, model check, floorplan check on the placed design, slice check on the ECO database, the views load test and constraint check, and the clock check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage from the sources through the 1.2 ECO and the 1.3 status clear, the views, the sign-off command on the base and the ECO configurations side by side, and the project's own scripts: scan shift on the 1.2 and the 1.3 netlists, and on the 1.3 database and netlist the four-state reset check, slice check, views load test and constraint check and the clock check; then lanes 6 and 12, model check, floorplan check and the ECO probe (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, running the two configurations one after the other) |
+| `make status-clear` | release 1.3: the patched copy of the sources (`make status-source`), its synthesis (`make status-synth`) and the ECO script on the 1.2 database, in `build/status_clear` and `build/flow/status_clear` |
+| `make status-clear-probe`, `make status-image`, `make status-config` | the ECO script refusing a gated leaf and a full clock net; the 1.3 layout with the added cells marked; the ECO configuration made from the base one (`make status-config-check` compares them) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `make clock-paths` | the stages of the clock path from each clock pin to its earliest and latest registers, and each clock gate's register arrivals (`CLOCK_ODB`, and `CLOCK_SPEF` for an extraction, which also compares the flow's estimate with it by unit) |
 | `make check-clock` | a finished run against the clock interface targets of 1.2 (`scripts/clock_check.py`, also the last check of `make signoff`) |
@@ -184,7 +236,28 @@ of power (23.0 mW), each met in run c9; the project's own scan-shift,
 four-state, lane-count, floorplan, slice and clock checks on the final
 netlist and database.
 
-Open and weak points, none of them a sign-off failure:
+Release 1.3 is open:
+- No clean-checkout `make signoff` of 1.3 has been run. It rebuilds the 1.2
+  database, runs the ECO, the views and both configurations (the base one
+  with its `record` check against run c9), and the own scripts on the 1.3
+  database and netlist. Until then the ECO configuration's `record` check is
+  listed in `signoff/pending`, and 1.3 is not signed off.
+- The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on the 1.3
+  RTL and netlists (run e3): its host pulses `ring_update` with a random
+  `ring_shift` and random status bits, which 1.3 takes as a clear update. The
+  patched bench keeps that stimulus and predicts the clears.
+- `late` cannot be set from the ports, because processing ends thousands of
+  cycles before the beats are due, so the top-level bench shows only that a
+  clear of `late` leaves `cut` alone. Clearing `late`, and an event in the
+  same cycle as its clear for both bits, are checked in the intake and LLR
+  output unit benches, and the drop of a pending clear by a ring reset and a
+  clear at a copy's start only in the ring unit bench.
+- The views of 1.3 were not made or checked in run e3, and the views guide
+  and integration guide keep the figures of run c9.
+- `strip_wires` of the ECO script repeats that of `flow/eco.tcl`, which is
+  locked.
+
+Open and weak points of 1.2, none of them a sign-off failure:
 - The DRC deck that sign-off runs does not check density, and the layout has
   no metal fill. The chip's fill and density check are left to integration.
 - Three or four mutants survive the sign-off mutant run, which runs only the
