@@ -21,6 +21,16 @@ The full run's verdict::
 
    SIGNOFF FAIL serifos_saic_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: rebuilt, levels, faults
 
+The second run, with the final bench::
+
+   SIGNOFF PARTIAL serifos_saic_eco (not signed off): 6 passed; not run: size, equiv, rtl, ...
+
+passed ``lock``, ``design``, ``bench`` (the twelve runs, 16 of 16 items),
+``coverage``, ``mutants`` (survivors 13, 30 and 31, none in the new logic; 13 is the missing reset of ``u_whiten.done`` that the base draw numbers 14)
+and ``gatesim`` (24 of 24 on the patched synthesis and the ECO netlist). So
+every check of the configuration has passed on this database but ``record``,
+in two runs and not in one.
+
 Every layout check passed: ``equiv`` against the synthesized patched RTL,
 ``rtl`` against the patched RTL (212 of 19,101 points on random simulation,
 the correlation-lane products as in 1.2), ``crossings`` with
@@ -138,10 +148,20 @@ spare ``nor2b`` or ``a21o`` beside each sticky status register.
 What was not checked
 --------------------
 
-- No clean-checkout ``make signoff`` of 1.3, so the ``record`` row, the views
-  and the own scripts of ``make signoff`` on a rebuilt database are not from a
-  release run.
-- The own scripts run on the e3 database are listed in the README with their
-  results; ``make views`` and the views checks were not run on it.
+- No clean-checkout ``make signoff`` of 1.3, so the ``record`` row is
+  missing, and no single run has passed every check.
+- The own scripts ran on the e3 database and netlist one by one, not in a
+  ``make signoff``: scan shift (``scan_shift: PASS, 1174 bits through 8
+  chains``, with the new chain lengths), the four-state check (``XCHECK
+  PASS``), the slice check (1,328 slice registers, 0 outside their band),
+  ``make views VIEWS_RUN=e3`` with ``make check-views`` (PASS) and
+  ``make check-views-sdc`` on the ECO configuration's SPEF (164 slacks per mode
+  and corner within 0.000004 ns), and ``scripts/clock_check.py build
+  --signoff build/signoff/serifos_saic_eco --stage status_clear`` (15 passed,
+  0 failed: mean insertion 1.821 ns over 5,615 registers, spread 0.369 ns,
+  pins 9.6 and 10.3 fF in the 1.3 views; its rows on the routed slack before
+  the ECO and the 340 nets read the 1.2 ECO's log).
+- The model check, lanes 6 and 12 and the floorplan check were not run again,
+  because the change touches none of their inputs.
 - The database was not rebuilt with the script as committed, so the claim
   that the last change leaves it as it is rests on reading the change.

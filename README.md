@@ -137,7 +137,9 @@ timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured in run e3 |
 |---|---|---|
-| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | not yet: 26 checks passed in the full run; `record` open (no release run); bench, coverage, mutants and gatesim of the final bench in the table's last rows |
+| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | not yet: every check but `record` passed, in two runs (the full run, then bench, coverage, mutants and gatesim with the final bench); `record` open until a release run |
+| Function | 1.2 bench and the clear phases on the patched RTL and both netlists | bench 16 of 16, gatesim 24 of 24, coverage pass, mutants pass (survivors 13, 30 and 31, none in the new logic; 13 is the `u_whiten.done` reset that the base draw numbers 14); the 1.2 bench unchanged fails `both_resets +seed=2` (see *Closed and open*) |
+| Own scripts | scan shift, four-state, slice, clock and views checks on the 1.3 database | scan shift PASS (new chain lengths), XCHECK PASS, 0 slice registers outside their band, clock check 15 of 15 at 1.2's targets, views load and SDC checks PASS |
 | Frozen | ports, pins, pin order, outline and placement of 1.2 kept | 0 changes in each |
 | Cells | none moved or removed, at most 80 added | 0 moved, 0 removed, 21 added |
 | Nets | at most 400 routed again | 114 (`frozen`); the script counts 139 with the new nets |
@@ -252,8 +254,11 @@ Release 1.3 is open:
   same cycle as its clear for both bits, are checked in the intake and LLR
   output unit benches, and the drop of a pending clear by a ring reset and a
   clear at a copy's start only in the ring unit bench.
-- The views of 1.3 were not made or checked in run e3, and the views guide
-  and integration guide keep the figures of run c9.
+- The views guide and the integration guide keep the figures of run c9. The
+  views of 1.3 were made from the e3 database (`make views VIEWS_RUN=e3`) and
+  passed `make check-views` and `make check-views-sdc`, and the clock check
+  passed on it at the targets of 1.2 (15 of 15), each run by hand rather than
+  in a `make signoff`.
 - `strip_wires` of the ECO script repeats that of `flow/eco.tcl`, which is
   locked.
 
