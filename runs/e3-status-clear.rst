@@ -31,6 +31,14 @@ and ``gatesim`` (24 of 24 on the patched synthesis and the ECO netlist). So
 every check of the configuration has passed on this database but ``record``,
 in two runs and not in one.
 
+Run e4 then ran ``signoff run signoff/serifos_saic_eco.toml -j 8 --record``
+on the same database and bench, with the pending file empty::
+
+   SIGNOFF PASS serifos_saic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and wrote the ``serifos_saic_eco`` rows of ``runs/signoff.csv`` (power
+22.3044 mW, setup 0.22137 ns, hold 0.051237 ns, cell area 834,782 um2).
+
 Every layout check passed: ``equiv`` against the synthesized patched RTL,
 ``rtl`` against the patched RTL (212 of 19,101 points on random simulation,
 the correlation-lane products as in 1.2), ``crossings`` with
@@ -148,8 +156,9 @@ spare ``nor2b`` or ``a21o`` beside each sticky status register.
 What was not checked
 --------------------
 
-- No clean-checkout ``make signoff`` of 1.3, so the ``record`` row is
-  missing, and no single run has passed every check.
+- No clean-checkout ``make signoff`` of 1.3. The ``record`` row comes from
+  run e4 in a development build, and the base configuration was not run
+  beside it.
 - The own scripts ran on the e3 database and netlist one by one, not in a
   ``make signoff``: scan shift (``scan_shift: PASS, 1174 bits through 8
   chains``, with the new chain lengths), the four-state check (``XCHECK

@@ -37,6 +37,7 @@ c8   ECO        6      n/a     n/a     n/a     0         n/a   n/a      c8-fanou
 c9   ECO        6      +0.221  0       +0.051  0         0     834,236  c9-release-1.2.rst
 c10  ECO        6      +0.221  0       +0.051  0         0     834,236  c10-release-1.2.rst
 e3   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
+e4   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -58,4 +59,5 @@ I, stopped after its electrical check failed on clock fanout, and run c9 the
 release run of 1.2, the same of commit b5ad235 (tree K); run c10 repeated it
 from 0e133b4, which holds the release commit, and reproduced c9. Run e3 is
 the status clear of release 1.3, an ECO on c9's database in a development
-build, judged with the ECO configuration.
+build, judged with the ECO configuration, and run e4 the ``--record`` run of
+that configuration on e3's database, which read SIGNOFF PASS.

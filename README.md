@@ -22,11 +22,14 @@ added 21 cells and 6 registers, moved and removed none, routed 114 nets of 1.2
 again, and passed every layout check of the ECO configuration (equivalence
 with the patched synthesis, `rtl`, crossings, timing in both modes at every
 corner, power 22.30 mW, IR drop, routing, antennas, DRC, LVS, `frozen` and
-its goals). **1.3 is not signed off**: no clean-checkout `make signoff` of it
-has been run, and its `record` check stays open until that run writes its
-row (`signoff/pending`). The figures of 1.3 below are those of run e3 at
-commit a3c6ba7 (layout) and 2d3af58 (bench); the run record is
-`runs/e3-status-clear.rst`.
+its goals). Run e4, `signoff run signoff/serifos_saic_eco.toml --record` on
+the same database with the bench of commit 2d3af58, read **SIGNOFF PASS
+serifos_saic_eco: 30 passed** and wrote the configuration's row of
+`runs/signoff.csv`. **1.3 is not signed off** all the same: no clean-checkout
+`make signoff` of it has been run, which alone rebuilds every stage and runs
+both configurations and the own scripts together. The figures of 1.3 below
+are those of runs e3 and e4 at commit a3c6ba7 (layout) and 2d3af58 (bench);
+the run record is `runs/e3-status-clear.rst`.
 
 
 **Release 1.2.** Signed off, and released as **Serifos-SAIC 1.2 at commit
@@ -137,7 +140,7 @@ timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured in run e3 |
 |---|---|---|
-| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | not yet: every check but `record` passed, in two runs (the full run, then bench, coverage, mutants and gatesim with the final bench); `record` open until a release run |
+| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | SIGNOFF PASS, 30 checks, in run e4 (development build, `--record`); not yet in a clean-checkout `make signoff` |
 | Function | 1.2 bench and the clear phases on the patched RTL and both netlists | bench 16 of 16, gatesim 24 of 24, coverage pass, mutants pass (survivors 13, 30 and 31, none in the new logic; 13 is the `u_whiten.done` reset that the base draw numbers 14); the 1.2 bench unchanged fails `both_resets +seed=2` (see *Closed and open*) |
 | Own scripts | scan shift, four-state, slice, clock and views checks on the 1.3 database | scan shift PASS (new chain lengths), XCHECK PASS, 0 slice registers outside their band, clock check 15 of 15 at 1.2's targets, views load and SDC checks PASS |
 | Frozen | ports, pins, pin order, outline and placement of 1.2 kept | 0 changes in each |
@@ -208,8 +211,9 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c9, written by `signoff run --record`;
-  the `record` check of later runs compares against it.
+- `runs/signoff.csv`: the main figures of run c9 (`serifos_saic`) and of run
+  e4 (`serifos_saic_eco`), written by `signoff run --record`; the `record`
+  check of later runs compares against it.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
@@ -240,10 +244,11 @@ netlist and database.
 
 Release 1.3 is open:
 - No clean-checkout `make signoff` of 1.3 has been run. It rebuilds the 1.2
-  database, runs the ECO, the views and both configurations (the base one
-  with its `record` check against run c9), and the own scripts on the 1.3
-  database and netlist. Until then the ECO configuration's `record` check is
-  listed in `signoff/pending`, and 1.3 is not signed off.
+  database, runs the ECO, the views and both configurations (each with its
+  `record` check, the base one against run c9 and the ECO one against run
+  e4), and the own scripts on the 1.3 database and netlist. Until then 1.3 is
+  not signed off. The ECO configuration's row in `runs/signoff.csv` comes
+  from run e4 in a development build, not from a release run.
 - The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on the 1.3
   RTL and netlists (run e3): its host pulses `ring_update` with a random
   `ring_shift` and random status bits, which 1.3 takes as a clear update. The
