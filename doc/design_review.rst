@@ -122,12 +122,12 @@ for each fault below.
      - If an update after shifts were a write, a poll would clear the status. The host reads ``late`` = 1 with an update and 48 shifts that feed ``ring_so`` back into the chain, so the next poll's update follows shifts and clears ``late`` although nothing was written. A read-modify-write of one slot's ``tsc`` would clear both bits, and an unchanged 1.2 driver would clear status.
      - high
      - A clear is taken only from an update sampled with ``ring_shift`` also high, which the write and read procedures of 1.2 never produce. Updates with ``ring_shift`` low never clear.
-     - bench runs ``clear_polling`` and ``clear_masks``
+     - bench tests ``clear_polling`` and ``clear_masks``, phases of the sign-off run ``config``
    * - E2
      - A bound that counts only the internal delay of the clear (4 ``clk_ring`` plus 6 ``clk_eq`` cycles) is too short. The status copy that a read loads can be 12 ``clk_ring`` plus 8 ``clk_eq`` cycles old, so a read 8 ``clk_ring`` cycles after the clear update can still show ``late`` = 1.
      - medium
      - The bound is stated as the host sees it: 16 ``clk_ring`` plus 14 ``clk_eq`` cycles from the clear update to the read's update, 18 plus 19 with another copy in flight.
-     - bench run ``clear_bound``
+     - bench test ``clear_bound``, a phase of the sign-off run ``config``
    * - E3
      - Most ``clk_eq`` registers are gated (4,267 of 5,613). A pulse register on a gated leaf loses a clear while the gate is closed, or holds the pulse until the gate opens and erases every event set meanwhile.
      - medium

@@ -7,13 +7,15 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-The figures in this guide are those of run c9 (release 1.2), a
-``make signoff`` from a clean checkout of commit b5ad235 that rebuilt the
-layout from the RTL and read SIGNOFF PASS, where a table names no other run.
-Releases 1.1 and 1.2 differ from 1.0 only in their clock trees and, in 1.2,
-in the hold repair of the routing stage: the pins, outline, keep-outs, supply
-stripes and scan chains are those of 1.0, while the power, the clock
-insertion delay and the clock pins' load changed.
+The figures in this guide are those of run c11 (release 1.3), a
+``make signoff`` from a clean checkout of commit 356d4f6 that rebuilt the
+layout from the RTL, applied the status clear ECO of 1.3 and read SIGNOFF
+PASS, where a table names no other run. Releases 1.1 and 1.2 differ from 1.0
+only in their clock trees and, in 1.2, in the hold repair of the routing
+stage, so the power, the clock insertion delay and the clock pins' load
+changed. Release 1.3 adds the status clear (see *Clearing the status*) as 21
+cells on the 1.2 layout, with six new scan flops in chains 2 and 7. The pins,
+outline, keep-outs and supply stripes are those of 1.0.
 
 Outline and pins
 ----------------
@@ -86,7 +88,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c9 found no net above either layer), and it has no shape on
+check of run c11 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -135,25 +137,25 @@ VDD    0.83 mV     0.069%      ``clkdelay_1_clk_eq_ungated_root_5_1`` (1,768.39,
 =====  ==========  ==========  ===========================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c9. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c11. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
 most 35.3 mV (2.95%) to the VSS feed points and 35.2 mV (2.93%) to the VDD
 feed points at this load.
 
-The power of run c9 was computed on the bench's sustained workload
+The power of run c11 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    22.29 mW
-internal                       16.30 mW
-switching                      5.97 mW
+total power                    22.30 mW
+internal                       16.32 mW
+switching                      5.98 mW
 leakage                        0.012 mW
-clock network                  6.69 mW
-registers                      10.66 mW
+clock network                  6.70 mW
+registers                      10.67 mW
 combinational logic            2.97 mW
 SRAMs                          1.96 mW
 average supply current         18.6 mA
@@ -163,9 +165,10 @@ energy of the workload         44.4 uJ
 
 The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
-out, and no other corner was computed. Release 1.1 drew 22.71 mW on the same
-workload (run c6), 7.11 mW of it in the clock network, and release 1.0
-29.89 mW (run c4), 14.12 mW of it in the clock network.
+out, and no other corner was computed. On the same workload release 1.2 drew
+22.29 mW (run c9), release 1.1 22.71 mW (run c6), 7.11 mW of it in the clock
+network, and release 1.0 29.89 mW (run c4), 14.12 mW of it in the clock
+network.
 
 Clocks
 ------
@@ -179,17 +182,17 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the timing check of run c9.
+registers, in ns, from the timing check of run c11.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      1.821   1.671     2.042   5,613
-``clk_eq``    typical, 1.20 V, 25 C    1.155   1.052     1.328   5,613
-``clk_eq``    fast, 1.32 V, -40 C      0.784   0.701     0.923   5,613
-``clk_ring``  slow, 1.08 V, 125 C      0.754   0.747     0.764   151
-``clk_ring``  typical, 1.20 V, 25 C    0.478   0.473     0.485   151
-``clk_ring``  fast, 1.32 V, -40 C      0.320   0.315     0.325   151
+``clk_eq``    slow, 1.08 V, 125 C      1.821   1.673     2.042   5,615
+``clk_eq``    typical, 1.20 V, 25 C    1.156   1.053     1.328   5,615
+``clk_eq``    fast, 1.32 V, -40 C      0.784   0.702     0.923   5,615
+``clk_ring``  slow, 1.08 V, 125 C      0.755   0.746     0.772   155
+``clk_ring``  typical, 1.20 V, 25 C    0.479   0.473     0.490   155
+``clk_ring``  fast, 1.32 V, -40 C      0.320   0.315     0.328   155
 ============  =======================  ======  ========  ======  =========
 
 Each register's arrival is the one that sign-off lists for its clock pin in
@@ -213,7 +216,7 @@ must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
 budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.11 ns of
 the mean at every corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.01 ns (run c9), and that spread is covered by the block's
+``clk_ring`` within 0.01 ns (run c11), and that spread is covered by the block's
 timing.
 
 ===================================  ============  ==========  ===========
@@ -264,7 +267,7 @@ one ``sg13g2_buf_8`` placed at the pin, and presents 9.6 fF (``clk_eq``) and
 10.3 fF (``clk_ring``) in the slow Liberty view and 10.5 and 11.0 fF in the
 fast one (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
 the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
-register was 102 ps at the typical corner (limit 150 ps, run c9). Your clock
+register was 102 ps at the typical corner (limit 150 ps, run c11). Your clock
 driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
@@ -301,20 +304,21 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths are those of the scan stage of run c6, which
-its ECO kept (the same as in release 1.0).
+the chain has flops. The lengths are those of release 1.3 (run c11). Its ECO
+added two flops to chain 2 and four to chain 7, and the other chains are
+those of the scan stage of release 1.0.
 
 =====  ============  =====
 Chain  Clock         Flops
 =====  ============  =====
 0      ``clk_eq``    801
 1      ``clk_eq``    803
-2      ``clk_eq``    801
+2      ``clk_eq``    803
 3      ``clk_eq``    804
 4      ``clk_eq``    801
 5      ``clk_eq``    801
 6      ``clk_eq``    802
-7      ``clk_ring``  151
+7      ``clk_ring``  155
 =====  ============  =====
 
 To shift, hold ``scan_mode`` high for the whole test and ``scan_en`` high
@@ -325,11 +329,11 @@ clock, as ``scripts/scan_shift.sh`` does, or from two. The shift constraints
 same uncertainty and derates as the functional mode.
 
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
-chain of a netlist, with the chain lengths of the scan stage, and compares
-each bit that has crossed its chain. On the ECO netlist of run c9 it passed
-1,180 bits through the eight chains::
+chain of a netlist, with the chain lengths of the scan stage or of the
+chains file that you give, and compares each bit that has crossed its chain.
+On the 1.3 netlist of run c11 it passed 1,174 bits through the eight chains::
 
-   bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
+   bash scripts/scan_shift.sh build/flow/status_clear/serifos_saic.v build/flow/status_clear/chains.txt
 
 Capture is not covered. ``scan_en`` and ``scan_mode`` are constants in both
 modes of the constraints, so neither their switching nor a capture cycle
@@ -344,9 +348,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (121,357 instances, 52,111 nets and 88 ports compared, no
+violation) and LVS (121,350 instances, 52,132 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c9. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c11. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -365,7 +369,7 @@ Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
 that sign-off did not see, and the setup margin at the slow corner is 221 ps
-(hold 51 ps at the fast corner, run c9), so you must extract the block with its fill
+(hold 51 ps at the fast corner, run c11), so you must extract the block with its fill
 and time it again at both corners.
 
 Clearing the status
@@ -393,9 +397,9 @@ clear after such a reset. The interface document gives every case.
 What was checked
 ----------------
 
-Run c9 checked the ECO database and GDS that it built. It timed both modes at
-the slow, typical and fast corners (setup, hold, electrical limits, the clock
-tree and port skew), and it checked static IR drop and power, routing and
+Run c11 checked the 1.3 database and GDS that it built, and the 1.2
+database beside it. It timed both modes at the slow, typical and fast corners
+(setup, hold, electrical limits, the clock tree and port skew), and it checked static IR drop and power, routing and
 antennas, DRC and LVS with the SRAMs as black boxes, gate-level simulation of
 the final netlist and equivalence. The project's scan shift ran on the same
 netlist. The README's table of results gives the figures.

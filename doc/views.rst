@@ -7,11 +7,12 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the database of release 1.3, the
 status clear ECO on the 1.2 database (``build/flow/status_clear``), and the
-manifest names the release. The figures in this guide are those of run c9
-(release 1.2), a clean-checkout ``make signoff`` of commit b5ad235 that read
-SIGNOFF PASS. The ECO of 1.3 keeps the pins, the outline and every cell of
-1.2 in its place, and adds 21 cells and 6 registers near the ring's receiving
-side. The figures below were not renewed for 1.3. The ports themselves are described in the *Serifos-SAIC interface*.
+manifest names the release. The figures in this guide are those of run c11
+(release 1.3), a clean-checkout ``make signoff`` of commit 356d4f6 that read
+SIGNOFF PASS for the 1.2 database and for the ECO database of 1.3. The ECO
+keeps the pins, the outline and every cell of 1.2 in its place, and adds 21
+cells and 6 registers near the ring's receiving side. The ports themselves
+are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -42,7 +43,7 @@ views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the ECO database. That checksum
 is the database that the sign-off run of the same ``make signoff`` judged
-(run c9), so you can tell that the views come from the database that was
+(run c11), so you can tell that the views come from the database that was
 signed off.
 
 Placing and routing the macro
@@ -68,25 +69,25 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c9, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c11, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port, and the clock port's pin capacitance in the timing
 model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
 corner, the wire to the tree's root included; each port now drives one
 buffer at its pin):
 
-==========  ===============  ========  ======  ======  ================================================  =======
-Clock       Corner           Mean      Early   Late    Reference register                                Pin pF
-==========  ===============  ========  ======  ======  ================================================  =======
-clk_eq      slow_1p08V_125C  1.821     1.730   1.912   ``u_trellis.u_llr.pair_minimum[49]$_DFF_P_``      0.0096
-clk_ring    slow_1p08V_125C  0.754     0.716   0.792   ``u_ring.config_transfer[20]$_DFFE_PP_``          0.0103
-clk_eq      fast_1p32V_m40C  0.784     0.745   0.823   ``u_trellis.state_metric[152]$_DFF_P_``           0.0105
-clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.config_transfer[17]$_DFFE_PP_``          0.0110
-==========  ===============  ========  ======  ======  ================================================  =======
+==========  ===============  ========  ======  ======  ======================================================  =======
+Clock       Corner           Mean      Early   Late    Reference register                                      Pin pF
+==========  ===============  ========  ======  ======  ======================================================  =======
+clk_eq      slow_1p08V_125C  1.821     1.730   1.913   ``u_llr_out.data_valid$_DFF_PN0_``                      0.0096
+clk_ring    slow_1p08V_125C  0.755     0.717   0.792   ``u_ring.config_transfer[34]$_DFFE_PP_``                0.0103
+clk_eq      fast_1p32V_m40C  0.784     0.745   0.823   ``u_corr.g_lane[3].u_lane.second_operand[0]$_DFF_P_``   0.0105
+clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.config_transfer[28]$_DFFE_PP_``                0.0110
+==========  ===============  ========  ======  ======  ======================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 5.711894`` at the slow corner. Every
+sample stream thus becomes ``-max 5.712537`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
@@ -106,20 +107,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the ECO
 database with each standalone file and with its source on sign-off's SPEF,
 in both modes at both corners, and compares the worst slack of the design and
-of every port. For run c9 with its own sign-off SPEF:
+of every port. For run c11 with the ECO configuration's sign-off SPEF:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.221369        0.221369        0.155949        0.155949
-shift  slow    4.150335        4.150335        0.155956        0.155956
-func   fast    3.793594        3.793594        0.051237        0.051237
-shift  fast    6.872864        6.872864        0.051255        0.051255
+func   slow    0.221370        0.221370        0.155949        0.155949
+shift  slow    4.072232        4.072232        0.155956        0.155956
+func   fast    3.793794        3.793794        0.051237        0.051237
+shift  fast    6.842202        6.842202        0.051255        0.051255
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
 8 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
-mode are those that sign-off recorded in run c9.
+mode are those that sign-off recorded for the ECO configuration in run c11.
 
 Timing models
 -------------
@@ -145,8 +146,9 @@ the fast model would take the slow clock-to-output. A model contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (about -1.0 ns and +1.1 ns at the slow corner), because data at the
-pin reaches the registers before the clock does. The model leaves out:
+positive (-0.57 to -0.74 ns and +0.68 to +0.86 ns at the slow corner),
+because data at the pin reaches the registers before the clock does. The
+model leaves out:
 
 * the effect of your input transition, since every check was measured from
   an ideal transition at the pin;
@@ -163,14 +165,14 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c9, ideal
+at its clock pins, take it from this table of the removed arcs (run c11, ideal
 transition at the pin, the earliest sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      1.061 to 1.964    0.432 to 0.895
-clk_ring    0.668 to 0.685    0.287 to 0.297
+clk_eq      1.062 to 1.964    0.433 to 0.895
+clk_ring    0.667 to 0.693    0.287 to 0.300
 ==========  ================  ================
 
 These are shorter than the insertion delays of the constraints by the delay
@@ -222,7 +224,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c9 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c11 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -244,16 +246,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c9, with ideal clocks
+to output. Its summary of the functional models for run c11, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
 longest clock to output    3.294 at ``scan_out[5]``    1.396 at ``scan_out[5]``
-shortest clock to output   1.501 at ``scan_out[7]``    0.605 at ``scan_out[7]``
-largest setup              0.587 at ``rst_ring_n``     0.132 at ``rst_ring_n``
-largest hold               1.072 at ``frame_strobe``   0.492 at ``frame_strobe``
+shortest clock to output   1.500 at ``scan_out[7]``    0.605 at ``scan_out[7]``
+largest setup              0.589 at ``rst_ring_n``     0.133 at ``rst_ring_n``
+largest hold               1.073 at ``frame_strobe``   0.493 at ``frame_strobe``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

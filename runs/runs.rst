@@ -38,6 +38,7 @@ c9   ECO        6      +0.221  0       +0.051  0         0     834,236  c9-relea
 c10  ECO        6      +0.221  0       +0.051  0         0     834,236  c10-release-1.2.rst
 e3   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
 e4   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
+c11  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c11-release-1.3.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -61,3 +62,6 @@ from 0e133b4, which holds the release commit, and reproduced c9. Run e3 is
 the status clear of release 1.3, an ECO on c9's database in a development
 build, judged with the ECO configuration, and run e4 the ``--record`` run of
 that configuration on e3's database, which read SIGNOFF PASS.
+Run c11 is the clean-checkout ``make signoff`` of 356d4f6, which signed off
+release 1.3: both configurations read SIGNOFF PASS and every own script
+passed, and its 1.3 database is that of e3.

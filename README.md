@@ -9,31 +9,29 @@ is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
 SRAMs and 37,809 logic cells at six MAC lanes (run c4; the RTL and synthesis
 are unchanged since).
 
-![Routed layout of release 1.3 (run e3): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
+![Routed layout of release 1.3 (runs e3 and c11): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
 
-**Release 1.3, open.** Release 1.3 adds the status clear: a ring update
-sampled with `ring_shift` also high clears `late` (frame bit 40) and `cut`
-(bit 41), as the interface document's *Clearing the status* describes. It is
-a functional ECO on the signed-off 1.2 database: the RTL, constraints and
-flow scripts of 1.2 stay as they are, `eco/` holds the RTL and bench patches
-and the ECO script, and `signoff/serifos_saic_eco.toml` is its sign-off
-configuration. Run e3, in a development build on the 1.2 database of run c9,
-added 21 cells and 6 registers, moved and removed none, routed 114 nets of 1.2
-again, and passed every layout check of the ECO configuration (equivalence
-with the patched synthesis, `rtl`, crossings, timing in both modes at every
-corner, power 22.30 mW, IR drop, routing, antennas, DRC, LVS, `frozen` and
-its goals). Run e4, `signoff run signoff/serifos_saic_eco.toml --record` on
-the same database with the bench of commit 2d3af58, read **SIGNOFF PASS
-serifos_saic_eco: 30 passed** and wrote the configuration's row of
-`runs/signoff.csv`. **1.3 is not signed off** all the same: no clean-checkout
-`make signoff` of it has been run, which alone rebuilds every stage and runs
-both configurations and the own scripts together. The figures of 1.3 below
-are those of runs e3 and e4 at commit a3c6ba7 (layout) and 2d3af58 (bench);
-the run record is `runs/e3-status-clear.rst`.
+**Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3** at the
+commit that adds the run record `runs/c11-release-1.3.rst`. Release 1.3 adds
+the status clear: a ring update sampled with `ring_shift` also high clears
+`late` (frame bit 40) and `cut` (bit 41), as the interface document's
+*Clearing the status* describes. It is a functional ECO on the signed-off 1.2
+database: the RTL, constraints and flow scripts of 1.2 stay as they are,
+`eco/` holds the RTL and bench patches and the ECO script, and
+`signoff/serifos_saic_eco.toml` is its sign-off configuration.
+`make signoff` from a clean checkout of 356d4f6 (run c11, 94 minutes)
+rebuilt the 1.2 database from the locked files, applied the ECO (21 cells and
+6 registers added, none moved or removed, 114 nets of 1.2 routed again),
+wrote the views from the 1.3 database and read **SIGNOFF PASS
+serifos_saic_eco: 31 passed** and **SIGNOFF PASS serifos_saic: 30 passed**,
+each with its `record` check (the ECO one against run e4, the base one
+against run c9), and every own script passed on both databases. The 1.3
+database of c11 is that of the development run e3. The release commit adds
+the run record and brings the views and integration guides to c11's figures;
+it changes no script, setting or constraint of the flow or of sign-off.
 
-
-**Release 1.2.** Signed off, and released as **Serifos-SAIC 1.2 at commit
-77d3881**. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+**Release 1.2.** Signed off, and released as Serifos-SAIC 1.2 at commit
+77d3881. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 b5ad235 rebuilt every stage from the RTL through the ECO and the hand-off
 views, read SIGNOFF PASS with nothing pending (29 checks passed; both modes,
 slow, typical and fast corners), and every own script passed, the new clock
@@ -73,7 +71,8 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
 **Earlier releases** are rebuilt from their commits with `make signoff`:
-1.2 at `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout
+1.2 at `git checkout 77d3881` (run c9, 22.29 mW; its database is also
+rebuilt and signed off by every later `make signoff`, as in run c11), 1.1 at `git checkout
 eb10b1c` (run c7, 22.71 mW), 1.0 at `git checkout f3e06ad` (run c5, 29.89
 mW). On later commits `make eco` still rebuilds the 1.2 database from the
 locked RTL and scripts, and `make signoff` judges it with the base
@@ -106,7 +105,8 @@ clocking* derives it.
 
 Figures are from the runs named. The RTL is that of commit a884c8b; the
 layout and its sign-off are those of run c9 (clean checkout of commit
-b5ad235, release 1.2). The design is one flat level, so the sign-off tool's
+b5ad235, release 1.2), which run c11 reproduced in its base configuration.
+The table of release 1.3 below gives the ECO's figures. The design is one flat level, so the sign-off tool's
 timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
@@ -138,20 +138,25 @@ timing is already the flat timing of the whole block.
 
 ### Targets of release 1.3
 
-| Target | Requirement | Measured in run e3 |
+All figures are from run c11 (clean checkout of commit 356d4f6); runs e3 and
+e4 in a development build gave the same.
+
+| Target | Requirement | Measured in run c11 |
 |---|---|---|
-| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | SIGNOFF PASS, 30 checks, in run e4 (development build, `--record`); not yet in a clean-checkout `make signoff` |
-| Function | 1.2 bench and the clear phases on the patched RTL and both netlists | bench 16 of 16, gatesim 24 of 24, coverage pass, mutants pass (survivors 13, 30 and 31, none in the new logic; 13 is the `u_whiten.done` reset that the base draw numbers 14); the 1.2 bench unchanged fails `both_resets +seed=2` (see *Closed and open*) |
-| Own scripts | scan shift, four-state, slice, clock and views checks on the 1.3 database | scan shift PASS (new chain lengths), XCHECK PASS, 0 slice registers outside their band, clock check 15 of 15 at 1.2's targets, views load and SDC checks PASS |
+| ECO sign-off | `signoff/serifos_saic_eco.toml` reads SIGNOFF PASS | SIGNOFF PASS, 31 checks, `record` against run e4 included |
+| Base sign-off | `signoff/serifos_saic.toml` still reads SIGNOFF PASS in the same `make signoff`, `record` against run c9 | SIGNOFF PASS, 30 checks; its recorded figures equal c9's |
+| Function | 1.2 bench and the clear phases on the patched RTL and both netlists | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.7% of branches, mutants 27 of 30 and 20 of 20 in control (survivors 13, 30 and 31, none in the new logic; 13 is the `u_whiten.done` reset that the base draw numbers 14); the 1.2 bench unchanged fails `both_resets +seed=2` (run e3, see *Closed and open*) |
+| Own scripts | scan shift, four-state, slice, clock and views checks on the 1.3 database | scan shift 1,174 bits through 8 chains (2 and 7 now 803 and 155 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, clock check 15 of 15 at 1.2's targets, views load and SDC checks PASS |
 | Frozen | ports, pins, pin order, outline and placement of 1.2 kept | 0 changes in each |
-| Cells | none moved or removed, at most 80 added | 0 moved, 0 removed, 21 added |
+| Cells | none moved or removed, at most 80 added | 0 moved, 0 removed, 21 added (in place of 28 fill cells) |
 | Nets | at most 400 routed again | 114 (`frozen`); the script counts 139 with the new nets |
-| Power | at most 23.0 mW on the workload | 22.30 mW |
-| Timing | setup and hold, both modes, every corner | setup +0.221 ns, hold +0.051 ns (fast), as in 1.2 |
+| Power | at most 23.0 mW on the workload | 22.30 mW (1.2: 22.29 mW) |
+| Timing | setup and hold, both modes, every corner | setup +0.221 ns (func), +4.072 ns (shift); hold +0.051 ns (fast) |
 | Equivalence | `equiv` with the patched synthesis, `rtl` with the patched RTL | pass, pass (212 of 19,101 points by random simulation) |
 | Crossings | with `u_ring.clear_transfer` qualified | pass |
 | Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, 0.83 mV |
-| Clock checks of the ECO | no new register behind a clock gate, no clock net over 8 | pass; both refusals shown by `make status-clear-probe` |
+| Clock checks of the ECO | no new register behind a clock gate, no clock net over 8 | pass; both refusals shown by `make status-clear-probe` in run c11 |
+| Views | from the ECO database, manifest names 1.3 | manifest `release 1.3`, run c11, database sha256 80caf548... |
 
 Utilization as the plan defines it is the synthesized standard-cell area (scan
 flops in, synthesis buffers out) over the core area less the macros and their
@@ -188,13 +193,13 @@ A stage of the flow reruns only when the content of its inputs changes.
 `make views` writes the views of the ECO database in about two minutes. The
 SPEF of each corner is one extraction with the kit's OpenRCX rules whose
 `*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets it, so
-the files of run c9 differ from those that its sign-off timed only in their
+the files of run c11 differ from those that its sign-off timed only in their
 date. The Liberty models of the functional and the shift mode are timed on
 that SPEF through the built clock tree, one model a session. The SDC of each
 mode and corner gives the port delays as numbers, so that it needs nothing
 from the sign-off tool, and its header states the clock insertion delay they
 assume and each clock pin's load (`clk_eq` 1.821 ns and 9.6 fF at the slow
-corner, 0.784 ns and 10.5 fF at the fast corner in run c9). In run c9 the
+corner, 0.784 ns and 10.5 fF at the fast corner in run c11). In run c11 the
 views were loaded under a small top (`make check-views`) and the standalone
 SDC reproduced the source constraints' 164 slacks per mode and corner within
 8 fs (`make check-views-sdc`). The user guide is `doc/views.rst`, and the
@@ -213,7 +218,7 @@ integration guide for the chip team is `doc/integration.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
 - `runs/signoff.csv`: the main figures of run c9 (`serifos_saic`) and of run
   e4 (`serifos_saic_eco`), written by `signoff run --record`; the `record`
-  check of later runs compares against it.
+  check of later runs compares against it, and run c11 matched both.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
@@ -235,20 +240,19 @@ through scan, clock tree, routing and an ECO on sign-off's parasitics to GDS;
 the hand-off views (`make views`) with timing models of both modes, their
 load test and constraint check; every sign-off check in both modes at the
 slow, typical and fast corners from a clean checkout (runs c4 and c5, release
-1.0; runs c6 and c7, release 1.1; run c9, release 1.2); the 1.2 targets of
+1.0; runs c6 and c7, release 1.1; run c9, release 1.2; run c11, release
+1.3 with the 1.2 database beside it); the 1.2 targets of
 the clock interface (insertion delay, spread, one buffer at each pin and its
 load, the routed slack before the ECO and the nets the ECO routes again) and
 of power (23.0 mW), each met in run c9; the project's own scan-shift,
 four-state, lane-count, floorplan, slice and clock checks on the final
-netlist and database.
+netlist and database. Release 1.3: the status clear as an ECO with its own
+configuration, bench phases and unit benches, and each of its targets, met
+in run c11.
 
-Release 1.3 is open:
-- No clean-checkout `make signoff` of 1.3 has been run. It rebuilds the 1.2
-  database, runs the ECO, the views and both configurations (each with its
-  `record` check, the base one against run c9 and the ECO one against run
-  e4), and the own scripts on the 1.3 database and netlist. Until then 1.3 is
-  not signed off. The ECO configuration's row in `runs/signoff.csv` comes
-  from run e4 in a development build, not from a release run.
+Open and weak points of 1.3, none of them a sign-off failure:
+- The ECO configuration's rows in `runs/signoff.csv` were written by run e4
+  in a development build, and run c11 matched them without `--record`.
 - The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on the 1.3
   RTL and netlists (run e3): its host pulses `ring_update` with a random
   `ring_shift` and random status bits, which 1.3 takes as a clear update. The
@@ -259,11 +263,10 @@ Release 1.3 is open:
   same cycle as its clear for both bits, are checked in the intake and LLR
   output unit benches, and the drop of a pending clear by a ring reset and a
   clear at a copy's start only in the ring unit bench.
-- The views guide and the integration guide keep the figures of run c9. The
-  views of 1.3 were made from the e3 database (`make views VIEWS_RUN=e3`) and
-  passed `make check-views` and `make check-views-sdc`, and the clock check
-  passed on it at the targets of 1.2 (15 of 15), each run by hand rather than
-  in a `make signoff`.
+- The ECO took the reset of the two pulse registers from a reset net with
+  room under the fanout of 8, which lengthened the scan-mode recovery path
+  from `rst_eq_n` to `u_ring.applied[39]` by 78 ps (shift setup +4.150 to
+  +4.072 ns).
 - `strip_wires` of the ECO script repeats that of `flow/eco.tcl`, which is
   locked.
 
