@@ -39,6 +39,7 @@ c10  ECO        6      +0.221  0       +0.051  0         0     834,236  c10-rele
 e3   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
 e4   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
 c11  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c11-release-1.3.rst
+c12  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c12-release-1.3.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -64,4 +65,5 @@ build, judged with the ECO configuration, and run e4 the ``--record`` run of
 that configuration on e3's database, which read SIGNOFF PASS.
 Run c11 is the clean-checkout ``make signoff`` of 356d4f6, which signed off
 release 1.3: both configurations read SIGNOFF PASS and every own script
-passed, and its 1.3 database is that of e3.
+passed, and its 1.3 database is that of e3. Run c12 repeated it from the
+release commit 56096ac and reproduced c11.

@@ -11,9 +11,8 @@ are unchanged since).
 
 ![Routed layout of release 1.3 (runs e3 and c11): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
 
-**Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3** at the
-commit that adds the run record `runs/c11-release-1.3.rst`. Release 1.3 adds
-the status clear: a ring update sampled with `ring_shift` also high clears
+**Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3 at commit
+56096ac**. Release 1.3 adds the status clear: a ring update sampled with `ring_shift` also high clears
 `late` (frame bit 40) and `cut` (bit 41), as the interface document's
 *Clearing the status* describes. It is a functional ECO on the signed-off 1.2
 database: the RTL, constraints and flow scripts of 1.2 stay as they are,
@@ -26,9 +25,13 @@ wrote the views from the 1.3 database and read **SIGNOFF PASS
 serifos_saic_eco: 31 passed** and **SIGNOFF PASS serifos_saic: 30 passed**,
 each with its `record` check (the ECO one against run e4, the base one
 against run c9), and every own script passed on both databases. The 1.3
-database of c11 is that of the development run e3. The release commit adds
-the run record and brings the views and integration guides to c11's figures;
-it changes no script, setting or constraint of the flow or of sign-off.
+database of c11 is that of the development run e3. Commit 56096ac adds c11's
+run record to 356d4f6 and brings the views and integration guides to its
+figures; it changes no script, setting or constraint of the flow or of
+sign-off. Run c12, the same `make signoff` from a clean checkout of 56096ac,
+read SIGNOFF PASS for both configurations, every own script passed, and its
+figures and database equal those of c11. Later commits change only this file
+and the run records.
 
 **Release 1.2.** Signed off, and released as Serifos-SAIC 1.2 at commit
 77d3881. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
@@ -70,13 +73,13 @@ again instead of 1,655. Power on the workload is 22.29 mW (1.1: 22.71 mW).
 New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
-**Earlier releases** are rebuilt from their commits with `make signoff`:
-1.2 at `git checkout 77d3881` (run c9, 22.29 mW; its database is also
-rebuilt and signed off by every later `make signoff`, as in run c11), 1.1 at `git checkout
-eb10b1c` (run c7, 22.71 mW), 1.0 at `git checkout f3e06ad` (run c5, 29.89
-mW). On later commits `make eco` still rebuilds the 1.2 database from the
-locked RTL and scripts, and `make signoff` judges it with the base
-configuration beside the ECO configuration of 1.3.
+**Rebuilding a release.** Each release is rebuilt from its commit with
+`make signoff`: 1.3 at `git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
+`git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout eb10b1c`
+(run c7, 22.71 mW) and 1.0 at `git checkout f3e06ad` (run c5, 29.89 mW).
+From 1.3 on, `make eco` still rebuilds the 1.2 database from the locked RTL
+and scripts, and `make signoff` judges it with the base configuration beside
+the ECO configuration of 1.3.
 
 **What changed in 1.3.** The function above, with its bench phases (appended
 to the runs `config`, `cuts` and `both_resets +seed=1`, since the bench
@@ -138,7 +141,8 @@ timing is already the flat timing of the whole block.
 
 ### Targets of release 1.3
 
-All figures are from run c11 (clean checkout of commit 356d4f6); runs e3 and
+All figures are from run c11 (clean checkout of commit 356d4f6) and equal
+those of run c12 (clean checkout of the release commit 56096ac); runs e3 and
 e4 in a development build gave the same.
 
 | Target | Requirement | Measured in run c11 |
