@@ -29,9 +29,6 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Settings of the status clear ECO of release 1.3
-include eco/config.mk
-
 .PHONY: clock-paths power-report ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
 all: place
 
@@ -278,13 +275,13 @@ clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
 	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
 
-# Hand-off views of the database of release 1.3
-VIEW_ODB := $(STATUS_ODB)
-VIEW_GDS := $(STATUS_GDS)
+# Hand-off views of the routed database after the timing ECO
+VIEW_ODB := $(ECO_ODB)
+VIEW_GDS := $(ECO_GDS)
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= unrecorded
-VIEWS_RELEASE := 1.3
+VIEWS_RELEASE := 2.0
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
   $(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).shift.$(corner).lib)
@@ -348,111 +345,3 @@ check-views:
 
 check-views-sdc:
 	VIEW_DIR=$(VIEW_DIR) ECO_ODB=$(VIEW_ODB) bash scripts/views_sdc_check.sh
-
-# Release 1.3: the status clear, as an ECO on the 1.2 database
-
-# Patched copy of the sources, remade when a source or a patch changes
-$(STATUS_SRC).sha256: FORCE
-	$(call hash_inputs,$(RTL_FILES) tb/serifos_saic_tb.sv tests/unit/ring_tb.sv tests/unit/intake_tb.sv tests/unit/llr_out_tb.sv eco/rtl.patch eco/tb.patch eco/design.py eco/bench_tests.txt design.json,)
-
-$(STATUS_DIR)/design.json: $(STATUS_SRC).sha256
-	rm -rf $(STATUS_SRC)
-	mkdir -p $(STATUS_SRC)
-	cp -a rtl tb tests $(STATUS_SRC)/
-	patch -s -p1 -d $(STATUS_SRC) < eco/rtl.patch
-	patch -s -p1 -d $(STATUS_SRC) < eco/tb.patch
-	python3 eco/design.py $(STATUS_SRC) > $@
-	@echo "status clear: patched copy in $(STATUS_SRC)"
-
-status-source: $(STATUS_DIR)/design.json
-
-# Synthesis of the patched copy with the flow's own script
-STATUS_RTL_FILES = $(addprefix $(STATUS_SRC)/,$(RTL_FILES))
-
-$(STATUS_DIR)/synth/inputs.sha256: $(STATUS_DIR)/design.json FORCE
-	$(call hash_inputs,$(STATUS_RTL_FILES) flow/synth.tcl,$(SYNTH_SETTINGS))
-
-$(STATUS_SYNTH): $(STATUS_DIR)/synth/inputs.sha256
-	@echo "status clear: synthesis of the patched copy, log in $(STATUS_DIR)/synth.log"
-	RTL_FILES="$(STATUS_RTL_FILES)" LANES="$(LANES)" SYNTH_DIR=$(@D) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	  DONT_USE_CELLS="$(DONT_USE_CELLS)" ABC_DRIVER_CELL=$(ABC_DRIVER_CELL) \
-	  ABC_LOAD_IN_FF=$(ABC_LOAD_IN_FF) ABC_CLOCK_PERIOD_PS=$(ABC_CLOCK_PERIOD_PS) \
-	  TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" \
-	  MIN_BUF_CELL_AND_PORTS="$(MIN_BUF_CELL_AND_PORTS)" \
-	  yosys -q -l $(STATUS_DIR)/synth.log -c flow/synth.tcl
-
-status-synth: $(STATUS_SYNTH)
-
-# The ECO on the signed-off 1.2 database
-STATUS_SETTINGS := FANOUT=$(STATUS_CLOCK_FANOUT) HOLD=$(STATUS_HOLD_MARGIN),$(STATUS_HOLD_CELL) ROWS=$(STATUS_PLACE_ROWS) \
-  ROUNDS=$(STATUS_ROUNDS) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS) \
-  LAYERS=$(SIGNAL_LAYERS),$(CLOCK_LAYERS) ADJUST=$(ROUTE_ADJUSTMENTS)
-
-$(STATUS_FLOW)/inputs.sha256: $(ECO_GDS) $(STATUS_SYNTH) FORCE
-	$(call hash_inputs,$(ECO_ODB) $(ECO_DIR)/$(DESIGN).spef $(FLOW_DIR)/scan/chains.txt $(STATUS_SYNTH) \
-	  flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco_extract.tcl eco/status_clear.tcl $(SDC_FUNC),$(STATUS_SETTINGS))
-
-STATUS_ENV = SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
-  BASE_SPEF=$(ECO_DIR)/$(DESIGN).spef BASE_CHAINS=$(FLOW_DIR)/scan/chains.txt STATUS_NETLIST=$(STATUS_SYNTH) \
-  STATUS_CLOCK_FANOUT=$(STATUS_CLOCK_FANOUT) STATUS_HOLD_MARGIN=$(STATUS_HOLD_MARGIN) \
-  STATUS_HOLD_CELL=$(STATUS_HOLD_CELL) STATUS_PLACE_ROWS=$(STATUS_PLACE_ROWS) STATUS_ROUNDS=$(STATUS_ROUNDS) \
-  ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" \
-  INPUT=$(ECO_ODB) THREADS=$(STATUS_THREADS)
-STATUS_OPENROAD = openroad -no_init -no_splash -exit -threads $(STATUS_THREADS)
-
-$(STATUS_ODB): $(STATUS_FLOW)/inputs.sha256
-	env $(STATUS_ENV) OUTPUT=$@ $(STATUS_OPENROAD) -log $(STATUS_FLOW)/status_clear.log \
-	  eco/status_clear.tcl > $(STATUS_FLOW)/status_clear.out 2>&1 || { tail -5 $(STATUS_FLOW)/status_clear.out; exit 1; }
-	@grep -E "^(status clear|saved)|Number of violations =" $(STATUS_FLOW)/status_clear.log | tail -40
-
-# Show that the ECO refuses a new register behind a clock gate and a clock net over the fanout limit
-STATUS_PROBE := $(FLOW_DIR)/status_clear_probe
-STATUS_PROBES := "STATUS_PULSE_LEAF=clknet_leaf_0_u_trellis.u_write_gate.gated_clk|is clocked behind" \
-  "STATUS_PULSE_LEAF=clknet_5_11__leaf_clk_ring|more than 8"
-
-status-clear-probe: $(STATUS_FLOW)/inputs.sha256
-	@mkdir -p $(STATUS_PROBE)
-	@for probe in $(STATUS_PROBES); do \
-	  setting=$${probe%%|*}; expected=$${probe#*|}; \
-	  echo "status clear probe: $$setting"; \
-	  if env $(STATUS_ENV) $$setting STATUS_STOP=edit OUTPUT=$(STATUS_PROBE)/$(DESIGN).odb \
-	    $(STATUS_OPENROAD) eco/status_clear.tcl > $(STATUS_PROBE)/probe.log 2>&1; then \
-	    echo "status clear probe: $$setting was accepted"; exit 1; fi; \
-	  grep "status clear:.*$$expected" $(STATUS_PROBE)/probe.log || \
-	    { echo "status clear probe: $$setting failed otherwise"; tail -3 $(STATUS_PROBE)/probe.log; exit 1; }; \
-	done
-	@echo "status clear probe: both bad inputs refused"
-
-# Stream the layout from the DEF, as for the earlier stages
-$(STATUS_GDS): $(STATUS_ODB)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) \
-	  --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(@D))/$(DESIGN).def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
-	@grep -E "ERROR|orphan|matching" $(@D)/gds.log
-	@echo "wrote $@"
-
-status-clear: $(STATUS_GDS)
-
-# Layout of release 1.3 with the added cells marked, whole and around the ring's receiving side
-STATUS_ZOOM := 600 300 950 500
-
-status-image: $(STATUS_ODB) flow/image.tcl flow/image.py
-	@mkdir -p $(STATUS_FLOW)/image
-	INPUT=$(STATUS_ODB) OUTPUT=$(STATUS_FLOW)/image/layout.png MARKED=$(STATUS_FLOW)/added.txt \
-	  $(OPENROAD) flow/image.tcl > $(STATUS_FLOW)/image.log 2>&1
-	INPUT=$(STATUS_ODB) OUTPUT=$(STATUS_FLOW)/image/zoom.png MARKED=$(STATUS_FLOW)/added.txt ZOOM="$(STATUS_ZOOM)" \
-	  $(OPENROAD) flow/image.tcl >> $(STATUS_FLOW)/image.log 2>&1
-	@grep "^image" $(STATUS_FLOW)/image.log
-
-# The sign-off configuration of release 1.3, made from the base configuration
-STATUS_CONFIG := signoff/$(DESIGN)_eco.toml
-
-status-config:
-	python3 eco/signoff_config.py > $(STATUS_CONFIG)
-
-status-config-check:
-	python3 eco/signoff_config.py | diff -u $(STATUS_CONFIG) - && echo "status config: $(STATUS_CONFIG) is up to date"
-.PHONY: status-source status-synth status-clear status-clear-probe status-config status-config-check status-image

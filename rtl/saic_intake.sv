@@ -22,7 +22,8 @@ module saic_intake (
   output logic [2:0]  burst_slot,
   output logic [2:0]  burst_tsc,
   output logic [1:0]  burst_llr_shift,
-  output logic        cut_seen
+  output logic        cut_seen,
+  input  logic        clear_cut
 );
 
   localparam int FIFO_DEPTH = 8;
@@ -96,6 +97,8 @@ module saic_intake (
       end
       if (burst_start && burst_open) begin
         cut_seen <= 1'b1;
+      end else if (clear_cut) begin
+        cut_seen <= 1'b0;
       end
     end
   end

@@ -22,6 +22,7 @@ module saic_llr_out (
   output logic [2:0]  llr_slot,
   output logic [23:0] llr_data,
   output logic        late,
+  input  logic        clear_late,
   output logic [5:0]  bursts_sent
 );
 
@@ -122,20 +123,27 @@ module saic_llr_out (
       read_buffer <= 1'b0;
       read_word <= 5'd0;
       beat_slot <= 3'd0;
-      late <= 1'b0;
     end else if (due) begin
       reading <= 1'b1;
       read_buffer <= head_buffer;
       read_word <= 5'd0;
       beat_slot <= head_slot;
-      if (!head_complete && !mark_head) begin
-        late <= 1'b1;
-      end
     end else if (reading) begin
       read_word <= read_word + 5'd1;
       if (read_word == LAST_WORD) begin
         reading <= 1'b0;
       end
+    end
+  end
+
+  // sticky late flag; a late head in the same cycle as a clear sets it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late <= 1'b0;
+    end else if (due && !head_complete && !mark_head) begin
+      late <= 1'b1;
+    end else if (clear_late) begin
+      late <= 1'b0;
     end
   end
 

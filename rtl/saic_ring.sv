@@ -12,7 +12,8 @@ module saic_ring (
   input  logic        frame_strobe,
   output logic [39:0] config_slots,
   output logic        config_ready,
-  input  logic [7:0]  status
+  input  logic [7:0]  status,
+  output logic [1:0]  clear_pulse
 );
 
   // tsc 0 and llr_shift 2 in every slot
@@ -138,6 +139,39 @@ module saic_ring (
     end
   end
 
+  // status clear requests, sent with the next configuration copy
+  // Only an update sampled together with a shift clears, so that the write
+  // and read procedures, which never raise both, leave the status alone.
+  logic       clear_update;
+  logic [1:0] clear_request;
+  logic [1:0] clear_pending;
+  logic [1:0] clear_pending_next;
+  logic [1:0] clear_transfer;
+
+  assign clear_update = update_request && shift_request;
+  assign clear_request = clear_update ? chain[41:40] : 2'b00;
+
+  always_comb begin
+    clear_pending_next = clear_pending | clear_request;
+    if (copy_start) begin
+      clear_pending_next = clear_request;
+    end
+  end
+
+  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      clear_pending <= 2'b00;
+    end else begin
+      clear_pending <= clear_pending_next;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (config_idle) begin
+      clear_transfer <= clear_pending;
+    end
+  end
+
   // status copy, receiving side
   logic status_request;
   logic status_request_ring;
@@ -214,6 +248,17 @@ module saic_ring (
   always_ff @(posedge clk_eq) begin
     if (copy_capture) begin
       received <= config_transfer;
+    end
+  end
+
+  // clear pulses, one cycle per captured copy
+  always_ff @(posedge clk_eq or negedge eq_rst_n) begin
+    if (!eq_rst_n) begin
+      clear_pulse <= 2'b00;
+    end else if (copy_capture) begin
+      clear_pulse <= clear_transfer;
+    end else begin
+      clear_pulse <= 2'b00;
     end
   end
 

@@ -62,6 +62,7 @@ module serifos_saic #(
   logic [39:0] config_slots;
   logic        config_ready;
   logic [7:0]  status;
+  logic [1:0]  clear_pulse;
 
   saic_ring u_ring (
     .clk_ring(clk_ring),
@@ -75,7 +76,8 @@ module serifos_saic #(
     .frame_strobe(frame_strobe),
     .config_slots(config_slots),
     .config_ready(config_ready),
-    .status(status)
+    .status(status),
+    .clear_pulse(clear_pulse)
   );
 
   // sample intake
@@ -114,7 +116,8 @@ module serifos_saic #(
     .burst_slot(burst_slot),
     .burst_tsc(burst_tsc),
     .burst_llr_shift(burst_llr_shift),
-    .cut_seen(cut_seen)
+    .cut_seen(cut_seen),
+    .clear_cut(clear_pulse[1])
   );
 
   // pass sequencing and memory ports
@@ -389,6 +392,7 @@ module serifos_saic #(
     .llr_slot(llr_slot),
     .llr_data(llr_data),
     .late(late),
+    .clear_late(clear_pulse[0]),
     .bursts_sent(bursts_sent)
   );
 

@@ -43,15 +43,9 @@ signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,be
   -j 4 --out build/signoff/ci_function &
 function_job=$!
 
-# the same on the patched copy of release 1.3
-step status_source make status-source
-signoff_step "$out/status_function.log" signoff/serifos_saic_eco.toml --only lock,design,bench,coverage,mutants \
-  -j 4 --out build/signoff/ci_status_function &
-status_job=$!
-step status_config make status-config-check
-step status_ring bash build/status_clear/src/tests/unit/ring_run.sh
-step status_intake bash build/status_clear/src/tests/unit/intake_run.sh
-step status_llr_out bash build/status_clear/src/tests/unit/llr_out_run.sh
+step ring bash tests/unit/ring_run.sh
+step intake bash tests/unit/intake_run.sh
+step llr_out bash tests/unit/llr_out_run.sh
 step lanes bash scripts/run_lanes.sh
 step trellis bash tests/unit/trellis_run.sh
 step whiten sh tests/unit/whiten_run.sh
@@ -74,16 +68,6 @@ else
   echo "--- function FAILED"
 fi
 grep -E "^(PASS|FAIL|SIGNOFF)|note: survivor|figures" "$out/function.log"
-
-echo "--- status_function: waiting for lock, design, bench, coverage and mutants of release 1.3"
-if wait $status_job; then
-  passed=$((passed + 1))
-  echo "--- status_function passed"
-else
-  failed=$((failed + 1))
-  echo "--- status_function FAILED"
-fi
-grep -E "^(PASS|FAIL|SIGNOFF)|note: survivor|figures" "$out/status_function.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -256,26 +256,134 @@ module serifos_saic_tb;
   int          longest_stall = 0;
 
   // status and its history
+  // Bits in status_loose may hold either value, as a clear may or may not
+  // have landed yet.
   int          status_bursts = 0;
   bit          status_cut = 1'b0;
+  bit          status_late = 1'b0;
+  logic [1:0]  status_loose = 2'b00;
   real         history_time [HISTORY];
   logic [7:0]  history_value [HISTORY];
+  logic [1:0]  history_loose [HISTORY];
   int          history_count = 1;
 
   function automatic logic [7:0] status_value();
-    return {6'(status_bursts), status_cut, 1'b0};
+    return {6'(status_bursts), status_cut, status_late};
+  endfunction
+
+  function automatic void record_status();
+    logic [7:0] value;
+    int last;
+    value = status_value();
+    last = (history_count - 1) % HISTORY;
+    if (history_value[last] != value || history_loose[last] != status_loose) begin
+      history_time[history_count % HISTORY] = $realtime;
+      history_value[history_count % HISTORY] = value;
+      history_loose[history_count % HISTORY] = status_loose;
+      history_count++;
+    end
   endfunction
 
   function automatic void set_status(int bursts, bit cut);
-    logic [7:0] value;
     status_bursts = bursts % 64;
     status_cut = cut;
-    value = status_value();
-    if (history_value[(history_count - 1) % HISTORY] != value) begin
-      history_time[history_count % HISTORY] = $realtime;
-      history_value[history_count % HISTORY] = value;
-      history_count++;
+    record_status();
+  endfunction
+
+  // clears in flight, index 0 for late and 1 for cut
+  // From a clear update to its bound the clear may land at any time, so a
+  // bit that could be set at the update, or is set inside the window, may
+  // read either way until then. After the bound it is clear unless an event
+  // came inside the window or a ring reset may have dropped the clear, and
+  // a read sampled from cleared_from on must show it clear.
+  bit          clear_open [2];
+  real         clear_end [2];
+  bit          clear_prior [2];
+  bit          clear_event [2];
+  bit          clear_sure [2];
+  bit          flag_unknown [2];
+  real         cleared_from [2] = '{FAR, FAR};
+  int          clear_updates = 0;
+
+  function automatic bit flag_value(int b);
+    return b == 1 ? status_cut : status_late;
+  endfunction
+
+  function automatic void set_flag(int b, bit value);
+    if (b == 1) begin
+      status_cut = value;
+    end else begin
+      status_late = value;
     end
+  endfunction
+
+  function automatic void update_loose();
+    for (int b = 0; b < 2; b++) begin
+      status_loose[b] = flag_unknown[b] || (clear_open[b] && (clear_prior[b] || clear_event[b]));
+    end
+    record_status();
+  endfunction
+
+  function automatic void status_event(int b);
+    set_flag(b, 1'b1);
+    cleared_from[b] = FAR;
+    if (clear_open[b]) begin
+      clear_event[b] = 1'b1;
+    end else begin
+      flag_unknown[b] = 1'b0;
+    end
+    update_loose();
+  endfunction
+
+  // a request whose value is unknown keeps what the window already holds
+  function automatic void clear_requested(int b, bit sure, real bound);
+    bit possible;
+    possible = flag_value(b) || status_loose[b];
+    if (sure || !clear_open[b]) begin
+      clear_prior[b] = possible;
+      clear_event[b] = 1'b0;
+      clear_sure[b] = sure;
+    end else begin
+      clear_prior[b] = clear_prior[b] || possible;
+    end
+    clear_open[b] = 1'b1;
+    clear_end[b] = $realtime + bound;
+    update_loose();
+  endfunction
+
+  function automatic void close_clears();
+    for (int b = 0; b < 2; b++) begin
+      if (clear_open[b] && $realtime >= clear_end[b]) begin
+        clear_open[b] = 1'b0;
+        if (clear_event[b] || (clear_prior[b] && !clear_sure[b])) begin
+          flag_unknown[b] = 1'b1;
+        end else begin
+          set_flag(b, 1'b0);
+          flag_unknown[b] = 1'b0;
+          if (cleared_from[b] == FAR) begin
+            cleared_from[b] = clear_end[b];
+          end
+        end
+        update_loose();
+      end
+    end
+  endfunction
+
+  function automatic void drop_clears();
+    for (int b = 0; b < 2; b++) begin
+      clear_sure[b] = 1'b0;
+    end
+  endfunction
+
+  function automatic void reset_status();
+    for (int b = 0; b < 2; b++) begin
+      clear_open[b] = 1'b0;
+      flag_unknown[b] = 1'b0;
+      cleared_from[b] = FAR;
+    end
+    status_late = 1'b0;
+    status_loose = 2'b00;
+    set_status(0, 1'b0);
   endfunction
 
   function automatic bit status_seen(logic [7:0] value, real from_time, real to_time);
@@ -285,7 +393,7 @@ module serifos_saic_tb;
     for (int i = first; i < history_count; i++) begin
       stop = (i + 1 < history_count) ? history_time[(i + 1) % HISTORY] : FAR;
       if (history_time[i % HISTORY] <= to_time && stop >= from_time
-          && history_value[i % HISTORY] == value) begin
+          && ((history_value[i % HISTORY] ^ value) & ~{6'd0, history_loose[i % HISTORY]}) == 8'd0) begin
         return 1'b1;
       end
     end
@@ -364,7 +472,7 @@ module serifos_saic_tb;
     if (first) begin
       if (open_burst) begin
         cuts++;
-        set_status(status_bursts, 1'b1);
+        status_event(1);
         $display("[edge %0d] burst of file burst %0d cut after %0d samples", eq_edge,
                  open_file, open_count);
       end
@@ -552,6 +660,8 @@ module serifos_saic_tb;
   function automatic void eq_step();
     bit acting;
 
+    close_clears();
+
     // take the configuration fetched after a reset
     if (fetch_due && eq_edge_time >= fetch_time) begin
       applied_epoch = new_epoch(-1, ring_config, 1'b0);
@@ -659,7 +769,7 @@ module serifos_saic_tb;
     pending_valid = 1'b0;
     pending_either = 1'b0;
     fetch_due = 1'b0;
-    set_status(0, 1'b0);
+    reset_status();
   end
 
   always @(posedge rst_eq_n) begin
@@ -693,6 +803,9 @@ module serifos_saic_tb;
   logic [7:0]   capture = 8'd0;
   logic [7:0]   capture_mask = 8'd0;
   real          capture_from = 0.0;
+  real          capture_update = 0.0;
+  bit           loaded_known [8];
+  bit           loaded_value [8];
   real          capture_to = 0.0;
   int           status_reads = 0;
   logic [7:0]   last_status = 8'd0;
@@ -723,10 +836,84 @@ module serifos_saic_tb;
     if (capture[0]) begin
       fail($sformatf("ring edge %0d: status bit late is set", ring_edge));
     end
+    for (int b = 0; b < 2; b++) begin
+      if (capture[b] && capture_update >= cleared_from[b] - 0.01) begin
+        fail($sformatf("ring edge %0d: status bit %s read set by an update sampled %0.1f ns after the bound of its clear",
+                       ring_edge, b == 1 ? "cut" : "late", capture_update - cleared_from[b]));
+      end
+    end
     checks++;
   endfunction
 
+  // bounds from a clear update to the read that must show the bit cleared
+  function automatic real clear_bound(bit copy_in_flight);
+    if (copy_in_flight) begin
+      return 18.0 * RING_PERIOD + 19.0 * eq_period;
+    end
+    return 16.0 * RING_PERIOD + 14.0 * eq_period;
+  endfunction
+
+  function automatic real copy_span();
+    return 8.0 * RING_PERIOD + 8.0 * eq_period;
+  endfunction
+
+  // value of a status bit through a time window, if it held one value
+  function automatic bit status_settled(int index, real from_time, real to_time, output bit value);
+    int first;
+    bit seen;
+    real stop;
+    first = history_count > HISTORY ? history_count - HISTORY : 0;
+    seen = 1'b0;
+    value = 1'b0;
+    for (int i = first; i < history_count; i++) begin
+      stop = (i + 1 < history_count) ? history_time[(i + 1) % HISTORY] : FAR;
+      if (history_time[i % HISTORY] <= to_time && stop >= from_time) begin
+        if (index < 2 && history_loose[i % HISTORY][index]) begin
+          return 1'b0;
+        end
+        if (seen && history_value[i % HISTORY][index] != value) begin
+          return 1'b0;
+        end
+        seen = 1'b1;
+        value = history_value[i % HISTORY][index];
+      end
+    end
+    return seen;
+  endfunction
+
+  // take a clear update's request from bits 41 and 40 of the chain
+  // Bits that an update loaded hold the status, which is known where it
+  // held still through the window of the status copy. A clear sampled while
+  // the clk_eq domain is in reset or fetching lands before smp_ready rises,
+  // so no event can follow it. A copy counts as in flight for eight cycles
+  // of each clock after an update or a fetch.
+  function automatic void take_clear(bit in_flight);
+    real bound;
+    bit sure;
+    bit value;
+    if (eq_in_reset || fetch_due) begin
+      return;
+    end
+    clear_updates++;
+    bound = in_flight ? clear_bound(1'b1) : clear_bound(1'b0);
+    for (int b = 0; b < 2; b++) begin
+      if (chain_tag[40 + b] >= 0) begin
+        sure = loaded_known[chain_tag[40 + b]];
+        value = loaded_value[chain_tag[40 + b]];
+      end else begin
+        sure = 1'b1;
+        value = chain[40 + b];
+      end
+      if (value || !sure) begin
+        clear_requested(b, sure, bound);
+      end
+    end
+  endfunction
+
   function automatic void ring_step();
+    bit in_flight;
+    close_clears();
+
     // check ring_so against the chain
     if (ring_checks) begin
       if (chain_tag[0] < 0) begin
@@ -754,6 +941,10 @@ module serifos_saic_tb;
       end
       capture_mask = 8'd0;
       capture_from = ring_action_time - 8.0 * RING_PERIOD - 8.0 * eq_period;
+      capture_update = ring_action_time;
+      for (int i = 0; i < 8; i++) begin
+        loaded_known[i] = status_settled(i, capture_from, ring_edge_time, loaded_value[i]);
+      end
       capture_to = ring_edge_time;
       config_update(chain[39:0], ring_action_time);
     end else if (ring_action == RING_SHIFT) begin
@@ -769,8 +960,13 @@ module serifos_saic_tb;
     if (!ring_in_reset && ring_edge >= ring_active_edge) begin
       if (ring_update) begin
         ring_action = RING_UPDATE;
+        in_flight = (updates_sampled > 0 && ring_edge_time < update_sample_time + copy_span())
+                    || ring_edge_time < fetch_time + copy_span();
         updates_sampled++;
         update_sample_time = ring_edge_time;
+        if (ring_shift) begin
+          take_clear(in_flight);
+        end
       end else if (ring_shift) begin
         ring_action = RING_SHIFT;
       end
@@ -800,6 +996,7 @@ module serifos_saic_tb;
       pending_ready = FAR;
     end
     ring_action = RING_IDLE;
+    drop_clears();
     chain = {8'd0, RING_RESET_CONFIG};
     for (int i = 0; i < 48; i++) begin
       chain_tag[i] = -1;
@@ -928,6 +1125,7 @@ module serifos_saic_tb;
   // register ring host
   logic [39:0] host_config = RING_RESET_CONFIG;
   bit          ring_abort = 1'b0;
+  bit          ordinary_updates = 1'b0;
 
   task automatic ring_idle(int count);
     repeat (count) begin
@@ -955,7 +1153,7 @@ module serifos_saic_tb;
     end
     @(posedge clk_ring);
     ring_update <= 1'b1;
-    ring_shift <= 1'(random_word());
+    ring_shift <= ordinary_updates ? 1'b0 : 1'(random_word());
     ring_si <= 1'(random_word());
   endtask
 
@@ -1039,14 +1237,26 @@ module serifos_saic_tb;
     $display("[edge %0d] out of reset, smp_ready high", eq_edge);
   endtask
 
-  task automatic finish_run();
+  // drain, read the status and compare it with the model
+  task automatic check_end(string when);
     wait_drained();
     ring_idle(12);
     ring_read();
-    show_status("at the end");
-    if (last_status != status_value()) begin
-      fail($sformatf("status at the end is %b, expected bursts %0d cut %b late 0", last_status,
-                     status_bursts, status_cut));
+    show_status(when);
+    if (((last_status ^ status_value()) & ~{6'd0, status_loose}) != 8'd0) begin
+      fail($sformatf("status %s is %b, expected bursts %0d cut %s late %s", when, last_status,
+                     status_bursts, status_loose[1] ? "x" : (status_cut ? "1" : "0"),
+                     status_loose[0] ? "x" : (status_late ? "1" : "0")));
+    end
+  endtask
+
+  // end of the run, after the phases that follow its checked first part
+  task automatic finish_run();
+    check_end("at the end");
+    if (has_phases()) begin
+      $display("[edge %0d] first part of test %s passed its checks with %0d errors", eq_edge, test, errors);
+      run_phases();
+      check_end("after the clear phases");
     end
     $display("%0d checks, %0d beats, %0d bursts sent, %0d dropped, %0d cut, %0d orphan samples, %0d strobes applied",
              checks, beats_checked, bursts_sent, dropped, cuts, orphans, strobes_applied);
@@ -1679,6 +1889,691 @@ module serifos_saic_tb;
     finish_run();
   endtask
 
+  // clear helpers
+  // set the ring inputs for the next clk_ring edge
+  // Inputs change at the falling edge, so that the rising edge that samples
+  // them is known exactly; the tasks above change them at the rising edge.
+  task automatic ring_drive(bit update, bit shift, bit serial);
+    @(negedge clk_ring);
+    ring_update <= update;
+    ring_shift <= shift;
+    ring_si <= serial;
+  endtask
+
+  task automatic ring_shift_bits(logic [47:0] bits);
+    for (int k = 0; k < 48 && !ring_abort; k++) begin
+      ring_drive(1'b0, 1'b1, bits[k]);
+    end
+  endtask
+
+  // one update, with ring_shift for a clear update, then idle
+  task automatic ring_pulse(bit clear);
+    ring_drive(1'b1, clear, 1'(random_word()));
+    ring_drive(1'b0, 1'b0, 1'(random_word()));
+  endtask
+
+  // shift out the status that the last update loaded
+  task automatic ring_collect();
+    int reads;
+    reads = status_reads;
+    ring_shift_frame(host_config);
+    ring_idle(2);
+    for (int k = 0; k < 8 && status_reads == reads; k++) begin
+      @(posedge clk_ring);
+    end
+    if (status_reads == reads) begin
+      fail("bench fault: status read did not complete");
+    end
+  endtask
+
+  task automatic ring_poll();
+    ring_pulse(1'b0);
+    ring_collect();
+  endtask
+
+  // shift a frame with a clear request, then sample the clear update
+  task automatic ring_clear(logic [39:0] frame, logic [1:0] mask);
+    ring_shift_bits({6'(random_word()), mask, frame});
+    host_config = frame;
+    ring_pulse(1'b1);
+  endtask
+
+  // clear update that also reads the status it loaded
+  task automatic ring_clear_read(logic [39:0] frame, logic [1:0] mask, output real sampled);
+    ring_shift_bits({6'(random_word()), mask, frame});
+    host_config = frame;
+    ring_pulse(1'b1);
+    ring_collect();
+    sampled = update_sample_time;
+  endtask
+
+  // read with its update sampled at the first clk_ring edge at or after a time
+  task automatic ring_read_at(real at);
+    @(negedge clk_ring);
+    while ($realtime + 1.5 * RING_PERIOD < at - 0.01) begin
+      @(negedge clk_ring);
+    end
+    ring_pulse(1'b0);
+    ring_collect();
+    if (update_sample_time < at - 0.01 || update_sample_time > at + RING_PERIOD - 0.01) begin
+      fail($sformatf("bench fault: read sampled at %0.3f ns, planned for %0.3f ns", update_sample_time, at));
+    end
+  endtask
+
+  function automatic void expect_flags(string label, bit cut, bit late);
+    $display("[edge %0d] status %s: bursts %0d cut %b late %b", eq_edge, label, last_status[7:2],
+             last_status[1], last_status[0]);
+    if (last_status[1] !== cut || last_status[0] !== late) begin
+      fail($sformatf("%s: status shows cut %b late %b, expected cut %b late %b", label,
+                     last_status[1], last_status[0], cut, late));
+    end
+    checks++;
+  endfunction
+
+  function automatic void expect_bursts(string label);
+    if (last_status[7:2] !== 6'(status_bursts)) begin
+      fail($sformatf("%s: status shows bursts %0d, expected %0d", label, last_status[7:2],
+                     status_bursts % 64));
+    end
+    checks++;
+  endfunction
+
+  // open a short burst, which cuts the one still open
+  task automatic push_cut(int file);
+    push_part(file, 0, 20);
+    wait_source_empty();
+  endtask
+
+  // index of the first clk_eq edge after a time
+  function automatic int eq_edge_after(real at);
+    return eq_edge + int'($floor((at - eq_edge_time) / eq_period)) + 1;
+  endfunction
+
+  // likely edge at which a clear sampled at a time lands, with no copy in flight
+  // The interface does not define this edge. It only aims the cuts of the
+  // race phase at the cycles around the landing; no check depends on it.
+  function automatic int clear_landing(real sampled);
+    return eq_edge_after(sampled + 2.0 * RING_PERIOD) + 3;
+  endfunction
+
+  // start of a phase appended to a run
+  task automatic phase_start(string name);
+    $display("[edge %0d] phase: %s", eq_edge, name);
+    ordinary_updates = 1'b1;
+  endtask
+
+  // clear both bits and read them clear at the bound
+  task automatic clear_both(string label);
+    ring_idle(30);
+    ring_clear(host_config, 2'b11);
+    ring_read_at(update_sample_time + clear_bound(1'b1));
+    expect_flags(label, 1'b0, 1'b0);
+  endtask
+
+  // each clear mask against a set cut
+  // The ports cannot make a burst late, so late stays 0 and a request for
+  // it must leave cut alone; the unit bench of saic_llr_out clears late.
+  task automatic phase_clear_masks();
+    logic [1:0] masks [4] = '{2'b00, 2'b01, 2'b10, 2'b11};
+    int files [4] = '{9, 2, 14, 7};
+    logic [7:0] mask;
+    logic [39:0] frame;
+    real sampled;
+
+    phase_start("clear masks");
+    clear_both("before the clear masks");
+    mask = 8'h00;
+    push_part(3, 0, 40);
+    for (int m = 0; m < 4; m++) begin
+      push_cut(4 + m);
+      ring_idle(30);
+
+      // clear, and read the status loaded by the clear update itself
+      mask = mask ^ (8'h1 << (int'(burst_slot[files[m]]) % SLOTS));
+      frame = frame_of(mask);
+      ring_clear_read(frame, masks[m], sampled);
+      $display("[edge %0d] clear update with mask %b", eq_edge, masks[m]);
+      expect_flags($sformatf("loaded by the clear update with mask %b", masks[m]), 1'b1, 1'b0);
+      expect_bursts("loaded by the clear update");
+
+      // the shift-out took longer than the bound, so read again at once
+      ring_poll();
+      if (update_sample_time < sampled + clear_bound(1'b1)) begin
+        fail("bench fault: the read after the clear came before the bound");
+      end
+      expect_flags($sformatf("after the clear with mask %b", masks[m]), !masks[m][1], 1'b0);
+      expect_bursts("after the clear");
+
+      // the clear update's frame is the pending configuration
+      strobe();
+      push_burst(files[m]);
+      push_part(3, 0, 40);
+    end
+  endtask
+
+  // polling and read-modify-write leave cut set
+  task automatic phase_clear_polling();
+    logic [47:0] frame;
+    logic [39:0] value;
+    logic [39:0] expected;
+    int slot;
+
+    phase_start("polling and read-modify-write");
+    clear_both("before polling");
+    push_part(3, 0, 40);
+    push_cut(4);
+    ring_idle(30);
+
+    // poll with the request bits shifted in
+    for (int n = 0; n < 12; n++) begin
+      ring_shift_bits({8'hff, host_config});
+      ring_idle(random_below(3));
+      ring_poll();
+      if (n % 4 == 3) begin
+        expect_flags($sformatf("poll %0d", n), 1'b1, 1'b0);
+      end
+    end
+
+    // poll with no shift between updates, so the chain holds the status
+    for (int n = 0; n < 8; n++) begin
+      ring_pulse(1'b0);
+      ring_idle(1 + random_below(24));
+    end
+    ring_poll();
+    expect_flags("after updates back to back", 1'b1, 1'b0);
+
+    // read-modify-write of tsc, then of llr_shift, of one slot
+    slot = 5;
+    ring_poll();
+    expected = host_config;
+    expected[5 * slot +: 5] = config1[slot][4:0];
+    frame = {last_status, host_config};
+    frame[5 * slot +: 3] = config1[slot][2:0];
+    ring_shift_bits(frame);
+    host_config = frame[39:0];
+    ring_pulse(1'b0);
+    ring_collect();
+    expect_flags("after a read-modify-write of tsc", 1'b1, 1'b0);
+    frame = {last_status, host_config};
+    frame[5 * slot + 3 +: 2] = config1[slot][4:3];
+    ring_shift_bits(frame);
+    host_config = frame[39:0];
+    value = host_config;
+    ring_pulse(1'b0);
+    ring_collect();
+    expect_flags("after a read-modify-write of llr_shift", 1'b1, 1'b0);
+    if (value != expected) begin
+      fail("bench fault: the read-modify-write did not change exactly the slot's fields");
+    end
+
+    // long after the last update cut is still set
+    strobe();
+    push_burst(5);
+    push_burst(13);
+    wait_source_empty();
+    ring_idle(40);
+    ring_poll();
+    expect_flags("long after polling", 1'b1, 1'b0);
+  endtask
+
+  // reads at the bound show cut cleared
+  task automatic phase_clear_bound();
+    real sampled;
+    int file;
+
+    phase_start("reads at the bound");
+    file = 0;
+    push_part(3, 0, 40);
+
+    // no copy in flight at the clear update
+    for (int n = 0; n < 8; n++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(24 + n);
+      ring_clear(host_config, n % 2 == 0 ? 2'b10 : 2'b11);
+      sampled = update_sample_time;
+      ring_read_at(sampled + clear_bound(1'b0));
+      expect_flags($sformatf("at the bound, phase %0d", n), 1'b0, 1'b0);
+    end
+
+    // another copy in flight: an update d edges before the clear update
+    for (int d = 1; d <= 8; d++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(30);
+      ring_shift_bits({8'(random_word()), 6'(random_word()), 2'b10, frame_of(8'(d))});
+      host_config = frame_of(8'(d));
+      ring_drive(1'b1, 1'b0, 1'b0);
+      repeat (d - 1) ring_drive(1'b0, 1'b0, 1'b0);
+      ring_pulse(1'b1);
+      sampled = update_sample_time;
+      ring_read_at(sampled + clear_bound(1'b1));
+      expect_flags($sformatf("at the bound, clear %0d edges after an update", d), 1'b0, 1'b0);
+    end
+
+    // the configuration written with the clears is in force
+    strobe();
+    push_burst(8);
+    push_burst(9);
+  endtask
+
+  // cuts before, around and after the landing of their clear
+  // A cut accepted before the clear update is cleared; one accepted between
+  // the update and the bound may read either way; one after the bound stays.
+  task automatic phase_cut_races();
+    int target;
+    int file;
+    int next;
+    real sampled;
+    real planned;
+    bit earlier;
+
+    phase_start("cuts against their clear");
+    clear_both("before the cut races");
+    push_part(3, 0, 40);
+    for (int n = 0; n < 17; n++) begin
+      int d;
+      d = n - 14;
+      file = n % burst_count;
+      next = (n + 1) % burst_count;
+      push_cut(file);
+      ring_idle(30 + n % 3);
+      ring_shift_bits({6'(random_word()), 2'b10, host_config});
+
+      // the update is driven at the next falling edge and sampled half a period later
+      @(negedge clk_eq);
+      planned = ring_edge_time + 2.0 * RING_PERIOD;
+      while (planned < $realtime + 0.6 * RING_PERIOD) begin
+        planned += RING_PERIOD;
+      end
+      target = clear_landing(planned) - 1 + d;
+      fork
+        ring_pulse(1'b1);
+        begin
+          wait_until_edge(target - 2);
+          for (int k = 0; k < 20; k++) begin
+            push_sample(burst_samples[next * SAMPLES + k], k == 0, 3'(burst_slot[next]), next, k);
+          end
+        end
+      join
+      sampled = update_sample_time;
+      if (sampled < planned - 0.01 || sampled > planned + 0.01) begin
+        fail($sformatf("bench fault: clear update sampled at %0.3f ns, planned for %0.3f ns", sampled, planned));
+      end
+      wait_until_edge(target + 20);
+      if (opened_edge[(bursts_opened - 1) % RECORDS] != target) begin
+        fail($sformatf("bench fault: first sample accepted at edge %0d, planned for edge %0d",
+                       opened_edge[(bursts_opened - 1) % RECORDS], target));
+      end
+      earlier = eq_edge_time - real'(eq_edge - target) * eq_period < sampled;
+      ring_read_at(sampled + clear_bound(1'b0));
+      $display("[edge %0d] cut %0d clk_eq edges from the likely landing, %s the clear update: cut %b",
+               eq_edge, d + 1, earlier ? "before" : "after", last_status[1]);
+      if (earlier) begin
+        expect_flags("cut accepted before its clear update", 1'b0, 1'b0);
+      end else if (((last_status ^ status_value()) & ~{6'd0, status_loose}) != 8'd0) begin
+        fail($sformatf("cut race: status %b, expected cut %s", last_status,
+                       status_loose[1] ? "x" : (status_cut ? "1" : "0")));
+      end
+    end
+
+    // a cut after the bound stays set
+    push_cut(3);
+    ring_idle(30);
+    ring_poll();
+    expect_flags("cut after the bound of the last clear", 1'b1, 1'b0);
+  endtask
+
+  // clears during a copy, and two clear updates before one copy
+  task automatic phase_copy_clears();
+    logic [7:0] mask;
+    real sampled;
+    int count;
+
+    phase_start("clears during a copy");
+    mask = 8'h00;
+    push_part(3, 0, 40);
+
+    // clear update at the edge at which a copy starts, then during the copy
+    for (int d = 1; d <= 6; d++) begin
+      push_cut(d);
+      ring_idle(30);
+      mask = ~mask;
+      ring_shift_bits({8'(random_word()), 6'(random_word()), 2'b11, frame_of(mask)});
+      host_config = frame_of(mask);
+      ring_drive(1'b1, 1'b0, 1'b0);
+      repeat (d - 1) ring_drive(1'b0, 1'b0, 1'b0);
+      ring_pulse(1'b1);
+      sampled = update_sample_time;
+      ring_read_at(sampled + clear_bound(1'b1));
+      expect_flags($sformatf("clear update %0d edges after an update", d), 1'b0, 1'b0);
+    end
+
+    // two clear updates before one copy, whose requests are the loaded status
+    phase_start("two clear updates before one copy");
+    push_cut(9);
+    ring_idle(30);
+    ring_drive(1'b1, 1'b0, 1'b0);
+    ring_drive(1'b1, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b0, 1'b0);
+    ring_pulse(1'b1);
+    ring_read_at(update_sample_time + clear_bound(1'b1));
+    expect_flags("after two clear updates before one copy", 1'b0, 1'b0);
+
+    // two clear updates before one copy, only the first for cut
+    // Shifts after an update move the loaded status down the chain: two
+    // leave bursts[1:0] in bits 41 and 40, one leaves {bursts[0], cut}. With
+    // bursts[1:0] = 2 the first requests cut and the second only late.
+    count = (6 - status_bursts % 4) % 4;
+    for (int n = 0; n < count; n++) begin
+      push_burst(n);
+    end
+    wait_drained();
+    $display("[edge %0d] bursts %0d before the requests from the status", eq_edge, status_bursts % 64);
+    push_part(3, 0, 40);
+    push_cut(4);
+    ring_idle(30);
+    ring_drive(1'b1, 1'b0, 1'b0);
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_drive(1'b1, 1'b1, 1'b0);
+    ring_drive(1'b0, 1'b1, 1'b0);
+    ring_pulse(1'b1);
+    sampled = update_sample_time;
+    ring_idle(12);
+    ring_read_at(sampled + clear_bound(1'b1));
+    expect_flags("after a cut clear and a late clear before one copy", 1'b0, 1'b0);
+
+    // the shifts moved the configuration too, so write it again
+    ring_write(host_config);
+    strobe();
+    push_burst(10);
+    push_burst(6);
+  endtask
+
+  // a clear against each reset
+  task automatic phase_clear_resets();
+    int points;
+    int sampled_count;
+    int file;
+    logic [7:0] mask;
+
+    phase_start("clears against resets");
+    mask = 8'h00;
+    file = 0;
+    push_part(3, 0, 40);
+    points = int'($ceil((4.0 * RING_PERIOD + 6.0 * eq_period) / eq_period)) + 1;
+
+    // clk_ring reset in each clk_eq cycle of the copy that carries the clear
+    for (int k = 0; k < points; k++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(24);
+      mask = ~mask;
+      sampled_count = updates_sampled;
+      fork
+        ring_clear(frame_of(mask), 2'b10);
+        begin
+          wait (updates_sampled > sampled_count);
+          repeat (k) @(posedge clk_eq);
+          #(ring_safe(0.37 * eq_period));
+          rst_ring_n = 1'b0;
+          #(ring_reset_length);
+          rst_ring_n = 1'b1;
+        end
+      join
+      host_config = RING_RESET_CONFIG;
+      ring_idle(4);
+
+      // the clear may be dropped, so repeat it
+      mask = ~mask;
+      ring_clear(frame_of(mask), 2'b10);
+      ring_read_at(update_sample_time + clear_bound(1'b0));
+      expect_flags($sformatf("clear repeated after a clk_ring reset %0d cycles into the copy", k),
+                   1'b0, 1'b0);
+      if (k % 6 == 5) begin
+        strobe();
+        push_burst(file);
+        file = (file + 1) % burst_count;
+        push_part(3, 0, 40);
+      end
+    end
+
+    // clk_eq reset in each clk_eq cycle of the copy that carries the clear
+    for (int k = 0; k < points; k++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(24);
+      mask = ~mask;
+      sampled_count = updates_sampled;
+      fork
+        ring_clear(frame_of(mask), 2'b11);
+        begin
+          wait (updates_sampled > sampled_count);
+          repeat (k) @(posedge clk_eq);
+          #(0.37 * eq_period);
+          rst_eq_n = 1'b0;
+          #(eq_reset_length);
+          rst_eq_n = 1'b1;
+        end
+      join
+      check_after_eq_reset($sformatf("clk_eq reset %0d cycles into the copy", k), k % 2 == 0, file);
+      file = (file + 2) % burst_count;
+      if (k % 6 == 5) begin
+        push_burst(file);
+        file = (file + 1) % burst_count;
+        push_part(3, 0, 40);
+      end
+    end
+
+    // both resets in the copy that carries the clear
+    for (int k = 0; k < points; k += 4) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(24);
+      sampled_count = updates_sampled;
+      fork
+        ring_clear(frame_of(~mask), 2'b11);
+        begin
+          wait (updates_sampled > sampled_count);
+          repeat (k) @(posedge clk_eq);
+          #(ring_safe(0.37 * eq_period));
+          rst_eq_n = 1'b0;
+          rst_ring_n = 1'b0;
+          #(eq_reset_length);
+          rst_eq_n = 1'b1;
+          #(ring_reset_length - eq_reset_length);
+          rst_ring_n = 1'b1;
+        end
+      join
+      host_config = RING_RESET_CONFIG;
+      check_after_eq_reset($sformatf("both resets %0d cycles into the copy", k), k % 8 == 0, file);
+      file = (file + 2) % burst_count;
+    end
+
+    // slot 0 runs on the reset configuration
+    strobe();
+    push_burst(0);
+    mask = 8'hff;
+    ring_write(frame_of(mask));
+    strobe();
+
+    // clear updates at the first edges after a clk_ring reset
+    for (int n = 1; n <= 3; n++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(30);
+      ring_reset_update(n, 1'b1, 1'b0);
+      ring_idle(4);
+      strobe();
+      push_burst(8);
+      wait_drained();
+      ring_poll();
+      expect_flags($sformatf("clear update at edge %0d after a clk_ring reset", n), 1'b1, 1'b0);
+      ring_write(frame_of(mask));
+      strobe();
+      push_part(3, 0, 40);
+    end
+
+    // clear updates at the first edges after a clk_eq reset
+    for (int n = 0; n <= 3; n++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(30);
+      ring_shift_bits({8'hff, host_config});
+      eq_reset_update(n);
+      check_after_eq_reset($sformatf("clear update at edge %0d after a clk_eq reset", n), 1'b1, file);
+      file = (file + 2) % burst_count;
+    end
+
+    // clear updates at the first edges after both resets
+    for (int n = 1; n <= 3; n++) begin
+      push_cut(file);
+      file = (file + 1) % burst_count;
+      ring_idle(30);
+      ring_reset_update(n, 1'b1, 1'b1);
+      host_config = RING_RESET_CONFIG;
+      check_after_eq_reset($sformatf("clear update at edge %0d after both resets", n), 1'b1, file);
+      file = (file + 2) % burst_count;
+    end
+
+    // a clear after the resets still works
+    mask = 8'h5a;
+    ring_idle(30);
+    ring_clear(frame_of(mask), 2'b10);
+    ring_read_at(update_sample_time + clear_bound(1'b0));
+    expect_flags("clear after the resets", 1'b0, 1'b0);
+    strobe();
+    push_burst(3);
+    push_burst(12);
+  endtask
+
+  // phases appended to the runs of release 1.2
+  function automatic bit has_phases();
+    return test == "config" || test == "cuts" || (test == "both_resets" && seed == 1)
+           || test == "clear_masks" || test == "clear_polling" || test == "clear_bound"
+           || test == "clear_races" || test == "clear_resets";
+  endfunction
+
+  task automatic run_phases();
+    case (test)
+      "config": begin
+        phase_clear_masks();
+        phase_clear_polling();
+        phase_clear_bound();
+      end
+      "cuts": begin
+        phase_cut_races();
+        phase_copy_clears();
+      end
+      "both_resets": begin
+        if (seed == 1) begin
+          phase_clear_resets();
+        end
+      end
+      "clear_masks":   phase_clear_masks();
+      "clear_polling": phase_clear_polling();
+      "clear_bound":   phase_clear_bound();
+      "clear_races": begin
+        phase_cut_races();
+        phase_copy_clears();
+      end
+      "clear_resets":  phase_clear_resets();
+      default: ;
+    endcase
+  endtask
+
+  // after a clk_eq reset: both bits clear, and a cut right after smp_ready stays set
+  task automatic check_after_eq_reset(string label, bit at_once, int file);
+    int ready_edge;
+    @(negedge clk_eq);
+    source_tail = source_head;
+    if (at_once) begin
+      // Queue the samples before smp_ready rises, so the cut follows it at once.
+      push_part(file, 0, 1);
+      push_part((file + 1) % burst_count, 0, 20);
+    end
+    while (smp_ready !== 1'b1) begin
+      @(negedge clk_eq);
+    end
+    ready_edge = eq_edge;
+    if (at_once) begin
+      wait_source_empty();
+      $display("[edge %0d] %s: cut at edge %0d, smp_ready high from edge %0d", eq_edge, label,
+               opened_edge[(bursts_opened - 1) % RECORDS], ready_edge);
+      ring_idle(30);
+      ring_poll();
+      expect_flags({label, ", cut at once"}, 1'b1, 1'b0);
+    end else begin
+      ring_idle(30);
+      ring_poll();
+      expect_flags(label, 1'b0, 1'b0);
+      push_part(file, 0, 1);
+      push_cut((file + 1) % burst_count);
+      ring_idle(30);
+      ring_poll();
+      expect_flags({label, ", then a cut"}, 1'b1, 1'b0);
+    end
+  endtask
+
+  // update sampled at edge n after a clk_ring reset, alone or with clk_eq
+  // Edges 1 and 2 after the rise are ignored and the chain is at its reset
+  // value, so none of these updates can carry a clear request.
+  task automatic ring_reset_update(int n, bit clear, bit with_eq);
+    ring_abort = 1'b0;
+    @(posedge clk_ring);
+    #(ring_safe(0.37 * RING_PERIOD));
+    if (with_eq) begin
+      rst_eq_n = 1'b0;
+    end
+    rst_ring_n = 1'b0;
+    if (with_eq) begin
+      #(eq_reset_length);
+      rst_eq_n = 1'b1;
+      #(ring_reset_length - eq_reset_length);
+    end else begin
+      #(ring_reset_length);
+    end
+    rst_ring_n = 1'b1;
+    host_config = RING_RESET_CONFIG;
+
+    // the rise is clear of the edges, so inputs set now reach edge 1
+    if (n == 1) begin
+      ring_update <= 1'b1;
+      ring_shift <= clear;
+      @(posedge clk_ring);
+    end else begin
+      repeat (n - 1) @(posedge clk_ring);
+      ring_drive(1'b1, clear, 1'b0);
+      @(posedge clk_ring);
+    end
+    ring_drive(1'b0, 1'b0, 1'b0);
+    $display("[edge %0d] update %s at edge %0d after the clk_ring reset", eq_edge,
+             clear ? "with ring_shift" : "alone", n);
+  endtask
+
+  // clear update at clk_ring edge n after the rise of rst_eq_n, 0 for the edge before
+  task automatic eq_reset_update(int n);
+    @(negedge clk_ring);
+    rst_eq_n = 1'b0;
+    repeat (2) @(negedge clk_ring);
+
+    // release at a falling edge of clk_ring, so edge 1 follows half a period later
+    if (n == 0) begin
+      ring_drive(1'b1, 1'b1, 1'b0);
+      ring_drive(1'b0, 1'b0, 1'b0);
+      rst_eq_n = 1'b1;
+    end else begin
+      @(negedge clk_ring);
+      rst_eq_n = 1'b1;
+      repeat (n - 1) @(negedge clk_ring);
+      ring_update <= 1'b1;
+      ring_shift <= 1'b1;
+      ring_drive(1'b0, 1'b0, 1'b0);
+    end
+    $display("[edge %0d] clear update at clk_ring edge %0d after the clk_eq reset", eq_edge, n);
+  endtask
+
   // vectors and run selection
   task automatic load_vectors();
     int handle;
@@ -1718,6 +2613,7 @@ module serifos_saic_tb;
     end
     history_time[0] = 0.0;
     history_value[0] = 8'd0;
+    history_loose[0] = 2'b00;
     epoch_parent[0] = -1;
     epoch_frame[0] = RING_RESET_CONFIG;
     epoch_either[0] = 1'b0;
@@ -1728,15 +2624,20 @@ module serifos_saic_tb;
     case (test)
       "workload":      watchdog_cycles = 300000.0;
       "stalls":        watchdog_cycles = 300000.0;
-      "cuts":          watchdog_cycles = 150000.0;
-      "config":        watchdog_cycles = 300000.0;
+      "cuts":          watchdog_cycles = 700000.0;
+      "config":        watchdog_cycles = 1100000.0;
       "eq_reset":      watchdog_cycles = 150000.0;
       "ring_reset":    watchdog_cycles = 200000.0;
-      "both_resets":   watchdog_cycles = 200000.0;
+      "both_resets":   watchdog_cycles = 800000.0;
       "transfer_ring": watchdog_cycles = 900000.0;
       "transfer_eq":   watchdog_cycles = 900000.0;
       "phase_resets":  watchdog_cycles = 300000.0;
       "contention":    watchdog_cycles = 3000000.0;
+      "clear_masks":   watchdog_cycles = 400000.0;
+      "clear_polling": watchdog_cycles = 200000.0;
+      "clear_bound":   watchdog_cycles = 200000.0;
+      "clear_races":   watchdog_cycles = 500000.0;
+      "clear_resets":  watchdog_cycles = 600000.0;
       default:         watchdog_cycles = 1000.0;
     endcase
     load_vectors();
@@ -1755,6 +2656,10 @@ module serifos_saic_tb;
       "transfer_eq":   run_transfer_eq();
       "phase_resets":  run_phase_resets();
       "contention":    run_contention();
+      "clear_masks", "clear_polling", "clear_bound", "clear_races", "clear_resets": begin
+        start_up(frame_of(8'h00));
+        finish_run();
+      end
       default: begin
         fail({"unknown test ", test});
         $finish;

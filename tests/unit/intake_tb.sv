@@ -31,6 +31,7 @@ module intake_tb;
   logic [2:0]  burst_tsc;
   logic [1:0]  burst_llr_shift;
   logic        cut_seen;
+  logic        clear_cut = 1'b0;
 
   always #4.2735 clk = ~clk;
 
@@ -158,6 +159,17 @@ module intake_tb;
     end
   end
 
+  // clear_cut pulses at random, while enabled
+  bit clear_running = 1'b0;
+  int clear_count = 0;
+  int clear_races = 0;
+  int cut_edge = -10;
+
+  always @(posedge clk) begin
+    #1;
+    clear_cut = clear_running && ($urandom_range(0, 3) == 0);
+  end
+
   // reference framing model, updated at every acceptance edge
   logic        model_open = 1'b0;
   int          model_position = 0;
@@ -214,6 +226,16 @@ module intake_tb;
         fail("cut_seen");
       end
 
+      // a cut in the cycle of a clear sets cut_seen
+      if (clear_cut) begin
+        clear_count++;
+        if (cycle == cut_edge) begin
+          clear_races++;
+        end else begin
+          model_cut = 1'b0;
+        end
+      end
+
       // acceptance rule for the 148th sample
       if (smp_ready && model_open && model_position == 147 && !(engine_idle && output_pending < 2)) begin
         fail("smp_ready high where the 148th sample could be accepted");
@@ -237,6 +259,7 @@ module intake_tb;
         if (smp_first) begin
           if (model_open) begin
             model_cut = 1'b1;
+            cut_edge = cycle + 1;
           end
           model_open = 1'b1;
           model_position = 0;
@@ -344,6 +367,20 @@ module intake_tb;
     never_idle = 1'b0;
     add_traffic(12);
     wait_drained(200000);
+
+    $display("clear_cut pulses against cuts");
+    never_idle = 1'b1;
+    clear_running = 1'b1;
+    for (int n = 0; n < 32; n++) begin
+      add_samples($urandom_range(1, 40), 1'b1, 3'($urandom()));
+      add_samples(148, 1'b1, 3'($urandom()));
+      wait_drained(200000);
+    end
+    clear_running = 1'b0;
+    $display("  %0d clears, %0d in the cycle of a cut", clear_count, clear_races);
+    if (clear_races == 0) begin
+      fail("no clear in the cycle of a cut");
+    end
 
     // reset in the middle of a burst
     $display("reset in the middle of a burst");

@@ -28,6 +28,7 @@ module llr_out_tb;
   logic [2:0]  llr_slot;
   logic [23:0] llr_data;
   logic        late;
+  logic        clear_late = 1'b0;
   logic [5:0]  bursts_sent;
 
   always #4.2735 clk = ~clk;
@@ -211,6 +212,19 @@ module llr_out_tb;
   // late only where the test makes a burst late
   logic late_allowed = 1'b0;
 
+  // edges of late events and of clears, counted as cycle counts them before the edge
+  int late_event_edge = -1;
+  int late_clear_edge = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.due && !dut.head_complete && !dut.mark_head) begin
+      late_event_edge = cycle;
+    end
+    if (rst_n && clear_late) begin
+      late_clear_edge = cycle;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && late && !late_allowed) begin
       fail("late set");
@@ -235,6 +249,8 @@ module llr_out_tb;
   initial begin
     logic [23:0] stream_words [WORDS];
     int start_a;
+    int offset;
+    int same_cycle;
 
     // reset
     repeat (3) step();
@@ -314,7 +330,72 @@ module llr_out_tb;
     if (!late) begin
       fail("late not set");
     end
+
+    // clear_late for one cycle clears late, which then stays clear
+    $display("late cleared by clear_late");
+    clear_late = 1'b1;
+    step();
+    clear_late = 1'b0;
+    if (late) begin
+      fail("late not cleared by clear_late");
+    end
+    repeat (40) step();
+    if (late) begin
+      fail("late set again without a late burst");
+    end
     pulse_done();
+
+    // a late head one cycle before, in and one cycle after the cycle of clear_late
+    $display("late event against clear_late");
+    offset = late_event_edge - burst_edge[2];
+    $display("  late event %0d cycles after burst C was pushed", offset);
+    same_cycle = 0;
+    for (int d = -1; d <= 1; d++) begin
+      int index;
+      logic expected;
+      while (cycle < burst_edge[burst_edge.size() - 1] + LATENCY + WORDS + 10) begin
+        step();
+      end
+      make_words(600 + 100 * d);
+      write_burst_words(1'b1);
+      wait_writes_idle();
+      push_burst(3'd2, 1'b1);
+      index = burst_edge.size() - 1;
+      late_event_edge = -1;
+      late_clear_edge = -1;
+      while (cycle < burst_edge[index] + offset + d) begin
+        step();
+      end
+      clear_late = 1'b1;
+      step();
+      clear_late = 1'b0;
+      repeat (3) step();
+      expected = late_event_edge >= late_clear_edge;
+      same_cycle += (late_event_edge == late_clear_edge && late_event_edge >= 0) ? 1 : 0;
+      $display("  late event at edge %0d, clear at edge %0d: late %b, expected %b", late_event_edge,
+               late_clear_edge, late, expected);
+      if (late_event_edge < 0 || late_clear_edge < 0) begin
+        fail("late event or clear not seen");
+      end
+      if (late !== expected) begin
+        fail($sformatf("late %b after an event at edge %0d and a clear at edge %0d", late,
+                       late_event_edge, late_clear_edge));
+      end
+      pulse_done();
+      clear_late = 1'b1;
+      step();
+      clear_late = 1'b0;
+      step();
+      if (late) begin
+        fail("late not cleared by clear_late after the race");
+      end
+    end
+    if (same_cycle != 1) begin
+      fail($sformatf("%0d late events in the cycle of their clear, expected 1", same_cycle));
+    end
+    while (cycle < burst_edge[burst_edge.size() - 1] + LATENCY + WORDS + 10) begin
+      step();
+    end
 
     // burst D, reset in the middle of its beats
     $display("burst D: reset of the domain during the beats");
@@ -323,7 +404,7 @@ module llr_out_tb;
     wait_writes_idle();
     push_burst(3'd6, 1'b1);
     pulse_done();
-    while (cycle < burst_edge[3] + LATENCY + 10) begin
+    while (cycle < burst_edge[burst_edge.size() - 1] + LATENCY + 10) begin
       step();
     end
     #1;

@@ -24,6 +24,7 @@ module ring_tb;
   logic [39:0] config_slots;
   logic        config_ready;
   logic [7:0]  status = 8'd0;
+  logic [1:0]  clear_pulse;
 
   initial begin
     void'($value$plusargs("eq_period=%f", eq_period));
@@ -124,6 +125,85 @@ module ring_tb;
     end
   end
 
+  // clear pulses, one entry per configuration capture
+  // A capture at one clk_eq edge drives clear_pulse from the next edge, so
+  // the value seen at the edge after a capture is that copy's clear.
+  logic [1:0] copy_clears [$];
+  realtime    clear_times [$];
+  bit         capture_previous = 1'b0;
+  logic [1:0] pulse_previous = 2'b00;
+
+  always @(posedge clk_eq) begin
+    if (!eq_rst_n) begin
+      capture_previous = 1'b0;
+      pulse_previous = 2'b00;
+    end else begin
+      if (capture_previous) begin
+        copy_clears.push_back(clear_pulse);
+        clear_times.push_back($realtime);
+      end else if (clear_pulse !== 2'b00) begin
+        fail($sformatf("clear_pulse %b without a configuration capture", clear_pulse));
+      end
+      if ((clear_pulse & pulse_previous) != 2'b00) begin
+        fail($sformatf("clear_pulse %b high for more than one clk_eq cycle", clear_pulse));
+      end
+      pulse_previous = clear_pulse;
+      capture_previous = dut.copy_capture;
+    end
+  end
+
+  // clear_transfer stands still around every capture, as config_transfer does
+  always @(dut.clear_transfer) begin
+    if (eq_rst_n && dut.config_request_eq && !dut.config_acknowledge) begin
+      fail("clear transfer register changed while a capture was enabled");
+    end
+  end
+
+  function automatic string clears_text();
+    string text;
+    text = "";
+    foreach (copy_clears[k]) begin
+      if (k == 16) begin
+        return $sformatf("%s and %0d more", text, copy_clears.size() - 16);
+      end
+      text = {text, $sformatf(" %b", copy_clears[k])};
+    end
+    return text.len() == 0 ? " none" : text;
+  endfunction
+
+  // every copy since the last check carried exactly these clears, in order
+  task automatic expect_clears(input logic [1:0] expected [$], input string label);
+    bit same;
+    same = copy_clears.size() == expected.size();
+    foreach (expected[k]) begin
+      if (same && copy_clears[k] !== expected[k]) begin
+        same = 1'b0;
+      end
+    end
+    if (!same) begin
+      string wanted;
+      wanted = "";
+      foreach (expected[k]) begin
+        wanted = {wanted, $sformatf(" %b", expected[k])};
+      end
+      fail($sformatf("%s: copies carried clears%s, expected%s", label, clears_text(), wanted));
+    end
+    copy_clears.delete();
+    clear_times.delete();
+  endtask
+
+  // every copy since the last check carried no clear; copies may repeat
+  task automatic expect_no_clear(input string label);
+    foreach (copy_clears[k]) begin
+      if (copy_clears[k] !== 2'b00) begin
+        fail($sformatf("%s: copies carried clears%s, expected none", label, clears_text()));
+        break;
+      end
+    end
+    copy_clears.delete();
+    clear_times.delete();
+  endtask
+
   // the port shows only configurations that the ring has held
   always @(posedge clk_eq) begin
     if (eq_rst_n && !is_legal(config_slots)) begin
@@ -215,6 +295,31 @@ module ring_tb;
     end
     ring_si = 1'b0;
     chain_model = restore;
+  endtask
+
+  // clear update: ring_update and ring_shift sampled together at one edge
+  task automatic clear_update(input logic [7:0] status_now);
+    ring_update = 1'b1;
+    ring_shift = 1'b1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    #1;
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    chain_model[47:40] = status_now;
+    config_model = chain_model[39:0];
+    legal_config.push_back(config_model);
+  endtask
+
+  task automatic clear_frame(input logic [39:0] value, input logic [1:0] mask);
+    shift_in({6'(~$urandom()), mask, value}, 48);
+    clear_update(status);
+  endtask
+
+  // hold the status port and wait until the ring side holds it too
+  task automatic set_status(input logic [7:0] value);
+    status = value;
+    repeat (16) ring_step();
   endtask
 
   task automatic strobe();
@@ -489,6 +594,177 @@ module ring_tb;
       end
     end
     status_running = 1'b0;
+
+    // ordinary updates never clear
+    settle();
+    $display("%0d copies before the clear tests, none with a clear", copy_clears.size());
+    if (copy_clears.size() < 100) begin
+      fail("too few copies before the clear tests");
+    end
+    expect_no_clear("ordinary writes, reads and resets");
+
+    // clear pulse for each mask, no copy in flight
+    // The derived bound is the interface's read bound less the status age.
+    $display("clear update with each mask");
+    set_status(8'h00);
+    age_max = 0;
+    for (int n = 0; n < 16; n++) begin
+      logic [1:0] mask;
+      mask = 2'(n);
+      value = {$urandom(), 8'($urandom())};
+      repeat ($urandom_range(0, 7)) eq_step();
+      clear_frame(value, mask);
+      settle();
+      if (mask != 2'b00 && clear_times.size() == 1 && clear_times[0] - update_time > age_max) begin
+        age_max = clear_times[0] - update_time;
+      end
+      expect_clears('{mask}, $sformatf("clear update with mask %b", mask));
+      expect_applied(value, "clear update frame");
+    end
+    bound = 4 * ring_period + 6 * eq_period;
+    $display("  update edge to clear pulse at most %0.1f ns, bound %0.1f ns", age_max, bound);
+    if (age_max > bound) begin
+      fail("clear pulse later than 4 clk_ring plus 6 clk_eq cycles after its update edge");
+    end
+
+    // request bits with ring_shift low
+    $display("updates with request bits set and ring_shift low");
+    set_status(8'h03);
+    for (int n = 0; n < 6; n++) begin
+      shift_in({8'hff, config_model}, 48);
+      update(status);
+      repeat (n) ring_step();
+      read_frame(frame, edge_time);
+      if (frame[41:40] !== 2'b11) begin
+        fail($sformatf("status bits %b in the chain, expected 11", frame[41:40]));
+      end
+      settle();
+    end
+    for (int n = 0; n < 8; n++) begin
+      update(status);
+      repeat (n % 3) ring_step();
+    end
+    settle();
+    expect_no_clear("updates with ring_shift low");
+
+    // two clear updates in one copy: requests 01 then 10, sent together
+    // Status 00000101 loads 01 into bits 41 and 40, one shift then moves
+    // 10 there, so the two requests differ without a full frame between.
+    $display("two clear updates during one copy");
+    set_status(8'h05);
+    for (int gap = 0; gap < 3; gap++) begin
+      value = {$urandom(), 8'($urandom())};
+      shift_in({8'd0, value}, 48);
+      update(status);
+      ring_step();
+      clear_update(status);
+      if (dut.config_idle !== 1'b0) begin
+        fail("bench fault: first clear update sampled with no copy in flight");
+      end
+      repeat (gap) ring_step();
+      shift_in(48'h0, 1);
+      clear_update(status);
+      if (dut.config_idle !== 1'b0 || dut.clear_pending !== 2'b01) begin
+        fail("bench fault: second clear update sampled with no copy in flight");
+      end
+      settle();
+      expect_clears('{2'b00, 2'b11}, $sformatf("two clear updates %0d edges apart during a copy", gap + 2));
+      expect_applied(config_model, "two clear updates");
+    end
+
+    // clear update at the edge at which a copy starts
+    $display("clear update at the edge at which a copy starts");
+    set_status(8'h02);
+    for (int n = 0; n < 4; n++) begin
+      logic [1:0] first_mask;
+      first_mask = 2'(n);
+      value = {$urandom(), 8'($urandom())};
+      if (n < 2) begin
+        shift_in({8'd0, value}, 48);
+        update(status);
+      end else begin
+        clear_frame(value, first_mask);
+      end
+      ring_update = 1'b1;
+      ring_shift = 1'b1;
+      @(posedge clk_ring);
+      #1;
+      if (dut.copy_start !== 1'b1) begin
+        fail("bench fault: the second update does not meet the start of a copy");
+      end
+      ring_update = 1'b0;
+      ring_shift = 1'b0;
+      chain_model[47:40] = status;
+      settle();
+      expect_clears('{n < 2 ? 2'b00 : first_mask, 2'b10}, $sformatf("clear update at a copy start, case %0d", n));
+    end
+
+    // the pending request is emptied by the copy that takes it
+    $display("copies after a clear carry nothing");
+    set_status(8'h03);
+    clear_frame(config_model, 2'b11);
+    settle();
+    if (copy_clears.size() != 1 || copy_clears[0] !== 2'b11) begin
+      fail($sformatf("clear update with mask 11: copies carried clears%s", clears_text()));
+    end
+    copy_clears.delete();
+    for (int n = 0; n < 4; n++) begin
+      update(status);
+      repeat (n * 3) ring_step();
+    end
+    settle();
+    if (copy_clears.size() < 2) begin
+      fail("bench fault: fewer than two copies after the clear");
+    end
+    expect_no_clear("updates after a clear");
+
+    // ring reset drops a pending request
+    $display("clk_ring reset with a clear pending");
+    for (int offset = 0; offset < 12; offset++) begin
+      update(status);
+      ring_step();
+      clear_update(status);
+      ring_step();
+      if (dut.clear_pending !== 2'b11 || dut.config_idle !== 1'b0) begin
+        fail("bench fault: the clear is not pending behind a copy");
+      end
+      #(offset * eq_period * 0.5);
+      if (dut.clear_pending !== 2'b11) begin
+        fail($sformatf("bench fault: the clear left before the reset at offset %0d", offset));
+      end
+      pulse_ring_reset(116.0);
+      chain_model = {8'd0, DEFAULT_CONFIG};
+      config_model = DEFAULT_CONFIG;
+      settle();
+      update(status);
+      settle();
+      expect_no_clear($sformatf("clk_ring reset %0d half cycles after the clear", offset));
+      write_frame({$urandom(), 8'($urandom())});
+      settle();
+      expect_clears('{2'b00}, "write after the clk_ring reset");
+    end
+
+    // clear during a clk_eq reset goes with the fetch, before config_ready
+    $display("clear update during a clk_eq reset");
+    for (int n = 0; n < 4; n++) begin
+      logic [1:0] mask;
+      mask = 2'(n);
+      rst_eq_pin = 1'b0;
+      value = {$urandom(), 8'($urandom())};
+      clear_frame(value, mask);
+      repeat (n) ring_step();
+      rst_eq_pin = 1'b1;
+      measure_ready("clear during a clk_eq reset");
+      if (clear_times.size() != 1 || clear_times[0] > $realtime) begin
+        fail("the fetch after the clk_eq reset was not captured before config_ready");
+      end
+      expect_clears('{mask}, $sformatf("clear update with mask %b during a clk_eq reset", mask));
+      if (config_slots !== value) begin
+        fail($sformatf("fetched %h, expected %h", config_slots, value));
+      end
+      settle();
+      expect_clears('{}, "after the fetch");
+    end
 
     $display("%0d configuration captures, %0d status captures", config_captures, status_captures);
     if (errors == 0) begin

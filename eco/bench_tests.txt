@@ -1,1 +1,0 @@
-# Bench tests of the status clear, one plusargs line each

@@ -11,6 +11,14 @@ are unchanged since).
 
 ![Routed layout of release 1.3 (runs e3 and c11): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
 
+**Release 2.0, in progress.** Release 2.0 is the next base-layer release.
+It carries the status clear of 1.3 in the RTL instead of as an ECO, and adds
+spare-cell islands for metal-only changes. The status clear's RTL and bench
+changes are folded into `rtl/`, `tb/` and `tests/unit/`, and the ECO
+(`eco/`, its sign-off configuration and its make targets) has left the build.
+Release 2.0 is not yet signed off: the figures below are still those of 1.2
+and 1.3.
+
 **Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3 at commit
 56096ac**. Release 1.3 adds the status clear: a ring update sampled with `ring_shift` also high clears
 `late` (frame bit 40) and `cut` (bit 41), as the interface document's
@@ -95,14 +103,18 @@ a net over the fanout of 8 (`make status-clear-probe` shows both refusals).
 The hand-off views are made from the 1.3 database, and their manifest names
 the release.
 
-**RTL freeze.** The RTL is frozen at commit a884c8b, which registers the LLR
-unit's metric sums and packs the intake's sample queue for the reasons given
-in its message and in run p5. Every later RTL change must give its reason
+**RTL freeze.** The RTL is frozen again at the commit that folds the status
+clear into it (release 2.0). Every later RTL change must give its reason
 from a report, a review or a failing test, in its commit and its run record.
-At freeze the outline, from the measured standard-cell area of 755,380 um2 at
-the planned 52% utilization, is 2,148.00 by 1,073.52 um (die, 2.306 mm2) and
-2,127.84 by 1,050.84 um (core, 2.236 mm2); the specification's *Floorplan and
-clocking* derives it.
+The first freeze was at commit a884c8b, which registers the LLR unit's metric
+sums and packs the intake's sample queue (run p5). The outline was sized then,
+from the measured standard-cell area of 755,380 um2 at the planned 52%
+utilization: 2,148.00 by 1,073.52 um (die, 2.306 mm2) and 2,127.84 by
+1,050.84 um (core, 2.236 mm2), as the specification's *Floorplan and
+clocking* derives. The outline, the pins and their order stay. The folded RTL
+synthesizes to 756,572 um2 (1,192 um2 more), which is now the area that
+the floorplan check holds the outline to (756,600 um2, rounded up), and gives
+52.18% utilization as the plan defines it (52.09% in 1.2).
 
 ## Targets and measured results
 
@@ -175,7 +187,7 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design; for release 1.3 the ECO configuration's lock, design, bench, coverage and mutants on the patched copy, the ECO configuration against its generator, and the ring, intake and LLR output unit benches of the patched copy |
+| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the ring, intake, LLR output, trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
