@@ -15,6 +15,7 @@ FLOORPLAN_ODB := $(FLOW_DIR)/floorplan/$(DESIGN).odb
 MACROS_ODB := $(FLOW_DIR)/macros/$(DESIGN).odb
 GRID_ODB := $(FLOW_DIR)/grid/$(DESIGN).odb
 PLACE_ODB := $(FLOW_DIR)/place/$(DESIGN).odb
+SPARES_ODB := $(FLOW_DIR)/spares/$(DESIGN).odb
 SCAN_ODB := $(FLOW_DIR)/scan/$(DESIGN).odb
 CTS_ODB := $(FLOW_DIR)/cts/$(DESIGN).odb
 ROUTE_ODB := $(FLOW_DIR)/route/$(DESIGN).odb
@@ -29,7 +30,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: clock-paths power-report ci signoff views check-views check-views-sdc eco all synth floorplan place check-floorplan check-slices image ir early clean FORCE
+.PHONY: clock-paths power-report ci signoff views check-views check-views-sdc eco all synth floorplan place spares check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -106,12 +107,26 @@ $(PLACE_ODB): $(FLOW_DIR)/place/inputs.sha256
 
 place: $(PLACE_ODB)
 
+# Spare cell islands, placed for reach after global placement
+SPARE_SETTINGS := REACH=$(SPARE_REACH) PITCH=$(SPARE_PITCH) LIMIT=$(SPARE_ISLAND_LIMIT) TIES=$(SPARE_TIE_FANOUT)
+
+$(FLOW_DIR)/spares/inputs.sha256: $(PLACE_ODB) FORCE
+	$(call hash_inputs,$(PLACE_ODB) flow/setup.tcl flow/rc.tcl flow/slices.tcl flow/spares.tcl $(SDC_FUNC),$(SPARE_SETTINGS) HALO=$(MACRO_HALO) EAST=$(EAST_REGION_X))
+
+$(SPARES_ODB): $(FLOW_DIR)/spares/inputs.sha256
+	SPARE_REACH=$(SPARE_REACH) SPARE_PITCH=$(SPARE_PITCH) SPARE_ISLAND_LIMIT=$(SPARE_ISLAND_LIMIT) \
+	  SPARE_TIE_FANOUT=$(SPARE_TIE_FANOUT) MACRO_HALO=$(MACRO_HALO) EAST_REGION_X=$(EAST_REGION_X) INPUT=$(PLACE_ODB) OUTPUT=$@ \
+	  $(OPENROAD) -log $(LOG_DIR)/spares.log flow/spares.tcl > $(LOG_DIR)/spares.out 2>&1 || { tail -5 $(LOG_DIR)/spares.out; exit 1; }
+	@grep -E "^(spares|saved)" $(LOG_DIR)/spares.log
+
+spares: $(SPARES_ODB)
+
 # Scan chains stitched by location
-$(FLOW_DIR)/scan/inputs.sha256: $(PLACE_ODB) FORCE
-	$(call hash_inputs,$(PLACE_ODB) flow/setup.tcl flow/rc.tcl flow/scan.tcl $(SDC_FUNC),)
+$(FLOW_DIR)/scan/inputs.sha256: $(SPARES_ODB) FORCE
+	$(call hash_inputs,$(SPARES_ODB) flow/setup.tcl flow/rc.tcl flow/scan.tcl $(SDC_FUNC),)
 
 $(SCAN_ODB): $(FLOW_DIR)/scan/inputs.sha256
-	INPUT=$(PLACE_ODB) OUTPUT=$@ \
+	INPUT=$(SPARES_ODB) OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl > $(LOG_DIR)/scan.out 2>&1
 	@grep -E "^(scan|saved|worst)" $(LOG_DIR)/scan.log
 
@@ -231,7 +246,7 @@ $(ECO_GDS): $(ECO_ODB)
 eco: $(ECO_GDS)
 
 # Floorplan and slice checks on the placed design
-CHECK_ODB ?= $(PLACE_ODB)
+CHECK_ODB ?= $(SPARES_ODB)
 
 check-floorplan: $(CHECK_ODB)
 	MACRO_HALO=$(MACRO_HALO) SIZED_CELL_AREA=$(SIZED_CELL_AREA) \
@@ -268,12 +283,12 @@ ir: $(PLACE_ODB)
 	INPUT=$(PLACE_ODB) REPORT_DIR=$(FLOW_DIR)/place/ir $(OPENROAD) -log $(LOG_DIR)/ir.log flow/ir.tcl
 
 # Constraints and taps on the placed database
-early: $(PLACE_ODB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)
+early: $(SPARES_ODB)
+	signoff run signoff/$(DESIGN).toml --early $(SPARES_ODB)
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
-	  $(FLOW_DIR)/place $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
+	  $(FLOW_DIR)/place $(FLOW_DIR)/spares $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
 
 # Hand-off views of the routed database after the timing ECO
 VIEW_ODB := $(ECO_ODB)
@@ -300,6 +315,7 @@ views: $(VIEW_GDS)
 	$(VIEW_OPENROAD) flow/views_sdc.tcl
 	cp $(VIEW_GDS) $(VIEW_DIR)/
 	cp flow/slices.tcl flow/slice_place.tcl $(VIEW_DIR)/
+	cp $(FLOW_DIR)/spares/spares.txt $(FLOW_DIR)/spares/islands.txt $(VIEW_DIR)/
 	cp doc/views.rst $(VIEW_DIR)/README.rst
 	bash scripts/views_manifest.sh $(VIEW_ODB)
 
@@ -345,3 +361,34 @@ check-views:
 
 check-views-sdc:
 	VIEW_DIR=$(VIEW_DIR) ECO_ODB=$(VIEW_ODB) bash scripts/views_sdc_check.sh
+
+# Layout of a database with the spare islands marked
+SPARES_IMAGE_ODB ?= $(ECO_ODB)
+
+spares-image:
+	awk '{print $$1}' $(FLOW_DIR)/spares/spares.txt > $(FLOW_DIR)/spares/marked.txt
+	INPUT=$(SPARES_IMAGE_ODB) OUTPUT=$(FLOW_DIR)/spares/layout.png MARKED=$(FLOW_DIR)/spares/marked.txt \
+	  $(OPENROAD) flow/image.tcl > $(LOG_DIR)/spares_image.log 2>&1
+	@grep "^image" $(LOG_DIR)/spares_image.log
+.PHONY: spares-image
+
+# Spare islands against their rules, and the check seen to fail on four damaged copies
+SPARE_RECORD := $(FLOW_DIR)/spares/spares.txt
+SPARE_CHECK_ODB ?= $(SCAN_ODB)
+SPARE_STAGE ?= placed
+
+check-spares:
+	INPUT=$(SPARE_CHECK_ODB) SPARE_RECORD=$(SPARE_RECORD) SPARE_STAGE=$(SPARE_STAGE) \
+	  $(OPENROAD) scripts/spare_check.tcl
+
+check-spares-probe:
+	SPARE_STAGE=$(SPARE_STAGE) SPARE_PROBE_DIR=build/spare_probe/$(SPARE_STAGE) \
+	  bash scripts/spare_probe.sh $(SPARE_CHECK_ODB) $(SPARE_RECORD)
+.PHONY: check-spares check-spares-probe
+
+# The status clear of 1.3 mapped onto the spares, for a metal-only version of that change
+# runs/status-clear-cells.txt is generated by scripts/eco_cells.tcl from the 1.3 database (make status-clear at 56096ac).
+spare-map:
+	INPUT=$(SPARE_CHECK_ODB) SPARE_RECORD=$(SPARE_RECORD) CELLS=runs/status-clear-cells.txt \
+	  $(OPENROAD) scripts/spare_map.tcl
+.PHONY: spare-map

@@ -50,6 +50,13 @@ PIN_LAYER_VERTICAL := Metal2
 PLACE_DENSITY := 0.62
 SIGNAL_LAYERS := Metal2-Metal5
 
+# Spare islands: the reach in um that placement aims at (150 um is the target, legalization moves cells a few um),
+# the largest pitch of the island rows and grid, the island count that the power budget allows, and tie fanout
+SPARE_REACH := 140
+SPARE_PITCH := 200
+SPARE_ISLAND_LIMIT := 49
+SPARE_TIE_FANOUT := 8
+
 # Clock tree: leaves of 8 at most for the kit's fanout limit, SRAMs ahead of the registers in ns
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60

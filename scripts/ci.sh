@@ -50,11 +50,13 @@ step lanes bash scripts/run_lanes.sh
 step trellis bash tests/unit/trellis_run.sh
 step whiten sh tests/unit/whiten_run.sh
 step solver sh tests/unit/solver_run.sh
-step flow make place
+step flow make scan
+step spares make check-spares
+step spares_probe make check-spares-probe
 step floorplan make check-floorplan
 step xcheck bash scripts/xcheck.sh
 step slices make check-slices
-step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early build/flow/place/serifos_saic.odb \
+step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early build/flow/spares/serifos_saic.odb \
   --out build/signoff/ci_early
 cat "$out/early.run.log" >> "$out/early.log"
 grep -E "^(PASS|FAIL|SIGNOFF)" "$out/early.run.log"

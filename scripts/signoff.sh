@@ -21,6 +21,8 @@ check signoff run signoff/serifos_saic.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_A
 check bash scripts/scan_shift.sh $final/serifos_saic.v
 check bash scripts/xcheck.sh $final/serifos_saic.v
 check make -s check-slices CHECK_ODB=$final/serifos_saic.odb
+check make -s check-spares SPARE_CHECK_ODB=$final/serifos_saic.odb SPARE_STAGE=routed
+check make -s check-spares-probe SPARE_CHECK_ODB=$final/serifos_saic.odb SPARE_STAGE=routed
 check make -s check-views
 check make -s check-views-sdc SIGNOFF_RUN_DIR=build/signoff/serifos_saic
 check python3 scripts/clock_check.py build
