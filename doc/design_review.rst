@@ -144,3 +144,39 @@ at the same edge as a copy start, two clear updates before one copy, a copy
 repeated by a reset of either domain, a clear carried by the fetch copy after
 a ``clk_eq`` reset, and an event and a clear in the same cycle (the event
 wins).
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 folds the status clear into the RTL and adds spare
+cells for metal-only changes. It was changed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One grid at a pitch of 200 um cannot hold every register within 150 um of an island. The two east bands are about 190 to 226 um tall and their centres lie 527 um apart, grid points inside macros, halos and bands are dropped, and at the best offset the far edge of a band is 166 um from the nearest island.
+     - high
+     - Islands are placed by region for reach: a row along the centre line of each east band, a grid over the west region, and further islands where registers are still out of reach. That gives about 40 islands, and at most 49 are allowed.
+     - the spare check's distance rule, at the placed stage in CI (``make check-spares``) and at the routed stage in ``make signoff``
+   * - S2
+     - No ``clk_ring`` spare flop stands near the ring's port registers. The flops of the ring island are about 580 um away from them.
+     - medium
+     - A ring port island with two ``clk_ring`` flops stands beside the port registers, and every ``clk_ring`` register must lie within 150 um of a ``clk_ring`` spare flop.
+     - the spare check's distance rule on the routed database
+   * - S3
+     - A spare check written as "every input tied and every output open" rejects every correct spare flop, whose clock, scan enable, scan input and Q in the chain are connected. An exemption for these pins would pass a floating scan input.
+     - low
+     - The connection rule is given by cell type.
+     - the spare check passing on the correct database, and the probe's case with a floating scan input failing it (``make check-spares-probe``)
+   * - S4
+     - The fold commit fails the floorplan area check, because the check fails above the 755,380 um2 that the outline was sized on.
+     - low
+     - At the new RTL freeze the measured area becomes the area that the outline is sized on.
+     - CI floorplan check on the fold commit 31a3db3 (``make check-floorplan``: 756,572 um2 against 756,600)

@@ -7,15 +7,18 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-The figures in this guide are those of run c11 (release 1.3), a
-``make signoff`` from a clean checkout of commit 356d4f6 that rebuilt the
-layout from the RTL, applied the status clear ECO of 1.3 and read SIGNOFF
-PASS, where a table names no other run. Releases 1.1 and 1.2 differ from 1.0
-only in their clock trees and, in 1.2, in the hold repair of the routing
-stage, so the power, the clock insertion delay and the clock pins' load
-changed. Release 1.3 adds the status clear (see *Clearing the status*) as 21
-cells on the 1.2 layout, with six new scan flops in chains 2 and 7. The pins,
-outline, keep-outs and supply stripes are those of 1.0.
+Release 2.0 is built from RTL that contains the status clear of release 1.3
+(see *Clearing the status*), and its layout carries islands of spare cells
+for metal-only changes (see *Spare cells*). The figures in this guide are
+those of run c11 (release 1.3), a ``make signoff`` from a clean checkout of
+commit 356d4f6 that read SIGNOFF PASS, where a table names no other run. In
+release 1.3 the status clear was added to the 1.2 layout as 21 cells, with
+six new scan flops in chains 2 and 7. In release 2.0 it is synthesized with
+the rest of the logic, and the block is placed and routed again with the
+spare cells. Releases 1.1 and 1.2 differ from 1.0 only in their clock trees
+and, in 1.2, in the hold repair of the routing stage, so the power, the clock
+insertion delay and the clock pins' load changed. The pins, outline,
+keep-outs and supply stripes are unchanged since 1.0.
 
 Outline and pins
 ----------------
@@ -304,9 +307,12 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths are those of release 1.3 (run c11). Its ECO
-added two flops to chain 2 and four to chain 7, and the other chains are
-those of the scan stage of release 1.0.
+the chain has flops. The lengths below are those of release 1.3 (run c11),
+where the status clear added two flops to chain 2 and four to chain 7. In
+release 2.0 the scan stage stitches every register by location, including
+the six registers of the status clear and the 144 spare flops (136 on
+``clk_eq`` and 8 on ``clk_ring`` in run c13), so the chains of 2.0 are
+longer.
 
 =====  ============  =====
 Chain  Clock         Flops
@@ -331,9 +337,11 @@ same uncertainty and derates as the functional mode.
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage or of the
 chains file that you give, and compares each bit that has crossed its chain.
-On the 1.3 netlist of run c11 it passed 1,174 bits through the eight chains::
+On the 1.3 netlist of run c11 it passed 1,174 bits through the eight
+chains. ``make signoff`` runs it on the netlist after the timing ECO, with
+the chain lengths of the scan stage::
 
-   bash scripts/scan_shift.sh build/flow/status_clear/serifos_saic.v build/flow/status_clear/chains.txt
+   bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
 
 Capture is not covered. ``scan_en`` and ``scan_mode`` are constants in both
 modes of the constraints, so neither their switching nor a capture cycle
@@ -393,6 +401,106 @@ To clear the status:
 
 A ``clk_ring`` reset before the clear has landed can drop it, so repeat the
 clear after such a reset. The interface document gives every case.
+
+Spare cells
+-----------
+
+From release 2.0 the block holds islands of spare cells, so that a later
+change of its logic can be made in the metal and via layers alone. In run
+c13 there are 47 islands with 1,166 cells, 144 of them flops and 280 tie
+cells, 18,601 um2 in all. No ``clk_eq`` register lies farther than 143.7 um
+from an island with ``clk_eq`` spare flops, and no ``clk_ring`` register
+farther than 92.5 um from a ``clk_ring`` spare flop. The specification's *Spare cells* gives the rules by which the
+islands are placed and checked.
+
+There are three types of island:
+
+* A grid island holds three spare flops on ``clk_eq``, 16 gates (two each of
+  ``nand2``, ``nor2``, ``inv`` and ``buf4``, one each of ``and2``, ``or2``,
+  ``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``a21o`` and ``nor2b``) and six
+  tie cells. The grid islands cover the block's ``clk_eq`` logic.
+* The ring island stands beside the ring's handshake and transfer registers.
+  It holds four spare flops on ``clk_eq`` and four on ``clk_ring``, 28 gates
+  (two each of ``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``, ``xor2``,
+  ``mux2``, ``a21oi``, ``o21ai``, ``a21o``, ``and3`` and ``buf4``, and four
+  ``nor2b``) and ten tie cells.
+* A ring port island holds two spare flops on ``clk_ring``, one each of
+  ``nand2``, ``nor2``, ``inv``, ``mux2`` and ``buf4``, and three tie cells.
+  Island ``p0`` stands beside the registers that the ring ports reach, and
+  ``p1`` was added for two registers of the ring's reset synchronizer.
+
+The spare flops are scan flops with reset (``sg13g2_sdfrbpq_1``), and the
+gates have drive strength 1, apart from ``sg13g2_buf_4``. The table gives each
+island's place, the point around which its cells are placed, in um from the
+lower left corner of the block (run c13).
+
+======  =========  =======  =======    ======  =========  =======  =======
+Island  Type       x (um)   y (um)     Island  Type       x (um)   y (um)
+======  =========  =======  =======    ======  =========  =======  =======
+g00     grid       1,405.0    273.1    g25     grid       1,013.4    457.9
+g01     grid       1,567.9    273.1    g26     grid       1,208.3    341.3
+g02     grid       1,730.8    273.1    g27     grid         103.9    624.3
+g03     grid       1,893.6    273.1    g28     grid         291.5    624.3
+g04     grid       2,056.5    273.1    g29     grid         479.2    624.3
+g05     grid       1,405.0    800.4    g31     grid         854.5    624.3
+g06     grid       1,567.9    800.4    g32     grid       1,013.4    633.0
+g07     grid       1,730.8    800.4    g33     grid       1,254.5    705.7
+g08     grid       1,893.6    800.4    g34     grid         103.9    799.5
+g09     grid       2,056.5    800.4    g35     grid         291.5    799.5
+g10     grid         854.5     98.9    g36     grid         466.7    807.8
+g11     grid       1,042.1     98.9    g37     grid         649.4    742.1
+g12     grid       1,229.8     98.9    g38     grid         837.1    742.1
+g13     grid         103.9    274.1    g39     grid       1,057.1    799.5
+g14     grid         291.5    274.1    g41     grid       1,229.8    974.6
+g15     grid         479.2    274.1    g42     grid       1,257.4    557.5
+g16     grid         666.8    274.1    g43     grid         754.3    890.2
+g17     grid         854.5    274.1    g44     grid       1,055.8    894.5
+g18     grid       1,042.1    274.1    g45     grid         606.0    890.2
+g20     grid         103.9    449.2    g46     grid       1,094.2  1,045.2
+g21     grid         291.5    449.2    ring    ring         721.7    309.6
+g22     grid         479.2    449.2    p0      ring port    783.2    444.1
+g23     grid         666.8    449.2    p1      ring port  1,001.5    308.1
+g24     grid         854.5    449.2
+======  =========  =======  =======    ======  =========  =======  =======
+
+Names
+~~~~~
+
+A spare cell is named ``spare_<island>_<kind>_<index>``, for example
+``spare_ring_and3_1`` or ``spare_g07_sdfeq_2``, where the kind is one of
+``sdfeq``, ``sdfring``, ``nand2``, ``nor2``, ``inv``, ``and2``, ``or2``,
+``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``a21o``, ``nor2b``, ``and3``,
+``buf4``, ``tiehi`` and ``tielo``. The tie nets of an island are
+``spare_<island>_lo_<k>`` and ``spare_<island>_hi_<k>``, and the Q net of a
+spare flop is its cell name followed by ``_q``.
+
+The views carry the spare list ``spares.txt`` as a file of the hand-off. It
+has one line per spare cell, with its name, island, kind, master, the x
+and y of its lower left corner in um, and its orientation.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+As delivered, a spare gate has its inputs tied low through a tie cell of its
+island and its output open. A spare flop has ``D`` tied low
+and ``RESET_B`` tied high, its scan enable on the scan enable tree, its scan
+input and Q in the scan chain of its clock, and its clock pin on an ungated
+leaf of its clock. A change uses spares by rewiring them:
+
+* For a gate, take its inputs off the tie net onto the logic nets and
+  connect its output.
+* For a flop, take one on the clock of the logic that it joins
+  (``sdfeq`` for ``clk_eq``, ``sdfring`` for ``clk_ring``). Rewire ``D``
+  and ``RESET_B`` and tap ``Q``. Leave ``CLK``, ``SCE`` and ``SCD`` as they
+  are. Q keeps driving the next flop's scan input, so the scan chain order
+  stays as it is.
+* Leave the tie cells that the change frees in place.
+
+A change must not touch the clock tree. The spare flops already hang on
+ungated leaves, so a change needs no clock buffer, clock gate or new leaf.
+Spare gates and tie cells are ``dont_touch``, and all spare cells are locked
+in place. The specification's *Spare cells* shows the status clear of
+release 1.3 mapped onto these spares.
 
 What was checked
 ----------------

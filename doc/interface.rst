@@ -204,9 +204,11 @@ driven. After a ring reset the chain holds the configuration defaults in bits
 Clearing the status
 ~~~~~~~~~~~~~~~~~~~
 
-An update sampled with ``ring_shift`` also high is a *clear update*. In it,
-``chain[40]`` = 1 requests a clear of ``late`` and ``chain[41]`` = 1 a clear
-of ``cut``, and a 0 leaves its bit alone. An update with ``ring_shift`` low
+From release 1.3 the host can clear ``late`` and ``cut`` through the ring,
+without a reset of the ``clk_eq`` domain. An update sampled with
+``ring_shift`` also high is a *clear update*. In it, ``chain[40]`` = 1
+requests a clear of ``late`` and ``chain[41]`` = 1 a clear of ``cut``, and a
+0 leaves its bit alone. An update with ``ring_shift`` low
 never clears, whatever stands in bits 47 to 40, so the write and read
 procedures above, polling and a read-modify-write all leave the status as it
 is. Apart from its clear, a clear update is an ordinary update: bits 39 to 0

@@ -416,13 +416,14 @@ repeat a copy but never corrupt one.
   and an update loads the latest copy into the chain.
 * Status clear, ring to ``clk_eq`` (from release 1.3): a clear update (an
   update sampled with ``ring_shift`` high) ORs frame bits 41:40 into
-  ``clear_pending``, which is reset by ``rst_ring_n``. At copy start the
-  pending bits move into ``clear_transfer``, which rides the configuration
-  copy as one more held field, and the capture on the ``clk_eq`` side raises
-  ``clear_pulse`` for one cycle per bit. The pulse clears ``late`` or ``cut``
-  unless an event sets the bit in the same cycle. The pulse registers are
-  clocked from an ungated leaf of the tree that clocks the ring's receiving
-  side, because a gated leaf would lose a clear while its gate is closed.
+  ``clear_pending``, which is reset by ``rst_ring_n``. When a copy starts, the
+  pending bits move into ``clear_transfer``, a transfer register that travels
+  with the configuration copy as one more held field. The capture on the
+  ``clk_eq`` side raises ``clear_pulse`` for one cycle per requested bit, and
+  the pulse clears ``late`` or ``cut`` unless an event sets the bit in the
+  same cycle. The pulse registers belong to the ring's ``clk_eq`` side, which
+  has no clock gate, because a gated register would lose a clear while its
+  gate is closed.
 
 A frame strobe that coincides with a first sample takes effect first: the
 value that the strobe applies is passed straight to the new burst's context.
@@ -441,20 +442,22 @@ any reset length, because a reset side restarts from idle and the other side
 sees its acknowledge or request fall.
 
 A ``clk_eq`` reset drops every burst in flight and in the start-time queue,
-clears the status (from release 1.3 the host can also clear it from the ring,
-as the interface document describes), and closes the intake until the configuration is fetched
-again. A ``clk_ring`` reset returns the chain and the configuration registers
-to their reset values, while the ``clk_eq`` side keeps its applied
-configuration.
+clears the status, and closes the intake until the configuration is fetched
+again. From release 1.3 the host can also clear the status from the ring, as
+the *Serifos-SAIC interface* describes in *Clearing the status*. A
+``clk_ring`` reset returns the chain and the configuration registers to their
+reset values, while the ``clk_eq`` side keeps its applied configuration.
 
 Scan and clock gating
 ---------------------
 
 Full scan uses mux-D flip-flops, inserted in the layout flow. Chains never mix
 clocks: seven chains on ``clk_eq`` and one on ``clk_ring``, so no lock-up
-latches are needed. In the ``shift`` mode both clocks come from their ports at
-20 MHz, ``scan_en`` opens every clock gate through its test enable, and
-``scan_mode`` bypasses the reset synchronizers.
+latches are needed. From release 2.0 the chains also carry the spare flops,
+each in a chain of the clock that it runs on (see *Spare cells*). In the
+``shift`` mode both clocks come from their ports at 20 MHz, ``scan_en`` opens
+every clock gate through its test enable, and ``scan_mode`` bypasses the
+reset synchronizers.
 
 Clock gates are the kit's latch-based gate with test enable
 (``sg13g2_slgcp_1``), instantiated through ``saic_clock_gate``, one per register
@@ -492,20 +495,33 @@ Floorplan and clocking
 ----------------------
 
 The block is a rectangle with its long side east-west, so that samples enter
-on the west edge and LLRs leave on the east edge. The outline is derived from
-the measured standard-cell area at the planned 52% utilization, where
-utilization is the synthesized cell area (scan flops in, synthesis buffers
-out) over the core area less the macros and their 30 um halos.
+on the west edge and LLRs leave on the east edge. The outline was derived at
+the first RTL freeze from the measured standard-cell area at the planned 52%
+utilization, where utilization is the synthesized cell area (scan flops in,
+synthesis buffers out) over the core area less the macros and their 30 um
+halos. The spare cells are added after synthesis and do not count.
 
-===================================  ============================
-Quantity                             Value
-===================================  ============================
-standard-cell area at floorplan      755,380 um2 (run p5)
-free area needed at 52%              1,452,654 um2
-free area of the core                1,450,019 um2 (52.1%)
-core                                 2,127.84 x 1,050.84 um
-die                                  2,148.00 x 1,073.52 um
-===================================  ============================
+The outline has not changed since then. The floorplan check fails when the
+synthesized cell area exceeds the area that the outline is sized on. From
+release 2.0, whose RTL includes the status clear, that area is the measured
+area of the folded RTL, rounded up.
+
+=======================================  ============================
+Quantity                                 Value
+=======================================  ============================
+standard-cell area at the first freeze   755,380 um2 (run p5)
+free area needed at 52%                  1,452,654 um2
+free area of the core                    1,450,019 um2
+core                                     2,127.84 x 1,050.84 um
+die                                      2,148.00 x 1,073.52 um
+standard-cell area, release 2.0          756,572 um2 (floorplan check
+                                         on commit 31a3db3)
+area the outline is sized on, from 2.0   756,600 um2
+utilization, release 1.2                 52.09%
+utilization, release 2.0                 52.18%
+utilization with the spare cells         about 53.5% (18,601 um2 of
+                                         spares, run c13)
+=======================================  ============================
 
 The north row holds the sample and matrix memories from the west, pins facing
 south, with the ring pins in the gap east of them. The tap and LLR memories
@@ -552,11 +568,12 @@ From release 1.2 the tree is built as follows.
 
 * Each clock port drives one ``sg13g2_buf_8`` placed at its pin, so the chip
   sees that buffer's input (8.0 fF at the slow corner) and a few um of wire.
-* The 46 clock gates each root a subtree. The 1,346 ungated registers of
-  ``clk_eq`` are split by location into six groups of 115 to 275 (one for
-  every 256 registers, rounded up), and each group hangs behind a buffer of
-  its own, so that every register sits in a
-  subtree below one tree.
+* The 46 clock gates each root a subtree. The ungated registers of
+  ``clk_eq`` (1,346 in release 1.2, and from release 2.0 the spare flops
+  too) are split by location into one group for every 256 registers,
+  rounded up, and each group hangs behind a buffer of its own, so that every
+  register sits in a subtree below one tree. In release 1.2 there are six
+  groups of 115 to 275.
 * The tree builder places each subtree's root at its registers' centre and
   each gate beside it, and it takes the subtree roots as plain sinks. Its
   buffers stand at most 400 um apart. Where it leaves out the upper levels of
@@ -600,7 +617,7 @@ of two to four buffers too, which switches on every edge and costs a few
 microwatts a buffer. Routed, the tree is 0.29 ns faster than this estimate on
 average, because the estimate's clock wire is fitted over all clock nets,
 most of them short leaf nets whose vias dominate, and gives the long trunks
-too much resistance. Routed and extracted before the ECO, the registers of
+too much resistance. Routed and extracted before the timing ECO, the registers of
 ``clk_eq`` arrive from 1.673 to 2.117 ns, 1.825 ns on average (run c9).
 
 Release 1.2 holds the clock interface to these targets, which the sign-off
@@ -616,34 +633,13 @@ buffers on each clock port                         exactly one, at
                                                    its pin
 clock pin capacitance, slow Liberty views          20 fF at most
 power on the workload (see *Power*)                23.0 mW at most
-routed setup before the ECO, slow and fast         0 ns at least
-routed hold before the ECO, slow and fast          -0.05 ns at least
-nets that the ECO routes again                     400 at most
+routed setup before the timing ECO, slow and fast  0 ns at least
+routed hold before the timing ECO, slow and fast   -0.05 ns at least
+nets that the timing ECO routes again              400 at most
 =================================================  =================
 
-Release 1.3
------------
-
-Release 1.3 adds the status clear as a functional ECO on the signed-off
-database of release 1.2. The RTL and the flow scripts of 1.2 are kept, so
-that make rebuilds the 1.2 database, and the change is a patch to a copy of
-the RTL and the bench with a script on that database (``eco/``). Its own
-sign-off configuration ``signoff/serifos_saic_eco.toml`` keeps the limits of
-1.2 and adds these targets:
-
-=================================================  =================
-Target                                             Limit
-=================================================  =================
-cells of 1.2 moved or removed (fill aside)         none
-cells added                                        80 at most
-nets routed again                                  400 at most
-power on the workload                              23.0 mW at most
-=================================================  =================
-
-The frozen comparison keeps the ports, pin shapes, pin order, outline and
-placement of 1.2. The clock targets of release 1.2 above apply to the ECO's
-database as well, and the scan shift, four-state, slice and view checks run
-on its netlist and database.
+From release 2.0 the same targets hold with the spare flops among the
+registers (see *Spare cells*).
 
 Power
 -----
@@ -652,6 +648,7 @@ Power is specified on the testbench's sustained workload (``test=workload``: 20
 bursts at the full slot rate, 1.99 ms), in the functional mode at the typical
 corner (1.20 V, 25 C), with parasitics extracted from the final layout. From
 release 1.1 it is at most 24.0 mW, and from release 1.2 at most 23.0 mW.
+Release 2.0 keeps the limit of 23.0 mW with its spare flops.
 
 The target follows from the breakdown of release 1.0 (run c4, 29.89 mW) in the
 power breakdown record (run t1, tree t0). The clock tree's 1,396 buffers, every one the
@@ -682,6 +679,191 @@ delay buffers and most stages of the trunks, and adds entry buffers, group
 buffers and SRAM taps (0.3 mW at the clock-tree stage, run t3). The 1.2
 target of 23.0 mW leaves 0.3 mW over 1.1 for them and for the chains of the
 leaf balance.
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries islands of spare cells, so that a later
+change of the logic can be made in the metal layers alone. The spares stage
+(``make spares``, ``flow/spares.tcl``) adds them after global placement and
+before scan stitching, and writes the island list
+(``build/flow/spares/islands.txt``) and the record of the spare cells
+(``build/flow/spares/spares.txt``). From then on the spares are locked in
+place, and no later stage sizes, moves or removes them.
+
+Islands and their cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Grid islands serve the ``clk_eq`` logic across the block. The ring island
+stands beside the ring's handshake and transfer registers and holds flops of
+both clocks. A ring port island holds ``clk_ring`` flops for ring registers
+that the ring island does not reach. All cells have drive strength 1, apart
+from ``sg13g2_buf_4``.
+
+===========  ======================  ====  ====  =========
+Kind         Master                  Grid  Ring  Ring port
+===========  ======================  ====  ====  =========
+``sdfeq``    ``sg13g2_sdfrbpq_1``    3     4     0
+``sdfring``  ``sg13g2_sdfrbpq_1``    0     4     2
+``nand2``    ``sg13g2_nand2_1``      2     2     1
+``nor2``     ``sg13g2_nor2_1``       2     2     1
+``inv``      ``sg13g2_inv_1``        2     2     1
+``and2``     ``sg13g2_and2_1``       1     2     0
+``or2``      ``sg13g2_or2_1``        1     2     0
+``xor2``     ``sg13g2_xor2_1``       1     2     0
+``mux2``     ``sg13g2_mux2_1``       1     2     1
+``a21oi``    ``sg13g2_a21oi_1``      1     2     0
+``o21ai``    ``sg13g2_o21ai_1``      1     2     0
+``a21o``     ``sg13g2_a21o_1``       1     2     0
+``nor2b``    ``sg13g2_nor2b_1``      1     4     0
+``and3``     ``sg13g2_and3_1``       0     2     0
+``buf4``     ``sg13g2_buf_4``        2     2     1
+===========  ======================  ====  ====  =========
+
+The ``sdfeq`` flops are clocked by ``clk_eq`` and the ``sdfring`` flops by
+``clk_ring``. Each island also has the tie cells that its pins need
+(``tielo`` and ``tiehi``, masters ``sg13g2_tielo`` and ``sg13g2_tiehi``), one
+per 8 pins tied to a level, rounded up. A grid island therefore has 5
+``tielo`` cells and one ``tiehi``, the ring island 9 and one, and a ring port
+island 2 and one.
+
+A spare cell is named ``spare_<island>_<kind>_<index>``, with the index
+counted from 0 within the island and kind. Grid islands are named ``g00`` to
+``g48`` in the order in which they are laid out, so the names of dropped
+islands are missing. The ring island is ``ring``, and the ring port islands
+are ``p0``, ``p1`` and so on. The tie nets of an island are
+``spare_<island>_lo_<k>`` and ``spare_<island>_hi_<k>``, and the Q net of a
+spare flop is ``spare_<island>_<kind>_<index>_q``.
+
+Connections
+~~~~~~~~~~~
+
+====================  ========================================================
+Pin                   Connection
+====================  ========================================================
+gate inputs           low, through the island's ``tielo`` cells
+gate output           open
+flop ``D``            low, through the island's ``tielo`` cells
+flop ``RESET_B``      high, through the island's ``tiehi`` cell
+flop ``SCE``          the scan enable tree from ``scan_en``
+flop ``SCD``, ``Q``   the scan chain of the flop's clock, stitched by location
+                      like the other registers
+flop ``CLK``          an ungated leaf of the flop's clock
+tie output            at most 8 loads, all in the same island
+====================  ========================================================
+
+Because the spare flops already hang on ungated leaves, a metal-only change
+that uses one needs no change to the clock tree. Spare gates and tie cells are
+``dont_touch`` and locked. Spare flops are locked but not ``dont_touch``,
+because the scan stage cannot stitch a ``dont_touch`` cell, repair cannot
+buffer a net into one, and the tree builder refuses one as a sink.
+
+Placement
+~~~~~~~~~
+
+Every ``clk_eq`` register must lie within 150 um of the centre of an island
+that holds ``clk_eq`` flops (a grid island or the ring island), where the
+centre is the mean of the centres of the island's cells. Each ``clk_ring``
+register must lie within 150 um of a ``clk_ring`` spare flop. The spares stage
+places for a reach of 140 um, so that the few um by which legalization moves
+the cells leave the 150 um target. Coordinates are in um from the lower left
+corner of the block. The stage takes its points in this order:
+
+1. Along the centre line of each of the two east bands, the gaps between the
+   halos of the metric memories (y = 160.1 to 386.1 um and 687.4 to
+   913.4 um), a row at a pitch of at most 200 um, which gives 5 points each.
+2. Over the west region (1,314 by 1,051 um, west of the metric memories'
+   halos), a grid at a pitch of at most 200 um, which gives 7 by 6 points.
+   Points in a macro or its halo are dropped, and points in a slice band move
+   to the nearest point outside it.
+3. The ring island, beside the ring's handshake and transfer registers.
+4. The ring port island ``p0``, beside the registers that the ring ports
+   reach.
+5. Further grid islands where ``clk_eq`` registers are still out of reach,
+   and further ring port islands where ``clk_ring`` registers are. Each goes
+   to the allowed point that covers the most registers out of reach. The
+   trellis array's slice band is 300 by 360 um, so its middle lies more than
+   150 um from any point outside it, and an island there may stand inside the
+   band on free sites between the slice rows.
+6. Grid islands are dropped where all registers within their reach lie
+   within reach of another island, beginning with those that reach the
+   fewest registers.
+
+The stage fails if more than 49 islands result. Its result on the placement
+of run c13 is:
+
+====================================================  ========================
+Quantity                                              Run c13
+====================================================  ========================
+islands                                               47
+grid islands                                          44
+ring islands                                          1
+ring port islands                                     2
+spare cells                                           1,166
+spare flops                                           144 (136 on ``clk_eq``,
+                                                      8 on ``clk_ring``)
+tie cells                                             280
+area of the spare cells                               18,601 um2
+``clk_eq`` register farthest from an island           143.7 um
+``clk_ring`` register farthest from a spare flop      92.5 um
+====================================================  ========================
+
+Of the grid islands, 5 were added for ``clk_eq`` registers out of reach, and
+3 were dropped. The ring port island ``p1`` was added for two ``clk_ring``
+registers of the ring's reset synchronizer.
+
+Budgets
+~~~~~~~
+
+The spare flops hang on ungated leaves and switch on each edge of their
+clock, so each adds about 4.5 uW of clock power with its share of the tree,
+about 13.5 uW for a grid island. The limit of 49 islands follows from the
+workload power, which must stay at or under 23.0 mW (see *Power*), where
+release 1.3 drew 22.30 mW (run c11). The clock targets of release 1.2 (see
+*Clock tree*) hold with the spare flops among the registers.
+
+Spare check
+~~~~~~~~~~~
+
+``scripts/spare_check.tcl`` (``make check-spares``) holds a database to the
+rules above. CI runs it at the placed stage on the scan-stitched database,
+and ``make signoff`` at the routed stage on the database after the timing
+ECO.
+
+============  ================================================================
+Rule          Condition
+============  ================================================================
+islands       each island has the cells of its type in the table above and
+              at least one ``tielo`` and one ``tiehi`` cell, there is exactly
+              one ring island, at least one grid and one ring port island,
+              and at most 49 islands
+distance      the two distances of *Placement*, 150 um each
+connections   each spare cell connected as in *Connections*, with the scan
+              enable, scan input and scan output traced through buffers to
+              ``scan_en``, to a flop of the same clock or a ``scan_in`` port,
+              and to a flop of the same clock or a ``scan_out`` port, and at
+              the routed stage each spare flop on a leaf net that a clock
+              buffer drives, with at most 8 sinks
+ties          each tie cell drives 1 to 8 loads, all spares of its island
+record        each cell of the spares stage's record present with the same
+              master, location and orientation, no other spare cell, gates
+              and tie cells ``dont_touch`` and flops not
+============  ================================================================
+
+``make check-spares-probe`` shows the check passing on the correct database
+and failing on four damaged copies of it: one with an island removed, one with
+a spare flop behind a clock gate, one with a spare flop whose scan input
+floats, and one with a tie cell driving 9 loads. CI and ``make signoff`` run
+the probe at the same stages as the check.
+
+The status clear of release 1.3, which was added to the 1.2 layout as 21
+cells, serves as a test case for the spares. ``make spare-map``
+(``scripts/spare_map.tcl``) maps each of its cells onto the spares of run
+c13. All 21 cells map. Of these, 19 go onto spares, most of them in the ring
+island, and the 2 tie cells need no spare, because they only hold the ``RESET_B`` of
+added flops high, which the ties of the spare flops already do. The farthest
+spare used stands 133.4 um from the logic that its cell joins, and the two
+``and3`` request gates take both ``and3`` cells of the ring island.
 
 Test vectors
 ------------

@@ -79,6 +79,8 @@ CTS_ENTRY_BUFFER := sg13g2_buf_8
 CTS_INSERTION_GOAL := 2.05
 # Largest difference in ns between a leaf's mean register arrival and the clock's mean, on global routes
 CTS_LEAF_WINDOW := 0.10
+# Largest distance in um from an island's spare flops to a tree leaf that takes them, beyond which they get a leaf of their own
+CTS_SPARE_LEAF_REACH := 60
 CTS_MACRO_LEAD := 0.8
 CTS_MACRO_BUFFER := sg13g2_buf_8
 CTS_GATE_BUFFER := sg13g2_buf_16
@@ -116,6 +118,8 @@ ECO_THREADS := 8
 # Cells that the ECO may not add or size to, the margin within which round 1 upsizes a driver ahead of the reroute,
 # and the rounds that resize on the routed result, with their margin
 ECO_DONT_USE := sg13g2_buf_1
+# Buffer put beside an SRAM input whose driver is already at its largest size
+ECO_PIN_BUFFER := sg13g2_buf_8
 ECO_RESIZE_MARGIN := 20
 ECO_ROUTED_ROUNDS := 2
 ECO_ROUTED_MARGIN := 5

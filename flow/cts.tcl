@@ -100,6 +100,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the spare flops' clock pins off the net
+# Scattered over the block, they would each get leaf buffers of their own (about 7 uW a flop), so they are hung
+# on ungated leaves with room once the tree stands.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend spare_clocks [list $inst [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
+  }
+}
+
 # Put the ungated registers of clk_eq behind buffers of their own, by location
 group_ungated_registers clk_eq $::env(CTS_UNGATED_GROUP) $::env(CTS_ROOT_BUFFER)
 detailed_placement
@@ -260,6 +272,148 @@ foreach clock {clk_eq clk_ring} {
     [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]]
 }
 
+# Hang the spare flops of each island on an ungated leaf of their clock
+# An island's flops go on the nearest leaf within CTS_SPARE_LEAF_REACH that has room for all of them under the
+# fanout of 8. Where there is none, since most registers here sit behind clock gates, the island gets a leaf buffer
+# of its own on the nearest ungated branch with room: a stub of several hundred um to a distant leaf cost more
+# clock power than the buffer. The small clk_ring tree may have neither, and then each flop goes on the nearest
+# leaf with room for one.
+set leaves {}
+set branches {}
+foreach clock {clk_eq clk_ring} {
+  set nets [list [$block findNet ${clock}_tree]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isBlock]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+        incr buffers
+      } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        lappend registers $inst
+      }
+    }
+    if {[llength $registers] > 0} {
+      set x 0
+      set y 0
+      foreach inst $registers {
+        lassign [center $inst] register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      lappend leaves [list $net $clock [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+    } elseif {$buffers > 0 && [$net getName] ne "${clock}_tree"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend branches [list $net $clock {*}[center [$iterm getInst]]]
+        }
+      }
+    }
+  }
+}
+
+# Keep the branches one level above the leaves, whose arrival is close to the registers'
+set leaf_names [dict create]
+foreach leaf $leaves {
+  dict set leaf_names [[lindex $leaf 0] getName] 1
+}
+set kept {}
+foreach branch $branches {
+  foreach iterm [[lindex $branch 0] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set child [[$inst findITerm X] getNet]
+      if {$child ne "NULL" && [dict exists $leaf_names [$child getName]]} {
+        lappend kept $branch
+        break
+      }
+    }
+  }
+}
+set branches $kept
+proc sinks {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+proc nearest {candidates clock x y room} {
+  set best {}
+  set best_distance {}
+  foreach candidate $candidates {
+    lassign $candidate net candidate_clock candidate_x candidate_y
+    if {$candidate_clock ne $clock || [sinks $net] + $room > 8} {
+      continue
+    }
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+set groups [dict create]
+foreach entry $spare_clocks {
+  lassign $entry inst clock
+  regexp {^spare_([^_]+)_} [$inst getName] -> island
+  dict lappend groups "$island $clock" $inst
+}
+set leaf_reach [ord::microns_to_dbu $::env(CTS_SPARE_LEAF_REACH)]
+set spare_buffer [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set shared 0
+set own 0
+set split 0
+dict for {key flops} $groups {
+  lassign $key island clock
+  set x 0
+  set y 0
+  foreach inst $flops {
+    lassign [center $inst] flop_x flop_y
+    incr x $flop_x
+    incr y $flop_y
+  }
+  set x [expr {$x / [llength $flops]}]
+  set y [expr {$y / [llength $flops]}]
+  lassign [nearest $leaves $clock $x $y [llength $flops]] leaf distance
+  lassign [nearest $branches $clock $x $y 1] branch
+  if {$leaf eq {} && $branch eq {}} {
+    foreach inst $flops {
+      lassign [center $inst] flop_x flop_y
+      lassign [nearest $leaves $clock $flop_x $flop_y 1] leaf
+      if {$leaf eq {}} {
+        error "cts: no ungated leaf or branch of $clock with room for [$inst getName]"
+      }
+      [$inst findITerm CLK] connect $leaf
+    }
+    incr split
+    continue
+  }
+  if {$branch ne {} && ($leaf eq {} || $distance > $leaf_reach)} {
+    set buffer [odb::dbInst_create $block $spare_buffer clkspare_${island}_$clock]
+    set leaf [odb::dbNet_create $block clkspare_${island}_${clock}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr own
+  } else {
+    incr shared
+  }
+  foreach inst $flops {
+    [$inst findITerm CLK] connect $leaf
+  }
+}
+puts "cts: [llength $spare_clocks] spare flops in [dict size $groups] island groups, $shared on tree leaves with room, $own on leaf buffers of their own, $split spread over leaves one by one"
+detailed_placement
+
 global_connect
 set_propagated_clock [all_clocks]
 size_clock_buffers "before the SRAMs"
@@ -286,7 +440,8 @@ proc ungated_branches {net} {
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]] ||
-        [string match *_clock_buffer [$buffer getName]] || [string match *_clock_tap [$buffer getName]]} {
+        [string match *_clock_buffer [$buffer getName]] || [string match *_clock_tap [$buffer getName]] ||
+        [string match clkspare_* [$buffer getName]]} {
       continue
     }
     foreach output [$buffer getITerms] {

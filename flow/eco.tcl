@@ -65,33 +65,49 @@ proc read_liberty_limits {files} {
   }
   return $limits
 }
-set ::liberty_limits [read_liberty_limits [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]]
+# The SRAMs' inputs allow 0.595 ns at the slow corner but 0.38 ns at the fast one, so each corner is held to its own.
+set ::liberty_limits [dict create \
+  slow [read_liberty_limits [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]] \
+  fast [read_liberty_limits [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]]]
 
-# The Liberty limit of one kind (0 capacitance, 1 transition) for a pin of a master
-proc liberty_limit {master pin kind} {
+# The Liberty limit of one kind (0 capacitance, 1 transition) for a pin of a master at a corner
+proc liberty_limit {corner master pin kind} {
+  set limits [dict get $::liberty_limits $corner]
   set bus [regsub {\[[0-9]+\]$} $pin {}]
   foreach key [list $master/$pin $master/$bus] {
-    if {[dict exists $::liberty_limits $key]} {
-      set value [lindex [dict get $::liberty_limits $key] $kind]
+    if {[dict exists $limits $key]} {
+      set value [lindex [dict get $limits $key] $kind]
       if {$value ne {}} {
         return $value
       }
     }
   }
-  if {![dict exists $::liberty_limits $master/*]} {
+  if {![dict exists $limits $master/*]} {
     error "eco: no Liberty cell $master"
   }
-  return [lindex [dict get $::liberty_limits $master/*] $kind]
+  return [lindex [dict get $limits $master/*] $kind]
 }
 
 # Pins within margin percent of their Liberty capacitance or transition limit, as a list of {instance pin}
 # The design's own limits are set to nothing for the report, so that it lists every pin with its load and slew;
 # each figure is then held against the pin's Liberty limit less the margin, and the design limits are lifted again.
 proc pins_near_limits {margin} {
+  set near {}
+  set listed 0
+  foreach corner {slow fast} {
+    lassign [corner_pins_near_limits $corner $margin] corner_listed corner_near
+    incr listed $corner_listed
+    lappend near {*}$corner_near
+  }
+  puts "eco: $listed pin figures read, [llength $near] within $margin% of their limits"
+  return $near
+}
+
+proc corner_pins_near_limits {corner margin} {
   set_max_capacitance 1e-9 [current_design]
   set_max_transition 1e-9 [current_design]
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 4
+  report_check_types -scenes $corner -max_slew -max_capacitance -violators -digits 4
   set report [sta::redirect_string_end]
   set_max_capacitance 1e6 [current_design]
   set_max_transition 1e6 [current_design]
@@ -127,20 +143,20 @@ proc pins_near_limits {margin} {
     if {$iterm eq "NULL" || ($kind == 0 && ![$iterm isOutputSignal])} {
       continue
     }
-    set limit [liberty_limit [[$inst getMaster] getName] $pin $kind]
+    set limit [liberty_limit $corner [[$inst getMaster] getName] $pin $kind]
     if {$limit ne {} && $value > $limit * (1.0 - $margin / 100.0)} {
       lappend near [list $inst $pin [expr {$kind ? "transition" : "capacitance"}] $value $limit]
     }
   }
   if {$listed == 0} {
-    error "eco: the limit report listed no pin"
+    error "eco: the $corner limit report listed no pin"
   }
-  puts "eco: $listed pin figures read, [llength $near] within $margin% of their limits"
-  return $near
+  return [list $listed $near]
 }
 
 # Upsize the driver of each pin within margin percent of its limit
 # For a load pin over its limit, such as an SRAM input with its 0.6 ns limit, the net's driver is upsized.
+set ::pin_buffers 0
 proc upsize_near_limits {margin} {
   set upsized {}
   foreach entry [pins_near_limits $margin] {
@@ -149,7 +165,11 @@ proc upsize_near_limits {margin} {
     if {$iterm eq "NULL"} {
       continue
     }
+    set load {}
     if {[$iterm isInputSignal]} {
+      if {[$inst isBlock]} {
+        set load [list $inst $pin]
+      }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
         continue
@@ -172,13 +192,32 @@ proc upsize_near_limits {margin} {
     if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> base size]} {
       continue
     }
+    set done 0
     foreach larger {2 4 8 16} {
       if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
         replace_cell [get_cells [$inst getName]] ${base}_$larger
         lappend upsized $name
         puts "eco: $name ${base}_$size to ${base}_$larger ($pin $kind $value, limit $limit)"
+        set done 1
         break
       }
+    }
+
+    # Buffer a macro input at its pin where its driver is already at its largest size
+    # The wire to the pin then sets the slew, so the buffer goes beside the pin.
+    if {!$done && $load ne {}} {
+      lassign $load load_inst load_pin
+      set box [[lindex [[[$load_inst findITerm $load_pin] getMTerm] getMPins] 0] getBBox]
+      set origin [$load_inst getLocation]
+      set pin_box [$load_inst getBBox]
+      set x [expr {[$pin_box xMin] + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$load_inst getOrient] eq "MX" ? [$pin_box yMax] + [ord::microns_to_dbu 32] : [$pin_box yMin] - [ord::microns_to_dbu 32]}]
+      incr ::pin_buffers
+      insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins [get_pins [string map {\\ {}} [$load_inst getName]]/$load_pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_pin_buffer_$::pin_buffers -net_name eco_pin_net_$::pin_buffers
+      lappend upsized $name
+      puts "eco: [$load_inst getName]/$load_pin buffered at its pin, since $name is at its largest size ($kind $value, limit $limit)"
     }
   }
   puts "eco: [llength $upsized] drivers upsized within $margin% of their slew or capacitance limits"

@@ -48,7 +48,7 @@ set eq_registers [clock_registers clk_eq]
 set ring_registers [clock_registers clk_ring]
 puts "spares: [llength $eq_registers] registers on clk_eq, [llength $ring_registers] on clk_ring"
 
-# Mark the keep-outs: macros with their halos, and the slice bands
+# Mark the keep-outs: macros with their halos, the clock pins and the slice bands
 set macro_keepouts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -67,6 +67,14 @@ foreach entry $slice_plan {
   } else {
     dict set bands $band [list $x $y [expr {$x + 20.0}] [expr {$y + $row_height}]]
   }
+}
+
+# Keep the clock pins clear for the entry buffers that the clock tree stage puts beside them
+# An island at the clk_ring pin pushed its entry buffer 31 um away, beyond the 30 um that the pin target allows.
+foreach port {clk_eq clk_ring} {
+  set box [[$block findBTerm $port] getBBox]
+  lappend macro_keepouts [list [expr {[ord::dbu_to_microns [$box xMin]] - 40}] [expr {[ord::dbu_to_microns [$box yMin]] - 40}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + 40}] [expr {[ord::dbu_to_microns [$box yMax]] + 40}]]
 }
 set keepouts $macro_keepouts
 dict for {band box} $bands {

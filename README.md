@@ -16,8 +16,11 @@ It carries the status clear of 1.3 in the RTL instead of as an ECO, and adds
 spare-cell islands for metal-only changes. The status clear's RTL and bench
 changes are folded into `rtl/`, `tb/` and `tests/unit/`, and the ECO
 (`eco/`, its sign-off configuration and its make targets) has left the build.
-Release 2.0 is not yet signed off: the figures below are still those of 1.2
-and 1.3.
+A spares stage after placement (`make spares`, `flow/spares.tcl`) places 47
+islands of spare cells (1,166 cells, 144 of them scan flops), and
+`scripts/spare_check.tcl` holds the placed and routed databases to their
+rules. Release 2.0 is not yet signed off: the figures below are still those
+of 1.2 and 1.3.
 
 **Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3 at commit
 56096ac**. Release 1.3 adds the status clear: a ring update sampled with `ring_shift` also high clears
