@@ -49,13 +49,13 @@ for lanes in 6 12; do
   fi
 
   # build the bench
-  # The bench's timed initial blocks come out as one coroutine of about 50 MB of C++, which gcc took over an hour to
-  # build at -Os, so the C++ is split into functions and groups and built at -O1.
+  # The bench's timed initial blocks come out as one function of about 54 MB of C++, which gcc took over an hour to
+  # build at -Os and at -O1 under load, and 2.5 minutes at -O0.
   echo "LANES=$lanes: building"
   packages=$(ls "$work"/rtl/*_pkg.sv 2>/dev/null || true)
   modules=$(ls "$work"/rtl/*.sv | grep -v '_pkg\.sv$')
   if ! verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -DFUNCTIONAL \
-      --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+      --output-split-cfuncs 1000 --output-groups 4 -MAKEFLAGS OPT_FAST=-O0 \
       --top-module serifos_saic_tb -Mdir "$work/obj" -o sim \
       tb/serifos_saic_tb.sv tb/llr_queue_probe.sv tb/sg13g2_slgcp_1.v $packages $modules \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
