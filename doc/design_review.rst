@@ -179,4 +179,4 @@ cells for metal-only changes. It was changed for each fault below.
      - The fold commit fails the floorplan area check, because the check fails above the 755,380 um2 that the outline was sized on.
      - low
      - At the new RTL freeze the measured area becomes the area that the outline is sized on.
-     - CI floorplan check on the fold commit 31a3db3 (``make check-floorplan``: 756,572 um2 against 756,600)
+     - the floorplan check (``make check-floorplan``) on the folded RTL, in CI at commit ba56d44 and in ``make signoff``: 756,572 um2 against 756,600

@@ -514,8 +514,7 @@ free area needed at 52%                  1,452,654 um2
 free area of the core                    1,450,019 um2
 core                                     2,127.84 x 1,050.84 um
 die                                      2,148.00 x 1,073.52 um
-standard-cell area, release 2.0          756,572 um2 (floorplan check
-                                         on commit 31a3db3)
+standard-cell area, release 2.0          756,572 um2 (run c14)
 area the outline is sized on, from 2.0   756,600 um2
 utilization, release 1.2                 52.09%
 utilization, release 2.0                 52.18%

@@ -397,6 +397,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Keep two sites clear beside each fixed slice register while the spares are legalized
+# The timing ECO upsizes a slice register in place (sg13g2_sdfrbpq_2 is one site wider than _1), and against a
+# locked spare on its right that failed to legalize (run c14).
+set site [ord::microns_to_dbu 0.96]
+set clearances {}
+dict for {inst status} $statuses {
+  if {$status eq "FIRM" && ![$inst isBlock]} {
+    set box [$inst getBBox]
+    lappend clearances [odb::dbBlockage_create $block [expr {[$box xMin] - $site}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend clearances [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $site}] [$box yMax]]
+  }
+}
 foreach entry $spare_cells {
   lassign $entry cell name kind
   set point [lindex [lsearch -inline -index 0 $islands $name] 2]
@@ -404,7 +416,11 @@ foreach entry $spare_cells {
   $cell setPlacementStatus PLACED
 }
 detailed_placement
+foreach blockage $clearances {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
+puts "spares: [expr {[llength $clearances] / 2}] fixed slice registers kept two sites clear of the spares"
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }

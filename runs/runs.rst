@@ -40,6 +40,9 @@ e3   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-statu
 e4   ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  e3-status-clear.rst
 c11  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c11-release-1.3.rst
 c12  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c12-release-1.3.rst
+c13  ECO        6      +0.170  0       +0.055  0         0     858,244  c13-spares-first.rst
+d2   CTS        6      -0.115  -1.20   +0.050  n/a       n/a   n/a      c13-spares-first.rst
+d3   CTS        6      -0.066  -0.15   +0.050  n/a       n/a   n/a      c13-spares-first.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -67,3 +70,8 @@ Run c11 is the clean-checkout ``make signoff`` of 356d4f6, which signed off
 release 1.3: both configurations read SIGNOFF PASS and every own script
 passed, and its 1.3 database is that of e3. Run c12 repeated it from the
 release commit 56096ac and reproduced c11.
+Run c13 is the first clean-checkout ``make signoff`` of release 2.0 (the
+status clear folded into the RTL and the spare islands), which failed
+``electrical`` on one SRAM pin at the fast corner and read 24.00 mW; runs d2
+and d3 tried two other clock hookups of the spare flops on its placement,
+judged at the end of the clock-tree stage.
