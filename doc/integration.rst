@@ -311,7 +311,7 @@ the chain has flops. The lengths below are those of release 1.3 (run c11),
 where the status clear added two flops to chain 2 and four to chain 7. In
 release 2.0 the scan stage stitches every register by location, including
 the six registers of the status clear and the 144 spare flops (136 on
-``clk_eq`` and 8 on ``clk_ring`` in run c13), so the chains of 2.0 are
+``clk_eq`` and 8 on ``clk_ring`` in run c15), so the chains of 2.0 are
 longer.
 
 =====  ============  =====
@@ -407,7 +407,7 @@ Spare cells
 
 From release 2.0 the block holds islands of spare cells, so that a later
 change of its logic can be made in the metal and via layers alone. In run
-c13 there are 47 islands with 1,166 cells, 144 of them flops and 280 tie
+c15 there are 47 islands with 1,166 cells, 144 of them flops and 280 tie
 cells, 18,601 um2 in all. No ``clk_eq`` register lies farther than 143.7 um
 from an island with ``clk_eq`` spare flops, and no ``clk_ring`` register
 farther than 92.5 um from a ``clk_ring`` spare flop. The specification's *Spare cells* gives the rules by which the
@@ -432,7 +432,7 @@ There are three types of island:
 The spare flops are scan flops with reset (``sg13g2_sdfrbpq_1``), and the
 gates have drive strength 1, apart from ``sg13g2_buf_4``. The table gives each
 island's place, the point around which its cells are placed, in um from the
-lower left corner of the block (run c13).
+lower left corner of the block (run c15).
 
 ======  =========  =======  =======    ======  =========  =======  =======
 Island  Type       x (um)   y (um)     Island  Type       x (um)   y (um)
@@ -456,7 +456,7 @@ g15     grid         479.2    274.1    g42     grid       1,257.4    557.5
 g16     grid         666.8    274.1    g43     grid         754.3    890.2
 g17     grid         854.5    274.1    g44     grid       1,055.8    894.5
 g18     grid       1,042.1    274.1    g45     grid         606.0    890.2
-g20     grid         103.9    449.2    g46     grid       1,094.2  1,045.2
+g20     grid         103.9    449.2    g46     grid       1,094.2  1,020.2
 g21     grid         291.5    449.2    ring    ring         721.7    309.6
 g22     grid         479.2    449.2    p0      ring port    783.2    444.1
 g23     grid         666.8    449.2    p1      ring port  1,001.5    308.1

@@ -514,12 +514,12 @@ free area needed at 52%                  1,452,654 um2
 free area of the core                    1,450,019 um2
 core                                     2,127.84 x 1,050.84 um
 die                                      2,148.00 x 1,073.52 um
-standard-cell area, release 2.0          756,572 um2 (run c14)
+standard-cell area, release 2.0          756,572 um2 (run c15)
 area the outline is sized on, from 2.0   756,600 um2
 utilization, release 1.2                 52.09%
 utilization, release 2.0                 52.18%
 utilization with the spare cells         about 53.5% (18,601 um2 of
-                                         spares, run c13)
+                                         spares, run c15)
 =======================================  ============================
 
 The north row holds the sample and matrix memories from the west, pins facing
@@ -789,10 +789,10 @@ corner of the block. The stage takes its points in this order:
    fewest registers.
 
 The stage fails if more than 49 islands result. Its result on the placement
-of run c13 is:
+of run c15 is:
 
 ====================================================  ========================
-Quantity                                              Run c13
+Quantity                                              Run c15
 ====================================================  ========================
 islands                                               47
 grid islands                                          44
@@ -858,7 +858,7 @@ the probe at the same stages as the check.
 The status clear of release 1.3, which was added to the 1.2 layout as 21
 cells, serves as a test case for the spares. ``make spare-map``
 (``scripts/spare_map.tcl``) maps each of its cells onto the spares of run
-c13. All 21 cells map. Of these, 19 go onto spares, most of them in the ring
+c15. All 21 cells map. Of these, 19 go onto spares, most of them in the ring
 island, and the 2 tie cells need no spare, because they only hold the ``RESET_B`` of
 added flops high, which the ties of the spare flops already do. The farthest
 spare used stands 133.4 um from the logic that its cell joins, and the two

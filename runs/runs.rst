@@ -43,6 +43,7 @@ c12  ECO 1.3    6      +0.221  0       +0.051  0         0     834,782  c12-rele
 c13  ECO        6      +0.170  0       +0.055  0         0     858,244  c13-spares-first.rst
 d2   CTS        6      -0.115  -1.20   +0.050  n/a       n/a   n/a      c13-spares-first.rst
 d3   CTS        6      -0.066  -0.15   +0.050  n/a       n/a   n/a      c13-spares-first.rst
+c14  route      6      +0.051  0       +0.043  0         0     n/a      c14-eco-overlap.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -75,3 +76,6 @@ status clear folded into the RTL and the spare islands), which failed
 ``electrical`` on one SRAM pin at the fast corner and read 24.00 mW; runs d2
 and d3 tried two other clock hookups of the spare flops on its placement,
 judged at the end of the clock-tree stage.
+Run c14 repeated it with the clock hookup of d3 and stopped in the timing
+ECO, on a slice register upsized against a locked spare; its row gives the
+routed database before the ECO, on sign-off's extraction.

@@ -12,15 +12,36 @@ are unchanged since).
 ![Routed layout of release 1.3 (runs e3 and c11): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
 
 **Release 2.0, in progress.** Release 2.0 is the next base-layer release.
-It carries the status clear of 1.3 in the RTL instead of as an ECO, and adds
-spare-cell islands for metal-only changes. The status clear's RTL and bench
-changes are folded into `rtl/`, `tb/` and `tests/unit/`, and the ECO
-(`eco/`, its sign-off configuration and its make targets) has left the build.
-A spares stage after placement (`make spares`, `flow/spares.tcl`) places 47
-islands of spare cells (1,166 cells, 144 of them scan flops), and
-`scripts/spare_check.tcl` holds the placed and routed databases to their
-rules. Release 2.0 is not yet signed off: the figures below are still those
-of 1.2 and 1.3.
+It carries the status clear of 1.3 in the RTL instead of as an ECO, and
+designs 47 islands of spare cells into the layout for metal-only changes.
+The status clear's RTL and bench changes were folded into `rtl/`, `tb/` and
+`tests/unit/` at commit 31a3db3, where the RTL is frozen again, and the ECO
+(`eco/`, its sign-off configuration and its make targets) has left the
+build. A spares stage after placement (`make spares`, `flow/spares.tcl`)
+places 1,166 spare cells, 144 of them scan flops, and
+`scripts/spare_check.tcl` holds the placed and the routed database to their
+rules. Release 2.0 is not signed off yet. Run c13, the first clean-checkout
+`make signoff`, failed `electrical` on one SRAM pin at the fast corner and
+read 24.00 mW; run c14 stopped in the timing ECO on a slice register upsized
+against a spare. Both causes are fixed (see their run records), and the
+figures below are still those of 1.2 and 1.3. One target of 2.0 is out of
+reach: the 144 spare flops on ungated leaves add about 1.1 mW to the
+workload's power where the plan allowed 0.65 mW, so it cannot stay at or
+under 23.0 mW (`signoff/pending`, *Closed and open*).
+
+**What changed since 1.3.** The status clear is part of the RTL, the
+top-level bench is the locked bench of 1.3, and the ring, intake and LLR
+output unit benches run in `make ci`. The spare islands are new, with the
+spares stage, the spare check and its probe (`make check-spares`,
+`make check-spares-probe`, in CI on the scan-stitched database and in `make
+signoff` on the routed one), and `make spare-map`, which maps the 1.3 change
+onto the spares. The clock-tree stage takes the spare flops off the clock
+before the tree and hangs each island's flops on a leaf with room within 60
+um, or on a leaf buffer of its own (run c13 gives the three hookups tried).
+The timing ECO holds each corner to its own Liberty limits and buffers an
+SRAM input beside its pin where the driver is at its largest size. The
+lane-count script builds the locked bench at -O0. The outline, the pins and
+their order are those of 1.2.
 
 **Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3 at commit
 56096ac**. Release 1.3 adds the status clear: a ring update sampled with `ring_shift` also high clears
@@ -88,9 +109,9 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make signoff`: 1.3 at `git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
 `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout eb10b1c`
 (run c7, 22.71 mW) and 1.0 at `git checkout f3e06ad` (run c5, 29.89 mW).
-From 1.3 on, `make eco` still rebuilds the 1.2 database from the locked RTL
-and scripts, and `make signoff` judges it with the base configuration beside
-the ECO configuration of 1.3.
+From 2.0 on, the checkout holds neither the 1.3 ECO nor the 1.2 flow unchanged:
+`git checkout 56096ac` and `make signoff` there rebuild the 1.2 database,
+apply the status clear and judge both.
 
 **What changed in 1.3.** The function above, with its bench phases (appended
 to the runs `config`, `cuts` and `both_resets +seed=1`, since the bench
@@ -192,12 +213,13 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 |---|---|
 | `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the ring, intake, LLR output, trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
+| `make spares` | the spare islands on the placed database (`build/flow/spares/`, with the island list and the record of every spare cell) |
+| `make check-spares`, `make check-spares-probe` | the spare check on a database (`SPARE_CHECK_ODB`, scan-stitched by default; `SPARE_STAGE=routed` for a routed one), and the check failing on four damaged copies of it |
+| `make spare-map`, `make spares-image` | the 1.3 change mapped onto the spares of a database; the layout with the islands marked |
 | `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
-| `make signoff` | every stage from the sources through the 1.2 ECO and the 1.3 status clear, the views, the sign-off command on the base and the ECO configurations side by side, and the project's own scripts: scan shift on the 1.2 and the 1.3 netlists, and on the 1.3 database and netlist the four-state reset check, slice check, views load test and constraint check and the clock check; then lanes 6 and 12, model check, floorplan check and the ECO probe (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, running the two configurations one after the other) |
-| `make status-clear` | release 1.3: the patched copy of the sources (`make status-source`), its synthesis (`make status-synth`) and the ECO script on the 1.2 database, in `build/status_clear` and `build/flow/status_clear` |
-| `make status-clear-probe`, `make status-image`, `make status-config` | the ECO script refusing a gated leaf and a full clock net; the 1.3 layout with the added cells marked; the ECO configuration made from the base one (`make status-config-check` compares them) |
+| `make signoff` | every stage from the sources through the timing ECO, the views, the sign-off command, and the project's own scripts on the routed database and its netlist: scan shift, four-state reset check, slice check, spare check and its probe, views load test and constraint check, clock check; then lanes 6 and 12, model check and floorplan check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `make clock-paths` | the stages of the clock path from each clock pin to its earliest and latest registers, and each clock gate's register arrivals (`CLOCK_ODB`, and `CLOCK_SPEF` for an extraction, which also compares the flow's estimate with it by unit) |
 | `make check-clock` | a finished run against the clock interface targets of 1.2 (`scripts/clock_check.py`, also the last check of `make signoff`) |
@@ -268,6 +290,27 @@ four-state, lane-count, floorplan, slice and clock checks on the final
 netlist and database. Release 1.3: the status clear as an ECO with its own
 configuration, bench phases and unit benches, and each of its targets, met
 in run c11.
+
+Open and weak points of 2.0:
+- Power on the workload misses 23.0 mW (24.00 mW in run c13). The spare flops
+  add 0.69 mW in their own clock pins, and their leaves and stubs more; three
+  clock hookups were tried, and even without any tree the flops alone take
+  the 1.3 layout's 22.25 mW (clock-tree stage estimate) to 22.94 mW. The
+  plan's budget of 4.5 uW per flop with its tree does not hold.
+- Release 2.0 is not yet signed off from a clean checkout, and no row of
+  `runs/signoff.csv` is from 2.0.
+- The west grid is laid at a pitch of at most 200 um and then thinned: three
+  grid islands that no register needs were dropped, five were added for
+  reach, and island g42 stands inside the trellis array's slice band, whose
+  middle lies over 150 um from any point outside it.
+- The ring island holds the block's only two `and3` spares, and the 1.3
+  change alone would use both.
+- The clock-sink traversal of `flow/spares.tcl` repeats that of
+  `flow/scan.tcl`, and the spare check has a third copy.
+- The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on RTL with
+  the status clear; the locked bench of 1.3 predicts the clears.
+- `late` cannot be set from the ports, so its clear is checked only in the
+  unit benches.
 
 Open and weak points of 1.3, none of them a sign-off failure:
 - The ECO configuration's rows in `runs/signoff.csv` were written by run e4
