@@ -10,14 +10,16 @@ are described in the *Serifos-SAIC interface* document.
 Release 2.0 is built from RTL that contains the status clear of release 1.3
 (see *Clearing the status*), and its layout carries islands of spare cells
 for metal-only changes (see *Spare cells*). The figures in this guide are
-those of run c11 (release 1.3), a ``make signoff`` from a clean checkout of
-commit 356d4f6 that read SIGNOFF PASS, where a table names no other run. In
-release 1.3 the status clear was added to the 1.2 layout as 21 cells, with
-six new scan flops in chains 2 and 7. In release 2.0 it is synthesized with
-the rest of the logic, and the block is placed and routed again with the
-spare cells. Releases 1.1 and 1.2 differ from 1.0 only in their clock trees
-and, in 1.2, in the hold repair of the routing stage, so the power, the clock
-insertion delay and the clock pins' load changed. The pins, outline,
+those of run c15 (release 2.0), a ``make signoff`` from a clean checkout of
+commit d457d34 that read SIGNOFF PASS, where a table names no other run.
+Release 2.0 misses its power target of 23.0 mW, because run c15 drew
+23.47 mW on the workload (see *Power*). In release 1.3 the status clear was
+added to the 1.2 layout as 21 cells, with six new scan flops in chains 2
+and 7. In release 2.0 it is synthesized with the rest of the logic, and the
+block is placed and routed again with the spare cells. Releases 1.1 and 1.2
+differ from 1.0 only in their clock trees and, in 1.2, in the hold repair of
+the routing stage, so the power, the clock insertion delay and the clock
+pins' load changed. The pins, outline,
 keep-outs and supply stripes are unchanged since 1.0.
 
 Outline and pins
@@ -29,7 +31,7 @@ lower left corner. Its core, which holds the standard cells, runs from
 
 The signal pins are rectangles on the edge of the outline, and you connect
 to each on its layer. The three tables below are printed by
-``scripts/pin_table.py`` from the LEF of run c6's views::
+``scripts/pin_table.py`` from the LEF of run c15's views::
 
    python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
 
@@ -91,7 +93,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c11 found no net above either layer), and it has no shape on
+check of run c15 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -99,7 +101,7 @@ Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
 cells, made by removing the rows under it. The database holds no other
 placement or routing blockage. The SRAMs' obstructions reach Metal4, and
 the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
-follows in the layout of run c6.
+follows in the layout of run c15.
 
 ===================  ==========  ====================  ====================  ===========
 Memory               Macro       Lower left (um)       Upper right (um)      Orientation
@@ -135,43 +137,57 @@ drop below no longer holds, and you must change the strap pitch and offset in
 =====  ==========  ==========  ===========================================
 Rail   Worst drop  Of 1.20 V   Where (um)
 =====  ==========  ==========  ===========================================
-VSS    0.65 mV     0.054%      ``u_metric_ram1_g_256x64_u_macro_clock_tap`` (1,146.96, 706.47)
-VDD    0.83 mV     0.069%      ``clkdelay_1_clk_eq_ungated_root_5_1`` (1,768.39, 702.80)
+VSS    0.76 mV     0.063%      ``clkbuf_0_clk_eq`` (963.60, 510.69)
+VDD    1.26 mV     0.105%      ``clkbuf_3_1_0_clk_eq_ungated_5`` (1,775.76, 703.59)
 =====  ==========  ==========  ===========================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c11. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c15. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
-most 35.3 mV (2.95%) to the VSS feed points and 35.2 mV (2.93%) to the VDD
+most 35.2 mV (2.94%) to the VSS feed points and 34.7 mV (2.89%) to the VDD
 feed points at this load.
 
-The power of run c11 was computed on the bench's sustained workload
+The power of run c15 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    22.30 mW
-internal                       16.32 mW
-switching                      5.98 mW
+total power                    23.47 mW
+internal                       17.17 mW
+switching                      6.29 mW
 leakage                        0.012 mW
-clock network                  6.70 mW
-registers                      10.67 mW
+clock network                  7.17 mW
+registers                      11.36 mW
 combinational logic            2.97 mW
 SRAMs                          1.96 mW
-average supply current         18.6 mA
+average supply current         19.6 mA
 length of the workload         1.99 ms
-energy of the workload         44.4 uJ
+energy of the workload         46.7 uJ
 =============================  ==========
 
 The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
-out, and no other corner was computed. On the same workload release 1.2 drew
-22.29 mW (run c9), release 1.1 22.71 mW (run c6), 7.11 mW of it in the clock
-network, and release 1.0 29.89 mW (run c4), 14.12 mW of it in the clock
-network.
+out, and no other corner was computed.
+
+Release 2.0 misses the target of 23.0 mW. Run c15 drew 23.47 mW, which is
+0.47 mW over the target and 1.16 mW more than release 1.3 drew on the same
+workload. Against release 1.3 the registers drew 0.69 mW more and the clock
+network 0.47 mW more. The cause is the clock power of the 144 spare flops,
+which hang on ungated leaves of the clock tree (see *Spare cells*). The
+earlier releases drew the following on the same workload.
+
+=======  ======  ===========  =============
+Release  Run     Total power  Clock network
+=======  ======  ===========  =============
+2.0      c15     23.47 mW     7.17 mW
+1.3      c11     22.30 mW     6.70 mW
+1.2      c9      22.29 mW     6.69 mW
+1.1      c6      22.71 mW     7.11 mW
+1.0      c4      29.89 mW     14.12 mW
+=======  ======  ===========  =============
 
 Clocks
 ------
@@ -185,23 +201,24 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the timing check of run c11.
+registers, in ns, from the timing check of run c15.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      1.821   1.673     2.042   5,615
-``clk_eq``    typical, 1.20 V, 25 C    1.156   1.053     1.328   5,615
-``clk_eq``    fast, 1.32 V, -40 C      0.784   0.702     0.923   5,615
-``clk_ring``  slow, 1.08 V, 125 C      0.755   0.746     0.772   155
-``clk_ring``  typical, 1.20 V, 25 C    0.479   0.473     0.490   155
-``clk_ring``  fast, 1.32 V, -40 C      0.320   0.315     0.328   155
+``clk_eq``    slow, 1.08 V, 125 C      1.970   1.735     2.199   5,751
+``clk_eq``    typical, 1.20 V, 25 C    1.247   1.115     1.485   5,751
+``clk_eq``    fast, 1.32 V, -40 C      0.843   0.748     1.077   5,751
+``clk_ring``  slow, 1.08 V, 125 C      0.779   0.763     0.810   163
+``clk_ring``  typical, 1.20 V, 25 C    0.494   0.485     0.511   163
+``clk_ring``  fast, 1.32 V, -40 C      0.330   0.325     0.339   163
 ============  =======================  ======  ========  ======  =========
 
 Each register's arrival is the one that sign-off lists for its clock pin in
 the functional mode (``timing/func/CORNER/sta.tsv``, printed by
-``scripts/run_figures.py``); the mean equals sign-off's port-skew reference in
-both modes. The time
+``scripts/run_figures.py``), and the mean equals sign-off's port-skew
+reference in both modes. The registers counted include the 144 spare flops,
+136 on ``clk_eq`` and 8 on ``clk_ring``. The time
 counts from the clock edge at the input of the ``sg13g2_buf_4`` that the
 constraints put at each input port, so it includes that driver. The SRAM
 clock pins hang on an earlier branch and are not counted. The Liberty views
@@ -217,10 +234,10 @@ Every port budget of the constraints counts from the mean register arrival
 of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
 must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
-budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.11 ns of
-the mean at every corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.01 ns (run c11), and that spread is covered by the block's
-timing.
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.24 ns
+of the mean at every corner (sign-off's limit is 0.5 ns) and those of
+``clk_ring`` within 0.021 ns (run c15), and that spread is covered by the
+block's timing.
 
 ===================================  ============  ==========  ===========
 Ports                                Clock         Input max   Output max
@@ -267,10 +284,10 @@ The budgets were timed with a ``sg13g2_buf_4`` driving each input and
 20 fF on each output, so a weaker driver or a longer wire at an input, or a
 heavier load at an output, comes out of your budget. Each clock pin drives
 one ``sg13g2_buf_8`` placed at the pin, and presents 9.6 fF (``clk_eq``) and
-10.3 fF (``clk_ring``) in the slow Liberty view and 10.5 and 11.0 fF in the
+9.5 fF (``clk_ring``) in the slow Liberty view and 10.5 and 10.4 fF in the
 fast one (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
 the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
-register was 102 ps at the typical corner (limit 150 ps, run c11). Your clock
+register was 103 ps at the typical corner (limit 150 ps, run c15). Your clock
 driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
@@ -307,24 +324,24 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths below are those of release 1.3 (run c11),
-where the status clear added two flops to chain 2 and four to chain 7. In
-release 2.0 the scan stage stitches every register by location, including
-the six registers of the status clear and the 144 spare flops (136 on
-``clk_eq`` and 8 on ``clk_ring`` in run c15), so the chains of 2.0 are
-longer.
+the chain has flops. The lengths below are those of release 2.0 (run c15).
+The scan stage stitches every register by location, the six registers of the
+status clear and the 144 spare flops included, with 136 spare flops in the
+``clk_eq`` chains and 8 in chain 7. In release 1.3 the status clear had
+added its flops to the chains of 1.2, which gave 803 flops in chain 2 and
+155 in chain 7.
 
 =====  ============  =====
 Chain  Clock         Flops
 =====  ============  =====
-0      ``clk_eq``    801
-1      ``clk_eq``    803
-2      ``clk_eq``    803
-3      ``clk_eq``    804
-4      ``clk_eq``    801
-5      ``clk_eq``    801
-6      ``clk_eq``    802
-7      ``clk_ring``  155
+0      ``clk_eq``    821
+1      ``clk_eq``    823
+2      ``clk_eq``    822
+3      ``clk_eq``    822
+4      ``clk_eq``    821
+5      ``clk_eq``    821
+6      ``clk_eq``    821
+7      ``clk_ring``  163
 =====  ============  =====
 
 To shift, hold ``scan_mode`` high for the whole test and ``scan_en`` high
@@ -337,9 +354,9 @@ same uncertainty and derates as the functional mode.
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage or of the
 chains file that you give, and compares each bit that has crossed its chain.
-On the 1.3 netlist of run c11 it passed 1,174 bits through the eight
-chains. ``make signoff`` runs it on the netlist after the timing ECO, with
-the chain lengths of the scan stage::
+On the netlist of run c15 it passed 1,182 bits through the eight chains in
+887 shift cycles. ``make signoff`` runs it on the netlist after the timing
+ECO, with the chain lengths of the scan stage::
 
    bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
 
@@ -356,9 +373,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (121,350 instances, 52,132 nets and 88 ports compared, no
+violation) and LVS (120,872 instances, 53,359 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c11. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c15. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -376,9 +393,9 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 221 ps
-(hold 51 ps at the fast corner, run c11), so you must extract the block with its fill
-and time it again at both corners.
+that sign-off did not see, and the setup margin at the slow corner is 63 ps
+(hold 56 ps at the fast corner, run c15), so you must extract the block with
+its fill and time it again at both corners.
 
 Clearing the status
 -------------------
@@ -474,9 +491,12 @@ A spare cell is named ``spare_<island>_<kind>_<index>``, for example
 ``spare_<island>_lo_<k>`` and ``spare_<island>_hi_<k>``, and the Q net of a
 spare flop is its cell name followed by ``_q``.
 
-The views carry the spare list ``spares.txt`` as a file of the hand-off. It
-has one line per spare cell, with its name, island, kind, master, the x
-and y of its lower left corner in um, and its orientation.
+The views carry the spare list ``spares.txt`` and the island list
+``islands.txt`` as files of the hand-off. The spare list has one line per
+spare cell, with its name, island, kind, master, the x and y of its lower
+left corner in um, and its orientation. The island list has one line per
+island, with its name, its type (``grid``, ``ring`` or ``port``) and the
+place of the table above.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -505,12 +525,33 @@ release 1.3 mapped onto these spares.
 What was checked
 ----------------
 
-Run c11 checked the 1.3 database and GDS that it built, and the 1.2
-database beside it. It timed both modes at the slow, typical and fast corners
-(setup, hold, electrical limits, the clock tree and port skew), and it checked static IR drop and power, routing and
-antennas, DRC and LVS with the SRAMs as black boxes, gate-level simulation of
-the final netlist and equivalence. The project's scan shift ran on the same
-netlist. The README's table of results gives the figures.
+Run c15 checked the routed database after the timing ECO and the GDS that it
+built. Sign-off timed both modes at the slow, typical and fast corners
+(setup, hold, electrical limits, the clock tree and port skew), and it
+checked static IR drop and power, routing and antennas, DRC and LVS with the
+SRAMs as black boxes, gate-level simulation of the final netlist and
+equivalence. The project's own checks ran on the same database and its
+netlist, apart from the lane counts and the model check, which run on the
+sources, and the floorplan check, which reads the placed database.
+
+=====================================  ==================================================
+Check                                  Result in run c15
+=====================================  ==================================================
+sign-off                               SIGNOFF PASS, 29 checks passed
+setup, functional mode, slow corner    +0.063 ns
+hold, fast corner                      +0.056 ns
+power on the workload, typical corner  23.47 mW, over the target of 23.0 mW
+static IR drop                         1.26 mV on VDD, 0.76 mV on VSS
+DRC                                    862 rules, no violation
+LVS                                    no fault, the SRAMs as black boxes
+scan shift                             1,182 bits through 8 chains
+four-state reset check                 no unknown control output in 397 cycles
+slice check                            0 of 1,328 slice registers outside their band
+spare check and its probe              pass, and 4 damaged copies refused
+views load and standalone SDC checks   pass
+clock check                            15 of 15 passed
+lane counts, model, floorplan          pass
+=====================================  ==================================================
 
 These were not checked at this level and are left to you:
 

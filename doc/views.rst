@@ -5,14 +5,14 @@ Serifos-SAIC hand-off views
 with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 26 MHz. Its hand-off views are everything that chip integration needs to
 place, route and time the macro without this repository. ``make views``
-writes them to ``build/flow/views`` from the database of release 1.3, the
-status clear ECO on the 1.2 database (``build/flow/status_clear``), and the
-manifest names the release. The figures in this guide are those of run c11
-(release 1.3), a clean-checkout ``make signoff`` of commit 356d4f6 that read
-SIGNOFF PASS for the 1.2 database and for the ECO database of 1.3. The ECO
-keeps the pins, the outline and every cell of 1.2 in its place, and adds 21
-cells and 6 registers near the ring's receiving side. The ports themselves
-are described in the *Serifos-SAIC interface*.
+writes them to ``build/flow/views`` from the routed database after the timing
+ECO (``build/flow/eco/serifos_saic.odb``), which is the database that sign-off
+judges, and the manifest names the release. Release 2.0 carries the status
+clear in its RTL and islands of spare cells in its layout, and the block was
+placed and routed again with them. The pins and the outline are those of
+earlier releases. The figures in this guide are those of run c15 (release
+2.0), a clean-checkout ``make signoff`` of commit d457d34 that read SIGNOFF
+PASS. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -34,6 +34,8 @@ File                                  Contents
 ``serifos_saic.shift.slow.sdc``       scan shift constraints with the slow corner's values
 ``serifos_saic.shift.fast.sdc``       scan shift constraints with the fast corner's values
 ``slices.tcl``, ``slice_place.tcl``   slice placement script of the floorplan
+``spares.txt``                        spare cells, one a line, with island, kind and place
+``islands.txt``                       spare islands, one a line, with type and place
 ``README.rst``                        this guide
 ``MANIFEST``                          size, sha256, run and commit of every file
 ====================================  =====================================================
@@ -41,10 +43,35 @@ File                                  Contents
 The ``MANIFEST`` is written by ``scripts/views_manifest.sh`` at ``make
 views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded`` by
 default), the commit of the repository that built the views, whether that
-working tree was modified, and the sha256 of the ECO database. That checksum
-is the database that the sign-off run of the same ``make signoff`` judged
-(run c11), so you can tell that the views come from the database that was
-signed off.
+working tree was modified, and the sha256 of the database after the timing
+ECO. The checksum identifies the database that the sign-off run of the same
+``make signoff`` judged, so you can tell that the views come from the
+database that was signed off. The manifest of run c15 reads:
+
+================  ====================================================================
+Field             Run c15
+================  ====================================================================
+release           2.0
+run               c15
+commit            d457d34, clean working tree
+database          ``build/flow/eco/serifos_saic.odb``
+database sha256   ``90aabd9f9fe9dc2388c5cc012c7e3a6963001303386e71827df3b4620c93c7af``
+files listed      18, this guide and the two spare files among them
+================  ====================================================================
+
+Spare cells
+-----------
+
+The layout carries 47 islands of spare cells for metal-only changes, and two
+files of the hand-off describe them. ``spares.txt`` has one line per spare
+cell with its name, island, kind, master, the x and y of its lower left
+corner in um and its orientation. ``islands.txt`` has one line per island
+with its name, its type (``grid``, ``ring`` or ``port``) and the point in um
+around which its cells are placed. Both are copies of the record that the
+spares stage wrote. In run c15 they list 1,166 cells in 47 islands, and the
+spare check found every recorded cell in the signed-off database, none of
+them moved. The *Serifos-SAIC integration* guide describes the islands and
+how a change uses them in its section *Spare cells*.
 
 Placing and routing the macro
 -----------------------------
@@ -69,7 +96,7 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c11, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c15, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port, and the clock port's pin capacitance in the timing
 model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
 corner, the wire to the tree's root included; each port now drives one
@@ -78,24 +105,24 @@ buffer at its pin):
 ==========  ===============  ========  ======  ======  ======================================================  =======
 Clock       Corner           Mean      Early   Late    Reference register                                      Pin pF
 ==========  ===============  ========  ======  ======  ======================================================  =======
-clk_eq      slow_1p08V_125C  1.821     1.730   1.913   ``u_llr_out.data_valid$_DFF_PN0_``                      0.0096
-clk_ring    slow_1p08V_125C  0.755     0.717   0.792   ``u_ring.config_transfer[34]$_DFFE_PP_``                0.0103
-clk_eq      fast_1p32V_m40C  0.784     0.745   0.823   ``u_corr.g_lane[3].u_lane.second_operand[0]$_DFF_P_``   0.0105
-clk_ring    fast_1p32V_m40C  0.320     0.304   0.336   ``u_ring.config_transfer[28]$_DFFE_PP_``                0.0110
+clk_eq      slow_1p08V_125C  1.970     1.871   2.068   ``u_trellis.u_llr.total_held[70]$_DFF_P_``              0.0096
+clk_ring    slow_1p08V_125C  0.779     0.740   0.818   ``u_ring.clear_pending[0]$_DFF_PN0_``                   0.0095
+clk_eq      fast_1p32V_m40C  0.843     0.800   0.885   ``u_corr.g_lane[1].u_lane.product[7]$_DFF_P_``          0.0105
+clk_ring    fast_1p32V_m40C  0.330     0.313   0.346   ``u_ring.update_pending$_DFF_PN0_``                     0.0104
 ==========  ===============  ========  ======  ======  ======================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 5.712537`` at the slow corner. Every
+sample stream thus becomes ``-max 5.868401`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
 
-The insertion delay differs between the corners by 1.0 ns on ``clk_eq``, so
+The insertion delay differs between the corners by 1.1 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
-1.0 ns optimistic.
+1.1 ns optimistic.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -104,23 +131,23 @@ clocks and their uncertainty, propagated clocks, the case analysis on
 on every port, the 5% early and late derates, and the exceptions at the clock
 crossings and the reset pins. Sign-off times with on-chip variation and with
 the recovery, removal and clock gating checks enabled, which are session
-settings and not part of an SDC. ``make check-views-sdc`` times the ECO
-database with each standalone file and with its source on sign-off's SPEF,
-in both modes at both corners, and compares the worst slack of the design and
-of every port. For run c11 with the ECO configuration's sign-off SPEF:
+settings and not part of an SDC. ``make check-views-sdc`` times the database
+after the timing ECO with each standalone file and with its source on
+sign-off's SPEF, in both modes at both corners, and compares the worst slack
+of the design and of every port. The worst slacks of run c15, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.221370        0.221370        0.155949        0.155949
-shift  slow    4.072232        4.072232        0.155956        0.155956
-func   fast    3.793794        3.793794        0.051237        0.051237
-shift  fast    6.842202        6.842202        0.051255        0.051255
+func   slow    0.062735        0.062735        0.210943        0.210943
+shift  slow    4.360922        4.360922        0.210915        0.210915
+func   fast    3.834403        3.834403        0.056217        0.056217
+shift  fast    6.953272        6.953272        0.056220        0.056220
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
-8 fs, the rounding of the arrivals to 1 fs. The worst slacks of the functional
-mode are those that sign-off recorded for the ECO configuration in run c11.
+4 fs, the rounding of the arrivals to 1 fs. All eight worst slacks are those
+that sign-off recorded in run c15.
 
 Timing models
 -------------
@@ -129,11 +156,12 @@ Each Liberty file models one mode at one corner. ``serifos_saic.slow.lib``
 and ``serifos_saic.fast.lib`` model the functional mode and keep the names
 of release 1.1, so your scripts load them as before. The models of the scan
 shift mode are described below. Each model was written by OpenSTA's
-``write_timing_model`` on the ECO database with the corner's SPEF loaded, the
-mode's constraints read, the clocks propagated through the built tree and an
-ideal transition at every input. ``make views`` writes each model in an
-OpenROAD session of its own on one thread, because with both corners loaded
-the fast model would take the slow clock-to-output. A model contains:
+``write_timing_model`` on the database after the timing ECO, with the
+corner's SPEF loaded, the mode's constraints read, the clocks propagated
+through the built tree and an ideal transition at every input. ``make
+views`` writes each model in an OpenROAD session of its own on one thread,
+because with both corners loaded the fast model would take the slow
+clock-to-output. A model contains:
 
 * the capacitance of every signal pin, wire included, at the corner's RC;
 * a setup and a hold check of every clocked input against its clock pin, and
@@ -146,7 +174,7 @@ the fast model would take the slow clock-to-output. A model contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (-0.57 to -0.74 ns and +0.68 to +0.86 ns at the slow corner),
+positive (-0.85 to -1.00 ns and +0.96 to +1.08 ns at the slow corner),
 because data at the pin reaches the registers before the clock does. The
 model leaves out:
 
@@ -165,14 +193,14 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c11, ideal
+at its clock pins, take it from this table of the removed arcs (run c15, ideal
 transition at the pin, the earliest sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      1.062 to 1.964    0.433 to 0.895
-clk_ring    0.667 to 0.693    0.287 to 0.300
+clk_eq      1.112 to 2.121    0.456 to 1.049
+clk_ring    0.686 to 0.732    0.297 to 0.311
 ==========  ================  ================
 
 These are shorter than the insertion delays of the constraints by the delay
@@ -224,7 +252,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c11 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c15 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -246,16 +274,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c11, with ideal clocks
+to output. Its summary of the functional models for run c15, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    3.294 at ``scan_out[5]``    1.396 at ``scan_out[5]``
-shortest clock to output   1.500 at ``scan_out[7]``    0.605 at ``scan_out[7]``
-largest setup              0.589 at ``rst_ring_n``     0.133 at ``rst_ring_n``
-largest hold               1.073 at ``frame_strobe``   0.493 at ``frame_strobe``
+longest clock to output    3.534 at ``scan_out[5]``    1.540 at ``scan_out[5]``
+shortest clock to output   1.462 at ``scan_out[7]``    0.596 at ``scan_out[7]``
+largest setup              0.638 at ``rst_ring_n``     0.152 at ``ring_si``
+largest hold               1.298 at ``smp_slot[0]``    0.575 at ``smp_slot[0]``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -44,6 +44,7 @@ c13  ECO        6      +0.170  0       +0.055  0         0     858,244  c13-spar
 d2   CTS        6      -0.115  -1.20   +0.050  n/a       n/a   n/a      c13-spares-first.rst
 d3   CTS        6      -0.066  -0.15   +0.050  n/a       n/a   n/a      c13-spares-first.rst
 c14  route      6      +0.051  0       +0.043  0         0     n/a      c14-eco-overlap.rst
+c15  ECO        6      +0.063  0       +0.056  0         0     855,223  c15-release-2.0.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -79,3 +80,6 @@ judged at the end of the clock-tree stage.
 Run c14 repeated it with the clock hookup of d3 and stopped in the timing
 ECO, on a slice register upsized against a locked spare; its row gives the
 routed database before the ECO, on sign-off's extraction.
+Run c15 is the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
+d457d34, which signed off release 2.0: SIGNOFF PASS and every own script
+passed, with power 23.47 mW against the 23.0 mW target.

@@ -6,12 +6,12 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 37,809 logic cells at six MAC lanes (run c4; the RTL and synthesis
-are unchanged since).
+SRAMs and 37,759 logic cells at six MAC lanes (run c15, release 2.0), and
+1,166 spare cells in 47 islands for metal-only changes.
 
-![Routed layout of release 1.3 (runs e3 and c11): the 21 cells of the status clear ECO framed in magenta, clock buffers in green](runs/e3-status-clear.png)
+![Routed layout of release 2.0 (run c15): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c15-spares.png)
 
-**Release 2.0, in progress.** Release 2.0 is the next base-layer release.
+**Release 2.0.** Signed off. Release 2.0 is the next base-layer release.
 It carries the status clear of 1.3 in the RTL instead of as an ECO, and
 designs 47 islands of spare cells into the layout for metal-only changes.
 The status clear's RTL and bench changes were folded into `rtl/`, `tb/` and
@@ -20,14 +20,18 @@ The status clear's RTL and bench changes were folded into `rtl/`, `tb/` and
 build. A spares stage after placement (`make spares`, `flow/spares.tcl`)
 places 1,166 spare cells, 144 of them scan flops, and
 `scripts/spare_check.tcl` holds the placed and the routed database to their
-rules. Release 2.0 is not signed off yet. Run c13, the first clean-checkout
-`make signoff`, failed `electrical` on one SRAM pin at the fast corner and
-read 24.00 mW; run c14 stopped in the timing ECO on a slice register upsized
-against a spare. Both causes are fixed (see their run records), and the
-figures below are still those of 1.2 and 1.3. One target of 2.0 is out of
-reach: the 144 spare flops on ungated leaves add about 1.1 mW to the
-workload's power where the plan allowed 0.65 mW, so it cannot stay at or
-under 23.0 mW (`signoff/pending`, *Closed and open*).
+rules. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of d457d34
+(run c15, 76 minutes) rebuilt every stage, read **SIGNOFF PASS
+serifos_saic: 29 passed**, renewed `runs/signoff.csv`, and every own script
+passed, the spare check and its probe on the routed database among them.
+One target of 2.0 is missed: power on the workload reads 23.47 mW against
+23.0 mW, because the spare flops on ungated leaves draw 0.70 mW and their
+leaf buffers 0.22 mW where the plan allowed 0.65 mW for both
+(`signoff/pending`, *Closed and open*). Runs c13 and c14, the first two
+clean-checkout runs of 2.0, failed on an SRAM pin's slew at the fast corner
+and stopped in the timing ECO on a slice register beside a spare; their
+records give the causes and fixes. No second clean-checkout run has yet
+checked c15's rows of `runs/signoff.csv`.
 
 **What changed since 1.3.** The status clear is part of the RTL, the
 top-level bench is the locked bench of 1.3, and the ring, intake and LLR
@@ -127,8 +131,8 @@ a net over the fanout of 8 (`make status-clear-probe` shows both refusals).
 The hand-off views are made from the 1.3 database, and their manifest names
 the release.
 
-**RTL freeze.** The RTL is frozen again at the commit that folds the status
-clear into it (release 2.0). Every later RTL change must give its reason
+**RTL freeze.** The RTL is frozen again at commit 31a3db3, which folds the
+status clear into it (release 2.0). Every later RTL change must give its reason
 from a report, a review or a failing test, in its commit and its run record.
 The first freeze was at commit a884c8b, which registers the LLR unit's metric
 sums and packs the intake's sample queue (run p5). The outline was sized then,
@@ -142,10 +146,12 @@ the floorplan check holds the outline to (756,600 um2, rounded up), and gives
 
 ## Targets and measured results
 
-Figures are from the runs named. The RTL is that of commit a884c8b; the
-layout and its sign-off are those of run c9 (clean checkout of commit
-b5ad235, release 1.2), which run c11 reproduced in its base configuration.
-The table of release 1.3 below gives the ECO's figures. The design is one flat level, so the sign-off tool's
+Figures are from the runs named. The current release is 2.0, whose
+targets and figures (run c15) stand in the table *Targets of release 2.0*
+below. The first table keeps the figures of release 1.2: the RTL of commit
+a884c8b, and the layout and sign-off of run c9 (clean checkout of commit
+b5ad235), which run c11 reproduced in its base configuration. The table of
+release 1.3 gives the ECO's figures. The design is one flat level, so the sign-off tool's
 timing is already the flat timing of the whole block.
 
 | Target | Requirement | Measured | Run |
@@ -174,6 +180,29 @@ timing is already the flat timing of the whole block.
 | LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c9 |
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
+
+### Targets of release 2.0
+
+All figures are from run c15 (clean checkout of commit d457d34).
+
+| Target | Requirement | Measured in run c15 |
+|---|---|---|
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks; `record` written by this run (`--record`), not yet checked by a second run |
+| Function | bench, gatesim, coverage and mutants on the folded RTL | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.7% of branches, mutants 27 of 30 and 20 of 20 in control (survivors 13, 30, 31, none in the clear logic) |
+| Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.063 ns (func, slow), +4.361 ns (shift, slow); hold +0.056 ns (fast), +0.122 ns (typical), +0.211 ns (slow) |
+| Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 1.970 ns, 1.735 to 2.199 ns (0.464 ns), 5,751 registers |
+| Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 11.2 and 14.9 um from the pin; 9.6 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
+| Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.068 ns, hold +0.064 / +0.015 ns (slow / fast); 338 nets routed again |
+| Power | at most 23.0 mW on the workload | **missed**: 23.47 mW (1.3: 22.30 mW); spare cells 0.70 mW, their leaf buffers 0.22 mW; listed in `signoff/pending` |
+| Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 1.2 | equal: `scripts/compare_lef_pins.py` on the LEF views of 1.3 (run c11) and 2.0, 88 pins, PASS |
+| Spares | islands by kind and count, every `clk_eq` register within 150 um of an island, every `clk_ring` register within 150 um of a `clk_ring` spare flop, connections by type, tie fanout 8, nothing changed since placement | spare check PASS on the routed database: 47 islands, 1,166 cells, worst 143.7 um and 92.5 um, 280 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
+| Own scripts | scan shift, four-state, slice, floorplan, lanes 6 and 12, model, views checks | scan shift 1,182 bits through 8 chains (821 to 823 and 163 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, views load and SDC checks PASS, clock check 15 of 15 |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 120,872 instances and 53,359 nets, IR drop 1.26 mV (0.105%) |
+| Goals | `bench_burst_cycles`, `die_area_um2` | 10,609 cycles; 2,305,921 um2 |
+| Views | from the 2.0 database, manifest names 2.0 | manifest `release 2.0`, run c15, commit d457d34, database sha256 90aabd9f... |
+
+Utilization as the plan defines it is 756,572 of 1,450,019 um2, 52.18%
+without the spares and 53.46% with their 18,601 um2.
 
 ### Targets of release 1.3
 
@@ -289,16 +318,21 @@ of power (23.0 mW), each met in run c9; the project's own scan-shift,
 four-state, lane-count, floorplan, slice and clock checks on the final
 netlist and database. Release 1.3: the status clear as an ECO with its own
 configuration, bench phases and unit benches, and each of its targets, met
-in run c11.
+in run c11. Release 2.0: the status clear in the RTL, the spare islands
+with their stage, check and probe, and every target of 2.0 but power, met in
+run c15.
 
 Open and weak points of 2.0:
-- Power on the workload misses 23.0 mW (24.00 mW in run c13). The spare flops
+- Power on the workload misses 23.0 mW (23.47 mW in run c15, 24.00 mW in run
+  c13). The spare flops
   add 0.69 mW in their own clock pins, and their leaves and stubs more; three
   clock hookups were tried, and even without any tree the flops alone take
   the 1.3 layout's 22.25 mW (clock-tree stage estimate) to 22.94 mW. The
   plan's budget of 4.5 uW per flop with its tree does not hold.
-- Release 2.0 is not yet signed off from a clean checkout, and no row of
-  `runs/signoff.csv` is from 2.0.
+- The rows of `runs/signoff.csv` are run c15's own, written with
+  `--record`; no second clean-checkout run has compared a rebuild with them.
+  The rows of the 1.3 ECO configuration were removed from the file by hand,
+  since the tool rewrites only the rows of the configuration that it runs.
 - The west grid is laid at a pitch of at most 200 um and then thinned: three
   grid islands that no register needs were dropped, five were added for
   reach, and island g42 stands inside the trellis array's slice band, whose
