@@ -11,7 +11,8 @@ SRAMs and 37,759 logic cells at six MAC lanes (run c15, release 2.0), and
 
 ![Routed layout of release 2.0 (run c15): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c15-spares.png)
 
-**Release 2.0.** Signed off. Release 2.0 is the next base-layer release.
+**Release 2.0.** Signed off, and released as **Serifos-SAIC 2.0 at commit
+95212ed**. Release 2.0 is the next base-layer release.
 It carries the status clear of 1.3 in the RTL instead of as an ECO, and
 designs 47 islands of spare cells into the layout for metal-only changes.
 The status clear's RTL and bench changes were folded into `rtl/`, `tb/` and
@@ -30,8 +31,14 @@ leaf buffers 0.22 mW where the plan allowed 0.65 mW for both
 (`signoff/pending`, *Closed and open*). Runs c13 and c14, the first two
 clean-checkout runs of 2.0, failed on an SRAM pin's slew at the fast corner
 and stopped in the timing ECO on a slice register beside a spare; their
-records give the causes and fixes. No second clean-checkout run has yet
-checked c15's rows of `runs/signoff.csv`.
+records give the causes and fixes. Commit 95212ed adds c15's run record and
+rows of `runs/signoff.csv` to d457d34 and brings the README, the views guide
+and the integration guide to its figures; it changes no script, setting or
+constraint of the flow or of sign-off (`scripts/compare_lef_pins.py`, which
+compares the LEF views of two releases, is new and outside both). The views
+of run c15 therefore carry the views guide of d457d34 as their
+`README.rst`. No second clean-checkout run has yet checked c15's rows of
+`runs/signoff.csv`.
 
 **What changed since 1.3.** The status clear is part of the RTL, the
 top-level bench is the locked bench of 1.3, and the ring, intake and LLR
@@ -110,7 +117,8 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
 **Rebuilding a release.** Each release is rebuilt from its commit with
-`make signoff`: 1.3 at `git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
+`make signoff`: 2.0 at `git checkout 95212ed` (run c15, 23.47 mW), 1.3 at
+`git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
 `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout eb10b1c`
 (run c7, 22.71 mW) and 1.0 at `git checkout f3e06ad` (run c5, 29.89 mW).
 From 2.0 on, the checkout holds neither the 1.3 ECO nor the 1.2 flow unchanged:
