@@ -45,6 +45,7 @@ d2   CTS        6      -0.115  -1.20   +0.050  n/a       n/a   n/a      c13-spar
 d3   CTS        6      -0.066  -0.15   +0.050  n/a       n/a   n/a      c13-spares-first.rst
 c14  route      6      +0.051  0       +0.043  0         0     n/a      c14-eco-overlap.rst
 c15  ECO        6      +0.063  0       +0.056  0         0     855,223  c15-release-2.0.rst
+c16  ECO        6      +0.063  0       +0.056  0         0     855,223  c16-release-2.0.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -83,3 +84,6 @@ routed database before the ECO, on sign-off's extraction.
 Run c15 is the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
 d457d34, which signed off release 2.0: SIGNOFF PASS and every own script
 passed, with power 23.47 mW against the 23.0 mW target.
+Run c16 repeated it from the release commit 95212ed without ``--record`` and
+reproduced c15: SIGNOFF PASS with the ``record`` check, the same figures and
+the same database.

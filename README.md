@@ -37,8 +37,11 @@ and the integration guide to its figures; it changes no script, setting or
 constraint of the flow or of sign-off (`scripts/compare_lef_pins.py`, which
 compares the LEF views of two releases, is new and outside both). The views
 of run c15 therefore carry the views guide of d457d34 as their
-`README.rst`. No second clean-checkout run has yet checked c15's rows of
-`runs/signoff.csv`.
+`README.rst`. Run c16, the same `make signoff` from a clean checkout of
+95212ed (75 minutes), read **SIGNOFF PASS serifos_saic: 30 passed** with the
+`record` check against c15's rows, every own script passed, and its figures
+and database equal those of c15. Later commits change only this file and the
+run records.
 
 **What changed since 1.3.** The status clear is part of the RTL, the
 top-level bench is the locked bench of 1.3, and the ring, intake and LLR
@@ -195,7 +198,7 @@ All figures are from run c15 (clean checkout of commit d457d34).
 
 | Target | Requirement | Measured in run c15 |
 |---|---|---|
-| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks; `record` written by this run (`--record`), not yet checked by a second run |
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); run c16 from the release commit 95212ed: SIGNOFF PASS, 30 checks, `record` included, same figures and database |
 | Function | bench, gatesim, coverage and mutants on the folded RTL | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.7% of branches, mutants 27 of 30 and 20 of 20 in control (survivors 13, 30, 31, none in the clear logic) |
 | Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.063 ns (func, slow), +4.361 ns (shift, slow); hold +0.056 ns (fast), +0.122 ns (typical), +0.211 ns (slow) |
 | Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 1.970 ns, 1.735 to 2.199 ns (0.464 ns), 5,751 registers |
@@ -337,10 +340,9 @@ Open and weak points of 2.0:
   clock hookups were tried, and even without any tree the flops alone take
   the 1.3 layout's 22.25 mW (clock-tree stage estimate) to 22.94 mW. The
   plan's budget of 4.5 uW per flop with its tree does not hold.
-- The rows of `runs/signoff.csv` are run c15's own, written with
-  `--record`; no second clean-checkout run has compared a rebuild with them.
-  The rows of the 1.3 ECO configuration were removed from the file by hand,
-  since the tool rewrites only the rows of the configuration that it runs.
+- The rows of the 1.3 ECO configuration were removed from
+  `runs/signoff.csv` by hand, since the tool rewrites only the rows of the
+  configuration that it runs.
 - The west grid is laid at a pitch of at most 200 um and then thinned: three
   grid islands that no register needs were dropped, five were added for
   reach, and island g42 stands inside the trellis array's slice band, whose
