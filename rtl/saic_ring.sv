@@ -3,6 +3,7 @@
 module saic_ring (
   input  logic        clk_ring,
   input  logic        ring_rst_n,
+  input  logic        crossing_rst_n,
   input  logic        clk_eq,
   input  logic        eq_rst_n,
   input  logic        ring_si,
@@ -64,9 +65,20 @@ module saic_ring (
     end
   end
 
+  // frame of the last update, kept for its copy
+  logic [39:0] update_frame;
+
+  always_ff @(posedge clk_ring) begin
+    if (update_request) begin
+      update_frame <= chain[39:0];
+    end
+  end
+
   // configuration copy, sending side
-  // The acknowledge synchronizer resets high, so that the transfer register
-  // stays frozen through a ring reset until the real acknowledge is seen.
+  // The sending side and the status copy reset with the clk_eq domain, not with the
+  // ring, so that an update taken before a ring reset is still copied and a status
+  // read straight after one finds the status. The acknowledge synchronizer resets
+  // high, so that no copy starts until the receiving side has left its reset.
   logic        config_request;
   logic        config_request_next;
   logic        config_acknowledge;
@@ -84,7 +96,7 @@ module saic_ring (
     .RESET_VALUE(1'b1)
   ) u_config_acknowledge_sync (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(crossing_rst_n),
     .async_in(config_acknowledge),
     .sync_out(config_acknowledge_ring)
   );
@@ -93,7 +105,7 @@ module saic_ring (
     .RESET_VALUE(1'b0)
   ) u_fetch_sync (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(crossing_rst_n),
     .async_in(fetch_request),
     .sync_out(fetch_ring)
   );
@@ -120,8 +132,8 @@ module saic_ring (
     end
   end
 
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk_ring or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
       config_request <= 1'b0;
       update_pending <= 1'b0;
       copy_busy <= 1'b1;
@@ -132,10 +144,12 @@ module saic_ring (
     end
   end
 
-  // load the transfer register only while the handshake is idle
+  // load the transfer register as a copy starts
+  // A pending update sends its own frame, since a ring reset after it has returned
+  // the ring's configuration to the defaults. A fetch alone sends the configuration.
   always_ff @(posedge clk_ring) begin
-    if (config_idle) begin
-      config_transfer <= ring_config;
+    if (copy_start) begin
+      config_transfer <= update_pending ? update_frame : ring_config;
     end
   end
 
@@ -167,7 +181,7 @@ module saic_ring (
   end
 
   always_ff @(posedge clk_ring) begin
-    if (config_idle) begin
+    if (copy_start) begin
       clear_transfer <= clear_pending;
     end
   end
@@ -183,15 +197,15 @@ module saic_ring (
     .RESET_VALUE(1'b1)
   ) u_status_request_sync (
     .clk(clk_ring),
-    .rst_n(ring_rst_n),
+    .rst_n(crossing_rst_n),
     .async_in(status_request),
     .sync_out(status_request_ring)
   );
 
   assign status_capture = status_request_ring && !status_acknowledge;
 
-  always_ff @(posedge clk_ring or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge clk_ring or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
       status_acknowledge <= 1'b1;
       ring_status <= 8'd0;
     end else begin

@@ -55,6 +55,16 @@ module serifos_saic #(
     .rst_n(ring_rst_n)
   );
 
+  // The ring side of the clock-domain crossings resets with the clk_eq domain.
+  logic crossing_rst_n;
+
+  saic_reset_sync u_crossing_reset_sync (
+    .clk(clk_ring),
+    .rst_pin_n(rst_eq_n),
+    .scan_mode(scan_mode),
+    .rst_n(crossing_rst_n)
+  );
+
   // scan chains are stitched in the layout flow
   assign scan_out = 8'd0;
 
@@ -67,6 +77,7 @@ module serifos_saic #(
   saic_ring u_ring (
     .clk_ring(clk_ring),
     .ring_rst_n(ring_rst_n),
+    .crossing_rst_n(crossing_rst_n),
     .clk_eq(clk_eq),
     .eq_rst_n(eq_rst_n),
     .ring_si(ring_si),

@@ -25,7 +25,7 @@ ECO_CORNERS = ("slow", "fast")
 REROUTED_NETS_LIMIT = 400
 
 
-PENDING = pathlib.Path("signoff/pending")
+PENDING = pathlib.Path("tb/pending")
 
 
 class Miss(Exception):

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells; the ceiling allows for synthesis settings
-cells = 64000
+# planned 32,000 cells, as the requirements give them
+cells = 32000
 
 [limits]
 ir_drop_pct = 3

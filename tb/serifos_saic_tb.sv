@@ -227,6 +227,7 @@ module serifos_saic_tb;
   // pending configuration and fetch
   bit          pending_valid = 1'b0;
   bit          pending_either = 1'b0;
+  bit          pending_repeat = 1'b0;
   logic [39:0] pending_frame;
   real         pending_ready = 0.0;
   bit          fetch_due = 1'b0;
@@ -822,6 +823,7 @@ module serifos_saic_tb;
     end
     pending_valid = 1'b1;
     pending_either = 1'b0;
+    pending_repeat = 1'b0;
     pending_frame = frame;
     pending_ready = sampled + 4.0 * RING_PERIOD + 4.0 * eq_period;
   endfunction
@@ -986,13 +988,15 @@ module serifos_saic_tb;
     ring_in_reset = 1'b1;
     ring_checks = 1'b1;
     ring_active_edge = NEVER;
-    if (ring_action == RING_UPDATE && !eq_in_reset && !fetch_due) begin
+    // An update that has acted is copied after the reset, so it must still arrive. One
+    // sampled at the last edge has not acted and may be dropped.
+    if (pending_valid && $realtime < pending_ready) begin
+      pending_repeat = 1'b1;
+      pending_ready = FAR;
+    end else if (ring_action == RING_UPDATE && !eq_in_reset && !fetch_due) begin
       pending_valid = 1'b1;
       pending_either = 1'b1;
       pending_frame = chain[39:0];
-      pending_ready = FAR;
-    end else if (pending_valid && $realtime < pending_ready) begin
-      pending_either = 1'b1;
       pending_ready = FAR;
     end
     ring_action = RING_IDLE;
@@ -1009,9 +1013,10 @@ module serifos_saic_tb;
     if (ring_checks) begin
       ring_in_reset = 1'b0;
       ring_active_edge = ring_edge + 3;
-      if (pending_valid && pending_either) begin
-        pending_ready = $realtime + 6.0 * RING_PERIOD + 4.0 * eq_period;
+      if (pending_valid && (pending_either || pending_repeat)) begin
+        pending_ready = $realtime + 8.0 * RING_PERIOD + 9.0 * eq_period;
       end
+      pending_repeat = 1'b0;
     end
   end
 

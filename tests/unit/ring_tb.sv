@@ -16,6 +16,7 @@ module ring_tb;
   logic        rst_ring_pin = 1'b0;
   logic        eq_rst_n;
   logic        ring_rst_n;
+  logic        crossing_rst_n;
   logic        ring_si = 1'b0;
   logic        ring_shift = 1'b0;
   logic        ring_update = 1'b0;
@@ -40,6 +41,7 @@ module ring_tb;
 
   saic_reset_sync u_eq_reset (.clk(clk_eq), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(eq_rst_n));
   saic_reset_sync u_ring_reset (.clk(clk_ring), .rst_pin_n(rst_ring_pin), .scan_mode(1'b0), .rst_n(ring_rst_n));
+  saic_reset_sync u_crossing_reset (.clk(clk_ring), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(crossing_rst_n));
 
   saic_ring dut (.*);
 
@@ -107,7 +109,7 @@ module ring_tb;
 
   always @(dut.status_transfer) begin
     status_change = $realtime;
-    if (ring_rst_n && dut.status_request_ring && !dut.status_acknowledge) begin
+    if (crossing_rst_n && dut.status_request_ring && !dut.status_acknowledge) begin
       fail("status transfer register changed while a capture was enabled");
     end
     if (status_change - status_capture < eq_period) begin
@@ -116,7 +118,7 @@ module ring_tb;
   end
 
   always @(posedge clk_ring) begin
-    if (ring_rst_n && dut.status_capture) begin
+    if (crossing_rst_n && dut.status_capture) begin
       status_captures++;
       status_capture = $realtime;
       if (status_capture - status_change < eq_period) begin
@@ -373,6 +375,72 @@ module ring_tb;
     #0.5;
   endtask
 
+  // configurations that config_slots may show in a ring reset case
+  bit          watch_slots = 1'b0;
+  logic [39:0] allowed_slots [$];
+  logic [39:0] stray_slots;
+  realtime     stray_time = -1;
+
+  always @(posedge clk_eq) begin
+    if (watch_slots && stray_time < 0) begin
+      bit found;
+      found = 1'b0;
+      foreach (allowed_slots[k]) begin
+        if (allowed_slots[k] === config_slots) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        stray_slots = config_slots;
+        stray_time = $realtime;
+      end
+    end
+  end
+
+  // stop watching, describe any value outside the allowed ones
+  function automatic string end_watch();
+    string text;
+    text = "";
+    watch_slots = 1'b0;
+    if (stray_time >= 0) begin
+      text = $sformatf(", and showed %h at %0.1f ns", stray_slots, stray_time);
+    end
+    stray_time = -1;
+    return text;
+  endfunction
+
+  // count a miss of a reset case, showing its first three
+  // Print here rather than through fail, whose limit of 20 for the whole run
+  // would hide the later cases.
+  task automatic report_miss(inout int misses, input string message);
+    misses++;
+    errors++;
+    if (misses <= 3) begin
+      $display("ERROR %0t: %s", $time, message);
+    end
+  endtask
+
+  // strobe in every fourth clk_eq cycle until a given time
+  task automatic strobe_until(input realtime finish);
+    while ($realtime < finish) begin
+      strobe();
+      repeat (3) eq_step();
+    end
+  endtask
+
+  // pulse the ring reset at a given time, strobing through it
+  task automatic ring_reset_at(input realtime asserted, input realtime length);
+    fork
+      begin
+        #(asserted - $realtime);
+        pulse_ring_reset(length);
+      end
+      strobe_until(asserted + length + 16 * ring_period);
+    join
+    chain_model = {8'd0, DEFAULT_CONFIG};
+    config_model = DEFAULT_CONFIG;
+  endtask
+
   initial begin
     logic [47:0] frame;
     realtime     edge_time;
@@ -384,6 +452,9 @@ module ring_tb;
     realtime     bound;
     realtime     strobe_edge;
     realtime     pending_max = 0;
+    logic [39:0] base;
+    int          misses;
+    string       stray;
 
     legal_config.push_back(DEFAULT_CONFIG);
     $display("clk_eq %0.3f ns, clk_ring %0.3f ns", eq_period, ring_period);
@@ -594,6 +665,143 @@ module ring_tb;
       end
     end
     status_running = 1'b0;
+
+    // clk_ring reset in the cycle after an update acts
+    // The update was sampled before the last edge ahead of the reset, so it
+    // has acted and must still arrive, never as the ring's defaults.
+    $display("clk_ring reset in the cycle after an update acts");
+    set_status(8'h00);
+    misses = 0;
+    for (int n = 0; n < 15; n++) begin
+      realtime delay;
+      realtime asserted;
+      realtime length;
+      string   label;
+      delay = (n < 4) ? 0.1 * (1 << n) : (n - 3) * ring_period / 10.0;
+      length = (n % 2 == 0) ? 116.0 : 116.0 + 2.7 * ring_period;
+
+      // apply a base frame
+      do begin
+        base = {$urandom(), 8'($urandom())};
+      end while (base == DEFAULT_CONFIG || base == ~DEFAULT_CONFIG);
+      write_frame(base);
+      settle();
+      expect_applied(base, "frame before the clk_ring reset");
+
+      // invert every bit, so that a mixture matches neither frame
+      value = ~base;
+      repeat (n % 4) eq_step();
+      shift_in({8'd0, value}, 48);
+      allowed_slots = '{base, value};
+      watch_slots = 1'b1;
+      update(status);
+
+      // reset the ring, then strobe long after
+      asserted = update_time + ring_period + delay;
+      label = $sformatf("update sampled at %0.1f ns, acted at %0.1f ns, clk_ring reset from %0.1f to %0.1f ns",
+                        update_time, update_time + ring_period, asserted, asserted + length);
+      ring_reset_at(asserted, length);
+      settle();
+      strobe();
+      eq_step();
+      stray = end_watch();
+      if (config_slots !== value || stray.len() != 0) begin
+        report_miss(misses, $sformatf("%s: config_slots %h, expected %h%s", label, config_slots, value, stray));
+      end
+    end
+    $display("  update lost or replaced in %0d of 15 resets", misses);
+
+    // clk_ring reset with a second update remembered behind a copy
+    $display("clk_ring reset after an update taken during a copy");
+    misses = 0;
+    for (int n = 0; n < 16; n++) begin
+      logic [39:0] first;
+      logic [39:0] second;
+      realtime     first_update;
+      realtime     asserted;
+      realtime     length;
+      string       label;
+      length = (n % 2 == 0) ? 116.0 : 116.0 + 1.6 * ring_period;
+
+      // apply a base frame
+      do begin
+        base = {$urandom(), 8'($urandom())};
+      end while (base == DEFAULT_CONFIG);
+      write_frame(base);
+      settle();
+      expect_applied(base, "frame before the two updates");
+
+      // pick a first frame whose one-bit shift is a third distinct value
+      do begin
+        first = {$urandom(), 8'($urandom())};
+        second = {status[0], first[39:1]};
+      end while (first == second || first == base || second == base ||
+                 first == DEFAULT_CONFIG || second == DEFAULT_CONFIG);
+
+      // update, shift once, update two edges after the first
+      shift_in({8'd0, first}, 48);
+      allowed_slots = '{base, first, second};
+      watch_slots = 1'b1;
+      update(status);
+      first_update = update_time;
+      shift_in(48'h0, 1);
+      update(status);
+      if (config_model !== second || update_time - first_update > 2.5 * ring_period) begin
+        fail("bench fault: the second update is not two edges after the first");
+      end
+
+      // reset the ring 1.25 to 5 cycles after the second update acted
+      asserted = update_time + ring_period + (1.25 + 0.25 * n) * ring_period;
+      label = $sformatf("updates sampled at %0.1f and %0.1f ns, clk_ring reset from %0.1f to %0.1f ns",
+                        first_update, update_time, asserted, asserted + length);
+      ring_reset_at(asserted, length);
+      settle();
+      strobe();
+      eq_step();
+      stray = end_watch();
+      if (config_slots !== second || stray.len() != 0) begin
+        report_miss(misses, $sformatf("%s: config_slots %h, expected %h%s", label, config_slots, second, stray));
+      end
+    end
+    $display("  second update lost or replaced in %0d of 16 resets", misses);
+
+    // status read straight after a clk_ring reset
+    // The reset pin rises half a clk_ring cycle away from an edge, so that the
+    // edge count after the rise is unambiguous.
+    $display("status read at the third to fifth clk_ring edge after a ring reset");
+    set_status(8'h0a);
+    repeat (2000) eq_step();
+    misses = 0;
+    for (int n = 0; n < 12; n++) begin
+      int      edge_count;
+      realtime released;
+      realtime length;
+      edge_count = 3 + n % 3;
+      length = ($ceil(116.0 / ring_period) + 0.5 + n / 3) * ring_period;
+
+      // pulse the ring reset from just after an edge
+      repeat ($urandom_range(0, 3)) eq_step();
+      ring_step();
+      pulse_ring_reset(length);
+      released = $realtime;
+      chain_model = {8'd0, DEFAULT_CONFIG};
+      config_model = DEFAULT_CONFIG;
+
+      // sample ring_update at the chosen edge, then shift the frame out
+      repeat (edge_count - 1) ring_step();
+      read_frame(frame, edge_time);
+      edge_time -= ring_period;
+      if (edge_time - released < (edge_count - 1) * ring_period ||
+          edge_time - released > edge_count * ring_period) begin
+        fail($sformatf("bench fault: update sampled %0.1f ns after the reset rose", edge_time - released));
+      end
+      if (frame[47:40] !== 8'h0a || frame[39:0] !== DEFAULT_CONFIG) begin
+        report_miss(misses, $sformatf("clk_ring reset rose at %0.1f ns, update sampled at edge %0d (%0.1f ns): read status %h, configuration %h",
+                                      released, edge_count, edge_time, frame[47:40], frame[39:0]));
+      end
+      settle();
+    end
+    $display("  wrong frame in %0d of 12 reads", misses);
 
     // ordinary updates never clear
     settle();
