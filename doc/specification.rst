@@ -116,17 +116,22 @@ Solver
 ~~~~~~
 
 The model is that the whitened residual ``theta^T * z[n]`` is small, with the
-first coefficient fixed to 1 (``theta[0] = 1``). The other 12 coefficients
-solve ``A * u = b``, where ``A`` is the lower-right 12 by 12 block of ``R`` and
-``b`` is minus its first column below the diagonal. Indices ``p, q`` below run
-from 0 to 11 and stand for the matrix indices ``p+1, q+1``.
+coefficient of ``S*a[n-2]``, the middle channel tap, fixed to -1
+(``theta[10] = -1``, so ``c2 = 1`` before scaling). The constraint rests on
+the channel, not on a branch, so the filter combines ``xi`` and ``xq`` in
+whatever proportion the burst's carrier phase gives them, and a burst decodes
+alike after any rotation of its samples. The other 12 coefficients solve
+``A * u = b``. Unknown ``p`` (0 to 11) stands for the matrix index
+``k(p) = p`` for ``p < 10`` and ``k(p) = p + 1`` otherwise. ``A`` is ``R``
+without row and column 10, and ``b`` is column 10 of ``R`` without its own
+element. Indices ``p, q`` below run from 0 to 11.
 
 Block normalization
    ``m`` is the largest ``abs(R[e])`` over all 91 elements, and
-   ``sh = max(0, bitlen(m) - 22)``. Then ``A[p][q] = R[p+1][q+1] >> sh``, and
-   ``b[p] = -(R[0][p+1] >> sh)``. The words are Q1.22 (24 bits, 22 fraction
-   bits), and every one shares the block exponent ``sh``. Diagonal loading
-   then adds ``LOAD = 4096`` (2**-10) to each ``A[p][p]``.
+   ``sh = max(0, bitlen(m) - 22)``. Then ``A[p][q] = R[k(p)][k(q)] >> sh``,
+   and ``b[p] = R[k(p)][10] >> sh``. The words are Q1.22 (24 bits, 22
+   fraction bits), and every one shares the block exponent ``sh``. Diagonal
+   loading then adds ``LOAD = 4096`` (2**-10) to each ``A[p][p]``.
 
 LDL factorization, for ``j = 0 .. 11``
    For ``i = j .. 11``::
@@ -154,19 +159,31 @@ Back substitution, for ``i = 11 .. 0``
    in Q8.15.
 
 Taps
-   The 13 taps are 16-bit Q1.14 words:
+   The coefficients in Q8.15 are ``theta[k(p)] = u[p]`` and
+   ``theta[10] = -32768``. The taps are scaled by a power of two that brings
+   the largest coefficient into [1, 2). With
+   ``g = bitlen(max over k of abs(theta[k])) - 16`` (0 to 8), the 13 taps are
+   16-bit Q1.14 words:
 
    ===========  ==========================================  =========
    Tap          Value                                       Address
    ===========  ==========================================  =========
-   ``wi0``      16384 (1.0)                                 0
-   ``wi1-3``    ``sat(rnd(u[k-1], 1), 16)`` for ``wik``     1 to 3
-   ``wq0-3``    ``sat(rnd(u[k+3], 1), 16)`` for ``wqk``     4 to 7
-   ``c0-4``     ``sat(rnd(-u[m+7], 1), 16)`` for ``cm``     8 to 12
+   ``wi0-3``    ``sat(rnd(theta[k], 1 + g), 16)`` for       0 to 3
+                ``wik``
+   ``wq0-3``    ``sat(rnd(theta[k+4], 1 + g), 16)`` for     4 to 7
+                ``wqk``
+   ``c0-4``     ``sat(rnd(-theta[m+8], 1 + g), 16)`` for    8 to 12
+                ``cm``
    ===========  ==========================================  =========
 
    The address is the word offset within the slot's 16-word block of the tap
-   memory. Offsets 13 to 15 are not written.
+   memory. Offsets 13 to 15 are not written. The taps are written after the
+   back substitution, because ``g`` depends on every ``u[p]``.
+
+   The scaling keeps the largest tap between 1.0 and 2.0, so the whitened
+   burst and the branch-metric table stay at the scale of the input samples
+   whatever the level of the channel's middle tap. ``c2`` is exactly
+   ``2**(14-g)``.
 
 Whitening
 ~~~~~~~~~
@@ -260,35 +277,40 @@ Phase           Cycles from start to done
 Correlation     ``(K-1)*(N+LANES-5) + N + W + 8``, where
                 ``K = ceil(91/LANES)``, ``W = 91 - (K-1)*LANES``, and
                 ``N`` is 26 in pass 1 and 148 in passes 2 and 3
-Solve           1,118 to 1,232
+Solve           1,133 to 1,247
 Whitening       312
 Trellis         343 (pass 3: up to 371 while output reads hold the
                 LLR memory)
 ==============  ===================================================
 
-Each hand-over between phases adds one cycle. A burst therefore takes:
+Each hand-over between phases adds one cycle, five in each pass with its start
+and end. A burst therefore takes the whole-burst correlation, three solves,
+whitenings and trellis runs, and 15 hand-overs, and the upper figure adds the
+28 cycles by which output reads can hold the pass-3 trellis:
 
 ======  ======  ===========  ===========  =================  ==============
 LANES   Sweeps  Correlation  Correlation  Correlation,       Burst
                 pass 1       passes 2, 3  whole burst        processing
 ======  ======  ===========  ===========  =================  ==============
-6       16      440          2,392        5,224              10,558-10,954
-7       13      377          1,963        4,303              9,637-10,033
-8       12      356          1,820        3,996              9,330-9,726
-9       11      335          1,677        3,689              9,023-9,419
-10      10      314          1,534        3,382              8,716-9,112
-11      9       293          1,391        3,075              8,409-8,805
-12      8       272          1,248        2,768              8,102-8,498
+6       16      440          2,392        5,224              10,603-10,973
+7       13      377          1,963        4,303              9,682-10,052
+8       12      356          1,820        3,996              9,375-9,745
+9       11      335          1,677        3,689              9,068-9,438
+10      10      314          1,534        3,382              8,761-9,131
+11      9       293          1,391        3,075              8,454-8,824
+12      8       272          1,248        2,768              8,147-8,517
 ======  ======  ===========  ===========  =================  ==============
 
 Every lane count stays below the 14,500-cycle bound, so the LLR words of a
 burst are in memory at least 5,980 cycles before they are due. With the
-source never idle, the interval between accepted bursts is the longer of the
-processing time and 10,240 cycles, because a burst's last sample waits until
-the burst accepted two before it has started its output (20,480 / 2). At
-``LANES`` = 6 the engine sets the pace. From 7 lanes on the output queue does,
-and the pass-3 writes of one burst can meet the output reads of an earlier
-one, which the LLR write queue absorbs (see *LLR write queue*).
+source never idle, a burst's last sample waits both for the engine and for
+the burst accepted two before it to start its output. At ``LANES`` = 6 the
+engine sets the pace, and bursts are accepted once per processing time. From
+7 lanes on the output queue does, because processing takes less than half the
+latency. Two consecutive intervals then take 20,481 cycles (see *Burst
+acceptance and output timing*), and the pass-3 writes of one burst can meet
+the output reads of an earlier one, which the LLR write queue absorbs (see
+*LLR write queue*).
 
 The design uses ``LANES`` = 6 (see the run record of the first synthesis).
 
@@ -361,7 +383,7 @@ in four, and the pass ends at most 28 cycles late.
 The reads of one burst can meet the pass-3 writes of a later one only if the
 engine is idle early enough, that is from 7 lanes on, where two bursts'
 processing takes less than the 20,480-cycle latency. At 6 lanes two bursts
-take at least 21,116 cycles, so every pass-3 write comes after the last read
+take at least 21,206 cycles, so every pass-3 write comes after the last read
 of the burst before and the queue never holds more than one word. With the
 source never idle, the reads of burst ``k+1`` fall at the end of the writes of
 burst ``k+2`` when bursts ``k`` and ``k+2`` take about the same time. A source
@@ -376,12 +398,15 @@ Burst acceptance and output timing
 Only one burst is in the engine at a time. The intake accepts the last sample
 of a burst only while the engine is idle and fewer than two bursts are waiting
 for output, and processing starts in the next cycle. A burst waits for output
-from the acceptance of its last sample until its first beat leaves.
+from the acceptance of its last sample through the edge at which its first
+beat is high. ``smp_ready`` leaves a register, so a last sample held back by
+the output queue is accepted one edge after the first beat of the burst
+accepted two before it, 20,481 cycles after that burst's last sample.
 
 The output stage keeps a start-time queue of two entries. Each entry holds the
 burst's slot, its LLR buffer and its own cycle count, so the burst's context
-is no longer needed once its last sample is in. The first beat leaves exactly
-20,480 cycles after the acceptance edge of the last sample. Because
+is no longer needed once its last sample is in. The first beat is high exactly
+20,480 cycles after the edge that accepts the last sample. Because
 processing ends within 14,500 cycles, the LLR words are complete at least
 5,980 cycles before they are due. An entry that is due before its burst is
 complete sets the sticky ``late`` status bit.
@@ -401,13 +426,20 @@ configuration registers behind it. The two clocks are asynchronous.
 Each crossing copies held registers under a four-phase request and acknowledge
 handshake, with two-stage synchronizers (``saic_sync``) on the request and the
 acknowledge. The copied data stands in a transfer register that has no reset
-and loads only while its handshake is idle. A reset of either side can move the
-request and the acknowledge, but never the data under capture, so a reset can
-repeat a copy but never corrupt one.
+and loads only as its handshake leaves idle. Both crossings reset with the
+``clk_eq`` domain: their ``clk_eq`` side through ``rst_eq_n``'s own
+synchronizer, and their ``clk_ring`` side through a second synchronizer of
+``rst_eq_n`` clocked by ``clk_ring`` (``u_crossing_reset_sync``). A
+``clk_ring`` reset therefore leaves a copy, the frame that it carries and the
+status copy alone. A ``clk_eq`` reset withdraws a copy in flight, which the
+fetch after the reset replaces. Neither reset moves the data under capture.
 
 * Configuration, ring to ``clk_eq``: a copy starts on an update, and on a fetch
   request that the ``clk_eq`` side raises after each of its resets. An update
-  during a copy is remembered and copied when the handshake is idle again. The
+  keeps its frame in ``update_frame``, which a ring reset does not clear, and
+  an update during a copy is remembered and copied when the handshake is idle
+  again. A copy for an update sends that frame, and a fetch alone sends the
+  configuration registers (the defaults after a ring reset). The
   ring side also reports, through a synchronizer, that a copy is in progress or
   pending. After its reset, the ``clk_eq`` side applies the first copy at once
   and opens the intake only when no further copy is in progress or pending.
@@ -446,7 +478,16 @@ clears the status, and closes the intake until the configuration is fetched
 again. From release 1.3 the host can also clear the status from the ring, as
 the *Serifos-SAIC interface* describes in *Clearing the status*. A
 ``clk_ring`` reset returns the chain and the configuration registers to their
-reset values, while the ``clk_eq`` side keeps its applied configuration.
+reset values, while the ``clk_eq`` side keeps its applied configuration. An
+update that acted before the ring reset is still copied, and a fetch during
+the reset brings the defaults.
+
+``rst_ring_n`` asserts asynchronously, and ``update_frame`` loads at the edge
+after an update is sampled. A ring reset that falls within that edge's setup
+window can leave the frame partly loaded while the update is still taken,
+and the copy then mixes frames. The same holds for the configuration
+registers at the edge at which a fetch starts. The interface document's
+*Resets* gives the rule that avoids both.
 
 Scan and clock gating
 ---------------------

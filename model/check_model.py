@@ -2,7 +2,9 @@
 # Serifos-SAIC model self-check
 
 import argparse
+import math
 import os
+import random
 import re
 import sys
 
@@ -79,10 +81,13 @@ def float_solve(A, b):
 
 
 def float_taps(solution):
-    # Solve the normalized and loaded equations, then scale u to Q1.14
+    # Solve the normalized and loaded equations, put the constrained coefficient in its
+    # place, and scale by the model's power of two to Q1.14
     u = float_solve(solution["A"], solution["b"])
-    scaled = [value * 16384.0 for value in u]
-    return [16384.0] + scaled[0:7] + [-value for value in scaled[7:12]]
+    theta = [value * 32768.0 for value in u]
+    theta.insert(model.FIXED_INDEX, float(model.FIXED_VALUE))
+    scale = 2.0 ** -(1 + solution["g"])
+    return [value * scale for value in theta[0:8]] + [-value * scale for value in theta[8:13]]
 
 
 def check_solver(label, entry):
@@ -92,10 +97,11 @@ def check_solver(label, entry):
 
     # Allow 4 LSB of final rounding, plus one LSB for each unit of the largest
     # coefficient divided by the smallest pivot, because the rounding of the
-    # L terms scales with the solution and is divided by the pivot
+    # L terms scales with the solution and is divided by the pivot; the taps
+    # carry that error divided by the power of two of their scaling
     pivot = min(solution["D"]) / float(1 << 22)
     largest = max(abs(value) for value in solution["u"]) / float(1 << 15)
-    tolerance = 4.0 + (1.0 + largest) / pivot
+    tolerance = 4.0 + (1.0 + largest) / pivot / 2.0 ** solution["g"]
     check(error <= tolerance, "%s taps differ from floating point by %.1f LSB, "
           "tolerance %.1f" % (label, error, tolerance))
     return error / tolerance
@@ -173,6 +179,78 @@ def check_test_set(case_dir):
     check(easy_ber <= EASY_BER_LIMIT, "BER %.3f on the easy bursts" % easy_ber)
 
 
+# Rotation of the signal between the branches
+
+ROTATION_SEED = 90
+ROTATION_CONDITIONS = [(5, 20), (0, 15), (-3, 20), (10, 25), (100, 12), (100, 8), (5, 12)]
+ROTATION_BURSTS = 28
+ROTATION_DECISIONS_LIMIT = 1
+ROTATION_LLR_LIMIT = 1
+
+
+def rotated(xi, xq):
+    # the same burst with its carrier phase turned by 90 degrees
+    return list(xq), [-value for value in xi]
+
+
+def single_path_burst(rng, tsc, amplitude, degrees, sigma):
+    bits, symbols = gen_bursts.burst_symbols(rng, tsc)
+    cosine = math.cos(math.radians(degrees))
+    sine = math.sin(math.radians(degrees))
+    xi = [gen_bursts.quantize(amplitude * cosine * a + rng.gauss(0.0, sigma)) for a in symbols]
+    xq = [gen_bursts.quantize(amplitude * sine * a + rng.gauss(0.0, sigma)) for a in symbols]
+    return {"xi": xi, "xq": xq, "bits": bits, "tsc": tsc,
+            "label": "single path A %d at %d degrees, noise %d" % (amplitude, degrees, sigma)}
+
+
+def rotation_bursts():
+    rng = random.Random(ROTATION_SEED)
+    pulse = gen_bursts.laurent_c0()
+    bursts = []
+    for (amplitude, degrees, sigma) in [(300, 90, 0), (1000, 89, 0), (1000, 80, 0),
+                                        (600, 85, 60), (600, 70, 90)]:
+        bursts.append(single_path_burst(rng, rng.randrange(8), amplitude, degrees, sigma))
+    for index in range(ROTATION_BURSTS):
+        cir_db, snr_db = ROTATION_CONDITIONS[index % len(ROTATION_CONDITIONS)]
+        burst = gen_bursts.make_burst(rng, pulse, rng.randrange(8), cir_db, snr_db)
+        burst["label"] = "generated burst %d, CIR %d dB SNR %d dB" % (index, cir_db, snr_db)
+        bursts.append(burst)
+    return bursts
+
+
+def check_rotation():
+    # A burst and its rotation by 90 degrees carry the same information, so they must
+    # give the same decisions and LLRs within the rounding of the solver
+    print("checking bursts beside their rotations by 90 degrees")
+    worst_decisions = 0
+    worst_llr = 0
+    for burst in rotation_bursts():
+        shift = 2
+        straight = model.process_burst(burst["xi"], burst["xq"], burst["tsc"], shift)
+        xi, xq = rotated(burst["xi"], burst["xq"])
+        turned = model.process_burst(xi, xq, burst["tsc"], shift)
+        decisions = sum(a != b for a, b in zip(straight["decisions"], turned["decisions"]))
+        llr = max(abs(a - b) for a, b in zip(straight["llrs"], turned["llrs"]))
+        errors = (gen_bursts.bit_errors(burst, straight["decisions"]),
+                  gen_bursts.bit_errors(burst, turned["decisions"]))
+        zeros = (straight["llrs"].count(0), turned["llrs"].count(0))
+        print("%s: %d and %d of 116 wrong, %d and %d LLRs zero, %d decisions differ, "
+              "LLRs differ by up to %d" % (burst["label"], errors[0], errors[1], zeros[0],
+                                           zeros[1], decisions, llr))
+        worst_decisions = max(worst_decisions, decisions)
+        worst_llr = max(worst_llr, llr)
+        check(decisions <= ROTATION_DECISIONS_LIMIT,
+              "%s: %d decisions differ from its rotation's" % (burst["label"], decisions))
+        check(llr <= ROTATION_LLR_LIMIT,
+              "%s: LLRs differ from its rotation's by up to %d" % (burst["label"], llr))
+        if burst["label"].startswith("single path") and "noise 0" in burst["label"]:
+            check(errors == (0, 0) and zeros == (0, 0),
+                  "%s: noiseless burst not decoded without error and with every LLR set"
+                  % burst["label"])
+    print("largest difference from the rotation: %d decisions, %d in an LLR"
+          % (worst_decisions, worst_llr))
+
+
 def load_tsc_table(path):
     with open(path) as handle:
         table = [line.strip() for line in handle if line.strip()]
@@ -191,6 +269,7 @@ def main():
     check_tsc_table()
     check_rounding()
     check_test_set(arguments.cases)
+    check_rotation()
 
     if failures:
         print("check_model: %d failures" % len(failures))

@@ -22,6 +22,11 @@ LLR_WORDS = 29
 ORDER = 13
 UNKNOWNS = 12
 
+# The constrained coefficient is that of S*a[n-2], the middle channel tap, fixed to -1 (c2 = 1)
+FIXED_INDEX = 10
+FIXED_VALUE = -(1 << 15)
+TAP_UNIT_BITS = 16
+
 PASS_POSITIONS = {
     1: range(65, 87),
     2: range(4, BURST_LENGTH),
@@ -163,14 +168,19 @@ def reciprocal(d):
     return kd, ((1 << 46) - 1) // dn
 
 
+def unknown_index(p):
+    # matrix index of unknown p, skipping the constrained coefficient
+    return p if p < FIXED_INDEX else p + 1
+
+
 def solve(R):
     m = max(abs(value) for value in R)
     sh = max(0, bitlen(m) - 22)
 
     # Normalize and load
-    A = [[matrix_element(R, p + 1, q + 1) >> sh for q in range(UNKNOWNS)]
+    A = [[matrix_element(R, unknown_index(p), unknown_index(q)) >> sh for q in range(UNKNOWNS)]
          for p in range(UNKNOWNS)]
-    b = [-(matrix_element(R, 0, p + 1) >> sh) for p in range(UNKNOWNS)]
+    b = [matrix_element(R, unknown_index(p), FIXED_INDEX) >> sh for p in range(UNKNOWNS)]
     for p in range(UNKNOWNS):
         A[p][p] += LOAD
 
@@ -204,14 +214,17 @@ def solve(R):
         acc = (v[i] << 16) - sum(L[k][i] * u[k] for k in range(i + 1, UNKNOWNS))
         u[i] = sat(rnd(acc, 16), 24)
 
-    # Taps
-    taps = [16384]
-    taps += [sat(rnd(u[k - 1], 1), 16) for k in range(1, 4)]
-    taps += [sat(rnd(u[k + 3], 1), 16) for k in range(4)]
-    taps += [sat(rnd(-u[m + 7], 1), 16) for m in range(5)]
+    # Taps, scaled by a power of two that brings the largest coefficient into [1, 2)
+    theta = [0] * ORDER
+    for p in range(UNKNOWNS):
+        theta[unknown_index(p)] = u[p]
+    theta[FIXED_INDEX] = FIXED_VALUE
+    g = bitlen(max(abs(value) for value in theta)) - TAP_UNIT_BITS
+    taps = [sat(rnd(theta[k], 1 + g), 16) for k in range(8)]
+    taps += [sat(rnd(-theta[8 + m], 1 + g), 16) for m in range(5)]
 
     return {"sh": sh, "A": A, "b": b, "U": U, "D": D, "kd": kd, "r": r,
-            "L": L, "y": y, "v": v, "u": u, "taps": taps}
+            "L": L, "y": y, "v": v, "u": u, "theta": theta, "g": g, "taps": taps}
 
 
 # Whitening
@@ -427,6 +440,7 @@ def dump_quantities(result):
         sized.append(("solve_y", 24, list(enumerate(solution["y"]))))
         sized.append(("v", 24, list(enumerate(solution["v"]))))
         sized.append(("u", 24, list(enumerate(solution["u"]))))
+        sized.append(("g", 8, [(0, solution["g"])]))
         sized.append(("taps", 16, list(enumerate(entry["taps"]))))
         sized.append(("y", 16, list(enumerate(entry["y"]))))
         sized.append(("alpha", 256, [(n, metric_word(entry["alpha"][n]))

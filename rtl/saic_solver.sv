@@ -31,8 +31,10 @@ module saic_solver (
   logic        phase_forward;
   logic        phase_scale;
   logic        phase_back;
+  logic        tap_issue;
+  logic [3:0]  tap_offset;
+  logic        solve_begin;
   logic        store_reciprocal;
-  logic        write_unit_tap;
   logic        pipeline_empty;
   logic        store_lower;
   logic [3:0]  store_row;
@@ -77,8 +79,10 @@ module saic_solver (
     .phase_forward(phase_forward),
     .phase_scale(phase_scale),
     .phase_back(phase_back),
+    .tap_issue(tap_issue),
+    .tap_offset(tap_offset),
+    .solve_begin(solve_begin),
     .store_reciprocal(store_reciprocal),
-    .write_unit_tap(write_unit_tap),
     .pipeline_empty(pipeline_empty),
     .divider_busy(divider_busy),
     .store_lower(store_lower),
@@ -103,8 +107,10 @@ module saic_solver (
     .phase_forward(phase_forward),
     .phase_scale(phase_scale),
     .phase_back(phase_back),
+    .tap_issue(tap_issue),
+    .tap_offset(tap_offset),
+    .solve_begin(solve_begin),
     .store_reciprocal(store_reciprocal),
-    .write_unit_tap(write_unit_tap),
     .pipeline_empty(pipeline_empty),
     .store_lower(store_lower),
     .store_row(store_row),

@@ -21,9 +21,13 @@ module saic_solver_datapath (
   input  logic        phase_scale,
   input  logic        phase_back,
 
+  // tap issue
+  input  logic        tap_issue,
+  input  logic [3:0]  tap_offset,
+
   // sequencer handshakes
+  input  logic        solve_begin,
   input  logic        store_reciprocal,
-  input  logic        write_unit_tap,
   output logic        pipeline_empty,
   output logic        store_lower,
   output logic [3:0]  store_row,
@@ -45,8 +49,9 @@ module saic_solver_datapath (
   localparam int STAGES = 8;
   localparam logic [23:0] LOAD = 24'd4096;
   localparam logic signed [24:0] START_SCALE = 25'sd65536;
-  localparam logic [15:0] UNIT_TAP = 16'd16384;
-  localparam logic [3:0] FIRST_CHANNEL_ROW = 4'd7;
+  localparam logic [3:0] FIXED_OFFSET = 4'd10;
+  localparam logic [3:0] FIRST_CHANNEL_OFFSET = 4'd8;
+  localparam logic signed [23:0] FIXED_VALUE = -24'sd32768;
 
   // delay the slot tags, stage s holds the slot issued s cycles earlier
   logic [STAGES:1] valid;
@@ -57,6 +62,7 @@ module saic_solver_datapath (
   logic [3:0]      dest [1:STAGES];
   logic [3:0]      extra_shift [4:7];
   logic            finished;
+  logic            tap_loaded;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,7 +89,7 @@ module saic_solver_datapath (
     end
   end
 
-  assign pipeline_empty = ~issue_valid && (valid == '0);
+  assign pipeline_empty = ~issue_valid && (valid == '0) && ~tap_issue && ~tap_loaded;
   assign finished = valid[8] && last[8];
 
   // capture read data
@@ -109,7 +115,7 @@ module saic_solver_datapath (
     end else begin
       magnitude_top <= 18'd0;
     end
-    if (write_unit_tap) begin
+    if (solve_begin) begin
       magnitude_seen <= 18'd0;
     end else begin
       magnitude_seen <= magnitude_seen | magnitude_top;
@@ -128,21 +134,19 @@ module saic_solver_datapath (
 
   // normalize one element into A or b
   logic signed [39:0] shifted_element;
-  logic [23:0]        normalized;
-  logic               negate_element;
   logic [23:0]        element_operand;
 
   assign shifted_element = $signed(element_value) >>> exponent;
-  assign negate_element = phase_forward;
-  assign normalized = shifted_element[23:0] ^ {24{negate_element}};
-  assign element_operand = normalized + (own[3] ? LOAD : 24'd0) + {23'd0, negate_element};
+  assign element_operand = shifted_element[23:0] + (own[3] ? LOAD : 24'd0);
 
   // read the file of 24-bit words
   logic [23:0] file [12];
+  logic [3:0]  tap_entry;
   logic [3:0]  file_read_index;
   logic [23:0] file_value;
 
-  assign file_read_index = (phase_lower && finished) ? dest[8] : index[3];
+  assign tap_entry = (tap_offset > FIXED_OFFSET) ? tap_offset - 4'd1 : tap_offset;
+  assign file_read_index = (phase_lower && finished) ? dest[8] : (tap_issue ? tap_entry : index[3]);
   assign file_value = file[file_read_index];
 
   // select the multiplier operands
@@ -303,31 +307,80 @@ module saic_solver_datapath (
     end
   end
 
-  // round the solution into taps
-  logic               negate_tap;
+  // collect the magnitude bits of the solution
+  // Only bits 23 to 16 are kept. The fixed coefficient always has bit 15 set, which makes
+  // the tap shift g the bit length of the upper bits.
+  logic [7:0] solution_top;
+  logic [7:0] solution_seen;
+  logic [3:0] tap_shift;
+
+  assign solution_top = 8'((result[23] ? -result : result) >> 16);
+
+  always_ff @(posedge gated_clk) begin
+    if (solve_begin) begin
+      solution_seen <= 8'd0;
+    end else if (finished && phase_back) begin
+      solution_seen <= solution_seen | solution_top;
+    end
+  end
+
+  // take the bit length of the top bits as the tap shift
+  always_ff @(posedge gated_clk) begin
+    tap_shift <= 4'd0;
+    for (int b = 0; b < 8; b++) begin
+      if (solution_seen[b]) begin
+        tap_shift <= 4'(b + 1);
+      end
+    end
+  end
+
+  // capture a coefficient, the fixed one at offset 10
+  logic signed [23:0] tap_coefficient;
+  logic               tap_negate;
+  logic [3:0]         tap_word;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_loaded <= 1'b0;
+    end else begin
+      tap_loaded <= tap_issue;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (tap_issue) begin
+      tap_coefficient <= (tap_offset == FIXED_OFFSET) ? FIXED_VALUE : file_value;
+      tap_negate <= (tap_offset >= FIRST_CHANNEL_OFFSET);
+      tap_word <= tap_offset;
+    end
+  end
+
+  // round off 1 + g bits, negate the channel taps and saturate to 16 bits
+  // A channel tap is taken as the complement of (x - 2**g - 1) >>> (1 + g), which equals
+  // rnd(-x, 1 + g) and keeps a second carry chain out of this stage.
+  logic signed [24:0] tap_rounding;
   logic signed [24:0] tap_sum;
-  logic signed [23:0] tap_half;
+  logic signed [24:0] tap_shifted;
+  logic signed [24:0] tap_rounded;
   logic [15:0]        tap_value;
 
-  assign negate_tap = (dest[8] >= FIRST_CHANNEL_ROW);
-  assign tap_sum = negate_tap ? ({~result[23], ~result} + 25'sd2) : ({result[23], result} + 25'sd1);
-  assign tap_half = tap_sum[24:1];
-  assign tap_value = (tap_half[23:15] != {9{tap_half[15]}}) ? (tap_half[23] ? 16'h8000 : 16'h7fff) : tap_half[15:0];
+  assign tap_rounding = 25'sd1 <<< tap_shift;
+  assign tap_sum = tap_coefficient + (tap_negate ? ~tap_rounding : tap_rounding);
+  assign tap_shifted = tap_sum >>> (tap_shift + 4'd1);
+  assign tap_rounded = tap_negate ? ~tap_shifted : tap_shifted;
+  assign tap_value = (tap_rounded[24:15] != {10{tap_rounded[15]}}) ? (tap_rounded[24] ? 16'h8000 : 16'h7fff) : tap_rounded[15:0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_request <= 1'b0;
     end else begin
-      tap_request <= write_unit_tap || (finished && phase_back);
+      tap_request <= tap_loaded;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (write_unit_tap) begin
-      tap_address <= {1'b0, slot, 4'd0};
-      tap_write_data <= UNIT_TAP;
-    end else begin
-      tap_address <= {1'b0, slot, dest[8] + 4'd1};
+    if (tap_loaded) begin
+      tap_address <= {1'b0, slot, tap_word};
       tap_write_data <= tap_value;
     end
   end

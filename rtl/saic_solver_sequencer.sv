@@ -30,9 +30,13 @@ module saic_solver_sequencer (
   output logic       phase_scale,
   output logic       phase_back,
 
+  // tap issue
+  output logic       tap_issue,
+  output logic [3:0] tap_offset,
+
   // datapath handshakes
+  output logic       solve_begin,
   output logic       store_reciprocal,
-  output logic       write_unit_tap,
   input  logic       pipeline_empty,
   input  logic       divider_busy,
   input  logic       store_lower,
@@ -43,6 +47,8 @@ module saic_solver_sequencer (
   localparam logic [3:0] LAST_ROW = 4'd11;
   localparam logic [6:0] LAST_ELEMENT = 7'd90;
   localparam logic [2:0] HOLD_CYCLES = 3'd5;
+  localparam logic [3:0] FIXED_INDEX = 4'd10;
+  localparam logic [3:0] LAST_TAP = 4'd12;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -59,7 +65,8 @@ module saic_solver_sequencer (
     SCALE_WAIT,
     BACK,
     BACK_WAIT,
-    FINISH
+    TAP,
+    TAP_WAIT
   } state_t;
 
   state_t     state;
@@ -90,6 +97,29 @@ module saic_solver_sequencer (
     endcase
   endfunction
 
+  // map an unknown to its matrix index
+  function automatic logic [3:0] unknown_index(input logic [3:0] p);
+    unknown_index = (p < FIXED_INDEX) ? p : p + 4'd1;
+  endfunction
+
+  // look up the element address of b[p]
+  function automatic logic [6:0] right_side_element(input logic [3:0] p);
+    case (p)
+      4'd1: right_side_element = 7'd22;
+      4'd2: right_side_element = 7'd33;
+      4'd3: right_side_element = 7'd43;
+      4'd4: right_side_element = 7'd52;
+      4'd5: right_side_element = 7'd60;
+      4'd6: right_side_element = 7'd67;
+      4'd7: right_side_element = 7'd73;
+      4'd8: right_side_element = 7'd78;
+      4'd9: right_side_element = 7'd82;
+      4'd10: right_side_element = 7'd86;
+      4'd11: right_side_element = 7'd87;
+      default: right_side_element = 7'd10;
+    endcase
+  endfunction
+
   // look up the workspace word of L[i][0] and U[i][0]
   function automatic logic [7:0] row_base(input logic [3:0] i);
     case (i)
@@ -111,11 +141,15 @@ module saic_solver_sequencer (
   logic       dependent;
   logic       stall;
   logic       row_end;
+  logic [3:0] column_index;
+  logic [3:0] row_index;
   logic [7:0] column_start_address;
   logic [7:0] term_address;
   logic [7:0] back_term_address;
 
-  assign column_start_address = {1'b0, diagonal_element(column + 4'd1)} + {4'd0, row} - {4'd0, column};
+  assign column_index = unknown_index(column);
+  assign row_index = unknown_index(row);
+  assign column_start_address = {1'b0, diagonal_element(column_index)} + {4'd0, row_index} - {4'd0, column_index};
   assign term_address = row_base(row) + {4'd0, term};
   assign back_term_address = row_base(term) + {4'd0, row};
 
@@ -134,8 +168,8 @@ module saic_solver_sequencer (
     endcase
   end
 
+  assign solve_begin = (state == SCAN) && (element == 7'd0);
   assign store_reciprocal = (state == STORE);
-  assign write_unit_tap = (state == SCAN) && (element == 7'd0);
 
   // run the loops
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,6 +193,8 @@ module saic_solver_sequencer (
       phase_forward <= 1'b0;
       phase_scale <= 1'b0;
       phase_back <= 1'b0;
+      tap_issue <= 1'b0;
+      tap_offset <= 4'd0;
       element <= 7'd0;
       column <= 4'd0;
       row <= 4'd0;
@@ -174,6 +210,7 @@ module saic_solver_sequencer (
       issue_first <= 1'b0;
       issue_last <= 1'b0;
       issue_own <= 1'b0;
+      tap_issue <= 1'b0;
 
       // count down the dependency hold
       if (hold != 3'd0) begin
@@ -303,7 +340,7 @@ module saic_solver_sequencer (
             issue_last <= row_end;
             issue_index <= term;
             issue_dest <= row;
-            matrix_address <= in_terms ? term_address : {4'd0, row} + 8'd1;
+            matrix_address <= in_terms ? term_address : {1'b0, right_side_element(row)};
             term <= in_terms ? term + 4'd1 : 4'd0;
             in_terms <= ~row_end;
             if (row_end) begin
@@ -374,15 +411,31 @@ module saic_solver_sequencer (
 
         BACK_WAIT: begin
           if (pipeline_empty) begin
-            state <= FINISH;
+            state <= TAP;
             phase_back <= 1'b0;
+            row <= 4'd0;
           end
         end
 
-        FINISH: begin
-          state <= IDLE;
-          busy <= 1'b0;
-          done <= 1'b1;
+        // issue the tap offsets, one a cycle
+        TAP: begin
+          tap_issue <= 1'b1;
+          tap_offset <= row;
+          row <= row + 4'd1;
+          if (row == LAST_TAP) begin
+            state <= TAP_WAIT;
+          end
+        end
+
+        // raise done with the last tap write
+        // The datapath reports empty while its last tap write is on the port, so done and busy
+        // change at the edge that writes it. That edge still clocks the datapath and clears tap_request.
+        TAP_WAIT: begin
+          if (pipeline_empty) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            done <= 1'b1;
+          end
         end
 
         default: begin

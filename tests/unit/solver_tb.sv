@@ -11,6 +11,7 @@ module solver_tb;
   localparam int MAX_CASES = 256;
   localparam int CYCLE_LIMIT = 2000;
   localparam int RESET_AFTER = 600;
+  localparam int LOG_WORDS = 4096;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -93,6 +94,25 @@ module solver_tb;
     end
   end
 
+  // log every tap write and the cycle of every done pulse
+  int          cycle_count = 0;
+  int          log_count = 0;
+  int          done_cycle = 0;
+  int          log_cycle [LOG_WORDS];
+  logic [7:0]  log_address [LOG_WORDS];
+
+  always_ff @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (tap_request && log_count < LOG_WORDS) begin
+      log_cycle[log_count] <= cycle_count;
+      log_address[log_count] <= tap_address;
+      log_count <= log_count + 1;
+    end
+    if (done) begin
+      done_cycle <= cycle_count;
+    end
+  end
+
   // count divider starts, one for each column's finished pivot
   int divide_starts;
   int busy_starts;
@@ -124,6 +144,9 @@ module solver_tb;
     int    total_cycles;
     int    base;
     int    case_slot;
+    int    case_shift;
+    int    log_before;
+    int    shift_cases [9];
     int    pulses_before;
     int    starts_before;
     int    busy_before;
@@ -145,6 +168,9 @@ module solver_tb;
     $display("solver_tb: %0d cases from %s", count, path);
 
     failures = 0;
+    foreach (shift_cases[g]) begin
+      shift_cases[g] = 0;
+    end
     most_cycles = 0;
     least_cycles = CYCLE_LIMIT;
     total_cycles = 0;
@@ -159,7 +185,8 @@ module solver_tb;
 
     for (int c = 0; c < count; c++) begin
       base = 1 + c * CASE_WORDS;
-      case_slot = int'(cases[base]);
+      case_slot = int'(cases[base][2:0]);
+      case_shift = int'(cases[base][11:8]);
 
       // abandon a run by reset before the last case
       if (c == count - 1) begin
@@ -193,6 +220,7 @@ module solver_tb;
         tap_writes[a] = 0;
       end
       pulses_before = done_pulses;
+      log_before = log_count;
       starts_before = divide_starts;
       busy_before = busy_starts;
 
@@ -230,6 +258,32 @@ module solver_tb;
           $display("solver_tb: case %0d wrote tap address %0d", c, a);
         end
       end
+
+      // check the tap order, offsets 0 to 12 in consecutive cycles, all before done
+      if (log_count - log_before != TAPS) begin
+        mismatches++;
+        $display("solver_tb: case %0d wrote %0d taps", c, log_count - log_before);
+      end else begin
+        for (int k = 0; k < TAPS; k++) begin
+          if (log_address[log_before + k] != 8'(case_slot * 16 + k) || log_cycle[log_before + k] != log_cycle[log_before] + k) begin
+            mismatches++;
+            $display("solver_tb: case %0d write %0d went to address %0d in cycle %0d", c, k,
+                     log_address[log_before + k], log_cycle[log_before + k] - log_cycle[log_before]);
+          end
+        end
+        if (log_cycle[log_before + TAPS - 1] >= done_cycle) begin
+          mismatches++;
+          $display("solver_tb: case %0d wrote its last tap %0d cycles after done", c, log_cycle[log_before + TAPS - 1] - done_cycle);
+        end
+      end
+
+      // check the tap shift g
+      if (int'(u_dut.u_datapath.tap_shift) != case_shift) begin
+        mismatches++;
+        $display("solver_tb: case %0d tap shift is %0d, model %0d", c, u_dut.u_datapath.tap_shift, case_shift);
+      end else begin
+        shift_cases[case_shift]++;
+      end
       if (done_pulses != pulses_before + 1) begin
         mismatches++;
         $display("solver_tb: case %0d gave %0d done pulses", c, done_pulses - pulses_before);
@@ -262,6 +316,8 @@ module solver_tb;
       failures++;
       $display("solver_tb: %0d requests while idle", idle_requests);
     end
+    $display("solver_tb: cases by tap shift g 0 to 8: %0d %0d %0d %0d %0d %0d %0d %0d %0d", shift_cases[0], shift_cases[1],
+             shift_cases[2], shift_cases[3], shift_cases[4], shift_cases[5], shift_cases[6], shift_cases[7], shift_cases[8]);
     $display("solver_tb: cycles from start to done: min %0d, max %0d, mean %0d", least_cycles, most_cycles, total_cycles / count);
     if (failures == 0) begin
       $display("solver_tb: PASS");

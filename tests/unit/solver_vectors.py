@@ -13,6 +13,7 @@ import gen_bursts
 
 ELEMENT_COUNT = len(model.ELEMENTS)
 TAP_COUNT = 13
+CHANNEL_TAP = 8
 LOW = -(1 << 39)
 HIGH = (1 << 39) - 1
 
@@ -89,6 +90,64 @@ def edge_cases(rng):
     return cases
 
 
+def isolated(values, diagonal):
+    # Uncoupled unknowns give L = 0. A diagonal of 28672 makes A[p][p] = 2**15 and u[p] = b[p],
+    # a diagonal of 0 leaves A[p][p] = LOAD and u[p] = 8 * b[p] before saturation.
+    R = [0] * ELEMENT_COUNT
+    for p, value in enumerate(values):
+        i = model.unknown_index(p)
+        R[model.ELEMENT_INDEX[(i, i)]] = diagonal
+        R[model.ELEMENT_INDEX[(min(i, model.FIXED_INDEX), max(i, model.FIXED_INDEX))]] = value
+    return R
+
+
+def spread(rng, lead, position):
+    values = [rng.randint(-lead, lead) for _ in range(model.UNKNOWNS)]
+    values[position] = rng.choice((lead, -lead))
+    return values
+
+
+def tap_cases(rng):
+    cases = []
+
+    # every tap shift g, the largest coefficient on a random unknown
+    for g in range(7):
+        for _ in range(2):
+            lead = rng.randrange(1 << (15 + g), 1 << (16 + g))
+            values = spread(rng, lead, rng.randrange(model.UNKNOWNS))
+            cases.append(("tap shift %d" % g, isolated(values, 28672)))
+    for _ in range(2):
+        lead = rng.randrange(1 << 19, 1 << 20)
+        values = spread(rng, lead, rng.randrange(model.UNKNOWNS))
+        cases.append(("tap shift 7", isolated(values, 0)))
+        values = [rng.randint(-(1 << 20), 1 << 20) for _ in range(model.UNKNOWNS)]
+        values[rng.randrange(model.UNKNOWNS)] = -(1 << 20) - rng.randint(1, 1 << 20)
+        cases.append(("tap shift 8", isolated(values, 0)))
+
+    # coefficients that round up to 2**15 and saturate
+    for g in (0, 3, 6):
+        top = 1 << (16 + g)
+        values = [rng.randint(-(top >> 1), top >> 1) for _ in range(model.UNKNOWNS)]
+        values[rng.randrange(CHANNEL_TAP)] = top - rng.randint(1, 1 << g)
+        values[rng.randrange(CHANNEL_TAP, model.UNKNOWNS)] = -(top - rng.randint(1, 1 << g))
+        cases.append(("saturated taps %d" % g, isolated(values, 28672)))
+
+    # u saturated at 2**23 - 1 and at -(2**23 - 1), tap shift 7
+    values = [rng.randint(-(1 << 18), 1 << 18) for _ in range(model.UNKNOWNS)]
+    values[rng.randrange(CHANNEL_TAP)] = 1 << 20
+    values[rng.randrange(CHANNEL_TAP, model.UNKNOWNS)] = -(1 << 20)
+    cases.append(("saturated taps 7", isolated(values, 0)))
+    return cases
+
+
+def saturated_taps(solution):
+    theta = solution["theta"]
+    shift = 1 + solution["g"]
+    exact = [model.rnd(theta[k], shift) for k in range(CHANNEL_TAP)]
+    exact += [model.rnd(-theta[k], shift) for k in range(CHANNEL_TAP, TAP_COUNT)]
+    return [k for k in range(TAP_COUNT) if exact[k] != solution["taps"][k]]
+
+
 def burst_cases():
     cases = []
     for number, burst in enumerate(gen_bursts.make_test_set()):
@@ -108,20 +167,32 @@ def main():
 
     rng = random.Random(arguments.seed)
     cases = edge_cases(rng)
+    cases += tap_cases(rng)
     if not arguments.no_bursts:
         cases += burst_cases()
 
-    # write count, then per case the slot, 91 elements and 13 taps
+    # write count, then per case the slot and g, 91 elements and 13 taps
+    shifts = [0] * 9
+    saturated = set()
     with open(arguments.out, "w") as handle:
         handle.write("%012x\n" % len(cases))
         for number, (name, R) in enumerate(cases):
-            taps = model.solve(R)["taps"]
-            handle.write("%012x // %s\n" % (number % 8, name))
+            solution = model.solve(R)
+            shifts[solution["g"]] += 1
+            saturated.update(saturated_taps(solution))
+            handle.write("%012x // %s\n" % ((solution["g"] << 8) | (number % 8), name))
             for value in R:
                 handle.write("%012x\n" % (value & ((1 << 48) - 1)))
-            for value in taps:
+            for value in solution["taps"]:
                 handle.write("%012x\n" % (value & 0xFFFF))
     print("wrote %d cases to %s" % (len(cases), arguments.out))
+    print("cases by tap shift g 0 to 8: %s" % " ".join(str(count) for count in shifts))
+    print("taps seen saturated: %s" % " ".join(str(k) for k in sorted(saturated)))
+
+    # refuse a set that misses a tap shift or a saturated whitening or channel tap
+    if 0 in shifts or min(saturated, default=TAP_COUNT) >= CHANNEL_TAP or max(saturated, default=0) < CHANNEL_TAP:
+        print("solver_vectors.py: the cases miss a tap shift or a saturated tap", file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":
