@@ -60,10 +60,10 @@ Plan review
      - The macros are clocked from an early branch of the tree, and the rest is repaired at both corners.
      - hold at both corners in the first full sign-off run
    * - R9
-     - The cell ceiling of the limits allows three times the planned cells, so it does not guard the outline.
+     - A cell ceiling far above the planned cells does not guard the outline.
      - medium
-     - Not changed in the limits. The floorplan check fails when the synthesized cell area exceeds the area the outline was sized on.
-     - ``make check-floorplan``, seen to fail once on an inflated area
+     - The limits plan 32,000 cells, and the size check allows 1.5 times that, 48,000, which the recorded synthesized count of 39,422 (run c15) meets. The floorplan check also fails when the synthesized cell area exceeds the area the outline was sized on.
+     - sign-off check ``size``, and ``make check-floorplan``, seen to fail once on an inflated area
 
 Second review
 -------------
@@ -94,7 +94,7 @@ column checks each case.
    * - S3
      - An update while a copy to the ``clk_eq`` side is in progress (for example during its reset) is lost, and the ring and the equalizer then disagree until the next update.
      - medium
-     - An update during a copy is remembered and copied next, and after a reset the intake opens only when no copy is in progress or pending.
+     - An update during a copy is remembered and copied next, and after a reset the intake opens only when the ring side, through a synchronizer, reports no copy in progress or pending.
      - bench run ``transfer_eq``
    * - S4
      - A frame strobe in the same cycle as a first sample gives slot 0 the old configuration and the other slots the new one.
@@ -121,12 +121,12 @@ for each fault below.
    * - E1
      - If an update after shifts were a write, a poll would clear the status. The host reads ``late`` = 1 with an update and 48 shifts that feed ``ring_so`` back into the chain, so the next poll's update follows shifts and clears ``late`` although nothing was written. A read-modify-write of one slot's ``tsc`` would clear both bits, and an unchanged 1.2 driver would clear status.
      - high
-     - A clear is taken only from an update sampled with ``ring_shift`` also high, which the write and read procedures of 1.2 never produce. Updates with ``ring_shift`` low never clear.
+     - A clear is taken only from an update sampled with ``ring_shift`` also high, and updates with ``ring_shift`` low never clear. The write and read procedures of 1.2 never raise both, but the 1.2 rule allowed an update with ``ring_shift`` either way and ignored bits 47 to 40, so this is an incompatible change of the ring protocol.
      - bench tests ``clear_polling`` and ``clear_masks``, phases of the sign-off run ``config``
    * - E2
      - A bound that counts only the internal delay of the clear (4 ``clk_ring`` plus 6 ``clk_eq`` cycles) is too short. The status copy that a read loads can be 12 ``clk_ring`` plus 8 ``clk_eq`` cycles old, so a read 8 ``clk_ring`` cycles after the clear update can still show ``late`` = 1.
      - medium
-     - The bound is stated as the host sees it: 16 ``clk_ring`` plus 14 ``clk_eq`` cycles from the clear update to the read's update, 18 plus 19 with another copy in flight.
+     - The bound is stated as the host sees it: 16 ``clk_ring`` plus 14 ``clk_eq`` cycles from the clear update to the read's update, 20 plus 22 with another copy in flight.
      - bench test ``clear_bound``, a phase of the sign-off run ``config``
    * - E3
      - Most ``clk_eq`` registers are gated (4,267 of 5,613). A pulse register on a gated leaf loses a clear while the gate is closed, or holds the pulse until the gate opens and erases every event set meanwhile.

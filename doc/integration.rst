@@ -299,9 +299,11 @@ drive them from any source without synchronizing them to either clock. Hold
 each pin low for the length that the interface document's section *Resets*
 gives, which also describes what each reset does. The two may be asserted in
 either order or together. A reset is released only while its domain's clock
-runs, because the synchronizer is clocked by it. Drive the pins from a
-register or another glitch-free source, because a short low pulse reaches the
-registers at once.
+runs, because the synchronizer is clocked by it. The ``clk_ring`` side of the
+clock-domain crossings leaves the ``rst_eq_n`` reset on ``clk_ring``, so
+``smp_ready`` rises after ``rst_eq_n`` only while ``clk_ring`` runs as well.
+Drive the pins from a register or another glitch-free source, because a short
+low pulse reaches the registers at once.
 
 The constraints time each reset pin as an asynchronous input, bounded to
 8.5 ns from the pin to its synchronizer and with no hold relation, so your
@@ -311,7 +313,10 @@ When ``rst_eq_n`` rises, the block fetches the configuration held in the
 register ring and applies it at once. If the first burst must use your
 configuration, release ``rst_ring_n`` first, then write the ring and pulse
 ``ring_update`` before you release ``rst_eq_n``. A configuration written
-later takes effect at the next ``frame_strobe``.
+later takes effect at the next ``frame_strobe``. If you keep ``rst_ring_n``
+low instead, the fetch brings the configuration defaults and ``smp_ready``
+rises all the same. The interface document's *Resets* gives the time until
+``smp_ready`` rises.
 
 In scan mode the synchronizers are bypassed, and the reset pins reach the
 registers directly. Hold both pins high while shifting and pulse them only
@@ -413,7 +418,7 @@ To clear the status:
 2. Hold ``ring_shift`` and ``ring_update`` high together for exactly one
    ``clk_ring`` edge. The configuration is applied as by a write.
 3. Read the status no sooner than 16 ``clk_ring`` cycles plus 14 ``clk_eq``
-   cycles after that edge (18 plus 19 if another update or a fetch was in
+   cycles after that edge (20 plus 22 if another update or a fetch was in
    flight). A bit that is still 1 was set again by a new event.
 
 A ``clk_ring`` reset before the clear has landed can drop it, so repeat the

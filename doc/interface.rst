@@ -76,8 +76,8 @@ After a reset of the ``clk_eq`` domain no burst is open, so the rest of a burst
 that was cut by the reset is discarded until the next ``smp_first``.
 
 ``smp_ready`` is low during and after a ``clk_eq`` reset until the
-configuration has been fetched from the register ring. It is then low in
-these cases:
+configuration has been fetched from the register ring (see *Resets*). It is
+then low in these cases:
 
 * The intake's eight-entry sample queue has fewer than three free entries.
   The queue waits whenever an engine phase holds the sample memory, so the
@@ -89,7 +89,11 @@ these cases:
 * The sample that could be accepted next is the 148th of the open burst, and
   either the engine is still processing the previous burst or two bursts are
   already waiting for output. The last sample of a burst is therefore accepted
-  only when processing can start at once.
+  only when processing can start at once. In this state, once 146 samples of
+  the open burst are accepted, ``smp_ready`` is low in every cycle that follows
+  a cycle in which it was high, because ready is decided before the block sees
+  whether the 147th sample was accepted at that edge. The 147th sample is
+  then accepted at most one cycle after it is offered.
 
 Burst timing
 ~~~~~~~~~~~~
@@ -113,10 +117,18 @@ in correct operation.
 Sustained throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-With the source never idle, bursts are accepted every ``burst_cycles`` cycles,
-where ``burst_cycles`` is the processing time given in the specification's
-schedule, because the last sample of each burst waits for the engine. The
-testbench's workload run reports it as ``FIGURE burst_cycles N``.
+At ``LANES`` = 6 the engine sets the pace. With the source never idle, bursts
+are accepted every ``burst_cycles`` cycles, where ``burst_cycles`` is the
+processing time given in the specification's *Schedule*, because the last
+sample of each burst waits for the engine. The testbench's workload run
+reports it as ``FIGURE burst_cycles N``.
+
+From 7 lanes on, processing takes less than half the output latency, and the
+last sample of each burst waits for the output queue instead. It is accepted
+one edge after the first beat of the burst accepted two before it, because
+``smp_ready`` leaves a register. Two consecutive intervals therefore
+take 20,481 cycles, and with identical bursts the intervals alternate between
+the processing time and the rest of the 20,481 cycles.
 
 Frame strobe and configuration
 ------------------------------
@@ -145,7 +157,7 @@ A pending configuration is present in the ``clk_eq`` domain, and is applied
 by a strobe, when the strobe is sampled at least 4 ``clk_ring`` cycles plus
 4 ``clk_eq`` cycles after the edge at which ``ring_update`` was sampled. If
 another copy was in flight at the update (a second update, or the fetch after
-a ``clk_eq`` reset), allow 6 ``clk_ring`` cycles plus 9 ``clk_eq`` cycles.
+a ``clk_eq`` reset), allow 9 ``clk_ring`` cycles plus 12 ``clk_eq`` cycles.
 
 Register ring
 -------------
@@ -231,24 +243,26 @@ copy starts                             not with the one that starts
 a status event in the same cycle as     the event wins and the bit stays set
 the clear of its bit
 clear requested for a bit that is 0     nothing changes
-``rst_ring_n`` before the clear has     the clear can be dropped; repeat it
-landed                                  after the reset
-``rst_eq_n`` at any time                both bits are cleared by the reset; a
-                                        clear that has not landed goes with
-                                        the configuration fetch and lands
-                                        before ``smp_ready`` rises
+``rst_ring_n`` while the clear waits    the clear is dropped, so repeat it
+for its copy                            after the reset (a clear that already
+                                        travels with a copy lands)
+``rst_eq_n`` at any time                both bits are cleared by the reset,
+                                        and a clear update sampled early
+                                        enough lands before ``smp_ready``
+                                        rises (see *Resets*)
 =====================================  =========================================
 
 A read shows a cleared bit, unless a new event has set it again, when the
 read's update is sampled at least 16 ``clk_ring`` cycles plus 14 ``clk_eq``
 cycles after the clear update. If another copy was in flight at the clear
-update, allow 18 ``clk_ring`` cycles plus 19 ``clk_eq`` cycles. A read that
+update, allow 20 ``clk_ring`` cycles plus 22 ``clk_eq`` cycles. A read that
 comes sooner can still show the bit set.
 
 To clear both bits, shift in the frame to be written with bits 41 and 40 set
 to 1, and sample ``ring_update`` together with ``ring_shift`` for one edge.
 The chain does not shift at that edge. Release 1.2 treats the same sequence
-as an ordinary update.
+as an ordinary update, so a host written for 1.2 that keeps ``ring_shift``
+high through an update must lower it from release 1.3 on.
 
 Resets
 ------
@@ -261,7 +275,10 @@ and the two may be asserted in any order or together.
 When a reset pin rises, its domain leaves reset at the second rising edge of
 its clock after the rise. Inputs of that domain sampled at the third rising
 edge after the rise or later are acted on, and inputs sampled at the first two
-edges are ignored.
+edges are ignored. The ``clk_ring`` side of the two clock-domain crossings is
+reset by ``rst_eq_n``, through a synchronizer of its own on ``clk_ring``.
+``rst_ring_n`` resets only the ring's pin registers, the chain, the
+configuration registers and the clear requests that wait for a copy.
 
 =====================================  =========================================
 Reset                                   Outcome
@@ -269,27 +286,73 @@ Reset                                   Outcome
 ``rst_eq_n`` alone                      bursts in flight and waiting for output
                                         are dropped, ``llr_valid`` and
                                         ``smp_ready`` go low, the status is
-                                        cleared, and the configuration is
+                                        cleared, a copy in flight is
+                                        withdrawn, and the configuration is
                                         fetched again from the ring before
                                         ``smp_ready`` rises
 ``rst_ring_n`` alone                    the chain and the configuration
                                         registers return to their reset values
-                                        and ``ring_so`` is low; the ``clk_eq``
+                                        and ``ring_so`` is low, the ``clk_eq``
                                         domain keeps its applied configuration
-                                        until the next update
-both                                    as both of the above
+                                        until the next update (the reset
+                                        starts no copy), and a status read
+                                        straight after the reset returns the
+                                        status
+both                                    as both of the above, and the fetch
+                                        brings the configuration defaults
 =====================================  =========================================
 
-After ``rst_eq_n`` the configuration fetched from the ring is applied at once,
-without a frame strobe (only this first copy bypasses the strobe), and ``smp_ready`` rises only when that copy is in and
-no further copy from the ring is in progress. At the functional clocks this
-takes about 60 ``clk_eq`` cycles from the rise of ``rst_eq_n``. Once it has
-risen after a reset, ``smp_ready`` stays high until the last sample of the
-first burst after the reset is accepted, because the engine is idle then. If an update is sampled while a
-copy to the ``clk_eq`` domain is in progress (for example while the ``clk_eq``
-domain is in reset), it is remembered and copied when the first copy ends, so
-the latest update always arrives. A reset of either domain during a copy can
-make the copy repeat, but it never delivers a mixture of old and new values.
+After ``rst_eq_n`` the first copy from the ring, the fetch, is applied at once,
+without a frame strobe. It carries the configuration registers as they stand
+when it starts, so it contains every update sampled up to the third
+``clk_ring`` edge after ``rst_eq_n`` rises. ``smp_ready`` rises when the fetch
+is in and the ring side reports no further copy in progress or pending. This
+takes at most 14 ``clk_ring`` plus 13 ``clk_eq`` cycles from the rise of
+``rst_eq_n``, or 12 ``clk_ring`` plus 19 ``clk_eq`` cycles if that is longer
+(when a ``clk_ring`` cycle is shorter than three ``clk_eq`` cycles). At the
+functional clocks this is 650 ns, or 76 ``clk_eq`` cycles. An update sampled
+meanwhile can hold ``smp_ready`` low until at most 17 ``clk_ring`` plus 21
+``clk_eq`` cycles after the edge that sampled it. Both bounds allow for a
+metastable first stage in every synchronizer on the path.
+
+The fetch needs ``clk_ring`` to run, but it does not wait for ``rst_ring_n``.
+If you keep the ring in reset to run on the defaults, the fetch brings the
+defaults and ``smp_ready`` rises as usual. A configuration written after the
+ring reset is applied at the next ``frame_strobe``, like any later update.
+
+An update or clear update sampled at least 1 ``clk_ring`` plus 6 ``clk_eq``
+cycles before the first edge at which ``smp_ready`` is high is in the
+``clk_eq`` domain by that edge, and its clear has landed. Its configuration is
+applied at once only if the fetch carried it, and otherwise at the next
+``frame_strobe``. An update sampled later can arrive after ``smp_ready`` has
+risen, as at any other time. After a reset, ``smp_ready`` stays high from its
+rise until the last sample of the first burst is accepted, because the engine
+is idle until then.
+
+If an update is sampled while a copy to the ``clk_eq`` domain is in progress,
+it is remembered and copied when that copy ends, so the latest update always
+arrives.
+
+An update that has acted before a ring reset, that is one sampled at
+an earlier ``clk_ring`` edge than the last one before ``rst_ring_n`` falls, is
+still copied, from a frame that the ring side keeps for it. It arrives within
+the times of *Frame strobe and configuration*, counted from the edge that
+sampled it, as if there had been no reset. Because the reset lasts at least 3
+``clk_ring`` cycles, this is at most 4 ``clk_eq`` cycles after ``rst_ring_n``
+rises, or 5 ``clk_ring`` plus 12 ``clk_eq`` cycles if another copy was in
+flight. An update sampled at the last edge before the reset is dropped.
+
+A ``clk_eq`` reset during a copy withdraws it, and the fetch sends the
+configuration again. No reset delivers a mixture of old and new values, with
+one exception. ``rst_ring_n`` asserts asynchronously, so a ring reset that
+falls within the setup window of the ``clk_ring`` edge at which an update acts
+can leave the update's frame partly loaded while the update is still taken.
+The copy then delivers a mixture of the old frame, the new one and the
+defaults. A ring reset within the setup window of the edge at which the fetch
+starts can mix the configuration with the defaults in the same way. To avoid
+this, assert ``rst_ring_n`` only after a ``clk_ring`` edge that sampled
+``ring_update`` low, and not between the rise of ``rst_eq_n`` and the rise of
+``smp_ready``.
 
 Scan
 ----

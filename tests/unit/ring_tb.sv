@@ -445,6 +445,7 @@ module ring_tb;
     logic [47:0] frame;
     realtime     edge_time;
     realtime     age;
+    realtime     reset_time;
     realtime     age_max;
     logic [39:0] value;
     logic [39:0] previous;
@@ -601,6 +602,7 @@ module ring_tb;
       shift_in({8'd0, value}, 48);
       update(status);
       #(offset * eq_period + 0.3);
+      reset_time = $realtime;
       pulse_ring_reset(116.0);
       chain_model = {8'd0, DEFAULT_CONFIG};
       config_model = DEFAULT_CONFIG;
@@ -610,7 +612,14 @@ module ring_tb;
       settle();
       strobe();
       eq_step();
-      if (config_slots !== value && config_slots !== previous) begin
+
+      // an update that acted before the reset must arrive
+      if (reset_time > update_time + ring_period + 0.5) begin
+        if (config_slots !== value) begin
+          fail($sformatf("ring reset at %0d, after the update acted: applied %h, expected %h",
+                         offset, config_slots, value));
+        end
+      end else if (config_slots !== value && config_slots !== previous) begin
         fail($sformatf("ring reset at %0d: applied %h", offset, config_slots));
       end
       if (!config_ready) begin

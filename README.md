@@ -28,7 +28,7 @@ passed, the spare check and its probe on the routed database among them.
 One target of 2.0 is missed: power on the workload reads 23.47 mW against
 23.0 mW, because the spare flops on ungated leaves draw 0.70 mW and their
 leaf buffers 0.22 mW where the plan allowed 0.65 mW for both
-(`signoff/pending`, *Closed and open*). Runs c13 and c14, the first two
+(`tb/pending`, *Closed and open*). Runs c13 and c14, the first two
 clean-checkout runs of 2.0, failed on an SRAM pin's slew at the fast corner
 and stopped in the timing ECO on a slice register beside a spare; their
 records give the causes and fixes. Commit 95212ed adds c15's run record and
@@ -60,7 +60,15 @@ their order are those of 1.2.
 **Release 1.3.** Signed off, and released as **Serifos-SAIC 1.3 at commit
 56096ac**. Release 1.3 adds the status clear: a ring update sampled with `ring_shift` also high clears
 `late` (frame bit 40) and `cut` (bit 41), as the interface document's
-*Clearing the status* describes. It is a functional ECO on the signed-off 1.2
+*Clearing the status* describes. This is an incompatible change of the ring
+protocol. The 1.2 interface allowed an update with `ring_shift` either way
+and ignored what was shifted into bits 47 to 40, so a host written to it that
+keeps its shift enable high through an update, with a 1 in bit 40 or 41,
+now clears `late` or `cut`. The 1.2 bench is such a host. Its run
+`both_resets +seed=2` pulses `ring_update` with a random `ring_shift` and
+random status bits, and therefore fails on the 1.3 RTL and netlists (run
+e3). The bench of 1.3 keeps that stimulus and predicts the clears. The
+release is a functional ECO on the signed-off 1.2
 database: the RTL, constraints and flow scripts of 1.2 stay as they are,
 `eco/` holds the RTL and bench patches and the ECO script, and
 `signoff/serifos_saic_eco.toml` is its sign-off configuration.
@@ -178,7 +186,7 @@ timing is already the flat timing of the whole block.
 | Function | bit-exact with the model | 12 bench runs pass on RTL; gate simulation passes on the synthesized and final netlists (24 of 24) | v2, c9 |
 | Output latency | exactly 20,480 cycles | checked on every burst, in RTL and in both netlists | v2, c9 |
 | Throughput (`bench_burst_cycles`) | at most 67,500 cycles | 10,609 cycles | c9 |
-| Size | about 32,000 cells, at most 96,000 | 37,809 logic cells, buffers and ties aside | c9 |
+| Size | about 32,000 cells, at most 48,000 | 37,809 logic cells, buffers and ties aside | c9 |
 | Utilization | 52% as the plan defines it | 52.1% | p5 |
 | Die area (goal) | at most 2,306,000 um2 | 2,305,921 um2 (2,148.00 by 1,073.52 um) | c9 |
 | Static IR drop | 3% per rail | 0.069% (0.83 mV), at 22.29 mW on the workload | c9 |
@@ -204,7 +212,7 @@ All figures are from run c15 (clean checkout of commit d457d34).
 | Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 1.970 ns, 1.735 to 2.199 ns (0.464 ns), 5,751 registers |
 | Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 11.2 and 14.9 um from the pin; 9.6 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
 | Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.068 ns, hold +0.064 / +0.015 ns (slow / fast); 338 nets routed again |
-| Power | at most 23.0 mW on the workload | **missed**: 23.47 mW (1.3: 22.30 mW); spare cells 0.70 mW, their leaf buffers 0.22 mW; listed in `signoff/pending` |
+| Power | at most 23.0 mW on the workload | **missed**: 23.47 mW (1.3: 22.30 mW); spare cells 0.70 mW, their leaf buffers 0.22 mW; listed in `tb/pending` |
 | Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 1.2 | equal: `scripts/compare_lef_pins.py` on the LEF views of 1.3 (run c11) and 2.0, 88 pins, PASS |
 | Spares | islands by kind and count, every `clk_eq` register within 150 um of an island, every `clk_ring` register within 150 um of a `clk_ring` spare flop, connections by type, tie fanout 8, nothing changed since placement | spare check PASS on the routed database: 47 islands, 1,166 cells, worst 143.7 um and 92.5 um, 280 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
 | Own scripts | scan shift, four-state, slice, floorplan, lanes 6 and 12, model, views checks | scan shift 1,182 bits through 8 chains (821 to 823 and 163 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, views load and SDC checks PASS, clock check 15 of 15 |
@@ -351,8 +359,11 @@ Open and weak points of 2.0:
   change alone would use both.
 - The clock-sink traversal of `flow/spares.tcl` repeats that of
   `flow/scan.tcl`, and the spare check has a third copy.
-- The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on RTL with
-  the status clear; the locked bench of 1.3 predicts the clears.
+- A ring host written to the 1.2 interface can clear `late` and `cut` if it
+  keeps `ring_shift` high through an update, because the status clear of 1.3
+  changed the ring protocol (see *Release 1.3*). The unchanged 1.2 bench does
+  so in its run `both_resets +seed=2`, which fails on RTL with the status
+  clear.
 - `late` cannot be set from the ports, so its clear is checked only in the
   unit benches.
 
@@ -360,9 +371,9 @@ Open and weak points of 1.3, none of them a sign-off failure:
 - The ECO configuration's rows in `runs/signoff.csv` were written by run e4
   in a development build, and run c11 matched them without `--record`.
 - The 1.2 bench, unchanged, fails its run `both_resets +seed=2` on the 1.3
-  RTL and netlists (run e3): its host pulses `ring_update` with a random
-  `ring_shift` and random status bits, which 1.3 takes as a clear update. The
-  patched bench keeps that stimulus and predicts the clears.
+  RTL and netlists (run e3), because 1.3 changed the ring protocol (see
+  *Release 1.3*). The patched bench keeps that stimulus and predicts the
+  clears.
 - `late` cannot be set from the ports, because processing ends thousands of
   cycles before the beats are due, so the top-level bench shows only that a
   clear of `late` leaves `cut` alone. Clearing `late`, and an event in the
