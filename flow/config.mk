@@ -32,12 +32,13 @@ TIEHI_CELL_AND_PORT := sg13g2_tiehi L_HI
 TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
 MIN_BUF_CELL_AND_PORTS := sg13g2_buf_1 A X
 
-# Floorplan: die and core in um, macro keep-out, and the cell area the outline is sized on
+# Floorplan: die and core in um, macro keep-out, and the cell area and utilization the outline holds
+# The outline is that of release 2.0, which the RTL of 2.1 (768,427 um2 synthesized) fills to 53.0%.
 DIE_AREA := 0 0 2148.00 1073.52
 CORE_AREA := 10.08 11.34 2137.92 1062.18
 MACRO_HALO := 30
-SIZED_CELL_AREA := 756600
-TARGET_UTILIZATION := 52
+SIZED_CELL_AREA := 768500
+TARGET_UTILIZATION := 53
 EAST_REGION_X := 1023
 REGION_UTILIZATION_LIMIT := 65
 TIE_SEPARATION := 5
