@@ -96,7 +96,8 @@ HOLD_MARGIN := 0.05
 TRACK_PITCHES := 0.48 0.42
 CLOCK_LAYERS := Metal4-Metal5
 ROUTE_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-ROUTE_REPAIR_TNS := 20
+# Repair every violating endpoint on the global routes, since the trellis's metric paths were left at 20%
+ROUTE_REPAIR_TNS := 100
 ROUTE_REPAIR_PASSES := 10
 ROUTE_HOLD_MARGIN := 0.1
 ROUTE_SLEW_MARGIN := 20

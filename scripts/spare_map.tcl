@@ -166,7 +166,7 @@ dict for {name cell} $cells {
 }
 puts "spare map: [dict size $cells] cells of 1.3"
 
-# Index the registers of 2.0 by name before the flop type
+# Index the registers of the database by name before the flop type
 # Synthesis names a register <signal>$_<type>_, and the type changes when the RTL changes the register's enable
 # or reset.
 set registers [dict create]
@@ -176,9 +176,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find a 1.3 instance in 2.0
+# Find a 1.3 instance in the database
 # Only names that come from the RTL carry over, registers ($) and hierarchical cells (.). Numbered names of
-# synthesis, repair and the ECO are given anew in each build, so _41375_ of 2.0 is some other gate.
+# synthesis, repair and the ECO are given anew in each build, so _41375_ of the database is some other gate.
 proc find_2_0 {name} {
   if {![regexp {[$.]} $name]} {
     return [list made ""]
@@ -190,7 +190,7 @@ proc find_2_0 {name} {
   if {[regexp {^(.+)\$_[A-Z0-9_]*_$} $name -> base] && [dict exists $::registers $base]} {
     set found [dict get $::registers $base]
     if {[llength $found] > 1} {
-      stop "$name matches [llength $found] registers of 2.0: [lmap inst $found {$inst getName}]"
+      stop "$name matches [llength $found] registers of the database: [lmap inst $found {$inst getName}]"
     }
     return [list pattern [lindex $found 0]]
   }
@@ -198,7 +198,7 @@ proc find_2_0 {name} {
 }
 
 # Locate the logic that each cell joins
-# Where a cell joins only added cells, each counts at its 2.0 namesake or else at the logic that it joins
+# Where a cell joins only added cells, each counts at its namesake in the database or else at the logic that it joins
 # itself, so such a cell waits until those are located.
 set points [dict create]
 set missing {}
@@ -219,7 +219,7 @@ while {[dict size $points] < [dict size $cells]} {
       if {$how in {same pattern}} {
         lappend located [list $other [$inst getName] {*}[center $inst]]
         if {$how eq "pattern"} {
-          lappend renamed "$other of 1.3 is [$inst getName] in 2.0"
+          lappend renamed "$other of 1.3 is [$inst getName] in the database"
         }
         continue
       }
@@ -231,13 +231,13 @@ while {[dict size $points] < [dict size $cells]} {
         lappend located [list $other "logic of $other" {*}[lrange [dict get $points $other] 0 1]]
         continue
       }
-      lappend notes [expr {$how eq "made" ? "$other has a numbered name that 2.0 does not keep" : "$other is not in 2.0"}]
+      lappend notes [expr {$how eq "made" ? "$other has a numbered name that the database does not keep" : "$other is not in the database"}]
     }
     if {$waiting} {
       continue
     }
     if {[llength $located] == 0} {
-      stop "none of the [llength $others] neighbours of $name is found in 2.0: [join $notes {; }]"
+      stop "none of the [llength $others] neighbours of $name is found in the database: [join $notes {; }]"
     }
     set sum_x 0.0
     set sum_y 0.0
@@ -388,7 +388,7 @@ foreach note [lsort -unique $renamed] {
   puts "spare map: $note, matched by the name before its flop type"
 }
 if {[llength $missing] > 0} {
-  puts "spare map: [llength $missing] neighbours of 1.3 not found in 2.0:"
+  puts "spare map: [llength $missing] neighbours of 1.3 not found in the database:"
   foreach note $missing {
     puts "  $note"
   }
