@@ -180,3 +180,50 @@ cells for metal-only changes. It was changed for each fault below.
      - low
      - At the new RTL freeze the measured area becomes the area that the outline is sized on.
      - the floorplan check (``make check-floorplan``) on the folded RTL, in CI at commit ba56d44 and in ``make signoff``: 756,572 um2 against 756,600
+
+Release 2.1 review
+------------------
+
+Release 2.1 repairs the ring's reset and the channel estimator of 2.0. The
+repairs were reviewed by working the failing cases through them, and by
+recounting the area and the clock tree on the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A ``rst_ring_n`` pulse within about one ``clk_ring`` cycle after an update has acted, or after a second update taken during a copy, drops the update, and every later burst runs on the old configuration. The ring reset cleared the pending update and the copy request and returned the transfer register's source to the defaults.
+     - high
+     - The ring side of both crossings resets with ``rst_eq_n`` through ``u_crossing_reset_sync``, ``update_frame`` keeps the frame of the last update, and the transfer register loads as a copy starts.
+     - bench run ``transfer_ring``, and the ring unit bench's cases of a reset after an update and after a second update
+   * - T2
+     - An update sampled at the third to fifth ``clk_ring`` edge after a ring reset reads status 0x00, because the status copy's ring side was reset with the ring.
+     - medium
+     - As T1, so the status copy keeps running through a ring reset.
+     - the ring unit bench's status reads at edges 3 to 5
+   * - T3
+     - With ``theta[0] = 1`` on ``xi[n]``, a burst whose signal lies mostly in Q loses its decisions (single path at 80 to 90 degrees: every LLR 0, or up to 66 of 116 wrong), since the least-squares solution then takes the channel from ``xi`` alone.
+     - high
+     - The middle channel tap is the constrained coefficient, and the taps are scaled by a power of two.
+     - the model check of 33 bursts beside their rotations by 90 degrees, and the bench's bit-exact runs on the vectors written by the new model
+   * - T4
+     - ``rst_ring_n`` asserts asynchronously, so a ring reset within the setup window of the edge at which an update acts can load ``update_frame`` in part while the update is still taken.
+     - low
+     - None in the RTL. The interface document's *Resets* states the rule that avoids it.
+     - not covered by a simulation
+   * - T5
+     - The repaired RTL synthesizes to 768,427 um2, above the 756,600 um2 that the floorplan check held the outline to, and 53.0% of the core against the plan's 52%.
+     - low
+     - The outline and pins of 2.0 stay, and the check holds the outline to the new area and to 53%.
+     - the floorplan check on the repaired RTL, in CI and in ``make signoff``
+   * - T6
+     - On the new layout the ``clk_eq`` registers spread over 0.579 ns on sign-off's extraction against the target of 0.50 ns, because the clock-tree stage's estimate reads the solver's leaves 0.33 ns late.
+     - medium
+     - None kept. Upsizing the six late leaf buffers in the ECO made the two farthest later (run d6). The miss is listed in ``tb/pending``.
+     - the clock check in ``make signoff``, open

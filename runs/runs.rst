@@ -46,6 +46,10 @@ d3   CTS        6      -0.066  -0.15   +0.050  n/a       n/a   n/a      c13-spar
 c14  route      6      +0.051  0       +0.043  0         0     n/a      c14-eco-overlap.rst
 c15  ECO        6      +0.063  0       +0.056  0         0     855,223  c15-release-2.0.rst
 c16  ECO        6      +0.063  0       +0.056  0         0     855,223  c16-release-2.0.rst
+d4   ECO        6      +0.224  0       +0.053  0         0     869,208  c17-release-2.1.rst
+d5   final      6      +0.076  0       -0.030  0         0     n/a      c17-release-2.1.rst
+d6   ECO        6      +0.087  0       +0.019  0         0     n/a      c17-release-2.1.rst
+c17  ECO        6      +0.077  0       +0.052  0         0     869,892  c17-release-2.1.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -87,3 +91,12 @@ passed, with power 23.47 mW against the 23.0 mW target.
 Run c16 repeated it from the release commit 95212ed without ``--record`` and
 reproduced c15: SIGNOFF PASS with the ``record`` check, the same figures and
 the same database.
+Runs d4 to d6 laid out the repaired RTL of release 2.1 in development
+builds: d4 with the routing stage of 2.0 (routed at -0.096 ns before the
+ECO), d5 with setup repaired on every violating endpoint in the routing
+stage (its row gives the routed database on sign-off's extraction), and d6
+the ECO of d5 with the late clock leaves upsized, which was not kept (its
+row gives the flow's extraction at the end of the ECO). Run c17 is the
+clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 2156173: SIGNOFF
+PASS, and every own script passed but the clock check, on the register
+spread of 0.579 ns.

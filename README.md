@@ -6,10 +6,47 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 37,759 logic cells at six MAC lanes (run c15, release 2.0), and
+SRAMs and 38,453 logic cells at six MAC lanes (run c17, release 2.1), and
 1,166 spare cells in 47 islands for metal-only changes.
 
-![Routed layout of release 2.0 (run c15): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c15-spares.png)
+![Routed layout of release 2.1 (run c17): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c17-spares.png)
+
+**Release 2.1.** Release 2.1 repairs three faults of the 2.0 RTL and is a new
+layout in the outline, with the pins and pin order, of 2.0. A clk_ring reset
+no longer drops an update that has acted or the status copy, because the ring
+side of the two clock-domain crossings now resets with `rst_eq_n` through a
+synchronizer of its own on `clk_ring` (commit 2338efa). The channel estimate
+fixes the middle channel tap instead of the coefficient of `xi[n]`, so a burst
+whose signal lies mostly in Q decodes as well as its rotation, and the taps
+are scaled by a power of two (commit 988c841). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 2156173 (run c17, 88
+minutes) read **SIGNOFF PASS serifos_saic: 29 passed** and renewed
+`runs/signoff.csv`. Every own script passed except the clock check, on the
+`clk_eq` register spread. Commit ad29d8e adds c17's rows and lists two
+missed targets in `tb/pending` with their causes: power on the workload,
+23.85 mW against 23.0 mW (2.0: 23.47 mW), and the `clk_eq` register spread,
+0.579 ns against 0.50 ns (2.0: 0.464 ns). Run c18, the same `make signoff`
+from a clean checkout of ad29d8e, is the release run (see *Closed and
+open*). The figures of this README are those of run c17, commit 2156173.
+
+**What changed since 2.0.** In the RTL, `update_frame` keeps the frame of the
+last update for its copy, the transfer register loads as a copy starts, and
+`u_crossing_reset_sync` resets the ring side of the crossings. The solver
+takes the constrained coefficient out of the normal equations by index, adds
+no sign to `b`, and writes the 13 taps in a tap phase after the back
+substitution (15 cycles a solve, solve 1,133 to 1,247 cycles,
+`bench_burst_cycles` 10,654). Two behaviours change for an integrator: the
+LLRs of a burst differ from those of 2.0, and the fetch after `rst_eq_n` no
+longer waits for `rst_ring_n` while `clk_ring` runs. The model, the
+specification and both vector sets follow the new estimator, and the model
+check holds 33 bursts beside their rotations by 90 degrees. The ring unit
+bench adds the reset cases, the solver bench the tap cases. The top-level
+bench and the limits are the locked ones (the bench's `transfer_ring` now
+requires an update that has acted before a ring reset to arrive, and the
+limits plan 32,000 cells). The routing stage repairs setup on every
+violating endpoint, and the floorplan check holds the outline to the
+synthesized 768,427 um2, 53.0% of the core. The list of open items is
+`tb/pending`.
 
 **Release 2.0.** Signed off, and released as **Serifos-SAIC 2.0 at commit
 95212ed**. Release 2.0 is the next base-layer release.
@@ -43,7 +80,7 @@ of run c15 therefore carry the views guide of d457d34 as their
 and database equal those of c15. Later commits change only this file and the
 run records.
 
-**What changed since 1.3.** The status clear is part of the RTL, the
+**What changed in 2.0.** The status clear is part of the RTL, the
 top-level bench is the locked bench of 1.3, and the ring, intake and LLR
 output unit benches run in `make ci`. The spare islands are new, with the
 spares stage, the spare check and its probe (`make check-spares`,
@@ -128,13 +165,17 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
 **Rebuilding a release.** Each release is rebuilt from its commit with
-`make signoff`: 2.0 at `git checkout 95212ed` (run c15, 23.47 mW), 1.3 at
+`make signoff`: 2.1 at `git checkout ad29d8e` (run c18), 2.0 at
+`git checkout 95212ed` (run c15, 23.47 mW), 1.3 at
 `git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
 `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout eb10b1c`
 (run c7, 22.71 mW) and 1.0 at `git checkout f3e06ad` (run c5, 29.89 mW).
 From 2.0 on, the checkout holds neither the 1.3 ECO nor the 1.2 flow unchanged:
 `git checkout 56096ac` and `make signoff` there rebuild the 1.2 database,
-apply the status clear and judge both.
+apply the status clear and judge both. `scripts/eco_cells.tcl`, which wrote
+`runs/status-clear-cells.txt` from the 1.3 database, runs at 56096ac (`make
+status-clear` there) and is outside the build and CI; `make spare-map` reads
+its list and maps the 1.3 change onto the spares of any later database.
 
 **What changed in 1.3.** The function above, with its bench phases (appended
 to the runs `config`, `cuts` and `both_resets +seed=1`, since the bench
@@ -150,24 +191,28 @@ a net over the fanout of 8 (`make status-clear-probe` shows both refusals).
 The hand-off views are made from the 1.3 database, and their manifest names
 the release.
 
-**RTL freeze.** The RTL is frozen again at commit 31a3db3, which folds the
-status clear into it (release 2.0). Every later RTL change must give its reason
+**RTL freeze.** The RTL is frozen at commit 988c841 (release 2.1), after the
+ring reset repair (2338efa) and the estimator repair, each with the tests that
+failed before it in its commit. Every later RTL change must give its reason
 from a report, a review or a failing test, in its commit and its run record.
+The freeze before it was at commit 31a3db3, which folds the status clear into
+the RTL (release 2.0).
 The first freeze was at commit a884c8b, which registers the LLR unit's metric
 sums and packs the intake's sample queue (run p5). The outline was sized then,
 from the measured standard-cell area of 755,380 um2 at the planned 52%
 utilization: 2,148.00 by 1,073.52 um (die, 2.306 mm2) and 2,127.84 by
 1,050.84 um (core, 2.236 mm2), as the specification's *Floorplan and
-clocking* derives. The outline, the pins and their order stay. The folded RTL
-synthesizes to 756,572 um2 (1,192 um2 more), which is now the area that
-the floorplan check holds the outline to (756,600 um2, rounded up), and gives
-52.18% utilization as the plan defines it (52.09% in 1.2).
+clocking* derives. The outline, the pins and their order stay. The RTL of
+2.1 synthesizes to 768,427 um2 (2.0: 756,572 um2), which is the area that the
+floorplan check now holds the outline to (768,500 um2, rounded up), and gives
+53.0% utilization as the plan defines it (52.18% in 2.0, 52.09% in 1.2), so
+the check's utilization target is 53%.
 
 ## Targets and measured results
 
-Figures are from the runs named. The current release is 2.0, whose
-targets and figures (run c15) stand in the table *Targets of release 2.0*
-below. The first table keeps the figures of release 1.2: the RTL of commit
+Figures are from the runs named. The current release is 2.1, whose
+targets and figures (run c17) stand in the table *Targets of release 2.1*
+below, and the table of 2.0 keeps that release's. The first table keeps the figures of release 1.2: the RTL of commit
 a884c8b, and the layout and sign-off of run c9 (clean checkout of commit
 b5ad235), which run c11 reproduced in its base configuration. The table of
 release 1.3 gives the ECO's figures. The design is one flat level, so the sign-off tool's
@@ -200,6 +245,31 @@ timing is already the flat timing of the whole block.
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
 
+### Targets of release 2.1
+
+All figures are from run c17 (clean checkout of commit 2156173).
+
+| Target | Requirement | Measured in run c17 |
+|---|---|---|
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`) |
+| Function | bench, gatesim, coverage and mutants on the repaired RTL; the locked bench | bench 16 of 16 (`transfer_ring` included), gatesim 24 of 24, coverage 99.6% of lines and 98.4% of branches, mutants 27 of 30 and 19 of 20 in control (survivors 13, 30, 31 and 90, see *Closed and open*) |
+| Estimator | a burst and its rotation decode alike | model check: 5 single-path and 28 generated bursts beside their rotations by 90 degrees, 0 decisions differ, LLRs within 1 (the 2.0 estimator fails it 57 times) |
+| Ring resets | an update that acted before a ring reset arrives, a status read after one returns the status | ring unit bench at three clock pairs: 15 reset offsets after an update, 16 after a second update, 12 status reads at edges 3 to 5, all pass (43 errors on the 2.0 RTL) |
+| Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.077 ns (func, slow), +4.696 ns (shift, slow); hold +0.052 ns (fast), +0.110 ns (typical), +0.129 ns (slow) |
+| Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 1.891 ns; **missed**: 1.703 to 2.282 ns (0.579 ns), 5,799 registers; listed in `tb/pending` |
+| Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 11.2 and 14.9 um from the pin; 9.5 fF each |
+| Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.076 ns, hold +0.129 / -0.030 ns (slow / fast); 316 nets routed again |
+| Power | at most 23.0 mW on the workload | **missed**: 23.85 mW (2.0: 23.47 mW); listed in `tb/pending` |
+| Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: `scripts/compare_lef_pins.py`, 88 pins, PASS (see the run record) |
+| Spares | as in 2.0 | spare check PASS on the routed database: 47 islands, 1,166 cells, worst 142.8 um and 105.1 um, 280 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
+| Own scripts | scan shift, four-state, slice, floorplan, lanes 6 and 12, model, views checks | scan shift 1,148 bits through 8 chains (827 to 830 and 205 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 14 of 15 (the spread) |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, IR drop 1.66 mV (0.139%) |
+| Goals | `bench_burst_cycles`, `die_area_um2` | 10,654 cycles; 2,305,921 um2 |
+| Views | from the 2.1 database, manifest names 2.1 | manifest `release 2.1`, run c17, commit 2156173, database sha256 547ee86b... |
+
+Utilization as the plan defines it is 768,427 of 1,450,019 um2, 53.00%
+without the spares and 54.28% with their 18,601 um2.
+
 ### Targets of release 2.0
 
 All figures are from run c15 (clean checkout of commit d457d34).
@@ -212,7 +282,7 @@ All figures are from run c15 (clean checkout of commit d457d34).
 | Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 1.970 ns, 1.735 to 2.199 ns (0.464 ns), 5,751 registers |
 | Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 11.2 and 14.9 um from the pin; 9.6 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
 | Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.068 ns, hold +0.064 / +0.015 ns (slow / fast); 338 nets routed again |
-| Power | at most 23.0 mW on the workload | **missed**: 23.47 mW (1.3: 22.30 mW); spare cells 0.70 mW, their leaf buffers 0.22 mW; listed in `tb/pending` |
+| Power | at most 23.0 mW on the workload | **missed**: 23.47 mW (1.3: 22.30 mW); spare cells 0.70 mW, their leaf buffers 0.22 mW; listed as open |
 | Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 1.2 | equal: `scripts/compare_lef_pins.py` on the LEF views of 1.3 (run c11) and 2.0, 88 pins, PASS |
 | Spares | islands by kind and count, every `clk_eq` register within 150 um of an island, every `clk_ring` register within 150 um of a `clk_ring` spare flop, connections by type, tie fanout 8, nothing changed since placement | spare check PASS on the routed database: 47 islands, 1,166 cells, worst 143.7 um and 92.5 um, 280 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
 | Own scripts | scan shift, four-state, slice, floorplan, lanes 6 and 12, model, views checks | scan shift 1,182 bits through 8 chains (821 to 823 and 163 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, views load and SDC checks PASS, clock check 15 of 15 |
@@ -279,19 +349,18 @@ A stage of the flow reruns only when the content of its inputs changes.
 
 ## Hand-off views
 
-`make views` writes the views of the ECO database in about two minutes. The
+`make views` writes the views of the ECO database in a few minutes. The
 SPEF of each corner is one extraction with the kit's OpenRCX rules whose
-`*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets it, so
-the files of run c11 differ from those that its sign-off timed only in their
-date. The Liberty models of the functional and the shift mode are timed on
-that SPEF through the built clock tree, one model a session. The SDC of each
-mode and corner gives the port delays as numbers, so that it needs nothing
-from the sign-off tool, and its header states the clock insertion delay they
-assume and each clock pin's load (`clk_eq` 1.821 ns and 9.6 fF at the slow
-corner, 0.784 ns and 10.5 fF at the fast corner in run c11). In run c11 the
+`*C_UNIT` is set to 1.12 PF (slow) or 0.88 PF (fast), as sign-off sets it.
+The Liberty models of the functional and the shift mode are timed on that
+SPEF through the built clock tree, one model a session. The SDC of each mode
+and corner gives the port delays as numbers, so that it needs nothing from
+the sign-off tool, and its header states the clock insertion delay they
+assume and each clock pin's load (`clk_eq` 1.891 ns and 9.5 fF at the slow
+corner, 0.810 ns and 10.4 fF at the fast corner in run c17). In run c17 the
 views were loaded under a small top (`make check-views`) and the standalone
-SDC reproduced the source constraints' 164 slacks per mode and corner within
-8 fs (`make check-views-sdc`). The user guide is `doc/views.rst`, and the
+SDC reproduced the source constraints' slacks (`make check-views-sdc`, PASS).
+The user guide is `doc/views.rst`, and the
 integration guide for the chip team is `doc/integration.rst`.
 
 ## Documents
@@ -305,9 +374,10 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c9 (`serifos_saic`) and of run
-  e4 (`serifos_saic_eco`), written by `signoff run --record`; the `record`
-  check of later runs compares against it, and run c11 matched both.
+- `runs/signoff.csv`: the main figures of run c17, written by `signoff run
+  --record`; the `record` check of later runs compares against it.
+- `tb/pending`: the open items, the two missed targets of 2.1 among them, each
+  with its figure and cause.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
@@ -339,7 +409,36 @@ netlist and database. Release 1.3: the status clear as an ECO with its own
 configuration, bench phases and unit benches, and each of its targets, met
 in run c11. Release 2.0: the status clear in the RTL, the spare islands
 with their stage, check and probe, and every target of 2.0 but power, met in
-run c15.
+run c15. Release 2.1: the ring reset repair and the estimator repair in the
+specification, interface, model, RTL and tests, the locked bench and limits,
+the new layout and every target of 2.1 but power and the clock spread, met in
+run c17.
+
+Open and weak points of 2.1:
+- Power on the workload misses 23.0 mW at 23.85 mW (run c17). The spare cells
+  of 2.0 and their leaf buffers draw 0.92 mW, and the repairs add 0.38 mW,
+  mostly in the clock tree of the solver datapath's larger subtree (run c17's
+  record).
+- The `clk_eq` register spread misses 0.50 ns at 0.579 ns (run c17). Six
+  leaves of the LLR unit come late and the solver datapath's leaves early on
+  sign-off's extraction, because the clock-tree stage balances on an estimate
+  that reads the solver 0.33 ns late. Upsizing the late leaf buffers in the
+  ECO made the two farthest later (run d6), so no repair is in the flow.
+- A ring reset that falls within the setup window of the `clk_ring` edge at
+  which an update acts can leave `update_frame` partly loaded while the
+  update is still taken, and the copy then mixes frames (interface, *Resets*,
+  gives the rule that avoids it). This follows from the RTL's structure and
+  is not shown by any simulation.
+- The ring unit bench's reset cases were checked against the ports only, and
+  its bench-wide monitor of captured configurations still accepts the
+  defaults; its status read after a ring reset holds the status steady rather
+  than checking the age bound with a changing status.
+- Mutants 13, 30 and 31 survive the sign-off run as in 2.0, and 90 in the
+  control draw. Each fails a test of its own in `make ci`, the whitening or
+  solver unit bench or the contention case at 12 lanes (run v3).
+- The solver's tap saturation to -32768 is never reached, because the
+  largest coefficient sets the scale, and a tap shift g of 8 needs a
+  saturated `u`.
 
 Open and weak points of 2.0:
 - Power on the workload misses 23.0 mW (23.47 mW in run c15, 24.00 mW in run
