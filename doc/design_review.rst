@@ -62,7 +62,7 @@ Plan review
    * - R9
      - A cell ceiling far above the planned cells does not guard the outline.
      - medium
-     - The limits plan 32,000 cells, and the size check allows 1.5 times that, 48,000, which the recorded synthesized count of 39,422 (run c15) meets. The floorplan check also fails when the synthesized cell area exceeds the area the outline was sized on.
+     - The limits plan 32,000 cells, and the size check allows 1.5 times that, 48,000, which the recorded synthesized count of 40,194 (run c17) meets. The floorplan check also fails when the synthesized cell area exceeds the area the outline was sized on.
      - sign-off check ``size``, and ``make check-floorplan``, seen to fail once on an inflated area
 
 Second review

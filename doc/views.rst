@@ -7,12 +7,14 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the routed database after the timing
 ECO (``build/flow/eco/serifos_saic.odb``), which is the database that sign-off
-judges, and the manifest names the release. Release 2.0 carries the status
-clear in its RTL and islands of spare cells in its layout, and the block was
-placed and routed again with them. The pins and the outline are those of
-earlier releases. The figures in this guide are those of run c15 (release
-2.0), a clean-checkout ``make signoff`` of commit d457d34 that read SIGNOFF
-PASS. The ports themselves are described in the *Serifos-SAIC interface*.
+judges, and the manifest names the release. Release 2.1 carries repaired
+RTL, with the channel estimate constrained on the middle channel tap and the
+``clk_ring`` side of the clock-domain crossings reset by ``rst_eq_n``, and the
+block was placed and routed again with its islands of spare cells. The
+outline, the 88 pins and their order are those of release 2.0. The figures in
+this guide are those of run c17 (release 2.1), a clean-checkout ``make
+signoff`` of commit 2156173 that read SIGNOFF PASS. The ports themselves are
+described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -46,16 +48,16 @@ default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the database after the timing
 ECO. The checksum identifies the database that the sign-off run of the same
 ``make signoff`` judged, so you can tell that the views come from the
-database that was signed off. The manifest of run c15 reads:
+database that was signed off. The manifest of run c17 reads:
 
 ================  ====================================================================
-Field             Run c15
+Field             Run c17
 ================  ====================================================================
-release           2.0
-run               c15
-commit            d457d34, clean working tree
+release           2.1
+run               c17
+commit            2156173, clean working tree
 database          ``build/flow/eco/serifos_saic.odb``
-database sha256   ``90aabd9f9fe9dc2388c5cc012c7e3a6963001303386e71827df3b4620c93c7af``
+database sha256   ``547ee86bd062a509ade3e98a46ab61465e3129b35f63af7d61db4d96696375fb``
 files listed      18, this guide and the two spare files among them
 ================  ====================================================================
 
@@ -68,10 +70,11 @@ cell with its name, island, kind, master, the x and y of its lower left
 corner in um and its orientation. ``islands.txt`` has one line per island
 with its name, its type (``grid``, ``ring`` or ``port``) and the point in um
 around which its cells are placed. Both are copies of the record that the
-spares stage wrote. In run c15 they list 1,166 cells in 47 islands, and the
+spares stage wrote. In run c17 they list 1,166 cells in 47 islands, and the
 spare check found every recorded cell in the signed-off database, none of
-them moved. The *Serifos-SAIC integration* guide describes the islands and
-how a change uses them in its section *Spare cells*.
+them moved. The islands were placed again for release 2.1, so their places
+differ from those of 2.0. The *Serifos-SAIC integration* guide describes the
+islands and how a change uses them in its section *Spare cells*.
 
 Placing and routing the macro
 -----------------------------
@@ -96,7 +99,7 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c15, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c17, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port, and the clock port's pin capacitance in the timing
 model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
 corner, the wire to the tree's root included; each port now drives one
@@ -105,16 +108,16 @@ buffer at its pin):
 ==========  ===============  ========  ======  ======  ======================================================  =======
 Clock       Corner           Mean      Early   Late    Reference register                                      Pin pF
 ==========  ===============  ========  ======  ======  ======================================================  =======
-clk_eq      slow_1p08V_125C  1.970     1.871   2.068   ``u_trellis.u_llr.total_held[70]$_DFF_P_``              0.0096
-clk_ring    slow_1p08V_125C  0.779     0.740   0.818   ``u_ring.clear_pending[0]$_DFF_PN0_``                   0.0095
-clk_eq      fast_1p32V_m40C  0.843     0.800   0.885   ``u_corr.g_lane[1].u_lane.product[7]$_DFF_P_``          0.0105
-clk_ring    fast_1p32V_m40C  0.330     0.313   0.346   ``u_ring.update_pending$_DFF_PN0_``                     0.0104
+clk_eq      slow_1p08V_125C  1.891     1.797   1.986   ``metric_read_data[146]$_DFF_P_``                       0.0095
+clk_ring    slow_1p08V_125C  0.854     0.811   0.897   ``u_ring.chain[13]$_DFFE_PN0P_``                        0.0095
+clk_eq      fast_1p32V_m40C  0.810     0.770   0.851   ``u_corr.accumulator[143]$_DFF_P_``                     0.0104
+clk_ring    fast_1p32V_m40C  0.368     0.350   0.387   ``u_ring.config_transfer[20]$_DFFE_PP_``                0.0104
 ==========  ===============  ========  ======  ======  ======================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 5.868401`` at the slow corner. Every
+sample stream thus becomes ``-max 5.785872`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
@@ -123,6 +126,12 @@ The insertion delay differs between the corners by 1.1 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
 1.1 ns optimistic.
+
+Release 2.1 misses the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals. At the slow corner they spread over 0.579 ns (1.703 to
+2.282 ns) in run c17. Sign-off timed every path of the block with these
+arrivals, and the registers next to the pins lie within 0.10 ns of the mean.
+The *Serifos-SAIC integration* guide gives the cause in *Clocks*.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -134,20 +143,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the database
 after the timing ECO with each standalone file and with its source on
 sign-off's SPEF, in both modes at both corners, and compares the worst slack
-of the design and of every port. The worst slacks of run c15, in ns:
+of the design and of every port. The worst slacks of run c17, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.062735        0.062735        0.210943        0.210943
-shift  slow    4.360922        4.360922        0.210915        0.210915
-func   fast    3.834403        3.834403        0.056217        0.056217
-shift  fast    6.953272        6.953272        0.056220        0.056220
+func   slow    0.077067        0.077067        0.129048        0.129048
+shift  slow    4.696282        4.696282        0.129088        0.129088
+func   fast    3.808637        3.808637        0.052333        0.052333
+shift  fast    7.050874        7.050874        0.052336        0.052336
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
 4 fs, the rounding of the arrivals to 1 fs. All eight worst slacks are those
-that sign-off recorded in run c15.
+that sign-off recorded in run c17.
 
 Timing models
 -------------
@@ -165,8 +174,9 @@ clock-to-output. A model contains:
 
 * the capacitance of every signal pin, wire included, at the corner's RC;
 * a setup and a hold check of every clocked input against its clock pin, and
-  the recovery check of ``rst_eq_n`` and ``rst_ring_n``, written as a setup
-  check;
+  the recovery checks of ``rst_eq_n`` and ``rst_ring_n``, written as setup
+  checks (from release 2.1 ``rst_eq_n`` has one against each clock, because it
+  also resets the ``clk_ring`` side of the crossings);
 * a clock-to-output arc of every output, with delay and transition tables
   over a load of 1 to 300 fF;
 * the outline as its area, 2,305,920.96 um2, and VDD and VSS as ``pg_pin``
@@ -174,7 +184,7 @@ clock-to-output. A model contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (-0.85 to -1.00 ns and +0.96 to +1.08 ns at the slow corner),
+positive (-0.69 to -0.91 ns and +0.78 to +0.99 ns at the slow corner),
 because data at the pin reaches the registers before the clock does. The
 model leaves out:
 
@@ -193,18 +203,20 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c15, ideal
-transition at the pin, the earliest sinks are the SRAMs):
+at its clock pins, take it from this table of the removed arcs (run c17, ideal
+transition at the pin, the earliest ``clk_eq`` sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      1.112 to 2.121    0.456 to 1.049
-clk_ring    0.686 to 0.732    0.297 to 0.311
+clk_eq      1.210 to 2.205    0.497 to 1.005
+clk_ring    0.766 to 0.785    0.330 to 0.346
 ==========  ================  ================
 
-These are shorter than the insertion delays of the constraints by the delay
-of the ``sg13g2_buf_4`` that the SDC puts in front of each clock port.
+The maxima are shorter than the latest register arrivals in the
+*Serifos-SAIC integration* guide's *Clocks* by the delay of the
+``sg13g2_buf_4`` that the SDC puts in front of each clock port (0.077 ns at
+the slow corner, 0.028 ns at the fast corner).
 
 Shift-mode models
 ~~~~~~~~~~~~~~~~~
@@ -252,7 +264,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c15 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c17 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -274,16 +286,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c15, with ideal clocks
+to output. Its summary of the functional models for run c17, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    3.534 at ``scan_out[5]``    1.540 at ``scan_out[5]``
-shortest clock to output   1.462 at ``scan_out[7]``    0.596 at ``scan_out[7]``
-largest setup              0.638 at ``rst_ring_n``     0.152 at ``ring_si``
-largest hold               1.298 at ``smp_slot[0]``    0.575 at ``smp_slot[0]``
+longest clock to output    3.358 at ``llr_first``      1.377 at ``llr_first``
+shortest clock to output   1.455 at ``scan_out[7]``    0.600 at ``scan_out[7]``
+largest setup              0.725 at ``ring_update``    0.184 at ``ring_update``
+largest hold               0.989 at ``smp_i[5]``       0.455 at ``smp_slot[0]``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -265,6 +265,7 @@ All figures are from run c17 (clean checkout of commit 2156173).
 | Own scripts | scan shift, four-state, slice, floorplan, lanes 6 and 12, model, views checks | scan shift 1,148 bits through 8 chains (827 to 830 and 205 flops), XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 14 of 15 (the spread) |
 | Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, IR drop 1.66 mV (0.139%) |
 | Goals | `bench_burst_cycles`, `die_area_um2` | 10,654 cycles; 2,305,921 um2 |
+| Size | about 32,000 cells, at most 48,000 | 40,194 synthesized cells, 38,453 of them logic cells |
 | Views | from the 2.1 database, manifest names 2.1 | manifest `release 2.1`, run c17, commit 2156173, database sha256 547ee86b... |
 
 Utilization as the plan defines it is 768,427 of 1,450,019 um2, 53.00%
