@@ -11,9 +11,10 @@ SRAMs and 38,453 logic cells at six MAC lanes (run c17, release 2.1), and
 
 ![Routed layout of release 2.1 (run c17): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c17-spares.png)
 
-**Release 2.1.** Release 2.1 repairs three faults of the 2.0 RTL and is a new
-layout in the outline, with the pins and pin order, of 2.0. A clk_ring reset
-no longer drops an update that has acted or the status copy, because the ring
+**Release 2.1.** Signed off, and released as **Serifos-SAIC 2.1 at commit
+ad29d8e**. Release 2.1 repairs three faults of the 2.0 RTL and is a new layout
+in the outline, with the pins and pin order, of 2.0. A clk_ring reset no
+longer drops an update that has acted or the status copy, because the ring
 side of the two clock-domain crossings now resets with `rst_eq_n` through a
 synchronizer of its own on `clk_ring` (commit 2338efa). The channel estimate
 fixes the middle channel tap instead of the coefficient of `xi[n]`, so a burst
@@ -21,13 +22,18 @@ whose signal lies mostly in Q decodes as well as its rotation, and the taps
 are scaled by a power of two (commit 988c841). `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 2156173 (run c17, 88
 minutes) read **SIGNOFF PASS serifos_saic: 29 passed** and renewed
-`runs/signoff.csv`. Every own script passed except the clock check, on the
-`clk_eq` register spread. Commit ad29d8e adds c17's rows and lists two
+`runs/signoff.csv`, and every own script passed except the clock check, on
+the `clk_eq` register spread. Commit ad29d8e adds c17's rows and lists two
 missed targets in `tb/pending` with their causes: power on the workload,
 23.85 mW against 23.0 mW (2.0: 23.47 mW), and the `clk_eq` register spread,
 0.579 ns against 0.50 ns (2.0: 0.464 ns). Run c18, the same `make signoff`
-from a clean checkout of ad29d8e, is the release run (see *Closed and
-open*). The figures of this README are those of run c17, commit 2156173.
+from a clean checkout of ad29d8e (66 minutes), read **SIGNOFF PASS
+serifos_saic: 30 passed** with the `record` check against c17, every own
+script passed with the spread reported open, and its figures and database
+equal those of c17. Later commits change only documents and run records, so
+the views of c18 carry the views guide of ad29d8e as their `README.rst`. The
+figures of this README are those of run c17 (commit 2156173), which c18
+reproduced.
 
 **What changed since 2.0.** In the RTL, `update_frame` keeps the frame of the
 last update for its copy, the transfer register loads as a copy starts, and
@@ -165,7 +171,7 @@ New beside the flow: `scripts/clock_check.py` in `make signoff`,
 `make clock-paths`, and the timing models of the shift mode in the views.
 
 **Rebuilding a release.** Each release is rebuilt from its commit with
-`make signoff`: 2.1 at `git checkout ad29d8e` (run c18), 2.0 at
+`make signoff`: 2.1 at `git checkout ad29d8e` (run c18, 23.85 mW), 2.0 at
 `git checkout 95212ed` (run c15, 23.47 mW), 1.3 at
 `git checkout 56096ac` (run c12, 22.30 mW), 1.2 at
 `git checkout 77d3881` (run c9, 22.29 mW), 1.1 at `git checkout eb10b1c`
@@ -251,7 +257,7 @@ All figures are from run c17 (clean checkout of commit 2156173).
 
 | Target | Requirement | Measured in run c17 |
 |---|---|---|
-| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`) |
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); run c18 from the release commit ad29d8e: SIGNOFF PASS, 30 checks, `record` included, same figures and database |
 | Function | bench, gatesim, coverage and mutants on the repaired RTL; the locked bench | bench 16 of 16 (`transfer_ring` included), gatesim 24 of 24, coverage 99.6% of lines and 98.4% of branches, mutants 27 of 30 and 19 of 20 in control (survivors 13, 30, 31 and 90, see *Closed and open*) |
 | Estimator | a burst and its rotation decode alike | model check: 5 single-path and 28 generated bursts beside their rotations by 90 degrees, 0 decisions differ, LLRs within 1 (the 2.0 estimator fails it 57 times) |
 | Ring resets | an update that acted before a ring reset arrives, a status read after one returns the status | ring unit bench at three clock pairs: 15 reset offsets after an update, 16 after a second update, 12 status reads at edges 3 to 5, all pass (43 errors on the 2.0 RTL) |
