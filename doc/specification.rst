@@ -116,22 +116,51 @@ Solver
 ~~~~~~
 
 The model is that the whitened residual ``theta^T * z[n]`` is small, with the
-coefficient of ``S*a[n-2]``, the middle channel tap, fixed to -1
-(``theta[10] = -1``, so ``c2 = 1`` before scaling). The constraint rests on
-the channel, not on a branch, so the filter combines ``xi`` and ``xq`` in
-whatever proportion the burst's carrier phase gives them, and a burst decodes
-alike after any rotation of its samples. The other 12 coefficients solve
+coefficient of one channel tap ``S*a[n-t]`` fixed to -1. This is the
+constrained tap ``t`` (0 to 4), and its coefficient is ``theta[c] = -1`` with
+``c = 8 + t``, so ``ct = 1`` before scaling. The solver chooses ``t`` afresh
+in each pass, from the correlation of the symbols with the samples, so that
+the whitened burst can carry channel energy onto the constrained tap wherever
+the burst's timing puts its paths. The constraint rests on the channel, not
+on a branch, so the filter combines ``xi`` and ``xq`` in whatever proportion
+the burst's carrier phase gives them. The other 12 coefficients solve
 ``A * u = b``. Unknown ``p`` (0 to 11) stands for the matrix index
-``k(p) = p`` for ``p < 10`` and ``k(p) = p + 1`` otherwise. ``A`` is ``R``
-without row and column 10, and ``b`` is column 10 of ``R`` without its own
-element. Indices ``p, q`` below run from 0 to 11.
+``k(p) = p`` for ``p < c`` and ``k(p) = p + 1`` otherwise. ``A`` is ``R``
+without row and column ``c``, and ``b`` is column ``c`` of ``R`` without its
+own element. Indices ``p, q`` below run from 0 to 11.
 
 Block normalization
    ``m`` is the largest ``abs(R[e])`` over all 91 elements, and
    ``sh = max(0, bitlen(m) - 22)``. Then ``A[p][q] = R[k(p)][k(q)] >> sh``,
-   and ``b[p] = R[k(p)][10] >> sh``. The words are Q1.22 (24 bits, 22
+   and ``b[p] = R[k(p)][c] >> sh``. The words are Q1.22 (24 bits, 22
    fraction bits), and every one shares the block exponent ``sh``. Diagonal
    loading then adds ``LOAD = 4096`` (2**-10) to each ``A[p][p]``.
+
+Constrained tap
+   The correlation of the symbols at lag ``l`` (0 to 4) with ``xi[n]`` and
+   ``xq[n]``, at the block exponent, is::
+
+      s[l] = (abs(R[0][8+l]) >> sh) + (abs(R[4][8+l]) >> sh)
+
+   with ``s[l] = 0`` for ``l < 0``. Tap ``m`` (0 to 4) scores its own lag and
+   the two lags before it::
+
+      score[m] = rnd(3*s[m] + 2*s[m-1] + 2*s[m-2], 3)
+
+   The constrained tap ``t`` is the ``m`` with the highest score, and the
+   smallest such ``m`` when scores are equal. A score is below ``7 * 2**20``.
+
+   The whitening filter reaches three symbols back, so it can bring the
+   channel's energy at lags ``t-3`` to ``t`` onto the constrained tap. A
+   channel spread over lags 0 to 2 scores highest at tap 2, which leaves
+   filter taps on both sides of the constraint. A single path at lag ``L``
+   scores ``3*s[L]`` at tap ``L`` and about ``2*s[L]`` at taps ``L+1`` and
+   ``L+2``, so the constraint stays on the path itself. A later tap would
+   move the whitened path towards the end of the burst and lose the last
+   data symbol. The magnitudes are taken before the shift, so a burst and its
+   rotation by 90 degrees (``xi' = -xq``, ``xq' = xi``, which turns
+   ``R[0][8+l]`` into ``-R[4][8+l]`` and ``R[4][8+l]`` into ``R[0][8+l]``)
+   score alike and constrain the same tap.
 
 LDL factorization, for ``j = 0 .. 11``
    For ``i = j .. 11``::
@@ -160,7 +189,7 @@ Back substitution, for ``i = 11 .. 0``
 
 Taps
    The coefficients in Q8.15 are ``theta[k(p)] = u[p]`` and
-   ``theta[10] = -32768``. The taps are scaled by a power of two that brings
+   ``theta[c] = -32768``. The taps are scaled by a power of two that brings
    the largest coefficient into [1, 2). With
    ``g = bitlen(max over k of abs(theta[k])) - 16`` (0 to 8), the 13 taps are
    16-bit Q1.14 words:
@@ -182,7 +211,7 @@ Taps
 
    The scaling keeps the largest tap between 1.0 and 2.0, so the whitened
    burst and the branch-metric table stay at the scale of the input samples
-   whatever the level of the channel's middle tap. ``c2`` is exactly
+   whatever the level of the constrained tap. ``ct`` is exactly
    ``2**(14-g)``.
 
 Whitening
@@ -277,7 +306,7 @@ Phase           Cycles from start to done
 Correlation     ``(K-1)*(N+LANES-5) + N + W + 8``, where
                 ``K = ceil(91/LANES)``, ``W = 91 - (K-1)*LANES``, and
                 ``N`` is 26 in pass 1 and 148 in passes 2 and 3
-Solve           1,133 to 1,247
+Solve           1,161 to 1,275
 Whitening       312
 Trellis         343 (pass 3: up to 371 while output reads hold the
                 LLR memory)
@@ -292,13 +321,13 @@ whitenings and trellis runs, and 15 hand-overs, and the upper figure adds the
 LANES   Sweeps  Correlation  Correlation  Correlation,       Burst
                 pass 1       passes 2, 3  whole burst        processing
 ======  ======  ===========  ===========  =================  ==============
-6       16      440          2,392        5,224              10,603-10,973
-7       13      377          1,963        4,303              9,682-10,052
-8       12      356          1,820        3,996              9,375-9,745
-9       11      335          1,677        3,689              9,068-9,438
-10      10      314          1,534        3,382              8,761-9,131
-11      9       293          1,391        3,075              8,454-8,824
-12      8       272          1,248        2,768              8,147-8,517
+6       16      440          2,392        5,224              10,687-11,057
+7       13      377          1,963        4,303              9,766-10,136
+8       12      356          1,820        3,996              9,459-9,829
+9       11      335          1,677        3,689              9,152-9,522
+10      10      314          1,534        3,382              8,845-9,215
+11      9       293          1,391        3,075              8,538-8,908
+12      8       272          1,248        2,768              8,231-8,601
 ======  ======  ===========  ===========  =================  ==============
 
 Every lane count stays below the 14,500-cycle bound, so the LLR words of a
@@ -383,7 +412,7 @@ in four, and the pass ends at most 28 cycles late.
 The reads of one burst can meet the pass-3 writes of a later one only if the
 engine is idle early enough, that is from 7 lanes on, where two bursts'
 processing takes less than the 20,480-cycle latency. At 6 lanes two bursts
-take at least 21,206 cycles, so every pass-3 write comes after the last read
+take at least 21,374 cycles, so every pass-3 write comes after the last read
 of the burst before and the queue never holds more than one word. With the
 source never idle, the reads of burst ``k+1`` fall at the end of the writes of
 burst ``k+2`` when bursts ``k`` and ``k+2`` take about the same time. A source
@@ -985,8 +1014,15 @@ forms it, which equals the LLR step for exact metrics. The fault model stands
 for a clip that loses its correction at those exact multiples, which ordinary
 bursts seldom reach. Burst ``k`` is sent in slot ``k``, and both
 configurations of that slot carry the burst's training sequence code with an
-``llr_shift`` at which the change shows. You can load the set into the
-testbench with ``+cases=tests/cases/directed``.
+``llr_shift`` at which the change shows. Two noiseless bursts follow the
+searched ones, each through a single path of amplitude 600 at a random
+carrier phase, the first at lag 3 and the second at lag 4. They are sent in
+slots 0 and 1 with those slots' training sequence codes. Neither path
+reaches the middle channel tap through the whitening filter, so these bursts
+check that the solver constrains the tap at the path's lag. The last data
+symbol of the second burst has its only sample beyond the burst, and its
+LLR is 0. You can load the
+set into the testbench with ``+cases=tests/cases/directed``.
 
 Unit vectors
 ~~~~~~~~~~~~
@@ -1013,6 +1049,8 @@ Name                           Bits   Index and content
                                       correlation
 ``R``                          40     element ``e`` (0-90)
 ``sh``                         8      0, the block exponent
+``score``                      24     ``m`` (0-4), the score of tap ``m``
+``tap``                        8      0, the constrained tap ``t``
 ``A``, ``U``, ``L``            24     ``12p+q``, unused entries 0
 ``b``, ``D``, ``r``            24     ``p`` (0-11)
 ``solve_y``, ``v``, ``u``      24     ``p`` (0-11)

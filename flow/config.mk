@@ -28,16 +28,19 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 ABC_DRIVER_CELL := sg13g2_buf_4
 ABC_LOAD_IN_FF := 6.0
 ABC_CLOCK_PERIOD_PS := 8547
+# Modules mapped on their own for delay, at this target, ahead of the rest
+SYNTH_DELAY_MODULES := saic_solver_adder
+ABC_DELAY_MODULE_PS := 2500
 TIEHI_CELL_AND_PORT := sg13g2_tiehi L_HI
 TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
 MIN_BUF_CELL_AND_PORTS := sg13g2_buf_1 A X
 
 # Floorplan: die and core in um, macro keep-out, and the cell area and utilization the outline holds
-# The outline is that of release 2.0, which the RTL of 2.1 (768,427 um2 synthesized) fills to 53.0%.
+# The outline is that of release 2.0, which the RTL of 2.2 (772,562 um2 synthesized) fills to 53.3%.
 DIE_AREA := 0 0 2148.00 1073.52
 CORE_AREA := 10.08 11.34 2137.92 1062.18
 MACRO_HALO := 30
-SIZED_CELL_AREA := 768500
+SIZED_CELL_AREA := 772600
 TARGET_UTILIZATION := 53
 EAST_REGION_X := 1023
 REGION_UTILIZATION_LIMIT := 65

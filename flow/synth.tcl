@@ -20,9 +20,9 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
-# Keep one module per unit so that counts and names follow the units
+# Keep one module per unit so that counts and names follow the units, and the modules mapped for delay
 foreach module [tee -q -s result.string select -list-mod *] {
-  if {[regexp {^\\?([^$]+)} $module -> name] && $name in $::env(SYNTH_UNITS)} {
+  if {[regexp {^\\?([^$]+)} $module -> name] && ($name in $::env(SYNTH_UNITS) || $name in $::env(SYNTH_DELAY_MODULES))} {
     setattr -mod -set keep_hierarchy 1 $module
   }
 }
@@ -51,6 +51,18 @@ set constraints [open $output_dir/abc.constr w]
 puts $constraints "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $constraints "set_load $::env(ABC_LOAD_IN_FF)"
 close $constraints
+
+# Map the delay modules first, at their own target
+# At the clock period ABC maps the solver's 53-bit accumulate as a ripple, since its model has no wires, and the
+# path missed by 0.8 ns after placement. Mapped alone at the tighter target, the worst placed slack came to -0.10 ns.
+foreach name $::env(SYNTH_DELAY_MODULES) {
+  set modules [tee -q -s result.string select -list-mod ${name}*]
+  if {[llength $modules] == 0} {
+    error "synthesis: no module $name to map for delay"
+  }
+  puts "synthesis: [llength $modules] modules of $name mapped at $::env(ABC_DELAY_MODULE_PS) ps"
+  abc -liberty $liberty {*}$dont_use -constr $output_dir/abc.constr -D $::env(ABC_DELAY_MODULE_PS) ${name}*
+}
 abc -liberty $liberty {*}$dont_use \
   -constr $output_dir/abc.constr -D $::env(ABC_CLOCK_PERIOD_PS)
 setundef -zero

@@ -85,7 +85,7 @@ def float_taps(solution):
     # place, and scale by the model's power of two to Q1.14
     u = float_solve(solution["A"], solution["b"])
     theta = [value * 32768.0 for value in u]
-    theta.insert(model.FIXED_INDEX, float(model.FIXED_VALUE))
+    theta.insert(solution["fixed"], float(model.FIXED_VALUE))
     scale = 2.0 ** -(1 + solution["g"])
     return [value * scale for value in theta[0:8]] + [-value * scale for value in theta[8:13]]
 
@@ -251,6 +251,63 @@ def check_rotation():
           % (worst_decisions, worst_llr))
 
 
+# Channels whose energy lies at any lag
+
+PATH_SEED = 2
+PATH_PHASES = 8
+PATH_AMPLITUDE = 600
+TWO_PATH_SEED = 3
+TWO_PATH_BURSTS = 25
+TWO_PATH_AMPLITUDE = 500
+TWO_PATH_NOISE = 25
+TWO_PATH_ERROR_LIMIT = 0.002
+
+
+def check_single_paths():
+    # A noiseless single path at any lag and phase must decode without error, apart from a
+    # symbol whose only sample falls beyond the burst
+    print("checking noiseless single paths at lags 0 to 4")
+    rng = random.Random(PATH_SEED)
+    for lag in range(5):
+        counts = []
+        for _ in range(PATH_PHASES):
+            degrees = rng.uniform(0.0, 360.0)
+            burst = gen_bursts.path_burst(rng, rng.randrange(8), [(lag, PATH_AMPLITUDE, degrees)])
+            result = model.process_burst(burst["xi"], burst["xq"], burst["tsc"], 2)
+            errors = gen_bursts.path_errors(burst, result["decisions"])
+            counts.append(errors)
+            check(errors == 0, "single path at lag %d, %.1f degrees, tsc %d: %d of %d decisions wrong"
+                  % (lag, degrees, burst["tsc"], errors, len(gen_bursts.heard_symbols(burst["paths"]))))
+        print("lag %d: wrong decisions per burst %s" % (lag, " ".join(str(count) for count in counts)))
+
+
+def check_two_paths():
+    # Two paths 3 or 4 symbols apart, the later one as strong or twice as strong, at random phases
+    # and with noise. Constraining the middle tap, which reaches only the earlier path, loses 1 to
+    # 2% of the decisions here, so the limit of 0.2% requires the constrained tap to follow the paths.
+    print("checking two paths at lags 0 and 3 or 4 with noise")
+    rng = random.Random(TWO_PATH_SEED)
+    wrong = 0
+    decisions = 0
+    for later in (3, 4):
+        for ratio in (1, 2):
+            errors = []
+            for _ in range(TWO_PATH_BURSTS):
+                paths = [(0, TWO_PATH_AMPLITUDE, rng.uniform(0.0, 360.0)),
+                         (later, ratio * TWO_PATH_AMPLITUDE, rng.uniform(0.0, 360.0))]
+                burst = gen_bursts.path_burst(rng, rng.randrange(8), paths, TWO_PATH_NOISE)
+                result = model.process_burst(burst["xi"], burst["xq"], burst["tsc"], 2)
+                errors.append(gen_bursts.path_errors(burst, result["decisions"]))
+                decisions += len(gen_bursts.heard_symbols(paths))
+            wrong += sum(errors)
+            print("lags 0 and %d, later path %d times as strong: wrong decisions per burst %s"
+                  % (later, ratio, " ".join(str(count) for count in errors)))
+    rate = wrong / float(decisions)
+    print("two paths: %d of %d decisions wrong (%.2f%%, limit %.2f%%)"
+          % (wrong, decisions, 100.0 * rate, 100.0 * TWO_PATH_ERROR_LIMIT))
+    check(rate <= TWO_PATH_ERROR_LIMIT, "two paths: %.2f%% of decisions wrong" % (100.0 * rate))
+
+
 def load_tsc_table(path):
     with open(path) as handle:
         table = [line.strip() for line in handle if line.strip()]
@@ -270,6 +327,8 @@ def main():
     check_rounding()
     check_test_set(arguments.cases)
     check_rotation()
+    check_single_paths()
+    check_two_paths()
 
     if failures:
         print("check_model: %d failures" % len(failures))

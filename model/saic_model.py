@@ -22,8 +22,12 @@ LLR_WORDS = 29
 ORDER = 13
 UNKNOWNS = 12
 
-# The constrained coefficient is that of S*a[n-2], the middle channel tap, fixed to -1 (c2 = 1)
-FIXED_INDEX = 10
+# The constrained coefficient is that of the channel tap with the best score, fixed to -1
+FIRST_CHANNEL_INDEX = 8
+CHANNEL_TAPS = 5
+SCORE_ROWS = (0, 4)
+SCORE_WEIGHTS = (3, 2, 2)
+SCORE_SHIFT = 3
 FIXED_VALUE = -(1 << 15)
 TAP_UNIT_BITS = 16
 
@@ -168,19 +172,43 @@ def reciprocal(d):
     return kd, ((1 << 46) - 1) // dn
 
 
-def unknown_index(p):
+def unknown_index(p, fixed):
     # matrix index of unknown p, skipping the constrained coefficient
-    return p if p < FIXED_INDEX else p + 1
+    return p if p < fixed else p + 1
+
+
+def tap_scores(R, sh):
+    # correlation of the symbols at lag l with xi[n] and xq[n], magnitudes shifted by sh, weighted
+    # over lags m-2 to m
+    lag_sums = [sum(abs(matrix_element(R, row, FIRST_CHANNEL_INDEX + l)) >> sh for row in SCORE_ROWS)
+                for l in range(CHANNEL_TAPS)]
+    return [rnd(sum(weight * lag_sums[m - d] for d, weight in enumerate(SCORE_WEIGHTS) if m >= d),
+                SCORE_SHIFT)
+            for m in range(CHANNEL_TAPS)]
+
+
+def constrained_tap(scores):
+    # the best score, ties to the smallest lag
+    best = 0
+    for m in range(1, CHANNEL_TAPS):
+        if scores[m] > scores[best]:
+            best = m
+    return best
 
 
 def solve(R):
     m = max(abs(value) for value in R)
     sh = max(0, bitlen(m) - 22)
 
+    # Choose the constrained channel tap
+    scores = tap_scores(R, sh)
+    tap = constrained_tap(scores)
+    fixed = FIRST_CHANNEL_INDEX + tap
+
     # Normalize and load
-    A = [[matrix_element(R, unknown_index(p), unknown_index(q)) >> sh for q in range(UNKNOWNS)]
-         for p in range(UNKNOWNS)]
-    b = [matrix_element(R, unknown_index(p), FIXED_INDEX) >> sh for p in range(UNKNOWNS)]
+    A = [[matrix_element(R, unknown_index(p, fixed), unknown_index(q, fixed)) >> sh
+          for q in range(UNKNOWNS)] for p in range(UNKNOWNS)]
+    b = [matrix_element(R, unknown_index(p, fixed), fixed) >> sh for p in range(UNKNOWNS)]
     for p in range(UNKNOWNS):
         A[p][p] += LOAD
 
@@ -217,14 +245,15 @@ def solve(R):
     # Taps, scaled by a power of two that brings the largest coefficient into [1, 2)
     theta = [0] * ORDER
     for p in range(UNKNOWNS):
-        theta[unknown_index(p)] = u[p]
-    theta[FIXED_INDEX] = FIXED_VALUE
+        theta[unknown_index(p, fixed)] = u[p]
+    theta[fixed] = FIXED_VALUE
     g = bitlen(max(abs(value) for value in theta)) - TAP_UNIT_BITS
     taps = [sat(rnd(theta[k], 1 + g), 16) for k in range(8)]
     taps += [sat(rnd(-theta[8 + m], 1 + g), 16) for m in range(5)]
 
-    return {"sh": sh, "A": A, "b": b, "U": U, "D": D, "kd": kd, "r": r,
-            "L": L, "y": y, "v": v, "u": u, "theta": theta, "g": g, "taps": taps}
+    return {"sh": sh, "scores": scores, "tap": tap, "fixed": fixed, "A": A, "b": b, "U": U,
+            "D": D, "kd": kd, "r": r, "L": L, "y": y, "v": v, "u": u, "theta": theta, "g": g,
+            "taps": taps}
 
 
 # Whitening
@@ -427,6 +456,8 @@ def dump_quantities(result):
         sized.append(("sym", 4, [(n, (1 - a) // 2) for n, a in enumerate(entry["symbols"])]))
         sized.append(("R", 40, list(enumerate(entry["R"]))))
         sized.append(("sh", 8, [(0, solution["sh"])]))
+        sized.append(("score", 24, list(enumerate(solution["scores"]))))
+        sized.append(("tap", 8, [(0, solution["tap"])]))
         sized.append(("A", 24, [(p * UNKNOWNS + q, solution["A"][p][q])
                                 for p in range(UNKNOWNS) for q in range(UNKNOWNS)]))
         sized.append(("b", 24, list(enumerate(solution["b"]))))

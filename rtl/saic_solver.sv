@@ -26,6 +26,7 @@ module saic_solver (
   logic [3:0]  issue_index;
   logic [3:0]  issue_dest;
   logic        phase_scan;
+  logic        phase_select;
   logic        phase_column;
   logic        phase_lower;
   logic        phase_forward;
@@ -38,6 +39,7 @@ module saic_solver (
   logic        pipeline_empty;
   logic        store_lower;
   logic [3:0]  store_row;
+  logic [2:0]  fixed_tap;
   logic        divide_start;
   logic [23:0] pivot;
   logic        divider_busy;
@@ -74,6 +76,7 @@ module saic_solver (
     .issue_index(issue_index),
     .issue_dest(issue_dest),
     .phase_scan(phase_scan),
+    .phase_select(phase_select),
     .phase_column(phase_column),
     .phase_lower(phase_lower),
     .phase_forward(phase_forward),
@@ -86,7 +89,8 @@ module saic_solver (
     .pipeline_empty(pipeline_empty),
     .divider_busy(divider_busy),
     .store_lower(store_lower),
-    .store_row(store_row)
+    .store_row(store_row),
+    .fixed_tap(fixed_tap)
   );
 
   saic_solver_datapath u_datapath (
@@ -102,6 +106,7 @@ module saic_solver (
     .issue_index(issue_index),
     .issue_dest(issue_dest),
     .phase_scan(phase_scan),
+    .phase_select(phase_select),
     .phase_column(phase_column),
     .phase_lower(phase_lower),
     .phase_forward(phase_forward),
@@ -114,6 +119,7 @@ module saic_solver (
     .pipeline_empty(pipeline_empty),
     .store_lower(store_lower),
     .store_row(store_row),
+    .fixed_tap(fixed_tap),
     .divide_start(divide_start),
     .pivot(pivot),
     .reciprocal(reciprocal),

@@ -15,6 +15,7 @@ module saic_solver_datapath (
   input  logic [3:0]  issue_index,
   input  logic [3:0]  issue_dest,
   input  logic        phase_scan,
+  input  logic        phase_select,
   input  logic        phase_column,
   input  logic        phase_lower,
   input  logic        phase_forward,
@@ -31,6 +32,7 @@ module saic_solver_datapath (
   output logic        pipeline_empty,
   output logic        store_lower,
   output logic [3:0]  store_row,
+  output logic [2:0]  fixed_tap,
 
   // divider
   output logic        divide_start,
@@ -49,7 +51,8 @@ module saic_solver_datapath (
   localparam int STAGES = 8;
   localparam logic [23:0] LOAD = 24'd4096;
   localparam logic signed [24:0] START_SCALE = 25'sd65536;
-  localparam logic [3:0] FIXED_OFFSET = 4'd10;
+  localparam logic signed [24:0] OWN_LAG_SCALE = 25'sd24576;
+  localparam logic signed [24:0] LAG_SCALE = 25'sd16384;
   localparam logic [3:0] FIRST_CHANNEL_OFFSET = 4'd8;
   localparam logic signed [23:0] FIXED_VALUE = -24'sd32768;
 
@@ -139,14 +142,40 @@ module saic_solver_datapath (
   assign shifted_element = $signed(element_value) >>> exponent;
   assign element_operand = shifted_element[23:0] + (own[3] ? LOAD : 24'd0);
 
+  // take abs(R) >> sh for a score from the same shift
+  // A negative R whose bits below the exponent are zero shifts to exactly -(abs(R) >> sh), so
+  // it goes to the multiplier as it is, with the weight negated. Any other negative R shifts to
+  // -(abs(R) >> sh) - 1, whose complement is the magnitude. No carry chain is needed.
+  logic [17:0] shifted_out_mask;
+  logic        score_exact;
+  logic        score_negate;
+  logic [23:0] score_operand;
+
+  always_comb begin
+    for (int b = 0; b < 18; b++) begin
+      shifted_out_mask[b] = (exponent > 5'(b));
+    end
+  end
+
+  assign score_exact = (element_value[17:0] & shifted_out_mask) == 18'd0;
+  assign score_negate = element_value[39] && score_exact;
+  assign score_operand = shifted_element[23:0] ^ {24{element_value[39] && !score_exact}};
+
   // read the file of 24-bit words
   logic [23:0] file [12];
+  logic [3:0]  fixed_offset;
   logic [3:0]  tap_entry;
   logic [3:0]  file_read_index;
   logic [23:0] file_value;
 
-  assign tap_entry = (tap_offset > FIXED_OFFSET) ? tap_offset - 4'd1 : tap_offset;
-  assign file_read_index = (phase_lower && finished) ? dest[8] : (tap_issue ? tap_entry : index[3]);
+  assign fixed_offset = {1'b1, fixed_tap};
+  assign tap_entry = (tap_offset > fixed_offset) ? tap_offset - 4'd1 : tap_offset;
+
+  // put the kept tap on the last select level
+  // The score compare reads the kept tap's entry in the cycle that a score finishes, so its
+  // index stays clear of the tap offset logic.
+  assign file_read_index = phase_select ? {1'b0, fixed_tap}
+                         : ((phase_lower && finished) ? dest[8] : (tap_issue ? tap_entry : index[3]));
   assign file_value = file[file_read_index];
 
   // select the multiplier operands
@@ -163,14 +192,22 @@ module saic_solver_datapath (
 
   always_comb begin
     next_x = read_word[23:0];
-    if (start_slot && !phase_back) begin
+    if (phase_select) begin
+      next_x = score_operand;
+    end else if (start_slot && !phase_back) begin
       next_x = element_operand;
     end else if (!term_slot) begin
       next_x = file_value;
     end
 
     next_y = {file_value[23], file_value};
-    if (start_slot) begin
+    // weigh lag m by 3 and the lags before it by 2, at 2**13, so that the result rounds by 3 bits
+    if (phase_select) begin
+      next_y = own[3] ? OWN_LAG_SCALE : LAG_SCALE;
+      if (first[3] == score_negate) begin
+        next_y = -next_y;
+      end
+    end else if (start_slot) begin
       next_y = START_SCALE;
     end else if (phase_lower) begin
       next_y = {1'b0, reciprocal};
@@ -235,7 +272,13 @@ module saic_solver_datapath (
   // carry the subtraction in through a low extra bit, so one adder is mapped
   logic [52:0] sum;
 
-  assign sum = {accumulator_base, 1'b1} + {addend, subtract};
+  saic_solver_adder #(
+    .WIDTH(53)
+  ) u_accumulate_adder (
+    .a({accumulator_base, 1'b1}),
+    .b({addend, subtract}),
+    .sum(sum)
+  );
 
   always_ff @(posedge gated_clk) begin
     accumulator <= sum[52:1];
@@ -293,6 +336,16 @@ module saic_solver_datapath (
     assign file[e] = entry;
   end
 
+  // keep the first tap with the highest score
+  // The scores stand in file entries 0 to 4 until the column phase overwrites them. They are
+  // below 2**23, so 23 bits compare. A later tap must score higher to replace the kept one,
+  // so ties go to the smallest lag.
+  always_ff @(posedge gated_clk) begin
+    if (finished && phase_select && ((dest[8] == 4'd0) || (result[22:0] > file_value[22:0]))) begin
+      fixed_tap <= dest[8][2:0];
+    end
+  end
+
   assign divide_start = finished && phase_column && own[8];
   assign pivot = result;
   assign store_lower = finished && phase_lower;
@@ -334,7 +387,7 @@ module saic_solver_datapath (
     end
   end
 
-  // capture a coefficient, the fixed one at offset 10
+  // capture a coefficient, the fixed one at the constrained tap
   logic signed [23:0] tap_coefficient;
   logic               tap_negate;
   logic [3:0]         tap_word;
@@ -349,7 +402,7 @@ module saic_solver_datapath (
 
   always_ff @(posedge gated_clk) begin
     if (tap_issue) begin
-      tap_coefficient <= (tap_offset == FIXED_OFFSET) ? FIXED_VALUE : file_value;
+      tap_coefficient <= (tap_offset == fixed_offset) ? FIXED_VALUE : file_value;
       tap_negate <= (tap_offset >= FIRST_CHANNEL_OFFSET);
       tap_word <= tap_offset;
     end
@@ -384,5 +437,21 @@ module saic_solver_datapath (
       tap_write_data <= tap_value;
     end
   end
+
+endmodule
+
+// Accumulator adder
+// Kept as a module of its own so that synthesis maps its carry chain for delay. Mapped with the
+// rest of the datapath, it came out as a ripple that missed the clock by 0.8 ns after placement.
+
+module saic_solver_adder #(
+  parameter int WIDTH = 53
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  output logic [WIDTH-1:0] sum
+);
+
+  assign sum = a + b;
 
 endmodule

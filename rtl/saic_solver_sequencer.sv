@@ -24,6 +24,7 @@ module saic_solver_sequencer (
 
   // phase of the slots in flight
   output logic       phase_scan,
+  output logic       phase_select,
   output logic       phase_column,
   output logic       phase_lower,
   output logic       phase_forward,
@@ -40,20 +41,26 @@ module saic_solver_sequencer (
   input  logic       pipeline_empty,
   input  logic       divider_busy,
   input  logic       store_lower,
-  input  logic [3:0] store_row
+  input  logic [3:0] store_row,
+  input  logic [2:0] fixed_tap
 );
 
   localparam logic [7:0] RECIPROCAL_BASE = 8'd194;
   localparam logic [3:0] LAST_ROW = 4'd11;
   localparam logic [6:0] LAST_ELEMENT = 7'd90;
   localparam logic [2:0] HOLD_CYCLES = 3'd5;
-  localparam logic [3:0] FIXED_INDEX = 4'd10;
+  localparam logic [2:0] SCAN_HOLD_CYCLES = 3'd3;
+  localparam logic [3:0] LAST_LAG = 4'd4;
+  localparam logic [6:0] XI_SCORE_ELEMENT = 7'd8;
+  localparam logic [6:0] XQ_SCORE_ELEMENT = 7'd50;
   localparam logic [3:0] LAST_TAP = 4'd12;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     SCAN,
     SCAN_WAIT,
+    SELECT,
+    SELECT_WAIT,
     COLUMN,
     DIVIDE_WAIT,
     STORE,
@@ -98,26 +105,13 @@ module saic_solver_sequencer (
   endfunction
 
   // map an unknown to its matrix index
-  function automatic logic [3:0] unknown_index(input logic [3:0] p);
-    unknown_index = (p < FIXED_INDEX) ? p : p + 4'd1;
+  function automatic logic [3:0] unknown_index(input logic [3:0] p, input logic [3:0] fixed);
+    unknown_index = (p < fixed) ? p : p + 4'd1;
   endfunction
 
-  // look up the element address of b[p]
-  function automatic logic [6:0] right_side_element(input logic [3:0] p);
-    case (p)
-      4'd1: right_side_element = 7'd22;
-      4'd2: right_side_element = 7'd33;
-      4'd3: right_side_element = 7'd43;
-      4'd4: right_side_element = 7'd52;
-      4'd5: right_side_element = 7'd60;
-      4'd6: right_side_element = 7'd67;
-      4'd7: right_side_element = 7'd73;
-      4'd8: right_side_element = 7'd78;
-      4'd9: right_side_element = 7'd82;
-      4'd10: right_side_element = 7'd86;
-      4'd11: right_side_element = 7'd87;
-      default: right_side_element = 7'd10;
-    endcase
+  // take the element address of R[i][j] for i <= j
+  function automatic logic [6:0] element_address(input logic [3:0] i, input logic [3:0] j);
+    element_address = diagonal_element(i) + {3'd0, j} - {3'd0, i};
   endfunction
 
   // look up the workspace word of L[i][0] and U[i][0]
@@ -141,17 +135,35 @@ module saic_solver_sequencer (
   logic       dependent;
   logic       stall;
   logic       row_end;
+  logic [3:0] fixed_index;
   logic [3:0] column_index;
   logic [3:0] row_index;
-  logic [7:0] column_start_address;
+  logic [3:0] right_side_low;
+  logic [3:0] right_side_high;
+  logic [3:0] start_low;
+  logic [3:0] start_high;
+  logic [7:0] start_address;
   logic [7:0] term_address;
   logic [7:0] back_term_address;
+  logic [3:0] first_lag;
+  logic [7:0] score_address;
 
-  assign column_index = unknown_index(column);
-  assign row_index = unknown_index(row);
-  assign column_start_address = {1'b0, diagonal_element(column_index)} + {4'd0, row_index} - {4'd0, column_index};
+  assign fixed_index = {1'b1, fixed_tap};
+  assign column_index = unknown_index(column, fixed_index);
+  assign row_index = unknown_index(row, fixed_index);
+  assign right_side_low = (row_index < fixed_index) ? row_index : fixed_index;
+  assign right_side_high = (row_index < fixed_index) ? fixed_index : row_index;
+
+  // share one element address between A in the columns and b in the forward substitution
+  assign start_low = (state == FORWARD) ? right_side_low : column_index;
+  assign start_high = (state == FORWARD) ? right_side_high : row_index;
+  assign start_address = {1'b0, element_address(start_low, start_high)};
   assign term_address = row_base(row) + {4'd0, term};
   assign back_term_address = row_base(term) + {4'd0, row};
+
+  // read R[0][8+l] and R[4][8+l] for the lags l of one score, from m-2 to m
+  assign first_lag = (row < 4'd2) ? 4'd0 : row - 4'd2;
+  assign score_address = {1'b0, (toggle ? XQ_SCORE_ELEMENT : XI_SCORE_ELEMENT) + {3'd0, term}};
 
   // hold the last term of a row until the previous row has reached the file
   // That term reads the result of the row before, which is still in the pipeline.
@@ -188,6 +200,7 @@ module saic_solver_sequencer (
       issue_index <= 4'd0;
       issue_dest <= 4'd0;
       phase_scan <= 1'b0;
+      phase_select <= 1'b0;
       phase_column <= 1'b0;
       phase_lower <= 1'b0;
       phase_forward <= 1'b0;
@@ -243,13 +256,55 @@ module saic_solver_sequencer (
           element <= element + 7'd1;
           if (element == LAST_ELEMENT) begin
             state <= SCAN_WAIT;
+            hold <= SCAN_HOLD_CYCLES;
           end
         end
 
+        // start the scores three cycles after the last element read
+        // That read takes its magnitude in the scan phase three cycles after its issue, and the
+        // first score read meets the settled exponent. The element reads still in the pipeline
+        // carry no last flag, so they finish nothing.
         SCAN_WAIT: begin
+          if (hold == 3'd0) begin
+            state <= SELECT;
+            phase_scan <= 1'b0;
+            phase_select <= 1'b1;
+            row <= 4'd0;
+            term <= 4'd0;
+            toggle <= 1'b0;
+          end
+        end
+
+        // issue the score of tap m, lags m-2 to m, one element a cycle
+        // The own flag marks lag m, which weighs 3 against 2 for the lags before it.
+        SELECT: begin
+          matrix_request <= 1'b1;
+          matrix_address <= score_address;
+          issue_valid <= 1'b1;
+          issue_first <= (term == first_lag) && !toggle;
+          issue_last <= (term == row) && toggle;
+          issue_own <= (term == row);
+          issue_index <= term;
+          issue_dest <= row;
+          toggle <= ~toggle;
+          if (toggle) begin
+            if (term == row) begin
+              row <= row + 4'd1;
+              term <= (row < 4'd1) ? 4'd0 : row - 4'd1;
+              if (row == LAST_LAG) begin
+                state <= SELECT_WAIT;
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        // wait for the constrained tap
+        SELECT_WAIT: begin
           if (pipeline_empty) begin
             state <= COLUMN;
-            phase_scan <= 1'b0;
+            phase_select <= 1'b0;
             phase_column <= 1'b1;
             column <= 4'd0;
             row <= 4'd0;
@@ -266,7 +321,7 @@ module saic_solver_sequencer (
           issue_own <= (row == column);
           issue_index <= term;
           issue_dest <= row;
-          matrix_address <= in_terms ? term_address : column_start_address;
+          matrix_address <= in_terms ? term_address : start_address;
           term <= in_terms ? term + 4'd1 : 4'd0;
           in_terms <= ~row_end;
           if (row_end) begin
@@ -340,7 +395,7 @@ module saic_solver_sequencer (
             issue_last <= row_end;
             issue_index <= term;
             issue_dest <= row;
-            matrix_address <= in_terms ? term_address : {1'b0, right_side_element(row)};
+            matrix_address <= in_terms ? term_address : start_address;
             term <= in_terms ? term + 4'd1 : 4'd0;
             in_terms <= ~row_end;
             if (row_end) begin

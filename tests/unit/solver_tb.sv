@@ -145,6 +145,8 @@ module solver_tb;
     int    base;
     int    case_slot;
     int    case_shift;
+    int    case_tap;
+    int    tap_cases [5];
     int    log_before;
     int    shift_cases [9];
     int    pulses_before;
@@ -171,6 +173,9 @@ module solver_tb;
     foreach (shift_cases[g]) begin
       shift_cases[g] = 0;
     end
+    foreach (tap_cases[m]) begin
+      tap_cases[m] = 0;
+    end
     most_cycles = 0;
     least_cycles = CYCLE_LIMIT;
     total_cycles = 0;
@@ -187,6 +192,7 @@ module solver_tb;
       base = 1 + c * CASE_WORDS;
       case_slot = int'(cases[base][2:0]);
       case_shift = int'(cases[base][11:8]);
+      case_tap = int'(cases[base][14:12]);
 
       // abandon a run by reset before the last case
       if (c == count - 1) begin
@@ -284,6 +290,14 @@ module solver_tb;
       end else begin
         shift_cases[case_shift]++;
       end
+
+      // check the constrained tap
+      if (int'(u_dut.u_datapath.fixed_tap) != case_tap) begin
+        mismatches++;
+        $display("solver_tb: case %0d constrains tap %0d, model %0d", c, u_dut.u_datapath.fixed_tap, case_tap);
+      end else begin
+        tap_cases[case_tap]++;
+      end
       if (done_pulses != pulses_before + 1) begin
         mismatches++;
         $display("solver_tb: case %0d gave %0d done pulses", c, done_pulses - pulses_before);
@@ -318,6 +332,8 @@ module solver_tb;
     end
     $display("solver_tb: cases by tap shift g 0 to 8: %0d %0d %0d %0d %0d %0d %0d %0d %0d", shift_cases[0], shift_cases[1],
              shift_cases[2], shift_cases[3], shift_cases[4], shift_cases[5], shift_cases[6], shift_cases[7], shift_cases[8]);
+    $display("solver_tb: cases by constrained tap 0 to 4: %0d %0d %0d %0d %0d", tap_cases[0], tap_cases[1], tap_cases[2],
+             tap_cases[3], tap_cases[4]);
     $display("solver_tb: cycles from start to done: min %0d, max %0d, mean %0d", least_cycles, most_cycles, total_cycles / count);
     if (failures == 0) begin
       $display("solver_tb: PASS");
