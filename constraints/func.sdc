@@ -75,7 +75,7 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_eq]
 
 # Asynchronous resets
-# The reset pins assert asynchronously and reach only the reset synchronizers, so they are bounded like a crossing.
+# The reset pins reach only the reset synchronizers, at a clear or as data, so they are bounded like a crossing.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_eq_n rst_ring_n}]
-# Release is synchronized, so the pins have no hold relation to either clock.
+# Every synchronizer stage is clocked, so the pins have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_eq_n rst_ring_n}]

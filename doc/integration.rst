@@ -325,20 +325,22 @@ driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 Resets
 ------
 
-``rst_eq_n`` and ``rst_ring_n`` are active low. They assert asynchronously
-and are released through two-flop synchronizers inside the block, so you can
-drive them from any source without synchronizing them to either clock. Hold
-each pin low for the length that the interface document's section *Resets*
-gives, which also describes what each reset does. The two may be asserted in
-either order or together. A reset is released only while the clock of its
-synchronizer runs. From release 2.1 the ``clk_ring`` side of the clock-domain
-crossings is reset by ``rst_eq_n``, through a ``clk_ring`` synchronizer of
-its own (``u_crossing_reset_sync``), and ``rst_ring_n`` resets only the
-ring's pin registers, its chain, its configuration registers and the clear
-requests that wait for a copy. ``smp_ready`` therefore rises after
-``rst_eq_n`` only while ``clk_ring`` runs as well. Drive the pins from a
-register or another glitch-free source, because a short low pulse reaches the
-registers at once.
+``rst_eq_n`` and ``rst_ring_n`` are active low and synchronized inside the
+block, so you can drive them from any source without synchronizing them to
+either clock. Hold each pin low for the length that the interface document's
+section *Resets* gives, which also describes what each reset does and when it
+acts. The two may be asserted in either order or together. ``rst_eq_n``
+resets its domain as soon as it falls. ``rst_ring_n`` acts at the second or
+third rising edge of ``clk_ring`` after it falls, so a ring reset needs
+``clk_ring`` to run, and ``ring_so`` goes low at the fall. A reset is released
+only while the clock of its synchronizer runs. From release 2.1 the
+``clk_ring`` side of the clock-domain crossings is reset by ``rst_eq_n``,
+through a ``clk_ring`` synchronizer of its own (``u_crossing_reset_sync``),
+and ``rst_ring_n`` resets only the ring's pin registers, its chain, its
+configuration registers and the clear requests that wait for a copy.
+``smp_ready`` therefore rises after ``rst_eq_n`` only while ``clk_ring`` runs
+as well. Drive the pins from a register or another glitch-free source,
+because a short low pulse can reset a domain.
 
 The constraints time each reset pin as an asynchronous input, bounded to
 8.5 ns from the pin to its synchronizers and with no hold relation, so your
@@ -356,16 +358,14 @@ low instead, the fetch brings the configuration defaults and ``smp_ready``
 rises all the same. The interface document's *Resets* gives the time until
 ``smp_ready`` rises.
 
-A ring reset alone leaves updates and the status intact. An update that
-acted before ``rst_ring_n`` fell is still copied and arrives at its normal
-time, and a status read right after the reset returns the status, where
-release 2.0 dropped the update and read 0x00. An update sampled at the last
-``clk_ring`` edge before the reset is dropped. Because ``rst_ring_n`` asserts
-asynchronously, a ring reset within the setup window of the edge at which an
-update acts can deliver a mixture of the old frame, the new one and the
-defaults. To avoid this, assert ``rst_ring_n`` only after a ``clk_ring`` edge
-that sampled ``ring_update`` low, and not between the rise of ``rst_eq_n``
-and the rise of ``smp_ready``.
+A ring reset alone leaves updates and the status intact. An update sampled
+before the ``clk_ring`` edge at which the ring reset acts is still copied and
+arrives at its normal time, and a status read right after the reset returns
+the status. This holds for an update that acted while the ``clk_eq`` domain
+was out of reset. An update written while ``rst_eq_n`` is low reaches the
+``clk_eq`` domain only with the fetch, so a ring reset before the fetch starts
+leaves the defaults in its place. The interface document's *Resets* gives the
+edges.
 
 In scan mode the synchronizers are bypassed, and the reset pins reach the
 registers directly. Hold both pins high while shifting and pulse them only
@@ -624,8 +624,6 @@ These were not checked at this level and are left to you:
 - IR drop with your straps, dynamic IR drop and electromigration
 - power at the slow and fast corners, and glitch power
 - scan capture, test patterns and fault coverage
-- a ring reset within the setup window of an update, which no simulation
-  covers (see *Resets*)
 - the hand-off LEF and Liberty views against flat timing: sign-off does not
   read them, and ``make check-views`` only loads them and compares their
   pins with the netlist's

@@ -163,8 +163,8 @@ Register ring
 -------------
 
 The ring is a 48-bit shift register ``chain[47:0]`` on ``clk_ring``, with
-configuration registers behind it. ``ring_so`` is the output of ``chain[0]`` itself, so it changes at the same
-edge as the chain.
+configuration registers behind it. ``ring_so`` leaves a register that follows
+``chain[0]``, so it changes at the same edge as the chain.
 
 =====================================  =========================================
 Inputs sampled at an edge               Effect at the next edge
@@ -243,8 +243,8 @@ copy starts                             not with the one that starts
 a status event in the same cycle as     the event wins and the bit stays set
 the clear of its bit
 clear requested for a bit that is 0     nothing changes
-``rst_ring_n`` while the clear waits    the clear is dropped, so repeat it
-for its copy                            after the reset (a clear that already
+a ring reset that acts while the        the clear is dropped, so repeat it
+clear waits for its copy                after the reset (a clear that already
                                         travels with a copy lands)
 ``rst_eq_n`` at any time                both bits are cleared by the reset,
                                         and a clear update sampled early
@@ -267,18 +267,26 @@ high through an update must lower it from release 1.3 on.
 Resets
 ------
 
-``rst_eq_n`` and ``rst_ring_n`` assert asynchronously and are released through
-two-stage synchronizers. Each must be held low for at least 3 cycles of its
-own clock (25.7 ns for ``rst_eq_n``, 115.4 ns for ``rst_ring_n``), from any state,
-and the two may be asserted in any order or together.
+``rst_eq_n`` and ``rst_ring_n`` are synchronized inside the block, so they
+need no timing relation to either clock. Each must be held low for at least 3
+cycles of its own clock (25.7 ns for ``rst_eq_n``, 115.4 ns for
+``rst_ring_n``), from any state, and the two may be asserted in any order or
+together.
+
+``rst_eq_n`` resets the ``clk_eq`` domain as soon as it falls. ``rst_ring_n``
+is sampled by ``clk_ring``, and the ring reset acts at the second rising edge
+of ``clk_ring`` after the fall, or at the third if the fall comes within the
+setup time of the first. ``ring_so`` is low from the fall. The ``clk_ring``
+side of the two clock-domain crossings is reset by ``rst_eq_n``, which
+``clk_ring`` samples in the same way, holding a pulse shorter than its cycle.
+``rst_ring_n`` resets only the ring's pin registers, the chain, the
+configuration registers and the clear requests that wait for a copy.
 
 When a reset pin rises, its domain leaves reset at the second rising edge of
 its clock after the rise. Inputs of that domain sampled at the third rising
 edge after the rise or later are acted on, and inputs sampled at the first two
-edges are ignored. The ``clk_ring`` side of the two clock-domain crossings is
-reset by ``rst_eq_n``, through a synchronizer of its own on ``clk_ring``.
-``rst_ring_n`` resets only the ring's pin registers, the chain, the
-configuration registers and the clear requests that wait for a copy.
+edges are ignored. The ``clk_ring`` side of the crossings leaves reset at the
+third ``clk_ring`` edge after ``rst_eq_n`` rises.
 
 =====================================  =========================================
 Reset                                   Outcome
@@ -304,13 +312,13 @@ both                                    as both of the above, and the fetch
 
 After ``rst_eq_n`` the first copy from the ring, the fetch, is applied at once,
 without a frame strobe. It carries the configuration registers as they stand
-when it starts, so it contains every update sampled up to the third
+when it starts, so it contains every update sampled up to the fourth
 ``clk_ring`` edge after ``rst_eq_n`` rises. ``smp_ready`` rises when the fetch
 is in and the ring side reports no further copy in progress or pending. This
-takes at most 14 ``clk_ring`` plus 13 ``clk_eq`` cycles from the rise of
-``rst_eq_n``, or 12 ``clk_ring`` plus 19 ``clk_eq`` cycles if that is longer
+takes at most 15 ``clk_ring`` plus 13 ``clk_eq`` cycles from the rise of
+``rst_eq_n``, or 13 ``clk_ring`` plus 19 ``clk_eq`` cycles if that is longer
 (when a ``clk_ring`` cycle is shorter than three ``clk_eq`` cycles). At the
-functional clocks this is 650 ns, or 76 ``clk_eq`` cycles. An update sampled
+functional clocks this is 688 ns, or 81 ``clk_eq`` cycles. An update sampled
 meanwhile can hold ``smp_ready`` low until at most 17 ``clk_ring`` plus 21
 ``clk_eq`` cycles after the edge that sampled it. Both bounds allow for a
 metastable first stage in every synchronizer on the path.
@@ -333,26 +341,26 @@ If an update is sampled while a copy to the ``clk_eq`` domain is in progress,
 it is remembered and copied when that copy ends, so the latest update always
 arrives.
 
-An update that has acted before a ring reset, that is one sampled at
-an earlier ``clk_ring`` edge than the last one before ``rst_ring_n`` falls, is
-still copied, from a frame that the ring side keeps for it. It arrives within
-the times of *Frame strobe and configuration*, counted from the edge that
-sampled it, as if there had been no reset. Because the reset lasts at least 3
-``clk_ring`` cycles, this is at most 4 ``clk_eq`` cycles after ``rst_ring_n``
-rises, or 5 ``clk_ring`` plus 12 ``clk_eq`` cycles if another copy was in
-flight. An update sampled at the last edge before the reset is dropped.
+An update sampled before the ``clk_ring`` edge at which a ring reset acts has
+acted by then, and it is still copied, from a frame that the ring side keeps
+for it. It arrives within the times of *Frame strobe and configuration*,
+counted from the edge that sampled it, as if there had been no reset. This is
+at most 2 ``clk_ring`` plus 4 ``clk_eq`` cycles after ``rst_ring_n`` rises,
+or 7 ``clk_ring`` plus 12 ``clk_eq`` cycles if another copy was in flight. An
+update sampled at the edge at which the reset acts is dropped.
+
+This holds for an update that acted while the ``clk_eq`` domain was out of
+reset. An update that acted while ``rst_eq_n`` was low travels only with the
+fetch, which carries the configuration registers, so a ring reset that acts
+before ``rst_eq_n`` rises leaves the defaults and the update never arrives.
+The same holds for a ring reset soon after the rise. At the functional clocks
+the fetch brings the defaults if ``rst_ring_n`` falls before the fourth
+``clk_ring`` edge after ``rst_eq_n`` rises, and the update if it falls after
+that edge.
 
 A ``clk_eq`` reset during a copy withdraws it, and the fetch sends the
-configuration again. No reset delivers a mixture of old and new values, with
-one exception. ``rst_ring_n`` asserts asynchronously, so a ring reset that
-falls within the setup window of the ``clk_ring`` edge at which an update acts
-can leave the update's frame partly loaded while the update is still taken.
-The copy then delivers a mixture of the old frame, the new one and the
-defaults. A ring reset within the setup window of the edge at which the fetch
-starts can mix the configuration with the defaults in the same way. To avoid
-this, assert ``rst_ring_n`` only after a ``clk_ring`` edge that sampled
-``ring_update`` low, and not between the rise of ``rst_eq_n`` and the rise of
-``smp_ready``.
+configuration again. No reset delivers a mixture of old and new values,
+whenever its pin falls.
 
 Scan
 ----

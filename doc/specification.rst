@@ -492,15 +492,24 @@ value that the strobe applies is passed straight to the new burst's context.
 Resets
 ------
 
-Each reset pin asserts its domain's registers at once and is released through
-``saic_reset_sync``, two flip-flops clocked by the domain's own clock. The
-domain's logic leaves reset at the second rising edge after the pin rises, so
-inputs sampled at the third edge or later are the first that act. The pin
-registers are reset too, so inputs sampled during reset are never acted on.
-A reset pulse of 3 cycles of the domain's clock covers the synchronizer's two
-stages with a cycle of margin for the release. Every handshake recovers from
-any reset length, because a reset side restarts from idle and the other side
-sees its acknowledge or request fall.
+Each reset pin passes ``saic_reset_sync``, two flip-flops clocked by the
+domain's own clock. ``rst_eq_n`` asserts the ``clk_eq`` domain at once.
+``clk_ring`` samples its reset pins as data instead, so the ring's registers,
+and the ``clk_ring`` side of the crossings that ``rst_eq_n`` resets, change
+only just after a ``clk_ring`` edge, the second after the fall or the third
+if the first stage goes metastable. No register that a copy loads can then
+change within its setup window. The crossings' synchronizer holds a
+``rst_eq_n`` pulse in a third flip-flop that the pin clears, because the pulse
+can be shorter than a ``clk_ring`` cycle. ``ring_so`` leaves a copy of
+``chain[0]`` that a synchronizer of the ``clk_eq`` kind clears as soon as
+``rst_ring_n`` falls. A domain leaves reset at the second rising edge after
+its pin rises, and the crossings' ``clk_ring`` side at the third, so inputs
+sampled at the third edge or later are the first that act. The pin registers
+are reset too, so inputs sampled during reset are never acted on. A reset
+pulse of 3 cycles of the domain's clock covers the synchronizer's two stages
+with a cycle of margin. Every handshake recovers from any reset length,
+because a reset side restarts from idle and the other side sees its
+acknowledge or request fall.
 
 A ``clk_eq`` reset drops every burst in flight and in the start-time queue,
 clears the status, and closes the intake until the configuration is fetched
@@ -510,13 +519,6 @@ the *Serifos-SAIC interface* describes in *Clearing the status*. A
 reset values, while the ``clk_eq`` side keeps its applied configuration. An
 update that acted before the ring reset is still copied, and a fetch during
 the reset brings the defaults.
-
-``rst_ring_n`` asserts asynchronously, and ``update_frame`` loads at the edge
-after an update is sampled. A ring reset that falls within that edge's setup
-window can leave the frame partly loaded while the update is still taken,
-and the copy then mixes frames. The same holds for the configuration
-registers at the edge at which a fetch starts. The interface document's
-*Resets* gives the rule that avoids both.
 
 Scan and clock gating
 ---------------------

@@ -3,6 +3,7 @@
 module saic_ring (
   input  logic        clk_ring,
   input  logic        ring_rst_n,
+  input  logic        output_rst_n,
   input  logic        crossing_rst_n,
   input  logic        clk_eq,
   input  logic        eq_rst_n,
@@ -54,7 +55,18 @@ module saic_ring (
     end
   end
 
-  assign ring_so = chain[0];
+  // ring_so pin register, a copy of chain[0]
+  // It clears as soon as rst_ring_n falls, so that ring_so is low through the
+  // edges before the ring reset acts. Nothing in the block reads it.
+  always_ff @(posedge clk_ring or negedge output_rst_n) begin
+    if (!output_rst_n) begin
+      ring_so <= 1'b0;
+    end else if (shift_request && !update_request) begin
+      ring_so <= chain[1];
+    end else begin
+      ring_so <= chain[0];
+    end
+  end
 
   // configuration registers
   always_ff @(posedge clk_ring or negedge ring_rst_n) begin

@@ -48,17 +48,35 @@ module serifos_saic #(
     .rst_n(eq_rst_n)
   );
 
-  saic_reset_sync u_ring_reset_sync (
+  // The ring domain's resets assert at a clk_ring edge, so that no register that
+  // a copy loads can change within its setup window.
+  saic_reset_sync #(
+    .ASSERT_AT_EDGE(1'b1)
+  ) u_ring_reset_sync (
     .clk(clk_ring),
     .rst_pin_n(rst_ring_n),
     .scan_mode(scan_mode),
     .rst_n(ring_rst_n)
   );
 
+  // ring_so goes low as soon as rst_ring_n falls.
+  logic ring_output_rst_n;
+
+  saic_reset_sync u_ring_output_reset_sync (
+    .clk(clk_ring),
+    .rst_pin_n(rst_ring_n),
+    .scan_mode(scan_mode),
+    .rst_n(ring_output_rst_n)
+  );
+
   // The ring side of the clock-domain crossings resets with the clk_eq domain.
+  // A clk_eq reset can be shorter than a clk_ring cycle, so its pulse is caught.
   logic crossing_rst_n;
 
-  saic_reset_sync u_crossing_reset_sync (
+  saic_reset_sync #(
+    .ASSERT_AT_EDGE(1'b1),
+    .CATCH_PULSE(1'b1)
+  ) u_crossing_reset_sync (
     .clk(clk_ring),
     .rst_pin_n(rst_eq_n),
     .scan_mode(scan_mode),
@@ -77,6 +95,7 @@ module serifos_saic #(
   saic_ring u_ring (
     .clk_ring(clk_ring),
     .ring_rst_n(ring_rst_n),
+    .output_rst_n(ring_output_rst_n),
     .crossing_rst_n(crossing_rst_n),
     .clk_eq(clk_eq),
     .eq_rst_n(eq_rst_n),

@@ -44,6 +44,7 @@ signoff_step "$out/function.log" signoff/serifos_saic.toml --only lock,design,be
 function_job=$!
 
 step ring bash tests/unit/ring_run.sh
+step ring_gate bash tests/gate/ring_gate_run.sh
 step intake bash tests/unit/intake_run.sh
 step llr_out bash tests/unit/llr_out_run.sh
 step lanes bash scripts/run_lanes.sh

@@ -6,6 +6,10 @@ module ring_tb;
 
   localparam logic [39:0] DEFAULT_CONFIG = {8{5'b10000}};
 
+  // first clk_ring edge after the release of rst_eq_n at which a ring reset
+  // leaves the update of the reset to the fetch, at the functional clocks
+  localparam int FETCH_EDGE = 4;
+
   // periods, changeable from the command line
   real eq_period = 8.547;
   real ring_period = 38.461;
@@ -16,6 +20,7 @@ module ring_tb;
   logic        rst_ring_pin = 1'b0;
   logic        eq_rst_n;
   logic        ring_rst_n;
+  logic        output_rst_n;
   logic        crossing_rst_n;
   logic        ring_si = 1'b0;
   logic        ring_shift = 1'b0;
@@ -39,11 +44,32 @@ module ring_tb;
     forever #(ring_period / 2.0) clk_ring = ~clk_ring;
   end
 
+  // reset synchronizers as the top level has them
   saic_reset_sync u_eq_reset (.clk(clk_eq), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(eq_rst_n));
-  saic_reset_sync u_ring_reset (.clk(clk_ring), .rst_pin_n(rst_ring_pin), .scan_mode(1'b0), .rst_n(ring_rst_n));
-  saic_reset_sync u_crossing_reset (.clk(clk_ring), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(crossing_rst_n));
+  saic_reset_sync #(.ASSERT_AT_EDGE(1'b1)) u_ring_reset (
+    .clk(clk_ring), .rst_pin_n(rst_ring_pin), .scan_mode(1'b0), .rst_n(ring_rst_n));
+  saic_reset_sync u_output_reset (.clk(clk_ring), .rst_pin_n(rst_ring_pin), .scan_mode(1'b0), .rst_n(output_rst_n));
+  saic_reset_sync #(.ASSERT_AT_EDGE(1'b1), .CATCH_PULSE(1'b1)) u_crossing_reset (
+    .clk(clk_ring), .rst_pin_n(rst_eq_pin), .scan_mode(1'b0), .rst_n(crossing_rst_n));
 
   saic_ring dut (.*);
+
+  // clk_eq resets that reached the ring side of the crossings
+  int crossing_resets = 0;
+
+  always @(negedge crossing_rst_n) begin
+    crossing_resets++;
+  end
+
+  // the clear request that a clk_ring reset meets at the edge at which it acts
+  bit         watch_clear = 1'b0;
+  logic [1:0] clear_at_reset;
+
+  always @(posedge clk_ring) begin
+    if (watch_clear && ring_rst_n && !u_ring_reset.first_stage) begin
+      clear_at_reset = dut.clear_pending;
+    end
+  end
 
   int errors = 0;
 
@@ -585,10 +611,15 @@ module ring_tb;
       shift_in({8'd0, value}, 48);
       update(status);
       #(offset * eq_period + 0.3);
+      misses = crossing_resets;
       pulse_eq_reset(26.0);
       measure_ready("eq reset");
       if (config_slots !== value) begin
         fail($sformatf("eq reset at %0d: fetched %h, expected %h", offset, config_slots, value));
+      end
+      if (crossing_resets != misses + 1) begin
+        fail($sformatf("eq reset at %0d: the ring side of the crossings saw %0d resets", offset,
+                       crossing_resets - misses));
       end
       settle();
     end
@@ -613,14 +644,9 @@ module ring_tb;
       strobe();
       eq_step();
 
-      // an update that acted before the reset must arrive
-      if (reset_time > update_time + ring_period + 0.5) begin
-        if (config_slots !== value) begin
-          fail($sformatf("ring reset at %0d, after the update acted: applied %h, expected %h",
-                         offset, config_slots, value));
-        end
-      end else if (config_slots !== value && config_slots !== previous) begin
-        fail($sformatf("ring reset at %0d: applied %h", offset, config_slots));
+      // The update was sampled before the fall, so it acts before the reset does.
+      if (config_slots !== value) begin
+        fail($sformatf("ring reset at %0d: applied %h, expected %h", offset, config_slots, value));
       end
       if (!config_ready) begin
         fail("config_ready fell on a ring reset");
@@ -812,6 +838,124 @@ module ring_tb;
     end
     $display("  wrong frame in %0d of 12 reads", misses);
 
+    // update sampled at the edges around the one at which a clk_ring reset acts
+    // The pin falls half a cycle after edge 0 and the reset acts at edge 2, so
+    // updates sampled at edges 0 and 1 act first and arrive, and one sampled at
+    // edge 2 is dropped. ring_so is low from the fall, while the chain keeps
+    // its bits until edge 2.
+    $display("update sampled at clk_ring edge 0 to 2 of a ring reset");
+    set_status(8'h00);
+    misses = 0;
+    for (int n = 0; n < 12; n++) begin
+      int      sampled_edge;
+      realtime asserted;
+      logic    held;
+      logic    cleared;
+      logic [39:0] expected;
+      sampled_edge = n % 3;
+
+      // apply a base frame with bit 0 low, then shift in its inverse
+      do begin
+        base = {$urandom(), 8'($urandom())};
+      end while (base[0] || base == DEFAULT_CONFIG || ~base == DEFAULT_CONFIG);
+      write_frame(base);
+      settle();
+      expect_applied(base, "frame before the ring reset");
+      value = ~base;
+      shift_in({8'd0, value}, 48);
+      legal_config.push_back(value);
+      allowed_slots = '{base, value};
+      watch_slots = 1'b1;
+
+      // raise ring_update for the chosen edge only
+      ring_update = sampled_edge == 0;
+      @(posedge clk_ring);
+      #(ring_period / 2.0);
+      rst_ring_pin = 1'b0;
+      asserted = $realtime;
+      ring_update = sampled_edge == 1;
+      #1;
+      cleared = ring_so;
+      @(posedge clk_ring);
+      #1;
+      held = dut.chain[0];
+      ring_update = sampled_edge == 2;
+      @(posedge clk_ring);
+      #1;
+      ring_update = 1'b0;
+      if (dut.chain[0] !== 1'b0) begin
+        held = 1'bx;
+      end
+      #(116.0 - ($realtime - asserted));
+      rst_ring_pin = 1'b1;
+      chain_model = {8'd0, DEFAULT_CONFIG};
+      config_model = DEFAULT_CONFIG;
+      settle();
+      strobe();
+      eq_step();
+      stray = end_watch();
+      expected = sampled_edge < 2 ? value : base;
+      if (config_slots !== expected || stray.len() != 0 || held !== 1'b1 || cleared !== 1'b0) begin
+        report_miss(misses, $sformatf("update sampled at edge %0d: config_slots %h, expected %h%s, ring_so %b after the fall, chain[0] %b at edge 1 and cleared at edge 2",
+                                      sampled_edge, config_slots, expected, stray, cleared, held));
+      end
+    end
+    $display("  wrong outcome in %0d of 12 resets", misses);
+
+    // update taken during a clk_eq reset, clk_ring reset after the release
+    // The update travels only with the fetch, so a ring reset that acts before
+    // the fetch starts leaves the defaults. The pins move half a cycle away
+    // from the edges, and count k puts the ring reset's fall after edge k
+    // of those that follow the rise of rst_eq_n.
+    $display("update during a clk_eq reset, clk_ring reset k edges after its release");
+    begin
+      int  first_arrival;
+      bit  ordered;
+      string outcomes;
+      first_arrival = -1;
+      ordered = 1'b1;
+      outcomes = "";
+      for (int k = 0; k <= 8; k++) begin
+        rst_eq_pin = 1'b0;
+        value = {$urandom(), 8'($urandom())};
+        write_frame(value);
+        ring_step();
+        @(posedge clk_ring);
+        #(ring_period / 2.0);
+        rst_eq_pin = 1'b1;
+        repeat (k) @(posedge clk_ring);
+        if (k > 0) begin
+          #(ring_period / 2.0);
+        end
+        pulse_ring_reset(116.0);
+        chain_model = {8'd0, DEFAULT_CONFIG};
+        config_model = DEFAULT_CONFIG;
+        measure_ready("ring reset after a clk_eq reset");
+        settle();
+        if (config_slots === value) begin
+          outcomes = {outcomes, $sformatf(" %0d:update", k)};
+          if (first_arrival < 0) begin
+            first_arrival = k;
+          end
+        end else if (config_slots === DEFAULT_CONFIG) begin
+          outcomes = {outcomes, $sformatf(" %0d:defaults", k)};
+          if (first_arrival >= 0) begin
+            ordered = 1'b0;
+          end
+        end else begin
+          fail($sformatf("ring reset %0d edges after a clk_eq reset: fetched %h", k, config_slots));
+        end
+      end
+      $display("  fetched at each k:%s", outcomes);
+      if (!ordered || first_arrival < 0) begin
+        fail("the fetch does not bring the update from one edge on");
+      end
+      if (eq_period == 8.547 && ring_period == 38.461 && first_arrival != FETCH_EDGE) begin
+        fail($sformatf("the fetch brings the update from edge %0d on, the interface gives %0d", first_arrival,
+                       FETCH_EDGE));
+      end
+    end
+
     // ordinary updates never clear
     settle();
     $display("%0d copies before the clear tests, none with a clear", copy_clears.size());
@@ -946,10 +1090,13 @@ module ring_tb;
         fail("bench fault: the clear is not pending behind a copy");
       end
       #(offset * eq_period * 0.5);
-      if (dut.clear_pending !== 2'b11) begin
-        fail($sformatf("bench fault: the clear left before the reset at offset %0d", offset));
-      end
+      clear_at_reset = 2'bxx;
+      watch_clear = 1'b1;
       pulse_ring_reset(116.0);
+      watch_clear = 1'b0;
+      if (clear_at_reset !== 2'b11) begin
+        fail($sformatf("bench fault: the clear left before the reset acted at offset %0d", offset));
+      end
       chain_model = {8'd0, DEFAULT_CONFIG};
       config_model = DEFAULT_CONFIG;
       settle();
