@@ -351,6 +351,9 @@ All eight memories are IHP single-port SRAMs with bit masks
 ``saic_sram``. The wrapper ties the BIST pins inactive, the bit masks to all
 ones and ``A_DLY`` high, and captures every read in a register at the macro's
 pins. A read requested in cycle ``c`` is therefore available in cycle ``c+2``.
+The macro holds its output until the next read, so from release 2.2 the
+capture register is clocked through a clock gate only at the edge after a
+read.
 The slow-corner read access (6.4 ns for the 512x32 macro, 5.2 ns for 256x64,
 5.0 ns for 256x16) leaves no room for logic before that register.
 
@@ -534,7 +537,8 @@ reset synchronizers.
 Clock gates are the kit's latch-based gate with test enable
 (``sg13g2_slgcp_1``), instantiated through ``saic_clock_gate``, one per register
 group with a common enable: the correlation lanes, the solver datapath, the
-whitening pipeline, and the trellis's table and LLR pipeline.
+whitening pipeline, the trellis's table and LLR pipeline, and from release
+2.2 the read capture of each memory.
 
 Units
 -----
@@ -639,7 +643,7 @@ From release 1.2 the tree is built as follows.
 
 * Each clock port drives one ``sg13g2_buf_8`` placed at its pin, so the chip
   sees that buffer's input (8.0 fF at the slow corner) and a few um of wire.
-* The 46 clock gates each root a subtree. The ungated registers of
+* The clock gates (46, and 54 from release 2.2) each root a subtree. The ungated registers of
   ``clk_eq`` (1,346 in release 1.2, and from release 2.0 the spare flops
   too) are split by location into one group for every 256 registers,
   rounded up, and each group hangs behind a buffer of its own, so that every

@@ -36,11 +36,11 @@ TIELO_CELL_AND_PORT := sg13g2_tielo L_LO
 MIN_BUF_CELL_AND_PORTS := sg13g2_buf_1 A X
 
 # Floorplan: die and core in um, macro keep-out, and the cell area and utilization the outline holds
-# The outline is that of release 2.0, which the RTL of 2.2 (772,562 um2 synthesized) fills to 53.3%.
+# The outline is that of release 2.0, which the RTL of 2.2 (775,612 um2 synthesized) fills to 53.5%.
 DIE_AREA := 0 0 2148.00 1073.52
 CORE_AREA := 10.08 11.34 2137.92 1062.18
 MACRO_HALO := 30
-SIZED_CELL_AREA := 772600
+SIZED_CELL_AREA := 775700
 TARGET_UTILIZATION := 53
 EAST_REGION_X := 1023
 REGION_UTILIZATION_LIMIT := 65

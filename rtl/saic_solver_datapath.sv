@@ -171,11 +171,7 @@ module saic_solver_datapath (
   assign fixed_offset = {1'b1, fixed_tap};
   assign tap_entry = (tap_offset > fixed_offset) ? tap_offset - 4'd1 : tap_offset;
 
-  // put the kept tap on the last select level
-  // The score compare reads the kept tap's entry in the cycle that a score finishes, so its
-  // index stays clear of the tap offset logic.
-  assign file_read_index = phase_select ? {1'b0, fixed_tap}
-                         : ((phase_lower && finished) ? dest[8] : (tap_issue ? tap_entry : index[3]));
+  assign file_read_index = (phase_lower && finished) ? dest[8] : (tap_issue ? tap_entry : index[3]);
   assign file_value = file[file_read_index];
 
   // select the multiplier operands
@@ -337,12 +333,16 @@ module saic_solver_datapath (
   end
 
   // keep the first tap with the highest score
-  // The scores stand in file entries 0 to 4 until the column phase overwrites them. They are
-  // below 2**23, so 23 bits compare. A later tap must score higher to replace the kept one,
-  // so ties go to the smallest lag.
+  // Scores are below 2**23, so 23 bits compare. A later tap must score higher to replace the
+  // kept one, so ties go to the smallest lag. The kept score has a register of its own: read
+  // back from the file through the kept tap's index, the compare missed setup by 0.52 ns
+  // after placement.
+  logic [22:0] best_score;
+
   always_ff @(posedge gated_clk) begin
-    if (finished && phase_select && ((dest[8] == 4'd0) || (result[22:0] > file_value[22:0]))) begin
+    if (finished && phase_select && ((dest[8] == 4'd0) || (result[22:0] > best_score))) begin
       fixed_tap <= dest[8][2:0];
+      best_score <= result[22:0];
     end
   end
 

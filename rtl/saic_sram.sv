@@ -6,6 +6,7 @@ module saic_sram #(
   parameter int ADDR_BITS = $clog2(WORDS)
 ) (
   input  logic                 clk,
+  input  logic                 test_enable,
   input  logic                 enable,
   input  logic                 write,
   input  logic [ADDR_BITS-1:0] address,
@@ -70,9 +71,24 @@ module saic_sram #(
     end
   endgenerate
 
-  // capture read data at the macro pins
-  // The macro holds its output until the next read, so the capture needs no enable.
+  // capture read data at the macro pins, at the edge after a read
+  // The macro holds its output until the next read, so the capture register is clocked
+  // only then. Clocked at every edge, the capture registers drew 1.78 mW on the workload (run d10).
+  logic read_done;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= read_enable;
+  end
+
+  saic_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_dout;
   end
 

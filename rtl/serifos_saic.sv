@@ -431,6 +431,7 @@ module serifos_saic #(
   // memories
   saic_sram #(.WORDS(512), .BITS(32)) u_sample_ram (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(sample_enable),
     .write(sample_write),
     .address(sample_address),
@@ -440,6 +441,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(48)) u_matrix_ram (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(matrix_enable),
     .write(matrix_write),
     .address(matrix_address),
@@ -449,6 +451,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(16)) u_tap_ram (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(tap_enable),
     .write(tap_write),
     .address(tap_address),
@@ -458,6 +461,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(32)) u_llr_ram (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(llr_ram_enable),
     .write(llr_ram_write),
     .address(llr_ram_address),
@@ -467,6 +471,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(64)) u_metric_ram0 (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(metric_enable),
     .write(metric_write),
     .address(metric_address),
@@ -476,6 +481,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(64)) u_metric_ram1 (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(metric_enable),
     .write(metric_write),
     .address(metric_address),
@@ -485,6 +491,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(64)) u_metric_ram2 (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(metric_enable),
     .write(metric_write),
     .address(metric_address),
@@ -494,6 +501,7 @@ module serifos_saic #(
 
   saic_sram #(.WORDS(256), .BITS(64)) u_metric_ram3 (
     .clk(clk_eq),
+    .test_enable(scan_en),
     .enable(metric_enable),
     .write(metric_write),
     .address(metric_address),
