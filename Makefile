@@ -30,7 +30,7 @@ export SDC_SHIFT := constraints/shift.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: clock-paths power-report ci signoff views check-views check-views-sdc eco all synth floorplan place spares check-floorplan check-slices image ir early clean FORCE
+.PHONY: clock-paths power-report ci signoff views check-views check-views-sdc balance eco all synth floorplan place spares check-floorplan check-slices image ir early clean FORCE
 all: place
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so that make
@@ -203,36 +203,67 @@ $(FINAL_GDS): $(FINAL_ODB)
 
 final: $(FINAL_GDS)
 
-# Sign-off's parasitics of the routed database, for the ECO
-PRE_ECO_DIR := build/signoff/pre_eco
-
-$(PRE_ECO_DIR).sha256: $(FINAL_GDS) FORCE
-	$(call hash_inputs,$(FINAL_ODB) signoff/$(DESIGN).toml scripts/eco_parasitics.sh,)
-
-$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) &: $(PRE_ECO_DIR).sha256
-	bash scripts/eco_parasitics.sh $(PRE_ECO_DIR)
-
-# ECO on the routed database: repair on sign-off's parasitics, then route the changes
-ECO_DIR := $(FLOW_DIR)/eco
-ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
-ECO_GDS := $(ECO_DIR)/$(DESIGN).gds
-ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
-  REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS) \
-  DONT_USE=$(ECO_DONT_USE) PIN=$(ECO_PIN_BUFFER) RESIZE=$(ECO_RESIZE_MARGIN) ROUTED=$(ECO_ROUTED_ROUNDS),$(ECO_ROUTED_MARGIN)
-
-$(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
-	$(call hash_inputs,$(FINAL_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FUNC),$(ECO_SETTINGS))
-
-$(ECO_ODB): $(ECO_DIR)/inputs.sha256
-	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
-	  ECO_SLOW_SPEF=$(ECO_SLOW_SPEF) ECO_FAST_SPEF=$(ECO_FAST_SPEF) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+# One round-based stage on a routed database: mode, input, slow and fast parasitics, log
+define eco_stage
+	ECO_MODE=$(1) SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	  ECO_SLOW_SPEF=$(3) ECO_FAST_SPEF=$(4) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_REPAIR_PASSES=$(ECO_REPAIR_PASSES) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  ECO_DONT_USE="$(ECO_DONT_USE)" ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_RESIZE_MARGIN=$(ECO_RESIZE_MARGIN) ECO_ROUTED_ROUNDS=$(ECO_ROUTED_ROUNDS) \
-	  ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) \
-	  ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(FINAL_ODB) OUTPUT=$@ THREADS=$(ECO_THREADS) \
-	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > $(ECO_DIR)/eco.out 2>&1
-	@grep -E "^(eco|saved)|Number of violations =" $(ECO_DIR)/eco.log | tail -30
+	  ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) \
+	  CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) \
+	  ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(2) OUTPUT=$@ THREADS=$(ECO_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(5) flow/eco.tcl > $(basename $(5)).out 2>&1
+	@grep -E "^(eco|saved)|Number of violations =" $(5) | tail -30
+endef
+ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
+  REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS) \
+  DONT_USE=$(ECO_DONT_USE) PIN=$(ECO_PIN_BUFFER) RESIZE=$(ECO_RESIZE_MARGIN) ROUTED=$(ECO_ROUTED_ROUNDS),$(ECO_ROUTED_MARGIN) \
+  CLOCK=$(ECO_CLOCK_WINDOW),$(CTS_DELAY_BUFFER),$(CTS_DELAY_STEP)
+ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/clock_balance.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FUNC)
+
+# Sign-off's parasitics of the routed database, for the clock balance
+PRE_BALANCE_DIR := build/signoff/pre_balance
+BALANCE_SLOW_SPEF := $(PRE_BALANCE_DIR)/parasitics/slow_1p08V_125C.spef
+BALANCE_FAST_SPEF := $(PRE_BALANCE_DIR)/parasitics/fast_1p32V_m40C.spef
+
+$(PRE_BALANCE_DIR).sha256: $(FINAL_GDS) FORCE
+	$(call hash_inputs,$(FINAL_ODB) signoff/$(DESIGN).toml scripts/eco_parasitics.sh,)
+
+$(BALANCE_SLOW_SPEF) $(BALANCE_FAST_SPEF) &: $(PRE_BALANCE_DIR).sha256
+	bash scripts/eco_parasitics.sh $(PRE_BALANCE_DIR) $(FINAL_ODB)
+
+# Clock balance on the routed database: chains ahead of the early branches of clk_eq, hold repair, routing
+BALANCE_DIR := $(FLOW_DIR)/balance
+BALANCE_ODB := $(BALANCE_DIR)/$(DESIGN).odb
+
+$(BALANCE_DIR)/inputs.sha256: $(BALANCE_SLOW_SPEF) $(BALANCE_FAST_SPEF) FORCE
+	$(call hash_inputs,$(FINAL_ODB) $(BALANCE_SLOW_SPEF) $(BALANCE_FAST_SPEF) $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(BALANCE_ODB): $(BALANCE_DIR)/inputs.sha256
+	$(call eco_stage,balance,$(FINAL_ODB),$(BALANCE_SLOW_SPEF),$(BALANCE_FAST_SPEF),$(BALANCE_DIR)/balance.log)
+
+balance: $(BALANCE_ODB)
+
+# Sign-off's parasitics of the balanced database, for the ECO
+PRE_ECO_DIR := build/signoff/pre_eco
+
+$(PRE_ECO_DIR).sha256: $(BALANCE_ODB) FORCE
+	$(call hash_inputs,$(BALANCE_ODB) signoff/$(DESIGN).toml scripts/eco_parasitics.sh,)
+
+$(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) &: $(PRE_ECO_DIR).sha256
+	bash scripts/eco_parasitics.sh $(PRE_ECO_DIR) $(BALANCE_ODB)
+
+# ECO on the balanced database: repair on sign-off's parasitics, then route the changes
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_ODB := $(ECO_DIR)/$(DESIGN).odb
+ECO_GDS := $(ECO_DIR)/$(DESIGN).gds
+
+$(ECO_DIR)/inputs.sha256: $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) FORCE
+	$(call hash_inputs,$(BALANCE_ODB) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF) $(ECO_SCRIPTS),$(ECO_SETTINGS))
+
+$(ECO_ODB): $(ECO_DIR)/inputs.sha256
+	$(call eco_stage,timing,$(BALANCE_ODB),$(ECO_SLOW_SPEF),$(ECO_FAST_SPEF),$(ECO_DIR)/eco.log)
 
 $(ECO_GDS): $(ECO_ODB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -289,7 +320,7 @@ early: $(SPARES_ODB)
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/macros $(FLOW_DIR)/grid \
-	  $(FLOW_DIR)/place $(FLOW_DIR)/spares $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/eco $(LOG_DIR)
+	  $(FLOW_DIR)/place $(FLOW_DIR)/spares $(FLOW_DIR)/scan $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final $(FLOW_DIR)/balance $(FLOW_DIR)/eco $(LOG_DIR)
 
 # Hand-off views of the routed database after the timing ECO
 VIEW_ODB := $(ECO_ODB)
@@ -297,7 +328,7 @@ VIEW_GDS := $(ECO_GDS)
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= unrecorded
-VIEWS_RELEASE := 2.1
+VIEWS_RELEASE := 2.2
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
   $(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).shift.$(corner).lib)

@@ -215,8 +215,8 @@ recounting the area and the clock tree on the new layout.
    * - T4
      - ``rst_ring_n`` asserts asynchronously, so a ring reset within the setup window of the edge at which an update acts can load ``update_frame`` in part while the update is still taken.
      - low
-     - None in the RTL. The interface document's *Resets* states the rule that avoids it.
-     - not covered by a simulation
+     - Release 2.2 (U2).
+     - the gate-level reset sweeps (U2)
    * - T5
      - The repaired RTL synthesizes to 768,427 um2, above the 756,600 um2 that the floorplan check held the outline to, and 53.0% of the core against the plan's 52%.
      - low
@@ -225,5 +225,48 @@ recounting the area and the clock tree on the new layout.
    * - T6
      - On the new layout the ``clk_eq`` registers spread over 0.579 ns on sign-off's extraction against the target of 0.50 ns, because the clock-tree stage's estimate reads the solver's leaves 0.33 ns late.
      - medium
-     - None kept. Upsizing the six late leaf buffers in the ECO made the two farthest later (run d6). The miss is listed in ``tb/pending``.
-     - the clock check in ``make signoff``, open
+     - Release 2.2 (U6). Upsizing the six late leaf buffers in the ECO made the two farthest later (run d6).
+     - the clock check in ``make signoff`` (U6)
+
+Release 2.2 review
+------------------
+
+Release 2.2 repairs the channel estimate for channels whose energy lies at
+lags 3 and 4, closes the reset window that 2.1 left in the ring, and lays
+the design out again to meet the clock spread. Each case was worked through
+the model, a gate-level simulation or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - With the middle channel tap fixed (``theta[10] = -1``), a burst whose channel energy lies at lags 3 and 4 is not equalized: noise-free single paths at lag 3 leave 49 to 65 of 116 decisions wrong, at lag 4 49 to 67, and two equal paths at lags 0 and 3 or 4 with noise lose 1.6% of the decisions. The whitening filter reaches three symbols back, so it cannot bring later energy onto the fixed tap.
+     - high
+     - Each pass constrains the channel tap with the highest score, a weighted sum of the symbols' correlation with ``xi[n]`` and ``xq[n]`` at that lag and the two before it, taken on magnitudes so that a burst and its rotation by 90 degrees constrain the same tap.
+     - the model check's single paths at every lag and 8 phases and its two-path set, the directed vectors at lags 3 and 4 in the bench, the solver unit bench's cases for every constrained tap and for ties
+   * - U2
+     - A ring reset that falls within the setup window of the ``clk_ring`` edge at which an update acts, or at which the fetch starts, loads ``update_frame`` or ``config_transfer`` in part, and the copy delivers a mixture such as ``842108421X`` for ``8421084210`` (2.1's T4).
+     - medium
+     - ``rst_ring_n`` is sampled by ``clk_ring`` and resets the ring at the second or third edge after its fall, so no register that a copy loads changes within a setup window. ``ring_so`` has a register of its own that clears at the fall.
+     - the gate-level sweeps of ``tests/gate`` (110 and 68 failed checks on the 2.1 RTL, none now)
+   * - U3
+     - A ``rst_eq_n`` fall within the setup window of the ``clk_ring`` edge at which a status copy lands returns a status read that mixes the old status and zeros (``xx0x0xx0`` for ``11010110``), because the crossings' ring side was cleared asynchronously.
+     - medium
+     - The crossings' ring side resets at a ``clk_ring`` edge as well, and a flip-flop that the pin clears holds a ``rst_eq_n`` pulse shorter than a ``clk_ring`` cycle.
+     - the gate-level sweep of ``rst_eq_n`` across an update (35 failed checks on the 2.1 RTL, none now)
+   * - U4
+     - An update sampled while ``rst_eq_n`` is low travels only with the fetch, so a ring reset before the fourth ``clk_ring`` edge after ``rst_eq_n`` rises makes the fetch bring the defaults, and the update never arrives, where the interface said that an update that had acted always arrives.
+     - low
+     - The behaviour stays. The interface and the integration guide state it.
+     - the ring unit bench's fetch with the ring reset 0 to 8 edges after ``rst_eq_n`` rises (defaults for 0 to 3, the update from 4, at each clock pair)
+   * - U5
+     - Synthesized with the rest of the solver, the new RTL's 53-bit accumulate adder came out as a ripple, and the placed design missed setup by 0.784 ns on it.
+     - medium
+     - The adder is a module of its own, mapped alone for delay ahead of the rest (1,385 um2).
+     - the placed slack (-0.097 ns) and sign-off's timing

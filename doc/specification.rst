@@ -664,11 +664,22 @@ From release 1.2 the tree is built as follows.
   the gate's output buffer, where the chain switches only while the gate is
   open, or ahead of an ungated group's buffer.
 * The tree is routed globally, and every leaf whose registers' mean arrival
-  lies more than 0.10 ns before the clock's mean is delayed by a chain to
-  0.05 ns before it. The placement estimate misses the routes round the
-  SRAMs, which global routes show.
+  lies more than 0.25 ns before the clock's mean is delayed by a chain to
+  0.125 ns before it. The placement estimate misses the routes round the
+  SRAMs, which global routes show. The window is wide, because the global
+  routes misjudge single leaves by about 0.1 ns, and the balance stage after
+  routing mends the rest on the extraction.
 * Hold is repaired again on the global routes of the routing stage with a
   margin of 0.1 ns, against the skew that routing leaves.
+* A clock balance stage between routing and the timing ECO (``make
+  balance``) delays every ``clk_eq`` register that arrives more than 0.44 ns
+  before the latest one on sign-off's extraction. A chain of ``sg13g2_buf_2``
+  cells goes ahead of the highest clock input whose subtree holds no SRAM and
+  stays before the latest register once delayed, and never ahead of a clock
+  gate. The stage then repairs hold and routes the changes, and each of its
+  later rounds does the same on its own extraction of the routed result. The
+  timing ECO, whose rerouted nets are held to 400, starts from the balanced
+  database.
 
 The insertion delay follows from the stages between the pin and a register.
 At the slow corner, on the placement estimate of the clock-tree stage (run
@@ -714,7 +725,8 @@ nets that the timing ECO routes again              400 at most
 =================================================  =================
 
 From release 2.0 the same targets hold with the spare flops among the
-registers (see *Spare cells*).
+registers (see *Spare cells*). From release 2.2 the routed slack before the
+timing ECO is that of the balanced database.
 
 Power
 -----
@@ -840,7 +852,7 @@ Every ``clk_eq`` register must lie within 150 um of the centre of an island
 that holds ``clk_eq`` flops (a grid island or the ring island), where the
 centre is the mean of the centres of the island's cells. Each ``clk_ring``
 register must lie within 150 um of a ``clk_ring`` spare flop. The spares stage
-places for a reach of 140 um, so that the few um by which legalization moves
+places for a reach of 145 um, so that the few um by which legalization moves
 the cells leave the 150 um target. Coordinates are in um from the lower left
 corner of the block. The stage takes its points in this order:
 

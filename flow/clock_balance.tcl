@@ -408,3 +408,101 @@ proc report_subtree_means {stage} {
   puts [format "%s: subtree means %.3f to %.3f ns at the slow corner" $stage \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
+
+# Earliest and latest register arrival below a clock input, and whether an SRAM hangs below it
+# Clock gates are followed through to their gated nets. Results are kept by net, since every input is visited twice.
+proc subtree_span {iterm arrival} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [list {} {} 1]
+  }
+  set output {}
+  if {[string match sg13g2_buf_* [$master getName]]} {
+    set output [[$inst findITerm X] getNet]
+  } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+    set output [[$inst findITerm GCLK] getNet]
+  } elseif {[$master isSequential]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $arrival $name]} {
+      set time [dict get $arrival $name]
+      return [list $time $time 0]
+    }
+    return [list {} {} 0]
+  }
+  if {$output eq {} || $output eq "NULL"} {
+    return [list {} {} 0]
+  }
+  set name [$output getName]
+  if {[dict exists $::span_of_net $name]} {
+    return [dict get $::span_of_net $name]
+  }
+  set earliest {}
+  set latest {}
+  set macro 0
+  foreach load [$output getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [subtree_span $load $arrival] low high below
+    set macro [expr {$macro || $below}]
+    if {$low ne {}} {
+      set earliest [expr {$earliest eq {} ? $low : min($earliest, $low)}]
+      set latest [expr {$latest eq {} ? $high : max($latest, $high)}]
+    }
+  }
+  dict set ::span_of_net $name [list $earliest $latest $macro]
+  return [list $earliest $latest $macro]
+}
+
+# Delay each clock input whose registers all arrive before the floor, as high in the tree as the latest register allows
+# A chain of CTS_DELAY_BUFFER cells goes ahead of the highest input whose subtree holds no SRAM and whose latest
+# register stays before the latest of clk_eq once delayed; otherwise the input's own loads are tried. Chains go
+# behind a clock gate, never ahead of one, so that they switch only while the gate is open.
+proc delay_early_inputs {net arrival floor latest tag} {
+  set step $::env(CTS_DELAY_STEP)
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [subtree_span $iterm $arrival] low high macro
+    if {$low eq {} || $low >= $floor} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set count [expr {int(ceil(($floor - $low) / $step))}]
+    set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"}]
+    if {!$macro && !$gate && $high + 1.2 * $count * $step <= $latest} {
+      insert_delay_chain $iterm $count "clkdelay_${tag}_[incr ::delay_chain_count]"
+      incr added $count
+      incr ::delay_chains
+      continue
+    }
+    set output [$inst findITerm [expr {$gate ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr added [delay_early_inputs [$output getNet] $arrival $floor $latest $tag]
+    }
+  }
+  return $added
+}
+
+# Bring every register of clk_eq within the window of the latest one, on the current parasitics
+proc balance_early_branches {stage window tag} {
+  lassign [::clock_arrival::measure clk_eq] name pins means
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [string map {\\ {}} [get_full_name [$pin instance]]] [expr {[dict get $corners slow] * 1e9}]
+  }
+  set times [dict values $arrival]
+  set latest [tcl::mathfunc::max {*}$times]
+  set floor [expr {$latest - $window}]
+  set early [llength [lmap time $times {expr {$time < $floor ? 1 : [continue]}}]]
+  set ::span_of_net [dict create]
+  set ::delay_chain_count 0
+  set ::delay_chains 0
+  set added [delay_early_inputs [[ord::get_db_block] findNet clk_eq_tree] $arrival $floor $latest $tag]
+  puts [format "%s: clk_eq %.3f to %.3f ns at the slow corner, %d registers before %.3f ns, %d buffers added in %d chains" \
+    $stage [tcl::mathfunc::min {*}$times] $latest $early $floor $added $::delay_chains]
+  return $added
+}

@@ -56,7 +56,7 @@ SIGNAL_LAYERS := Metal2-Metal5
 
 # Spare islands: the reach in um that placement aims at (150 um is the target, legalization moves cells a few um),
 # the largest pitch of the island rows and grid, the island count that the power budget allows, and tie fanout
-SPARE_REACH := 140
+SPARE_REACH := 145
 SPARE_PITCH := 200
 SPARE_ISLAND_LIMIT := 49
 SPARE_TIE_FANOUT := 8
@@ -82,7 +82,7 @@ CTS_UNGATED_GROUP := 256
 CTS_ENTRY_BUFFER := sg13g2_buf_8
 CTS_INSERTION_GOAL := 2.05
 # Largest difference in ns between a leaf's mean register arrival and the clock's mean, on global routes
-CTS_LEAF_WINDOW := 0.10
+CTS_LEAF_WINDOW := 0.25
 # Largest distance in um from an island's spare flops to a tree leaf that takes them, beyond which they get a leaf of their own
 CTS_SPARE_LEAF_REACH := 60
 CTS_MACRO_LEAD := 0.8
@@ -126,8 +126,10 @@ ECO_DONT_USE := sg13g2_buf_1
 # Buffer put beside an SRAM input whose driver is already at its largest size
 ECO_PIN_BUFFER := sg13g2_buf_8
 ECO_RESIZE_MARGIN := 20
-ECO_ROUTED_ROUNDS := 2
+ECO_ROUTED_ROUNDS := 3
 ECO_ROUTED_MARGIN := 5
+# Clock balance stage: registers of clk_eq more than this before the latest one (ns, slow corner, sign-off's parasitics) are delayed
+ECO_CLOCK_WINDOW := 0.44
 
 # Hand-off views: sign-off's capacitance scale at the slow and fast corners, and threads
 VIEW_SLOW_CAP_SCALE := 1.12

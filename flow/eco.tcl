@@ -2,10 +2,15 @@
 # Round 1 repairs on sign-off's parasitics and routes the changes. Each later round extracts the routed result,
 # upsizes the drivers that the new routes put over their limits, resizes the cells of any setup miss, and routes
 # those changes again, so that a net lengthened by the reroute is mended on its routed load.
+# With ECO_MODE balance the same rounds balance the clock instead (the balance stage ahead of the timing ECO):
+# round 1 delays the early branches of clk_eq on sign-off's parasitics and repairs hold, and each later round
+# mends hold and the spread again on its own extraction.
 source flow/corners.tcl
+source flow/clock_balance.tcl
 load_corners $::env(INPUT)
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(OUTPUT)]
+set balance [expr {$::env(ECO_MODE) eq "balance"}]
 
 # Read sign-off's parasitics for each corner
 foreach corner {slow fast} variable {SLOW FAST} {
@@ -418,25 +423,39 @@ foreach cell $::env(ECO_DONT_USE) {
 note_layout
 global_route -start_incremental
 
-# Upsize the drivers that the extracted loads put near or over their limits
-# repair_design judges a net by its own estimate and not by the SPEF, so it leaves these.
-# A net that is routed again can come out longer, so a driver within the margin of its limit is upsized too.
-upsize_near_limits $::env(ECO_RESIZE_MARGIN)
+if {$balance} {
 
-# Repair slew and capacitance
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-report_corners "eco repair_design"
+  # Delay the early branches of clk_eq, then repair the hold that the chains take
+  # The clock-tree stage balances on estimates that read some subtrees up to 0.3 ns late against sign-off's
+  # extraction, and the latest register sets the spread, so every register more than ECO_CLOCK_WINDOW before
+  # it is delayed. Done in the timing ECO, the chains and their 139 hold buffers took it to 1,156 rerouted nets (run d13).
+  balance_early_branches "eco clock balance" $::env(ECO_CLOCK_WINDOW) eco
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
+  report_corners "eco repair hold"
+} else {
 
-# Repair setup, then hold at both corners
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-  -max_passes $::env(ECO_REPAIR_PASSES)
-report_corners "eco repair setup"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
-report_corners "eco repair hold"
+  # Upsize the drivers that the extracted loads put near or over their limits
+  # repair_design judges a net by its own estimate and not by the SPEF, so it leaves these.
+  # A net that is routed again can come out longer, so a driver within the margin of its limit is upsized too.
+  upsize_near_limits $::env(ECO_RESIZE_MARGIN)
+
+  # Repair slew and capacitance
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  report_corners "eco repair_design"
+
+  # Repair setup, then hold at both corners
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+    -max_passes $::env(ECO_REPAIR_PASSES)
+  report_corners "eco repair setup"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
+  report_corners "eco repair hold"
+}
 route_round 1
 
 # Later rounds on the routed result, with the flow's extraction scaled to each corner as sign-off scales it
-# These rounds only resize cells, so that no new net has to be routed on an estimate. Extraction drops the
+# These rounds resize cells, so that no new net has to be routed on an estimate, and add hold buffers only where a
+# corner misses hold. The clock chains of round 1 were timed without wires, and routed they left a scan path of run d7
+# at -0.024 ns at the fast corner; a hold buffer sits beside its load, and the next round times it extracted. Extraction drops the
 # router's patches (run c3 lost them all and failed Metal2 to Metal4 minimum area), so each round extracts
 # a written copy in a session of its own.
 for {set round 2} {$round <= $::env(ECO_ROUTED_ROUNDS) + 1} {incr round} {
@@ -449,12 +468,25 @@ for {set round 2} {$round <= $::env(ECO_ROUTED_ROUNDS) + 1} {incr round} {
   report_corners "eco round $round start"
   note_layout
   global_route -start_incremental
-  upsize_near_limits $::env(ECO_ROUTED_MARGIN)
-  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-      -max_passes $::env(ECO_REPAIR_PASSES) -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  if {!$balance} {
+    upsize_near_limits $::env(ECO_ROUTED_MARGIN)
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] max] < 0} {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
+        -max_passes $::env(ECO_REPAIR_PASSES) -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
+    report_corners "eco round $round resized"
   }
-  report_corners "eco round $round resized"
+  if {[sta::worst_slack_scene [sta::find_scene fast] min] < 0 || [sta::worst_slack_scene [sta::find_scene slow] min] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
+    report_corners "eco round $round hold"
+  }
+
+  # Delay the branches that the routed changes left early
+  # Round 1's chains were sized on a nominal step, and the reroute moves the latest leaves too (run d9 ended at
+  # 0.515 ns where round 1 aimed at 0.44), so the spread is mended again on each round's extraction.
+  if {$balance} {
+    balance_early_branches "eco round $round clock balance" $::env(ECO_CLOCK_WINDOW) eco$round
+  }
   if {[route_round $round] == 0} {
     break
   }
@@ -476,6 +508,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage_dir/$design.spef
 read_corner_spefs $stage_dir/$design.spef
 report_corners "eco end"
+report_register_arrivals "eco end"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators
