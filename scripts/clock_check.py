@@ -2,6 +2,7 @@
 # Clock interface targets of a finished run
 
 import argparse
+import json
 import pathlib
 import re
 import statistics
@@ -23,6 +24,7 @@ SETUP_LIMIT_NS = 0.0
 HOLD_LIMIT_NS = -0.05
 ECO_CORNERS = ("slow", "fast")
 REROUTED_NETS_LIMIT = 400
+POWER_LIMIT_MW = 23.0
 
 
 PENDING = pathlib.Path("tb/pending")
@@ -272,9 +274,20 @@ def main():
             judge(total <= REROUTED_NETS_LIMIT, f"nets the ECO routes again: {total:,} ({parts}), "
                   f"at most {REROUTED_NETS_LIMIT:,}", "eco_reroute")
 
+    # Check the power on the workload, which the sign-off command reports without a limit
+    report_file = signoff / "report.json"
+    try:
+        figures = json.loads(report_file.read_text())["figures"]
+        if "power_mw" not in figures:
+            raise Miss(f"{report_file}: no power_mw figure")
+        power = float(figures["power_mw"])
+        judge(power <= POWER_LIMIT_MW, f"power on the workload: {power:.2f} mW, at most {POWER_LIMIT_MW:.1f} mW", "power")
+    except (OSError, ValueError, KeyError, TypeError, Miss) as error:
+        judge(False, f"power on the workload: {error}")
+
     # Fail a pending row whose target was met
     for key in sorted(pending & {"clock_insertion", "clock_spread", "clock_ports", "clock_pin_load", "routed_slack",
-                                 "eco_reroute"} - missed):
+                                 "eco_reroute", "power"} - missed):
         judge(False, f"{PENDING}: row {key} is listed, but its target is met")
 
     failed = results.count(False)
