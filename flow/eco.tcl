@@ -159,6 +159,15 @@ proc corner_pins_near_limits {corner margin} {
   return [list $listed $near]
 }
 
+# Point beside a macro pin, just outside the macro's halo on the pin's edge
+proc beside_macro_pin {inst pin} {
+  set box [[lindex [[[$inst findITerm $pin] getMTerm] getMPins] 0] getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {[$macro_box xMin] + ([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$inst getOrient] eq "MX" ? [$macro_box yMax] + [ord::microns_to_dbu 32] : [$macro_box yMin] - [ord::microns_to_dbu 32]}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Upsize the driver of each pin within margin percent of its limit
 # For a load pin over its limit, such as an SRAM input with its 0.6 ns limit, the net's driver is upsized.
 set ::pin_buffers 0
@@ -191,6 +200,28 @@ proc upsize_near_limits {margin} {
       set inst [$iterm getInst]
     }
     set name [$inst getName]
+
+    # Buffer a macro output at its pin, since a macro has no larger size
+    # Run c19 left an SRAM data output driving 76 fF to a capture register 170 um away, over its 64 fF limit.
+    if {[$inst isBlock] && [$iterm isOutputSignal]} {
+      set output_pin [[$iterm getMTerm] getName]
+      if {"$name/$output_pin" in $upsized || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend loads "[string map {\\ {}} [[$candidate getInst] getName]]/[[$candidate getMTerm] getName]"
+        }
+      }
+      incr ::pin_buffers
+      insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins [get_pins $loads] \
+        -location [beside_macro_pin $inst $output_pin] \
+        -buffer_name eco_pin_buffer_$::pin_buffers -net_name eco_pin_net_$::pin_buffers
+      lappend upsized "$name/$output_pin"
+      puts "eco: $name/$output_pin buffered at its pin, since a macro has no larger size ($kind $value, limit $limit)"
+      continue
+    }
     if {$name in $upsized || ![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
       continue
     }
@@ -212,14 +243,9 @@ proc upsize_near_limits {margin} {
     # The wire to the pin then sets the slew, so the buffer goes beside the pin.
     if {!$done && $load ne {}} {
       lassign $load load_inst load_pin
-      set box [[lindex [[[$load_inst findITerm $load_pin] getMTerm] getMPins] 0] getBBox]
-      set origin [$load_inst getLocation]
-      set pin_box [$load_inst getBBox]
-      set x [expr {[$pin_box xMin] + ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {[$load_inst getOrient] eq "MX" ? [$pin_box yMax] + [ord::microns_to_dbu 32] : [$pin_box yMin] - [ord::microns_to_dbu 32]}]
       incr ::pin_buffers
       insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins [get_pins [string map {\\ {}} [$load_inst getName]]/$load_pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -location [beside_macro_pin $load_inst $load_pin] \
         -buffer_name eco_pin_buffer_$::pin_buffers -net_name eco_pin_net_$::pin_buffers
       lappend upsized $name
       puts "eco: [$load_inst getName]/$load_pin buffered at its pin, since $name is at its largest size ($kind $value, limit $limit)"
