@@ -270,3 +270,23 @@ the model, a gate-level simulation or the layout.
      - medium
      - The adder is a module of its own, mapped alone for delay ahead of the rest (1,385 um2).
      - the placed slack (-0.097 ns) and sign-off's timing
+   * - U6
+     - On the layout of 2.1 the ``clk_eq`` registers spread over 0.579 ns on sign-off's extraction (2.1's T6). The clock-tree stage balances on estimates that read whole subtrees up to 0.3 ns late, and balanced inside the timing ECO the chains took 139 hold buffers and 1,156 rerouted nets, over the ECO's 400 (run d13).
+     - medium
+     - A clock balance stage between routing and the timing ECO delays every register more than 0.44 ns before the latest one on sign-off's extraction, at the highest clock input that allows it, and repeats on each round's extraction until nothing changes.
+     - the clock check in ``make signoff`` (run c20: 0.428 ns, 1.882 to 2.311 ns)
+   * - U7
+     - Power on the workload was 23.85 mW in 2.1 and 23.545 mW for the RTL of 2.2 without capture gates (run d13), over the 23.47 mW of 2.0 and the target of 23.0 mW. The memories' 384 read capture registers switched on every edge (1.78 mW, run d10), and the tree stage's narrow leaf window put 398 chain buffers on leaves (0.39 mW, run c17).
+     - medium
+     - Each memory's capture register is clocked through a clock gate only at the edge after a read, and the leaf window is 0.25 ns.
+     - sign-off's power check and the clock check (run c20: 21.31 mW)
+   * - U8
+     - The placement of the 2.2 RTL needs 50 spare islands at the reach of 140 um, over the limit of 49 that the power budget sets.
+     - low
+     - The islands are placed for a reach of 145 um, within the 150 um target.
+     - the spare check on the placed and routed databases (run c20: worst register 144.6 um on the routed database, 44 islands)
+   * - U9
+     - The timing ECO upsizes a driver near its capacitance or slew limit and buffers a macro input beside its pin, but it skipped a macro output, which has no larger size. In run c19 the LLR memory's ``A_DOUT[5]`` drove 76.38 fF to a capture register 170 um away, against its limit of 64 fF.
+     - medium
+     - The ECO buffers a macro output near its limit beside its pin, driving the output's loads (11 outputs of the LLR and matrix memories in run c20).
+     - sign-off's electrical check (run c20)

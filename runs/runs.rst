@@ -51,6 +51,17 @@ d5   final      6      +0.076  0       -0.030  0         0     n/a      c17-rele
 d6   ECO        6      +0.087  0       +0.019  0         0     n/a      c17-release-2.1.rst
 c17  ECO        6      +0.077  0       +0.052  0         0     869,892  c17-release-2.1.rst
 c18  ECO        6      +0.077  0       +0.052  0         0     869,892  c18-release-2.1.rst
+d7   ECO        6      +0.082  0       -0.024  0         0     n/a      d7-clock-balance.rst
+d8   ECO        6      +0.082  0       +0.050  0         0     n/a      d7-clock-balance.rst
+d9   ECO        6      +0.151  0       -0.032  0         0     n/a      d7-clock-balance.rst
+d10  ECO        6      +0.151  0       +0.042  0         0     n/a      d7-clock-balance.rst
+d11  final      6      +0.149  0       -0.003  0         0     n/a      d7-clock-balance.rst
+d12  ECO        6      +0.151  0       +0.037  0         0     n/a      d7-clock-balance.rst
+d13  ECO        6      +0.269  0       +0.025  0         0     n/a      d7-clock-balance.rst
+d14  ECO        6      +0.283  0       +0.054  0         0     n/a      d7-clock-balance.rst
+c19  ECO        6      +0.319  0       +0.064  0         0     881,194  c19-release-2.2.rst
+d15  ECO        6      +0.314  0       +0.063  0         0     n/a      c19-release-2.2.rst
+c20  ECO        6      +0.314  0       +0.063  0         0     881,445  c20-release-2.2.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -105,3 +116,14 @@ Run c18 repeated it from ad29d8e, which lists the two missed targets in
 ``tb/pending``, without ``--record``: SIGNOFF PASS with the ``record``
 check, the same figures and database, and every own script passed with the
 clock spread open.
+Runs d7 to d14 moved the fine balance of the ``clk_eq`` tree to sign-off's
+extraction of the routed database (their rows give the end of the ECO, d11
+the routed database before it): d7 to d10 and d12 on the 2.1 RTL, d11
+stopped, d13 and d14 on the RTL of 2.2 before its capture gates, d14 with
+the balance in a stage of its own ahead of the timing ECO. Run c19 is the
+clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of 019ac83: SIGNOFF
+FAIL on one SRAM output over its capacitance limit, every other check and
+every own script passed. Run d15 repeated its balance stage and ECO with the
+fix of f760b74. Run c20 is the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
+f760b74: SIGNOFF PASS with 29 checks, every own script passed, and it wrote
+``runs/signoff.csv``.

@@ -6,13 +6,52 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 38,453 logic cells at six MAC lanes (run c17, release 2.1), and
-1,166 spare cells in 47 islands for metal-only changes.
+SRAMs and 38,716 logic cells at six MAC lanes (run c20, release 2.2), and
+1,091 spare cells in 44 islands for metal-only changes.
 
-![Routed layout of release 2.1 (run c17): the 1,166 spare cells in 47 islands framed in magenta, clock buffers in green](runs/c17-spares.png)
+![Routed layout of release 2.2 (run c20): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c20-spares.png)
 
-**Release 2.1.** Signed off, and released as **Serifos-SAIC 2.1 at commit
-ad29d8e**. Release 2.1 repairs three faults of the 2.0 RTL and is a new layout
+**Release 2.2.** Signed off, and released as **Serifos-SAIC 2.2** at the
+commit that adds run c20's rows of `runs/signoff.csv`. Release 2.2 repairs
+three faults of 2.1 and is a new layout in the outline, with the pins and pin
+order, of 2.0. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+f760b74 (run c20, 96 minutes) read **SIGNOFF PASS serifos_saic: 29 passed**,
+renewed `runs/signoff.csv`, and every own script passed (`sign-off scripts: 0
+failed`, the clock check 16 of 16 with the workload power among them). Power
+on the workload is 21.31 mW against the target of 23.0 mW (2.1: 23.85 mW,
+2.0: 23.47 mW), and the `clk_eq` registers arrive within 0.428 ns at the slow
+corner against 0.50 ns (2.1: 0.579 ns). Run c19, the same run from 019ac83,
+failed sign-off's electrical check on one SRAM output over its capacitance
+limit, which commit f760b74 buffers in the timing ECO (run record c19). The
+figures of this README are those of run c20 (commit f760b74) where no other
+run is named. The views of c20 carry the views guide of f760b74 as their
+`README.rst`, which still gives the figures of 2.1. The guide in
+`doc/views.rst` gives those of 2.2.
+
+**What changed since 2.1.** The solver constrains, in each pass, the channel
+tap whose symbols correlate most with `xi[n]` and `xq[n]` (a score over its
+own lag and the two before it, taken on magnitudes), where 2.1 fixed the
+middle tap, so a burst whose channel energy lies at lags 3 and 4 decodes:
+noise-free single paths at lag 3 or 4 lost 49 to 67 of 116 decisions in 2.1
+and lose none now (commit 8798f78). A solve takes 1,161 to 1,275 cycles and
+`bench_burst_cycles` is 10,739. The ring domain and the `clk_ring` side of
+the crossings reset at a `clk_ring` edge, so a reset can no longer load a
+copy in part, and the interface needs no forbidden window for `rst_ring_n`
+(commit c4af01b). The memories' read capture registers are clocked through a
+clock gate only at the edge after a read, and the solver's accumulate adder
+is mapped for delay on its own (commits b7d29ce, 8798f78). In the flow a
+clock balance stage between routing and the timing ECO delays the early
+`clk_eq` branches on sign-off's extraction (`make balance`), the clock-tree
+stage's leaf window is 0.25 ns, and the spare islands are placed for a reach
+of 145 um (commit 9bb3ea4). The clock check judges the workload power too
+(commit 019ac83). New tests: the model check's single paths at every lag and
+its two-path set, the directed vectors at lags 3 and 4, the solver bench's
+constrained-tap cases, and gate-level sweeps of the resets across the
+loading edges (`tests/gate`, in `make ci`), each seen to fail on the 2.1
+RTL or model.
+
+**Release 2.1.** Released as **Serifos-SAIC 2.1 at commit ad29d8e**, and not
+signed off: its clock check failed on the `clk_eq` register spread. Release 2.1 repairs three faults of the 2.0 RTL and is a new layout
 in the outline, with the pins and pin order, of 2.0. A clk_ring reset no
 longer drops an update that has acted or the status copy, because the ring
 side of the two clock-domain crossings now resets with `rst_eq_n` through a
@@ -30,12 +69,10 @@ missed targets in `tb/pending` with their causes: power on the workload,
 from a clean checkout of ad29d8e (66 minutes), read **SIGNOFF PASS
 serifos_saic: 30 passed** with the `record` check against c17, every own
 script passed with the spread reported open, and its figures and database
-equal those of c17. Later commits change only documents and run records, so
-the views of c18 carry the views guide of ad29d8e as their `README.rst`. The
-figures of this README are those of run c17 (commit 2156173), which c18
-reproduced.
+equal those of c17. The figures of 2.1 in this README are those of run c17
+(commit 2156173), which c18 reproduced.
 
-**What changed since 2.0.** In the RTL, `update_frame` keeps the frame of the
+**What changed in 2.1.** In the RTL, `update_frame` keeps the frame of the
 last update for its copy, the transfer register loads as a copy starts, and
 `u_crossing_reset_sync` resets the ring side of the crossings. The solver
 takes the constrained coefficient out of the normal equations by index, adds
@@ -54,8 +91,9 @@ violating endpoint, and the floorplan check holds the outline to the
 synthesized 768,427 um2, 53.0% of the core. The list of open items is
 `tb/pending`.
 
-**Release 2.0.** Signed off, and released as **Serifos-SAIC 2.0 at commit
-95212ed**. Release 2.0 is the next base-layer release.
+**Release 2.0.** Released as **Serifos-SAIC 2.0 at commit 95212ed**, and not
+signed off: it misses the power target of 23.0 mW (23.47 mW, see below).
+Release 2.0 is the next base-layer release.
 It carries the status clear of 1.3 in the RTL instead of as an ECO, and
 designs 47 islands of spare cells into the layout for metal-only changes.
 The status clear's RTL and bench changes were folded into `rtl/`, `tb/` and
@@ -197,28 +235,30 @@ a net over the fanout of 8 (`make status-clear-probe` shows both refusals).
 The hand-off views are made from the 1.3 database, and their manifest names
 the release.
 
-**RTL freeze.** The RTL is frozen at commit 988c841 (release 2.1), after the
-ring reset repair (2338efa) and the estimator repair, each with the tests that
-failed before it in its commit. Every later RTL change must give its reason
-from a report, a review or a failing test, in its commit and its run record.
-The freeze before it was at commit 31a3db3, which folds the status clear into
-the RTL (release 2.0).
+**RTL freeze.** The RTL is frozen at commit b7d29ce (release 2.2), after the
+estimator repair (8798f78), the ring reset repair (c4af01b) and the capture
+gates (b7d29ce), each with the tests or run that failed before it in its
+commit. Every later RTL change must give its reason from a report, a review
+or a failing test, in its commit and its run record. The freezes before it
+were at commit 988c841 (release 2.1) and at commit 31a3db3, which folds the
+status clear into the RTL (release 2.0).
 The first freeze was at commit a884c8b, which registers the LLR unit's metric
 sums and packs the intake's sample queue (run p5). The outline was sized then,
 from the measured standard-cell area of 755,380 um2 at the planned 52%
 utilization: 2,148.00 by 1,073.52 um (die, 2.306 mm2) and 2,127.84 by
 1,050.84 um (core, 2.236 mm2), as the specification's *Floorplan and
 clocking* derives. The outline, the pins and their order stay. The RTL of
-2.1 synthesizes to 768,427 um2 (2.0: 756,572 um2), which is the area that the
-floorplan check now holds the outline to (768,500 um2, rounded up), and gives
-53.0% utilization as the plan defines it (52.18% in 2.0, 52.09% in 1.2), so
-the check's utilization target is 53%.
+2.2 synthesizes to 775,612 um2 (2.1: 768,427 um2, 2.0: 756,572 um2), which is
+the area that the floorplan check now holds the outline to (775,700 um2,
+rounded up), and gives 53.49% utilization as the plan defines it (53.00% in
+2.1, 52.18% in 2.0), within the check's 53% target and its tolerance of half
+a point.
 
 ## Targets and measured results
 
-Figures are from the runs named. The current release is 2.1, whose
-targets and figures (run c17) stand in the table *Targets of release 2.1*
-below, and the table of 2.0 keeps that release's. The first table keeps the figures of release 1.2: the RTL of commit
+Figures are from the runs named. The current release is 2.2, whose
+targets and figures (run c20) stand in the table *Targets of release 2.2*
+below, and the tables of 2.1 and 2.0 keep those releases'. The first table keeps the figures of release 1.2: the RTL of commit
 a884c8b, and the layout and sign-off of run c9 (clean checkout of commit
 b5ad235), which run c11 reproduced in its base configuration. The table of
 release 1.3 gives the ECO's figures. The design is one flat level, so the sign-off tool's
@@ -250,6 +290,32 @@ timing is already the flat timing of the whole block.
 | LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c9 |
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
+
+### Targets of release 2.2
+
+All figures are from run c20 (clean checkout of commit f760b74).
+
+| Target | Requirement | Measured in run c20 |
+|---|---|---|
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); run c19 from 019ac83 failed the electrical check on one SRAM output (see its record) |
+| Function | bench, gatesim, coverage and mutants on the RTL of 2.2; the locked bench | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.1% of branches, mutants 29 of 30 and 18 of 20 in control (survivors 14, 90 and 92, see *Closed and open*); `bench_burst_cycles` 10,739 |
+| Estimator | a burst through a five-tap channel decodes whichever taps carry its energy, and alike after a rotation by 90 degrees | model check: single paths at lags 0 to 4 and 8 phases each, 0 wrong decisions (2.1: 49 to 67 of 116 at lags 3 and 4); 100 two-path bursts with noise, 1 of 11,600 wrong (limit 0.2%, 2.1: 1.60%); 33 bursts beside their rotations, 0 decisions differ, LLRs within 1; directed vectors at lags 3 and 4 bit-exact in the bench |
+| Ring resets | a reset at any moment delivers only whole configurations | gate-level sweeps (`tests/gate`): 7 sweeps of 801 falls in 5 ps steps, 0 failed checks (2.1 RTL: 110, 68 and 35 in three sweeps); ring unit bench at three clock pairs |
+| Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.314 ns (func, slow), +4.580 ns (shift, slow); hold +0.063 ns (fast), +0.088 ns (typical), +0.128 ns (slow) |
+| Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 2.044 ns, 1.882 to 2.311 ns (0.428 ns), 5,824 registers; balance stage: 12 buffers in 9 chains |
+| Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 18.8 and 14.9 um from the pin; 10.4 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
+| Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.318 ns, hold +0.125 / +0.061 ns (slow / fast) on the balanced database; the timing ECO routed 332 nets again, and the balance stage 111 before it |
+| Power | at most 23.0 mW on the workload | 21.31 mW (2.1: 23.85 mW, 2.0: 23.47 mW); clock network 6.27 mW |
+| Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: the LEF of c20's views is byte-identical to c17's, and `scripts/compare_lef_pins.py` reads 88 pins, PASS |
+| Spares | as in 2.0, placed for a reach of 145 um | spare check PASS on the routed database: 44 islands, 1,091 cells, worst 144.6 um and 99.7 um, 262 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
+| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 16 of 16 |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 121,096 instances, 54,776 nets and 88 ports, IR drop 1.31 mV (0.109%) |
+| Goals | `bench_burst_cycles`, `die_area_um2` | 10,739 cycles; 2,305,921 um2 |
+| Size | about 32,000 cells, at most 48,000 | 40,468 synthesized cells, 38,716 of them logic cells |
+| Views | from the 2.2 database, manifest names 2.2 | manifest `release 2.2`, run c20, commit f760b74, database sha256 cd8898e0... |
+
+Utilization as the plan defines it is 775,612 of 1,450,019 um2, 53.49%
+without the spares and 54.69% with their 17,420 um2.
 
 ### Targets of release 2.1
 
@@ -330,18 +396,19 @@ flops in, synthesis buffers out) over the core area less the macros and their
 ## Using the repository
 
 The project needs the installed `signoff` command (its sign-off; only SIGNOFF
-PASS from it is a sign-off), Yosys with `read_slang`, OpenROAD, Verilator 5,
-Icarus Verilog, KLayout, Python 3, the IHP SG13G2 kit at `$PDK_ROOT` and the
+PASS from it is a sign-off), Yosys with `read_slang`, OpenROAD, OpenSTA
+(`sta`, for the gate-level reset sweeps), Verilator 5, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 kit at `$PDK_ROOT` and the
 OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the ring, intake, LLR output, trellis, whitening and solver unit benches, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
+| `make ci` | the test command: model check, bench, coverage and mutants, lane counts 6 and 12 with the contention case, the ring, intake, LLR output, trellis, whitening and solver unit benches, the gate-level reset sweeps, flow through placement, floorplan, slice and four-state checks, `signoff run --early` on the placed design |
 | `make place`, `make final` | the flow to placement, or to the routed database and GDS, in `build/flow/` |
 | `make spares` | the spare islands on the placed database (`build/flow/spares/`, with the island list and the record of every spare cell) |
 | `make check-spares`, `make check-spares-probe` | the spare check on a database (`SPARE_CHECK_ODB`, scan-stitched by default; `SPARE_STAGE=routed` for a routed one), and the check failing on four damaged copies of it |
 | `make spare-map`, `make spares-image` | the 1.3 change mapped onto the spares of a database; the layout with the islands marked |
-| `make eco` | the ECO on the routed database: repair on sign-off's parasitics (`scripts/eco_parasitics.sh`), incremental routing, GDS; sign-off judges its database |
+| `make balance` | the clock balance on the routed database: chains ahead of the early `clk_eq` branches on sign-off's parasitics (`scripts/eco_parasitics.sh`), hold repair and incremental routing, repeated on each round's extraction (`build/flow/balance/`) |
+| `make eco` | the timing ECO on the balanced database: repair on sign-off's parasitics, incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
 | `make signoff` | every stage from the sources through the timing ECO, the views, the sign-off command, and the project's own scripts on the routed database and its netlist: scan shift, four-state reset check, slice check, spare check and its probe, views load test and constraint check, clock check; then lanes 6 and 12, model check and floorplan check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
@@ -363,8 +430,8 @@ The Liberty models of the functional and the shift mode are timed on that
 SPEF through the built clock tree, one model a session. The SDC of each mode
 and corner gives the port delays as numbers, so that it needs nothing from
 the sign-off tool, and its header states the clock insertion delay they
-assume and each clock pin's load (`clk_eq` 1.891 ns and 9.5 fF at the slow
-corner, 0.810 ns and 10.4 fF at the fast corner in run c17). In run c17 the
+assume and each clock pin's load (`clk_eq` 2.044 ns and 10.4 fF at the slow
+corner, 0.873 ns and 11.1 fF at the fast corner in run c20). In run c20 the
 views were loaded under a small top (`make check-views`) and the standalone
 SDC reproduced the source constraints' slacks (`make check-views-sdc`, PASS).
 The user guide is `doc/views.rst`, and the
@@ -381,10 +448,10 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c17, written by `signoff run
+- `runs/signoff.csv`: the main figures of run c20, written by `signoff run
   --record`; the `record` check of later runs compares against it.
-- `tb/pending`: the open items, the two missed targets of 2.1 among them, each
-  with its figure and cause.
+- `tb/pending`: the open items, each with its figure and cause; it lists
+  none at commit 019ac83.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
@@ -394,7 +461,8 @@ integration guide for the chip team is `doc/integration.rst`.
   `make signoff`): holds a finished run's outputs against the clock interface
   targets: `clk_eq` register insertion delay and spread at the slow corner, one
   buffer at each clock pin, clock pin capacitance in the slow Liberty views,
-  the routed slack before the ECO and the nets the ECO routes again.
+  the routed slack before the ECO, the nets the ECO routes again and the
+  power on the workload.
 
 ## Closed and open
 
@@ -419,7 +487,43 @@ with their stage, check and probe, and every target of 2.0 but power, met in
 run c15. Release 2.1: the ring reset repair and the estimator repair in the
 specification, interface, model, RTL and tests, the locked bench and limits,
 the new layout and every target of 2.1 but power and the clock spread, met in
-run c17.
+run c17. Release 2.2: the estimator, ring reset and capture gate changes in the
+specification, interface, model, RTL and tests, the clock balance stage, the
+power judgment of the clock check, the new layout and every target of 2.2, met in run c20.
+
+Open and weak points of 2.2:
+- The constrained tap is chosen by a weighted score (3 for the tap's own lag,
+  2 for each of the two before it). In trials of 150 bursts for each point,
+  run while the score was chosen and not kept in the repository, it lost
+  0.82% of the decisions at a C/I of 5 dB with the paths at their usual
+  timing, where the middle tap of 2.1 lost 0.57%, and 7.87% against 6.82% at
+  -3 dB; it did better at 0 dB (6.45% against 6.96%) and with the paths one
+  symbol later (2.11% against 4.64%). The model check holds single paths,
+  two-path bursts and rotations, not these error rates.
+- The gate-level reset sweeps time one corner (typical) on an unplaced
+  netlist without wires, give every flip-flop the same setup and hold window
+  (0.15 ns before and 0.02 ns after the edge), leave the synchronizers' first
+  stages out of that window and do not model metastability. Recovery and
+  removal are not checked there.
+- The `smp_ready` bound after `rst_eq_n` (15 `clk_ring` plus 13 `clk_eq`
+  cycles) and the arrival bounds of an update around a ring reset in the
+  interface were derived by adding one `clk_ring` cycle to those of 2.1, not
+  measured.
+- The balance stage routes nets again ahead of the timing ECO (111 in
+  run c20), outside the limit of 400, which holds the timing ECO alone.
+- Utilization as the plan defines it is 53.49%, 0.01 point inside the
+  floorplan check's tolerance of half a point over its 53% target.
+- The spare islands are placed for a reach of 145 um against the target of
+  150 um (worst register 144.6 um on the routed database of c20).
+- Mutant 14 survives the sign-off run, and 90 and 92 in the control draw
+  (run c20). 14 and 90 fail tests of their own in `make ci` (run v3). 92
+  removes the reset of `u_corr.element`, which every start loads with 0
+  before it is read, so no test can see it.
+- The solver's tap saturation to -32768 is never reached. Density and fill
+  are unchecked, as in 1.2.
+- `tests/gate/cell_timing.py` repeats the delayed-input rewrite of
+  `tests/xcheck/cell_models.py`, and the gate-level bench repeats its sweep
+  loop in seven tasks.
 
 Open and weak points of 2.1:
 - Power on the workload misses 23.0 mW at 23.85 mW (run c17). The spare cells
