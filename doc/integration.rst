@@ -7,25 +7,29 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-Release 2.1 repairs the RTL of release 2.0 and is laid out again in the same
-outline. The channel estimate is now constrained on the middle channel tap
-instead of on ``xi[n]``, and the taps are scaled by a power of two in a tap
-phase of 15 cycles per solve (the specification's *Solver*). A burst
-therefore decodes alike whatever the split of its signal between I and Q. The
-LLRs differ from those of 2.0, so reference outputs made for 2.0 must be
-generated again from the model, and each burst takes 45 cycles more to
-process (``burst_cycles`` 10,654 on the workload, against 10,609). The
-``clk_ring`` side of the clock-domain crossings now resets with ``rst_eq_n``
-instead of ``rst_ring_n`` (see *Resets*). The routing stage repairs setup on
-every violating endpoint, and the synthesized cell area of 768,427 um2 fills
-the outline to 53.0%.
+Release 2.2 repairs the RTL of release 2.1 and is laid out again in the same
+outline. The solver constrains, in each pass, the channel tap with the
+highest score, which carries the burst's energy, instead of the middle one
+(the specification's *Solver*), so a burst whose channel energy lies at lags
+3 and 4 decodes. The LLRs differ from those of 2.1, so reference outputs made
+for 2.1 must be generated again from the model, and each burst takes 85
+cycles more to process (``burst_cycles`` 10,739 on the workload, against
+10,654). The ring's reset
+now acts at a ``clk_ring`` edge, so you may assert either reset at any
+moment (see *Resets*). The memories' read capture registers are clocked only
+at the edge after a read, and a clock balance stage after routing holds the
+``clk_eq`` register spread. The synthesized cell area of 775,612 um2 fills
+the outline to 53.5%.
 
-The figures in this guide are those of run c17 (release 2.1), a ``make
-signoff`` from a clean checkout of commit 2156173 that read SIGNOFF PASS,
-where a table names no other run. Release 2.1 misses two targets. Run c17
-drew 23.85 mW on the workload against the target of 23.0 mW (see *Power*),
-and the ``clk_eq`` arrivals at the slow corner spread over 0.579 ns against
-the target of 0.50 ns (see *Clocks*).
+The figures in this guide are those of run c20 (release 2.2), a ``make
+signoff`` from a clean checkout of commit f760b74, where a table names no
+other run. Release 2.2 is signed off by run c20. Its sign-off command read
+SIGNOFF PASS with all 29 applicable checks passed, and every one of the
+project's own scripts passed (see *What was checked*). Release 2.2 misses no
+clock or power target. Run c20 drew 21.31 mW on the workload against the
+target of 23.0 mW (see *Power*), and at the slow corner the ``clk_eq``
+registers spread over 0.428 ns with a mean of 2.044 ns, against the targets
+of 0.50 ns and 2.3 ns (see *Clocks*).
 
 Release 2.0 was the first to synthesize the status clear of release 1.3 with
 the rest of the logic (see *Clearing the status*) and to carry islands of
@@ -43,14 +47,15 @@ The block is a rectangle of 2,148.00 by 1,073.52 um with its origin at the
 lower left corner. Its core, which holds the standard cells, runs from
 (10.08, 11.34) to (2,137.92, 1,062.18) um. The outline, the 88 pins and their
 order are those of release 2.0. ``scripts/compare_lef_pins.py`` found them
-equal between the LEF of run c17 and an abstract LEF of the 2.0 RTL, which
-was written from that RTL's clock-tree database with the views' own
-``write_abstract_lef`` command, because the 2.0 views of run c15 were not
-kept.
+equal between the LEF of run c20 and the LEF of run c17 (release 2.1), and
+it read 88 and 88 pins in an outline of 2148 by 1073.52 um. The LEF of run
+c17 had been found equal in the same way to an abstract LEF of the 2.0 RTL,
+written from that RTL's clock-tree database with the views' own
+``write_abstract_lef`` command.
 
 The signal pins are rectangles on the edge of the outline, and you connect
 to each on its layer. The three tables below are printed by
-``scripts/pin_table.py`` from the LEF of run c17's views::
+``scripts/pin_table.py`` from the LEF of run c20's views::
 
    python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
 
@@ -112,7 +117,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c17 found no net above either layer), and it has no shape on
+check of run c20 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -120,7 +125,7 @@ Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
 cells, made by removing the rows under it. The database holds no other
 placement or routing blockage. The SRAMs' obstructions reach Metal4, and
 the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
-follows in the layout of run c17.
+follows in the layout of run c20.
 
 ===================  ==========  ====================  ====================  ===========
 Memory               Macro       Lower left (um)       Upper right (um)      Orientation
@@ -153,57 +158,58 @@ sign-off configuration. If your straps lie elsewhere or farther apart, the
 drop below no longer holds, and you must change the strap pitch and offset in
 ``flow/ir.tcl``, write the points again and repeat the analysis.
 
-=====  ==========  ==========  ===========================================
+=====  ==========  ==========  ================================================================
 Rail   Worst drop  Of 1.20 V   Where (um)
-=====  ==========  ==========  ===========================================
-VSS    1.66 mV     0.1385%     ``clkload19`` (2,119.66, 707.19)
-VDD    1.13 mV     0.0945%     ``clkbuf_3_1_0_clk_eq_ungated_5`` (1,775.76, 702.57)
-=====  ==========  ==========  ===========================================
+=====  ==========  ==========  ================================================================
+VSS    0.78 mV     0.0648%     ``clkload23`` (717.23, 449.57)
+VDD    1.31 mV     0.1090%     ``u_metric_ram3_g_256x64_u_macro_clock_tap`` (1,320.44, 483.39)
+=====  ==========  ==========  ================================================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c17. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c20. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
-most 34.3 mV (2.86%) to the VSS feed points and 34.9 mV (2.91%) to the VDD
+most 35.2 mV (2.94%) to the VSS feed points and 34.7 mV (2.89%) to the VDD
 feed points at this load.
 
-The power of run c17 was computed on the bench's sustained workload
+The power of run c20 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    23.85 mW
-internal                       17.43 mW
-switching                      6.41 mW
-leakage                        0.012 mW
-clock network                  7.39 mW
-registers                      11.56 mW
-combinational logic            2.95 mW
-SRAMs                          1.95 mW
-average supply current         19.9 mA
-length of the workload         2.00 ms
-energy of the workload         47.6 uJ
+total power                    21.31 mW
+internal                       15.42 mW
+switching                      5.87 mW
+leakage                        0.013 mW
+clock network                  6.27 mW
+registers                      10.08 mW
+combinational logic            3.02 mW
+SRAMs                          1.93 mW
+average supply current         17.8 mA
+length of the workload         2.01 ms
+energy of the workload         42.8 uJ
 =============================  ==========
 
 The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
 out, and no other corner was computed.
 
-Release 2.1 misses the target of 23.0 mW. Run c17 drew 23.85 mW, which is
-0.85 mW over the target and 0.38 mW more than release 2.0 drew on the same
-workload. Against release 2.0 the clock network drew 0.22 mW more and the
-registers 0.20 mW more. The clock tree grew with the solver's new registers,
-and the gated subtree of the solver datapath has 263 buffers for 641
-registers, against 125 for 599 in 2.0. The spare cells, whose 144 flops hang
-on ungated leaves of the clock tree (see *Spare cells*), draw 0.70 mW and
-their leaf buffers 0.22 mW, where 0.65 mW was allowed for both. The earlier
-releases drew the following on the same workload.
+Release 2.2 meets the target of 23.0 mW. Run c20 drew 21.31 mW, which is
+1.69 mW under the target and 2.54 mW less than release 2.1 drew on the same
+workload (run c17). Against release 2.1 the registers drew 1.49 mW less and
+the clock network 1.11 mW less. Most of the saving is in the memories' 368
+read capture registers, which are now clocked only at the edge after a read.
+They drew 1.78 mW in run c17 and 0.29 mW in run c20. The spare cells, whose
+135 flops hang on ungated leaves of the clock tree (see *Spare cells*), draw
+0.66 mW and their 39 leaf buffers 0.20 mW, where 0.65 mW was allowed for
+both. The power of each release on the same workload was as follows.
 
 =======  ======  ===========  =============
 Release  Run     Total power  Clock network
 =======  ======  ===========  =============
+2.2      c20     21.31 mW     6.27 mW
 2.1      c17     23.85 mW     7.39 mW
 2.0      c15     23.47 mW     7.17 mW
 1.3      c11     22.30 mW     6.70 mW
@@ -224,24 +230,24 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the sign-off timing of run c17.
+registers, in ns, from the sign-off timing of run c20.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      1.891   1.703     2.282   5,799
-``clk_eq``    typical, 1.20 V, 25 C    1.198   1.078     1.487   5,799
-``clk_eq``    fast, 1.32 V, -40 C      0.810   0.729     1.033   5,799
-``clk_ring``  slow, 1.08 V, 125 C      0.854   0.843     0.862   205
-``clk_ring``  typical, 1.20 V, 25 C    0.543   0.533     0.550   205
-``clk_ring``  fast, 1.32 V, -40 C      0.368   0.358     0.374   205
+``clk_eq``    slow, 1.08 V, 125 C      2.044   1.882     2.311   5,824
+``clk_eq``    typical, 1.20 V, 25 C    1.292   1.185     1.518   5,824
+``clk_eq``    fast, 1.32 V, -40 C      0.873   0.786     1.061   5,824
+``clk_ring``  slow, 1.08 V, 125 C      0.833   0.764     0.860   209
+``clk_ring``  typical, 1.20 V, 25 C    0.528   0.484     0.542   209
+``clk_ring``  fast, 1.32 V, -40 C      0.355   0.327     0.363   209
 ============  =======================  ======  ========  ======  =========
 
 Each register's arrival is the one that sign-off lists for its clock pin in
 the functional mode (``timing/func/CORNER/sta.tsv``, printed by
 ``scripts/run_figures.py``), and the mean equals sign-off's port-skew
-reference in both modes. The registers counted include the 144 spare flops,
-136 on ``clk_eq`` and 8 on ``clk_ring``. The time
+reference in both modes. The registers counted include the 135 spare flops,
+127 on ``clk_eq`` and 8 on ``clk_ring``. The time
 counts from the clock edge at the input of the ``sg13g2_buf_4`` that the
 constraints put at each input port, so it includes that driver. The SRAM
 clock pins hang on an earlier branch and are not counted. The Liberty views
@@ -250,14 +256,14 @@ why), so use this table when you build your tree. Note also that the LEF
 marks ``clk_eq`` and ``clk_ring`` as signal pins, while the Liberty views
 mark them as clocks.
 
-Release 2.1 misses the target of 0.50 ns for the spread of the ``clk_eq``
-register arrivals at the slow corner. In run c17 they spread over 0.579 ns
-(1.703 to 2.282 ns), where release 2.0 spread over 0.464 ns. Six leaves of the
-LLR unit (``u_trellis.u_llr``) arrive at 2.21 to 2.28 ns, the two latest
-375 um from the subtree buffer that drives them, and the leaves of the solver
-datapath arrive first, at 1.70 to 1.77 ns. Sign-off timed every path of the
-block with these arrivals, and the registers next to the pins lie close to
-the mean (see *Port budgets*), so the miss changes nothing at the pins.
+Release 2.2 meets the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals at the slow corner. In run c20 they spread over 0.428 ns
+(1.882 to 2.311 ns). The read capture registers of ``u_metric_ram2`` arrive
+first, and a leaf of the LLR unit (``u_trellis.u_llr``) last. The clock
+balance stage after routing delays the early ``clk_eq`` registers on
+sign-off's extraction (the specification's *Clock tree*). Sign-off timed
+every path of the block with these arrivals, and the registers next to the
+pins lie close to the mean (see *Port budgets*).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -266,9 +272,9 @@ Every port budget of the constraints counts from the mean register arrival
 of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
 must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
-budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.10 ns
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.162 ns
 of the mean at every corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.005 ns (run c17), and that spread is covered by the
+``clk_ring`` within 0.016 ns (run c20), and that spread is covered by the
 block's timing.
 
 ===================================  ============  ==========  ===========
@@ -315,11 +321,11 @@ mean of the table.
 The budgets were timed with a ``sg13g2_buf_4`` driving each input and
 20 fF on each output, so a weaker driver or a longer wire at an input, or a
 heavier load at an output, comes out of your budget. Each clock pin drives
-one ``sg13g2_buf_8`` placed at the pin, and presents 9.5 fF in the slow
-Liberty views and 10.4 fF in the fast ones, on ``clk_eq`` and ``clk_ring``
-alike (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
+one ``sg13g2_buf_8`` placed at the pin. ``clk_eq`` presents 10.4 fF in the
+slow Liberty views and 11.1 fF in the fast ones, and ``clk_ring`` 9.5 fF and
+10.4 fF (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
 the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
-register was 102 ps at the typical corner (limit 150 ps, run c17). Your clock
+register was 102 ps at the typical corner (limit 150 ps, run c20). Your clock
 driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
@@ -330,23 +336,35 @@ block, so you can drive them from any source without synchronizing them to
 either clock. Hold each pin low for the length that the interface document's
 section *Resets* gives, which also describes what each reset does and when it
 acts. The two may be asserted in either order or together. ``rst_eq_n``
-resets its domain as soon as it falls. ``rst_ring_n`` acts at the second or
-third rising edge of ``clk_ring`` after it falls, so a ring reset needs
-``clk_ring`` to run, and ``ring_so`` goes low at the fall. A reset is released
-only while the clock of its synchronizer runs. From release 2.1 the
-``clk_ring`` side of the clock-domain crossings is reset by ``rst_eq_n``,
-through a ``clk_ring`` synchronizer of its own (``u_crossing_reset_sync``),
-and ``rst_ring_n`` resets only the ring's pin registers, its chain, its
-configuration registers and the clear requests that wait for a copy.
-``smp_ready`` therefore rises after ``rst_eq_n`` only while ``clk_ring`` runs
-as well. Drive the pins from a register or another glitch-free source,
-because a short low pulse can reset a domain.
+resets its domain as soon as it falls. ``rst_ring_n`` is sampled as data by
+a two-stage ``clk_ring`` synchronizer, so the ring reset acts at the second
+or third rising edge of ``clk_ring`` after the fall and needs ``clk_ring`` to
+run. ``ring_so`` comes from a register of its own, which
+``u_ring_output_reset_sync`` clears at the fall, so ``ring_so`` goes low at
+once. The ``clk_ring`` side of the clock-domain crossings is reset by
+``rst_eq_n`` through a ``clk_ring`` synchronizer of its own
+(``u_crossing_reset_sync``). It samples the pin through a pulse-catching
+flop, which holds a pulse shorter than a ``clk_ring`` cycle, so this reset
+also acts at a ``clk_ring`` edge. Because the registers that feed a copy
+change only at a ``clk_ring`` edge, a reset at any moment delivers only whole
+configurations. ``rst_ring_n``
+resets only the ring's pin registers, its chain, its configuration registers
+and the clear requests that wait for a copy. A reset is released only while
+the clock of its synchronizer runs. The ring side of the crossings leaves
+reset on ``clk_ring``, so ``smp_ready`` rises after ``rst_eq_n`` only while
+``clk_ring`` runs as well. Drive the pins from a register or another
+glitch-free source, because a short low pulse can reset a domain.
 
 The constraints time each reset pin as an asynchronous input, bounded to
 8.5 ns from the pin to its synchronizers and with no hold relation, so your
-reset net needs no timing relation to either clock. The Liberty views give
-``rst_eq_n`` a recovery check against each clock and ``rst_ring_n`` one
-against ``clk_ring``.
+reset net needs no timing relation to either clock. The Liberty views
+therefore give neither pin a hold check. ``rst_eq_n`` has a recovery check
+against each clock, written as a setup check of its rising edge, against
+``clk_eq`` for ``u_eq_reset_sync`` and against ``clk_ring`` for the
+pulse-catching flop of ``u_crossing_reset_sync``. ``rst_ring_n`` has a setup
+check against ``clk_ring`` on both edges, because ``clk_ring`` samples it as
+data, and the check of its rising edge also covers the recovery of
+``u_ring_output_reset_sync``.
 
 When ``rst_eq_n`` rises, the block fetches the configuration held in the
 register ring and applies it at once. The fetch needs ``clk_ring`` to run,
@@ -378,25 +396,27 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths below are those of release 2.1 (run c17).
-The scan stage stitches every register by location, the 144 spare flops
-included, with 136 spare flops in the ``clk_eq`` chains and 8 in chain 7.
-Against release 2.0, which had 821 to 823 flops in chains 0 to 6 and 163 in
-chain 7, chain 7 gained the 40 flops of ``update_frame`` and the two of
-``u_crossing_reset_sync``, and the ``clk_eq`` chains the solver's new
-registers.
+the chain has flops. The lengths below are those of release 2.2 (run c20).
+The scan stage stitches every register by location, the 135 spare flops
+included, with 127 spare flops in the ``clk_eq`` chains and 8 in chain 7.
+Against release 2.1, which had 827 to 830 flops in chains 0 to 6 and 205 in
+chain 7, chain 7 gained four flops of the ring's reset (the register of
+``ring_so``, the two stages of ``u_ring_output_reset_sync`` and the
+pulse-catching flop of ``u_crossing_reset_sync``). The ``clk_eq`` chains
+gained 34 registers of the solver and of the memories' read enables, and
+lost 9 spare flops.
 
 =====  ============  =====
 Chain  Clock         Flops
 =====  ============  =====
-0      ``clk_eq``    827
-1      ``clk_eq``    828
-2      ``clk_eq``    830
-3      ``clk_eq``    830
-4      ``clk_eq``    828
-5      ``clk_eq``    828
-6      ``clk_eq``    828
-7      ``clk_ring``  205
+0      ``clk_eq``    831
+1      ``clk_eq``    831
+2      ``clk_eq``    834
+3      ``clk_eq``    833
+4      ``clk_eq``    832
+5      ``clk_eq``    831
+6      ``clk_eq``    832
+7      ``clk_ring``  209
 =====  ============  =====
 
 To shift, hold ``scan_mode`` high for the whole test and ``scan_en`` high
@@ -409,8 +429,8 @@ same uncertainty and derates as the functional mode.
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage or of the
 chains file that you give, and compares each bit that has crossed its chain.
-On the netlist of run c17 it passed 1,148 bits through the eight chains in
-894 shift cycles. ``make signoff`` runs it on the netlist after the timing
+On the netlist of run c20 it passed 1,151 bits through the eight chains in
+898 shift cycles. ``make signoff`` runs it on the netlist after the timing
 ECO, with the chain lengths of the scan stage::
 
    bash scripts/scan_shift.sh build/flow/eco/serifos_saic.v
@@ -428,9 +448,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (121,305 instances, 54,343 nets and 88 ports compared, no
+violation) and LVS (121,096 instances, 54,776 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c17. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c20. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -448,8 +468,8 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 77 ps
-(hold 52 ps at the fast corner, run c17), so you must extract the block with
+that sign-off did not see, and the setup margin at the slow corner is 314 ps
+(hold 63 ps at the fast corner, run c20), so you must extract the block with
 its fill and time it again at both corners.
 
 Clearing the status
@@ -479,13 +499,13 @@ Spare cells
 
 From release 2.0 the block holds islands of spare cells, so that a later
 change of its logic can be made in the metal and via layers alone. In run
-c17 there are 47 islands with 1,166 cells, 144 of them flops and 280 tie
-cells, 18,601 um2 in all. No ``clk_eq`` register lies farther than 142.8 um
+c20 there are 44 islands with 1,091 cells, 135 of them flops and 262 tie
+cells, 17,420 um2 in all. No ``clk_eq`` register lies farther than 144.6 um
 from an island with ``clk_eq`` spare flops, and no ``clk_ring`` register
-farther than 105.1 um from a ``clk_ring`` spare flop. The specification's
+farther than 99.7 um from a ``clk_ring`` spare flop. The specification's
 *Spare cells* gives the rules by which the islands are placed and checked.
-The islands of release 2.1 were placed again on its layout, so a change
-mapped onto the spares of 2.0 must be mapped again.
+The islands of release 2.2 were placed again on its layout, for a reach of
+145 um, so a change mapped onto the spares of 2.1 must be mapped again.
 
 There are three types of island:
 
@@ -501,41 +521,39 @@ There are three types of island:
 * A ring port island holds two spare flops on ``clk_ring``, one each of
   ``nand2``, ``nor2``, ``inv``, ``mux2`` and ``buf4``, and three tie cells.
   Island ``p0`` stands beside the registers that the ring ports reach, and
-  ``p1`` was added for two ``clk_ring`` registers that no other island
+  ``p1`` was added for 26 ``clk_ring`` registers that no other island
   reached.
 
 The spare flops are scan flops with reset (``sg13g2_sdfrbpq_1``), and the
 gates have drive strength 1, apart from ``sg13g2_buf_4``. The table gives each
 island's place, the point around which its cells are placed, in um from the
-lower left corner of the block (run c17).
+lower left corner of the block (run c20).
 
 ======  =========  =======  =======    ======  =========  =======  =======
 Island  Type       x (um)   y (um)     Island  Type       x (um)   y (um)
 ======  =========  =======  =======    ======  =========  =======  =======
-g00     grid       1,405.0    273.1    g26     grid       1,208.3    341.3
-g01     grid       1,567.9    273.1    g27     grid         103.9    624.3
-g02     grid       1,730.8    273.1    g28     grid         291.5    624.3
-g03     grid       1,893.6    273.1    g29     grid         479.2    624.3
-g04     grid       2,056.5    273.1    g31     grid         854.5    624.3
-g05     grid       1,405.0    800.4    g32     grid       1,013.4    633.0
-g06     grid       1,567.9    800.4    g33     grid       1,254.5    705.7
-g07     grid       1,730.8    800.4    g34     grid         103.9    799.5
-g08     grid       1,893.6    800.4    g35     grid         291.5    799.5
-g09     grid       2,056.5    800.4    g36     grid         466.7    807.8
-g11     grid       1,042.1     98.9    g37     grid         649.4    742.1
-g12     grid       1,229.8     98.9    g39     grid       1,057.1    799.5
-g13     grid         103.9    274.1    g40     grid       1,229.8    799.5
-g14     grid         291.5    274.1    g41     grid       1,229.8    974.6
-g15     grid         479.2    274.1    g42     grid       1,257.4    557.5
-g16     grid         666.8    274.1    g43     grid         757.2    897.8
-g17     grid         854.5    274.1    g44     grid       1,056.0    897.8
-g18     grid       1,042.1    274.1    g45     grid         605.5    894.0
-g20     grid         103.9    449.2    g46     grid       1,095.7  1,021.7
-g21     grid         291.5    449.2    g47     grid         904.3    740.7
-g22     grid         479.2    449.2    ring    ring         862.1    100.6
-g23     grid         666.8    449.2    p0      ring port    954.8     75.6
-g24     grid         854.5    449.2    p1      ring port    734.2     50.8
-g25     grid       1,013.4    457.9
+g00     grid       1,405.0    273.1    g24     grid         854.5    449.2
+g01     grid       1,567.9    273.1    g25     grid       1,013.4    457.9
+g02     grid       1,730.8    273.1    g26     grid       1,208.3    341.3
+g03     grid       1,893.6    273.1    g27     grid         103.9    624.3
+g04     grid       2,056.5    273.1    g28     grid         291.5    624.3
+g05     grid       1,405.0    800.4    g29     grid         479.2    624.3
+g06     grid       1,567.9    800.4    g32     grid       1,013.4    633.0
+g07     grid       1,730.8    800.4    g33     grid       1,254.5    705.7
+g08     grid       1,893.6    800.4    g34     grid         103.9    799.5
+g09     grid       2,056.5    800.4    g35     grid         291.5    799.5
+g11     grid       1,042.1     98.9    g36     grid         466.7    807.8
+g12     grid       1,229.8     98.9    g37     grid         649.4    742.1
+g13     grid         103.9    274.1    g38     grid         837.1    742.1
+g14     grid         291.5    274.1    g39     grid       1,057.1    799.5
+g15     grid         479.2    274.1    g41     grid       1,229.8    974.6
+g16     grid         666.8    274.1    g42     grid       1,276.1    557.5
+g17     grid         854.5    274.1    g43     grid         828.2    894.0
+g18     grid       1,042.1    274.1    g44     grid         636.2    890.2
+g20     grid         103.9    449.2    g45     grid       1,094.1  1,020.2
+g21     grid         291.5    449.2    ring    ring         841.8    102.3
+g22     grid         479.2    449.2    p0      ring port    945.8     61.4
+g23     grid         666.8    449.2    p1      ring port    715.4    213.6
 ======  =========  =======  =======    ======  =========  =======  =======
 
 Names
@@ -583,7 +601,7 @@ release 1.3 mapped onto these spares.
 What was checked
 ----------------
 
-Run c17 checked the routed database after the timing ECO and the GDS that it
+Run c20 checked the routed database after the timing ECO and the GDS that it
 built. Sign-off timed both modes at the slow, typical and fast corners
 (setup, hold, electrical limits, the clock tree and port skew), and it
 checked static IR drop and power, routing and antennas, DRC and LVS with the
@@ -593,29 +611,33 @@ netlist, apart from the lane counts and the model check, which run on the
 sources, and the floorplan check, which reads the placed database.
 
 =====================================  ==================================================
-Check                                  Result in run c17
+Check                                  Result in run c20
 =====================================  ==================================================
 sign-off                               SIGNOFF PASS, 29 checks passed
-setup, functional mode, slow corner    +0.077 ns
-hold, fast corner                      +0.052 ns
-power on the workload, typical corner  23.85 mW, over the target of 23.0 mW
-static IR drop                         1.13 mV on VDD, 1.66 mV on VSS
+electrical limits                      no pin over its slew, capacitance or fanout
+                                       limit at any corner
+setup, functional mode, slow corner    +0.314 ns
+hold, fast corner                      +0.063 ns
+power on the workload, typical corner  21.31 mW, within the target of 23.0 mW
+static IR drop                         1.31 mV on VDD, 0.78 mV on VSS
 DRC                                    862 rules, no violation
 LVS                                    no fault, the SRAMs as black boxes
-scan shift                             1,148 bits through 8 chains
+scan shift                             1,151 bits through 8 chains
 four-state reset check                 no unknown control output in 397 cycles
 slice check                            0 of 1,328 slice registers outside their band
 spare check and its probe              pass, and 4 damaged copies refused
 views load and standalone SDC checks   pass
-clock check                            14 of 15 passed, ``clk_eq`` spread 0.579 ns
-                                       over the target of 0.50 ns
+clock check                            16 of 16 passed, ``clk_eq`` spread 0.428 ns
 lane counts, model, floorplan          pass
 =====================================  ==================================================
 
-Because the clock check failed, ``make signoff`` ended with an error after
-its last script, although the sign-off command itself read PASS. The power
-and the spread are the two missed targets of release 2.1 (see *Power* and
-*Clocks*).
+Because the sign-off command read PASS and every one of the project's own
+scripts passed, ``make signoff`` ended without an error. The worst pin of
+the electrical check is the read data output ``A_DOUT[11]`` of ``u_llr_ram``,
+which drives 50.09 fF at the slow corner against its limit of 64 fF. Run c19,
+from commit 019ac83, failed the electrical check on ``A_DOUT[5]`` of
+``u_llr_ram``, which drove 76.38 fF, and the timing ECO of 2.2 therefore
+buffers a macro output whose load nears its limit beside its pin.
 
 These were not checked at this level and are left to you:
 

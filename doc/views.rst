@@ -7,14 +7,17 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the routed database after the timing
 ECO (``build/flow/eco/serifos_saic.odb``), which is the database that sign-off
-judges, and the manifest names the release. Release 2.1 carries repaired
-RTL, with the channel estimate constrained on the middle channel tap and the
-``clk_ring`` side of the clock-domain crossings reset by ``rst_eq_n``, and the
-block was placed and routed again with its islands of spare cells. The
+judges, and the manifest names the release. Release 2.2 carries repaired
+RTL, with the channel estimate constrained on the channel tap with the
+highest score in each pass, the ring domain and the ``clk_ring`` side of the
+clock-domain crossings reset at a ``clk_ring`` edge, and the memories' read
+capture registers behind clock gates. The block was placed and routed again,
+with a clock balance stage after routing and its islands of spare cells. The
 outline, the 88 pins and their order are those of release 2.0. The figures in
-this guide are those of run c17 (release 2.1), a clean-checkout ``make
-signoff`` of commit 2156173 that read SIGNOFF PASS. The ports themselves are
-described in the *Serifos-SAIC interface*.
+this guide are those of run c20 (release 2.2), a clean-checkout ``make
+signoff`` of commit f760b74. Its sign-off command read SIGNOFF PASS, and every
+one of the project's own scripts passed, so release 2.2 is signed off by run
+c20. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -47,34 +50,39 @@ views``. Its header names the run (the make variable ``VIEWS_RUN``, ``unrecorded
 default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the database after the timing
 ECO. The checksum identifies the database that the sign-off run of the same
-``make signoff`` judged, so you can tell that the views come from the
-database that was signed off. The manifest of run c17 reads:
+``make signoff`` judged, so you can tell which sign-off result the views
+belong to. The manifest of run c20 reads:
 
 ================  ====================================================================
-Field             Run c17
+Field             Run c20
 ================  ====================================================================
-release           2.1
-run               c17
-commit            2156173, clean working tree
+release           2.2
+run               c20
+commit            f760b74, clean working tree
 database          ``build/flow/eco/serifos_saic.odb``
-database sha256   ``547ee86bd062a509ade3e98a46ab61465e3129b35f63af7d61db4d96696375fb``
-files listed      18, this guide and the two spare files among them
+database sha256   ``cd8898e0ac23ee4a81d14f0455b06fc816703bcf535495fbf5159d867792146d``
+files listed      18, a copy of this guide and the two spare files among them
 ================  ====================================================================
+
+The ``README.rst`` among the views of run c20 is this guide as commit
+f760b74 holds it, which still gives the figures of release 2.1 (run c17). The
+figures of release 2.2 are the ones given here.
 
 Spare cells
 -----------
 
-The layout carries 47 islands of spare cells for metal-only changes, and two
+The layout carries 44 islands of spare cells for metal-only changes, and two
 files of the hand-off describe them. ``spares.txt`` has one line per spare
 cell with its name, island, kind, master, the x and y of its lower left
 corner in um and its orientation. ``islands.txt`` has one line per island
 with its name, its type (``grid``, ``ring`` or ``port``) and the point in um
 around which its cells are placed. Both are copies of the record that the
-spares stage wrote. In run c17 they list 1,166 cells in 47 islands, and the
-spare check found every recorded cell in the signed-off database, none of
-them moved. The islands were placed again for release 2.1, so their places
-differ from those of 2.0. The *Serifos-SAIC integration* guide describes the
-islands and how a change uses them in its section *Spare cells*.
+spares stage wrote. In run c20 they list 1,091 cells in 44 islands, and the
+spare check found every recorded cell in the database after the timing ECO,
+none of them moved. The islands were placed again for release 2.2, for a
+reach of 145 um, so their places differ from those of 2.1. The
+*Serifos-SAIC integration* guide describes the islands and how a change uses
+them in its section *Spare cells*.
 
 Placing and routing the macro
 -----------------------------
@@ -99,7 +107,7 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c17, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run c20, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port, and the clock port's pin capacitance in the timing
 model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
 corner, the wire to the tree's root included; each port now drives one
@@ -108,30 +116,31 @@ buffer at its pin):
 ==========  ===============  ========  ======  ======  ======================================================  =======
 Clock       Corner           Mean      Early   Late    Reference register                                      Pin pF
 ==========  ===============  ========  ======  ======  ======================================================  =======
-clk_eq      slow_1p08V_125C  1.891     1.797   1.986   ``metric_read_data[146]$_DFF_P_``                       0.0095
-clk_ring    slow_1p08V_125C  0.854     0.811   0.897   ``u_ring.chain[13]$_DFFE_PN0P_``                        0.0095
-clk_eq      fast_1p32V_m40C  0.810     0.770   0.851   ``u_corr.accumulator[143]$_DFF_P_``                     0.0104
-clk_ring    fast_1p32V_m40C  0.368     0.350   0.387   ``u_ring.config_transfer[20]$_DFFE_PP_``                0.0104
+clk_eq      slow_1p08V_125C  2.044     1.941   2.146   ``u_intake.entry_data[53]$_DFF_P_``                     0.0104
+clk_ring    slow_1p08V_125C  0.833     0.792   0.875   ``u_ring.ring_status[4]$_DFFE_PN0P_``                   0.0095
+clk_eq      fast_1p32V_m40C  0.873     0.830   0.917   ``sample_read_data[13]$_DFF_P_``                        0.0111
+clk_ring    fast_1p32V_m40C  0.355     0.337   0.372   ``u_ring.ring_config[22]$_DFFE_PN0P_``                  0.0104
 ==========  ===============  ========  ======  ======  ======================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 5.785872`` at the slow corner. Every
+sample stream thus becomes ``-max 5.945788`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
 
-The insertion delay differs between the corners by 1.1 ns on ``clk_eq``, so
+The insertion delay differs between the corners by 1.2 ns on ``clk_eq``, so
 each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
-1.1 ns optimistic.
+1.2 ns optimistic.
 
-Release 2.1 misses the target of 0.50 ns for the spread of the ``clk_eq``
-register arrivals. At the slow corner they spread over 0.579 ns (1.703 to
-2.282 ns) in run c17. Sign-off timed every path of the block with these
-arrivals, and the registers next to the pins lie within 0.10 ns of the mean.
-The *Serifos-SAIC integration* guide gives the cause in *Clocks*.
+Release 2.2 meets the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals. At the slow corner they spread over 0.428 ns (1.882 to
+2.311 ns) in run c20. Sign-off timed every path of the block with these
+arrivals, and the registers next to the pins lie within 0.162 ns of the
+mean. The *Serifos-SAIC integration* guide gives the arrivals at every corner
+in *Clocks*.
 
 Apart from the port delays, the standalone files hold the text of
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comments: the
@@ -143,20 +152,20 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the database
 after the timing ECO with each standalone file and with its source on
 sign-off's SPEF, in both modes at both corners, and compares the worst slack
-of the design and of every port. The worst slacks of run c17, in ns:
+of the design and of every port. The worst slacks of run c20, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.077067        0.077067        0.129048        0.129048
-shift  slow    4.696282        4.696282        0.129088        0.129088
-func   fast    3.808637        3.808637        0.052333        0.052333
-shift  fast    7.050874        7.050874        0.052336        0.052336
+func   slow    0.313666        0.313666        0.127551        0.127551
+shift  slow    4.579738        4.579738        0.127562        0.127562
+func   fast    3.870235        3.870235        0.062749        0.062749
+shift  fast    7.009942        7.009942        0.062768        0.062768
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
 4 fs, the rounding of the arrivals to 1 fs. All eight worst slacks are those
-that sign-off recorded in run c17.
+that sign-off recorded in run c20.
 
 Timing models
 -------------
@@ -173,10 +182,9 @@ because with both corners loaded the fast model would take the slow
 clock-to-output. A model contains:
 
 * the capacitance of every signal pin, wire included, at the corner's RC;
-* a setup and a hold check of every clocked input against its clock pin, and
-  the recovery checks of ``rst_eq_n`` and ``rst_ring_n``, written as setup
-  checks (from release 2.1 ``rst_eq_n`` has one against each clock, because it
-  also resets the ``clk_ring`` side of the crossings);
+* a setup and a hold check of every clocked input against its clock pin;
+* setup checks of the reset pins, described below, and no hold check of
+  them, because the constraints give the reset pins no hold relation;
 * a clock-to-output arc of every output, with delay and transition tables
   over a load of 1 to 300 fF;
 * the outline as its area, 2,305,920.96 um2, and VDD and VSS as ``pg_pin``
@@ -184,9 +192,16 @@ clock-to-output. A model contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (-0.69 to -0.91 ns and +0.78 to +0.99 ns at the slow corner),
-because data at the pin reaches the registers before the clock does. The
-model leaves out:
+positive (-0.75 to -1.04 ns and +0.83 to +1.12 ns at the slow corner),
+because data at the pin reaches the registers before the clock does.
+
+``rst_eq_n`` has a recovery check against each clock, written as a setup
+check of its rising edge, because it also resets the ``clk_ring`` side of the
+crossings. ``rst_ring_n`` has a setup check against ``clk_ring`` on both
+edges, because ``clk_ring`` samples it as data, and the check of its rising
+edge also covers the recovery of the synchronizer that clears ``ring_so``.
+
+The model leaves out:
 
 * the effect of your input transition, since every check was measured from
   an ideal transition at the pin;
@@ -203,20 +218,20 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c17, ideal
+at its clock pins, take it from this table of the removed arcs (run c20, ideal
 transition at the pin, the earliest ``clk_eq`` sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      1.210 to 2.205    0.497 to 1.005
-clk_ring    0.766 to 0.785    0.330 to 0.346
+clk_eq      1.221 to 2.231    0.514 to 1.032
+clk_ring    0.687 to 0.783    0.299 to 0.335
 ==========  ================  ================
 
 The maxima are shorter than the latest register arrivals in the
 *Serifos-SAIC integration* guide's *Clocks* by the delay of the
-``sg13g2_buf_4`` that the SDC puts in front of each clock port (0.077 ns at
-the slow corner, 0.028 ns at the fast corner).
+``sg13g2_buf_4`` that the SDC puts in front of each clock port (0.077 to
+0.079 ns at the slow corner, 0.028 ns at the fast corner).
 
 Shift-mode models
 ~~~~~~~~~~~~~~~~~
@@ -241,10 +256,10 @@ The shift models have the same pins, area, supplies and kinds of arcs as the
 functional ones, and their clock tree path arcs are removed in the same way.
 Two things set them apart:
 
-* the checks of ``rst_eq_n`` and ``rst_ring_n`` are much larger than in the
-  functional models, because in scan mode the reset pins bypass their
-  synchronizers and reach the registers' reset pins through the reset
-  buffers;
+* the checks of ``rst_eq_n`` and the check of the rising edge of
+  ``rst_ring_n`` are much larger than in the functional models, because in
+  scan mode the reset pins bypass their synchronizers and reach the
+  registers' reset pins through the reset buffers;
 * the clock-to-output arcs differ by less than a picosecond, because the
   kit's scan flop has a clock-to-output arc for each value of its scan
   enable.
@@ -264,7 +279,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c17 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run c20 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -286,16 +301,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c17, with ideal clocks
+to output. Its summary of the functional models for run c20, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    3.358 at ``llr_first``      1.377 at ``llr_first``
-shortest clock to output   1.455 at ``scan_out[7]``    0.600 at ``scan_out[7]``
-largest setup              0.725 at ``ring_update``    0.184 at ``ring_update``
-largest hold               0.989 at ``smp_i[5]``       0.455 at ``smp_slot[0]``
+longest clock to output    3.556 at ``llr_data[8]``    1.450 at ``llr_data[13]``
+shortest clock to output   1.634 at ``scan_out[7]``    0.652 at ``scan_out[7]``
+largest setup              0.809 at ``ring_si``        0.220 at ``ring_si``
+largest hold               1.345 at ``smp_valid``      0.584 at ``smp_valid``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -11,8 +11,8 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c20, release 2.2), and
 
 ![Routed layout of release 2.2 (run c20): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c20-spares.png)
 
-**Release 2.2.** Signed off, and released as **Serifos-SAIC 2.2** at the
-commit that adds run c20's rows of `runs/signoff.csv`. Release 2.2 repairs
+**Release 2.2.** Signed off, and released as **Serifos-SAIC 2.2 at commit
+859bc4a**, which adds run c20's rows of `runs/signoff.csv`. Release 2.2 repairs
 three faults of 2.1 and is a new layout in the outline, with the pins and pin
 order, of 2.0. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 f760b74 (run c20, 96 minutes) read **SIGNOFF PASS serifos_saic: 29 passed**,
