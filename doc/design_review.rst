@@ -290,3 +290,8 @@ the model, a gate-level simulation or the layout.
      - medium
      - The ECO buffers a macro output near its limit beside its pin, driving the output's loads (11 outputs of the LLR and matrix memories in run c20).
      - sign-off's electrical check (run c20)
+   * - U10
+     - The clock check read the routed slack at the timing ECO's start, on the balanced database, and counted only the nets that the timing ECO routed again, so the clock balance stage's work after routing was judged by no target. On run c20 the two stages routed 443 nets again together, against 400.
+     - medium
+     - The clock check judges the routed setup and hold at the start of each stage after routing, the balance stage's start being the database as routing leaves it, and counts the nets of both stages together. The miss of run c20 is listed in the pending file.
+     - the clock check on run c20's outputs (443 nets, failed without the listed row)

@@ -719,14 +719,17 @@ buffers on each clock port                         exactly one, at
                                                    its pin
 clock pin capacitance, slow Liberty views          20 fF at most
 power on the workload (see *Power*)                23.0 mW at most
-routed setup before the timing ECO, slow and fast  0 ns at least
-routed hold before the timing ECO, slow and fast   -0.05 ns at least
-nets that the timing ECO routes again              400 at most
+routed setup after routing, slow and fast          0 ns at least
+routed hold after routing, slow and fast           -0.05 ns at least
+nets routed again after routing                    400 at most
 =================================================  =================
 
 From release 2.0 the same targets hold with the spare flops among the
-registers (see *Spare cells*). From release 2.2 the routed slack before the
-timing ECO is that of the balanced database.
+registers (see *Spare cells*). The routed setup and hold hold for the
+database as routing leaves it and for the database of each stage after
+routing that changes it (the clock balance stage and the timing ECO), each
+judged at that stage's start on sign-off's extraction. The nets routed again
+are those of the clock balance stage and the timing ECO together.
 
 Power
 -----

@@ -216,13 +216,21 @@ def main():
             except Miss as error:
                 judge(False, f"{port} pin capacitance: {error}")
 
-    # Check the routed database's slack at the ECO's start
-    eco_log = flow / "eco" / "eco.log"
-    try:
-        lines = eco_log.read_text().splitlines()
-    except OSError as error:
-        judge(False, f"ECO start and reroute: {error}")
-    else:
+    # Check the slack at the start of each stage after routing, and the nets that they route again together
+    # The balance stage starts on the database as routing leaves it, and the timing ECO on the balanced one.
+    # flow/eco.tcl writes both logs, with a start line for each corner and a count of rerouted nets, or a line
+    # that the round changed no cell, for every round that it names.
+    total = 0
+    parts = []
+    counted = True
+    for stage, name, eco_log in (("balance", "clock balance stage", flow / "balance" / "balance.log"),
+                                 ("timing ECO", "timing ECO", flow / "eco" / "eco.log")):
+        try:
+            lines = eco_log.read_text().splitlines()
+        except OSError as error:
+            judge(False, f"{name} start and reroute: {error}")
+            counted = False
+            continue
         starts = {}
         for line in lines:
             if not line.startswith("eco start:"):
@@ -238,14 +246,11 @@ def main():
                 judge(False, f"{eco_log}: {len(starts.get(corner, []))} 'eco start: {corner} corner' lines, 1 wanted")
                 continue
             setup, hold = starts[corner][0]
-            judge(setup >= SETUP_LIMIT_NS, f"routed setup before the ECO at the {corner} corner: "
+            judge(setup >= SETUP_LIMIT_NS, f"routed setup at the {name}'s start at the {corner} corner: "
                   f"{setup:.3f} ns, at least {SETUP_LIMIT_NS:.3f} ns", "routed_slack")
-            judge(hold >= HOLD_LIMIT_NS, f"routed hold before the ECO at the {corner} corner: "
+            judge(hold >= HOLD_LIMIT_NS, f"routed hold at the {name}'s start at the {corner} corner: "
                   f"{hold:.3f} ns, at least {HOLD_LIMIT_NS:.3f} ns", "routed_slack")
 
-        # Sum the nets each round routes again
-        # flow/eco.tcl prints the count after its antenna repair, and a round that changed no cell prints that
-        # instead, so every round named in the log must have one of the two lines.
         rounds = {}
         idle = set()
         seen = set()
@@ -266,13 +271,19 @@ def main():
         if unsettled:
             judge(False, f"{eco_log}: no single count of rerouted nets or 'changed no cell' line for round "
                   + ", ".join(map(str, unsettled)))
+            counted = False
         elif not any(line.startswith("eco end:") for line in lines):
-            judge(False, f"{eco_log}: no 'eco end' line, so the ECO did not finish")
+            judge(False, f"{eco_log}: no 'eco end' line, so the {name} did not finish")
+            counted = False
         else:
-            total = sum(counts[0] for counts in rounds.values())
-            parts = ", ".join(f"round {number} {rounds[number][0]:,}" for number in sorted(rounds)) or "no round routed"
-            judge(total <= REROUTED_NETS_LIMIT, f"nets the ECO routes again: {total:,} ({parts}), "
-                  f"at most {REROUTED_NETS_LIMIT:,}", "eco_reroute")
+            total += sum(counts[0] for counts in rounds.values())
+            parts.append(f"{stage} " + (", ".join(f"round {number} {rounds[number][0]:,}" for number in sorted(rounds))
+                                        or "no round routed"))
+    # A count that could not be made has failed above, and leaves its pending row undecided
+    undecided = set() if counted else {"eco_reroute"}
+    if counted:
+        judge(total <= REROUTED_NETS_LIMIT, f"nets routed again after routing: {total:,} ({'; '.join(parts)}), "
+              f"at most {REROUTED_NETS_LIMIT:,}", "eco_reroute")
 
     # Check the power on the workload, which the sign-off command reports without a limit
     report_file = signoff / "report.json"
@@ -287,7 +298,7 @@ def main():
 
     # Fail a pending row whose target was met
     for key in sorted(pending & {"clock_insertion", "clock_spread", "clock_ports", "clock_pin_load", "routed_slack",
-                                 "eco_reroute", "power"} - missed):
+                                 "eco_reroute", "power"} - missed - undecided):
         judge(False, f"{PENDING}: row {key} is listed, but its target is met")
 
     failed = results.count(False)

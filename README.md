@@ -11,22 +11,28 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c20, release 2.2), and
 
 ![Routed layout of release 2.2 (run c20): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c20-spares.png)
 
-**Release 2.2.** Signed off, and released as **Serifos-SAIC 2.2 at commit
-859bc4a**, which adds run c20's rows of `runs/signoff.csv`. Release 2.2 repairs
-three faults of 2.1 and is a new layout in the outline, with the pins and pin
-order, of 2.0. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-f760b74 (run c20, 96 minutes) read **SIGNOFF PASS serifos_saic: 29 passed**,
-renewed `runs/signoff.csv`, and every own script passed (`sign-off scripts: 0
-failed`, the clock check 16 of 16 with the workload power among them). Power
-on the workload is 21.31 mW against the target of 23.0 mW (2.1: 23.85 mW,
-2.0: 23.47 mW), and the `clk_eq` registers arrive within 0.428 ns at the slow
-corner against 0.50 ns (2.1: 0.579 ns). Run c19, the same run from 019ac83,
-failed sign-off's electrical check on one SRAM output over its capacitance
-limit, which commit f760b74 buffers in the timing ECO (run record c19). The
-figures of this README are those of run c20 (commit f760b74) where no other
-run is named. The views of c20 carry the views guide of f760b74 as their
-`README.rst`, which still gives the figures of 2.1. The guide in
-`doc/views.rst` gives those of 2.2.
+**Release 2.2.** Released as Serifos-SAIC 2.2 at commit 859bc4a, and not
+signed off: after routing, the clock balance stage and the timing ECO routed
+443 nets again together (111 and 332), against the limit of 400 that the
+specification's table of clock interface targets sets for every stage after
+routing. `tb/pending` lists the miss (`eco_reroute`) with its cause. Release
+2.2 repairs three faults of 2.1 and is a new layout in the outline, with the
+pins and pin order, of 2.0. `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of f760b74 (run c20, 96 minutes) read **SIGNOFF PASS serifos_saic: 29
+passed** and renewed `runs/signoff.csv`. The clock check of that run counted
+only the timing ECO's 332 nets and read the routed slack on the balanced
+database; the clock check in this tree, run on c20's outputs, passes 19 items
+and fails the 443 nets, which it reports as open while the row is listed.
+Every other own script passed. Power on the workload is 21.31 mW against the
+target of 23.0 mW (2.1: 23.85 mW, 2.0: 23.47 mW), and the `clk_eq` registers
+arrive within 0.428 ns at the slow corner against 0.50 ns (2.1: 0.579 ns).
+Run c19, the same run from 019ac83, failed sign-off's electrical check on one
+SRAM output over its capacitance limit, which commit f760b74 buffers in the
+timing ECO (run record c19). The figures of this README are those of run c20
+(commit f760b74) where no other run is named. At commit 859bc4a the
+integration and views guides give the figures of 2.1, and the views of c20
+carry the views guide of f760b74 as their `README.rst`, which gives them too.
+The guides in `doc/` give those of 2.2.
 
 **What changed since 2.1.** The solver constrains, in each pass, the channel
 tap whose symbols correlate most with `xi[n]` and `xq[n]` (a score over its
@@ -297,18 +303,18 @@ All figures are from run c20 (clean checkout of commit f760b74).
 
 | Target | Requirement | Measured in run c20 |
 |---|---|---|
-| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); run c19 from 019ac83 failed the electrical check on one SRAM output (see its record) |
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check, and every own script passes | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); not signed off, since the clock check misses the nets routed again after routing; run c19 from 019ac83 failed the electrical check on one SRAM output (see its record) |
 | Function | bench, gatesim, coverage and mutants on the RTL of 2.2; the locked bench | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.1% of branches, mutants 29 of 30 and 18 of 20 in control (survivors 14, 90 and 92, see *Closed and open*); `bench_burst_cycles` 10,739 |
 | Estimator | a burst through a five-tap channel decodes whichever taps carry its energy, and alike after a rotation by 90 degrees | model check: single paths at lags 0 to 4 and 8 phases each, 0 wrong decisions (2.1: 49 to 67 of 116 at lags 3 and 4); 100 two-path bursts with noise, 1 of 11,600 wrong (limit 0.2%, 2.1: 1.60%); 33 bursts beside their rotations, 0 decisions differ, LLRs within 1; directed vectors at lags 3 and 4 bit-exact in the bench |
 | Ring resets | a reset at any moment delivers only whole configurations | gate-level sweeps (`tests/gate`): 7 sweeps of 801 falls in 5 ps steps, 0 failed checks (2.1 RTL: 110, 68 and 35 in three sweeps); ring unit bench at three clock pairs |
 | Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.314 ns (func, slow), +4.580 ns (shift, slow); hold +0.063 ns (fast), +0.088 ns (typical), +0.128 ns (slow) |
 | Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 2.044 ns, 1.882 to 2.311 ns (0.428 ns), 5,824 registers; balance stage: 12 buffers in 9 chains |
 | Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 18.8 and 14.9 um from the pin; 10.4 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
-| Routed before the timing ECO | setup at least 0, hold at least -0.05 ns, at most 400 nets routed again | setup +0.318 ns, hold +0.125 / +0.061 ns (slow / fast) on the balanced database; the timing ECO routed 332 nets again, and the balance stage 111 before it |
+| Routed, and each stage after routing | setup at least 0, hold at least -0.05 ns at each stage's start; at most 400 nets routed again by the balance stage and the timing ECO together | setup +0.315 ns, hold +0.026 / +0.020 ns (slow / fast) as routing leaves it; +0.318 ns, +0.125 / +0.061 ns on the balanced database; **missed**: 443 nets routed again (balance stage 111, timing ECO 332), listed in `tb/pending` |
 | Power | at most 23.0 mW on the workload | 21.31 mW (2.1: 23.85 mW, 2.0: 23.47 mW); clock network 6.27 mW |
 | Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: the LEF of c20's views is byte-identical to c17's, and `scripts/compare_lef_pins.py` reads 88 pins, PASS |
 | Spares | as in 2.0, placed for a reach of 145 um | spare check PASS on the routed database: 44 islands, 1,091 cells, worst 144.6 um and 99.7 um, 262 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
-| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 16 of 16 |
+| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS; the clock check of this tree on c20's outputs: 19 passed, the nets routed again open |
 | Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 121,096 instances, 54,776 nets and 88 ports, IR drop 1.31 mV (0.109%) |
 | Goals | `bench_burst_cycles`, `die_area_um2` | 10,739 cycles; 2,305,921 um2 |
 | Size | about 32,000 cells, at most 48,000 | 40,468 synthesized cells, 38,716 of them logic cells |
@@ -489,7 +495,8 @@ specification, interface, model, RTL and tests, the locked bench and limits,
 the new layout and every target of 2.1 but power and the clock spread, met in
 run c17. Release 2.2: the estimator, ring reset and capture gate changes in the
 specification, interface, model, RTL and tests, the clock balance stage, the
-power judgment of the clock check, the new layout and every target of 2.2, met in run c20.
+power judgment of the clock check, the new layout and every target of 2.2 but
+the nets routed again after routing, met in run c20.
 
 Open and weak points of 2.2:
 - The constrained tap is chosen by a weighted score (3 for the tap's own lag,
@@ -509,8 +516,12 @@ Open and weak points of 2.2:
   cycles) and the arrival bounds of an update around a ring reset in the
   interface were derived by adding one `clk_ring` cycle to those of 2.1, not
   measured.
-- The balance stage routes nets again ahead of the timing ECO (111 in
-  run c20), outside the limit of 400, which holds the timing ECO alone.
+- The balance stage and the timing ECO routed 443 nets again after routing
+  (run c20), against 400. The balance stage's 22 cells (12 chain buffers and
+  10 hold repairs) took 111 nets; the timing ECO's first round upsized every
+  driver within 20% of its Liberty limit on sign-off's parasitics, though
+  only five pins were over, and its 43 cells and 18 moved neighbours took
+  332.
 - Utilization as the plan defines it is 53.49%, 0.01 point inside the
   floorplan check's tolerance of half a point over its 53% target.
 - The spare islands are placed for a reach of 145 um against the target of
