@@ -328,7 +328,7 @@ VIEW_GDS := $(ECO_GDS)
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= unrecorded
-VIEWS_RELEASE := 2.2
+VIEWS_RELEASE := 2.3
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
   $(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).shift.$(corner).lib)

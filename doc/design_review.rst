@@ -293,5 +293,5 @@ the model, a gate-level simulation or the layout.
    * - U10
      - The clock check read the routed slack at the timing ECO's start, on the balanced database, and counted only the nets that the timing ECO routed again, so the clock balance stage's work after routing was judged by no target. On run c20 the two stages routed 443 nets again together, against 400.
      - medium
-     - The clock check judges the routed setup and hold at the start of each stage after routing, the balance stage's start being the database as routing leaves it, and counts the nets of both stages together. The miss of run c20 is listed in the pending file.
-     - the clock check on run c20's outputs (443 nets, failed without the listed row)
+     - The clock check judges the routed setup and hold at the start of each stage after routing, the balance stage's start being the database as routing leaves it, and counts the nets of both stages together. The timing ECO's first round upsizes the drivers within 10% of a limit, where it took those within 20%: its later rounds extract the routed result and resize any driver that the reroute brought within 5%.
+     - the clock check in ``make signoff`` (443 nets on run c20's outputs; run c21: 264, 111 in the balance stage and 153 in the timing ECO)

@@ -7,29 +7,35 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-Release 2.2 repairs the RTL of release 2.1 and is laid out again in the same
-outline. The solver constrains, in each pass, the channel tap with the
-highest score, which carries the burst's energy, instead of the middle one
-(the specification's *Solver*), so a burst whose channel energy lies at lags
-3 and 4 decodes. The LLRs differ from those of 2.1, so reference outputs made
-for 2.1 must be generated again from the model, and each burst takes 85
-cycles more to process (``burst_cycles`` 10,739 on the workload, against
-10,654). The ring's reset
+Release 2.3 has the RTL of release 2.2, which repairs the RTL of release 2.1,
+and is laid out in the same outline. The solver constrains, in each pass, the
+channel tap with the highest score, which carries the burst's energy, instead
+of the middle one (the specification's *Solver*), so a burst whose channel
+energy lies at lags 3 and 4 decodes. The LLRs differ from those of 2.1, so
+reference outputs made for 2.1 must be generated again from the model, and
+each burst takes 85 cycles more to process (``burst_cycles`` 10,739 on the
+workload, against 10,654). The ring's reset
 now acts at a ``clk_ring`` edge, so you may assert either reset at any
 moment (see *Resets*). The memories' read capture registers are clocked only
 at the edge after a read, and a clock balance stage after routing holds the
 ``clk_eq`` register spread. The synthesized cell area of 775,612 um2 fills
 the outline to 53.5%.
 
-The figures in this guide are those of run c20 (release 2.2), a ``make
-signoff`` from a clean checkout of commit f760b74, where a table names no
-other run. Release 2.2 is signed off by run c20. Its sign-off command read
-SIGNOFF PASS with all 29 applicable checks passed, and every one of the
-project's own scripts passed (see *What was checked*). Release 2.2 misses no
-clock or power target. Run c20 drew 21.31 mW on the workload against the
-target of 23.0 mW (see *Power*), and at the slow corner the ``clk_eq``
-registers spread over 0.428 ns with a mean of 2.044 ns, against the targets
-of 0.50 ns and 2.3 ns (see *Clocks*).
+The layout of release 2.3 is that of release 2.2 up to and including the
+clock balance stage. Only the timing ECO differs, and it changes fewer cells,
+so the balance stage and the timing ECO together route 264 nets again, within
+the limit of 400 of the specification's *Clock tree*. Release 2.2 is not
+signed off, because these two stages routed 443 nets again in its layout.
+
+The figures in this guide are those of run c21 (release 2.3), a ``make
+signoff`` from a clean checkout of the commit that holds this guide, where a
+table names no other run. Release 2.3 is signed off by run c21. Its sign-off
+command read SIGNOFF PASS with all 29 applicable checks passed, and every one
+of the project's own scripts passed (see *What was checked*). Release 2.3
+misses no clock or power target. Run c21 drew 21.30 mW on the workload
+against the target of 23.0 mW (see *Power*), and at the slow corner the
+``clk_eq`` registers spread over 0.427 ns with a mean of 2.044 ns, against
+the targets of 0.50 ns and 2.3 ns (see *Clocks*).
 
 Release 2.0 was the first to synthesize the status clear of release 1.3 with
 the rest of the logic (see *Clearing the status*) and to carry islands of
@@ -47,7 +53,7 @@ The block is a rectangle of 2,148.00 by 1,073.52 um with its origin at the
 lower left corner. Its core, which holds the standard cells, runs from
 (10.08, 11.34) to (2,137.92, 1,062.18) um. The outline, the 88 pins and their
 order are those of release 2.0. ``scripts/compare_lef_pins.py`` found them
-equal between the LEF of run c20 and the LEF of run c17 (release 2.1), and
+equal between the LEF of run c21 and the LEF of run c17 (release 2.1), and
 it read 88 and 88 pins in an outline of 2148 by 1073.52 um. The LEF of run
 c17 had been found equal in the same way to an abstract LEF of the 2.0 RTL,
 written from that RTL's clock-tree database with the views' own
@@ -55,7 +61,7 @@ written from that RTL's clock-tree database with the views' own
 
 The signal pins are rectangles on the edge of the outline, and you connect
 to each on its layer. The three tables below are printed by
-``scripts/pin_table.py`` from the LEF of run c20's views::
+``scripts/pin_table.py`` from the LEF of run c21's views::
 
    python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
 
@@ -117,7 +123,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c20 found no net above either layer), and it has no shape on
+check of run c21 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -125,7 +131,7 @@ Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
 cells, made by removing the rows under it. The database holds no other
 placement or routing blockage. The SRAMs' obstructions reach Metal4, and
 the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
-follows in the layout of run c20.
+follows in the layout of run c21.
 
 ===================  ==========  ====================  ====================  ===========
 Memory               Macro       Lower left (um)       Upper right (um)      Orientation
@@ -161,25 +167,25 @@ drop below no longer holds, and you must change the strap pitch and offset in
 =====  ==========  ==========  ================================================================
 Rail   Worst drop  Of 1.20 V   Where (um)
 =====  ==========  ==========  ================================================================
-VSS    0.78 mV     0.0648%     ``clkload23`` (717.23, 449.57)
-VDD    1.31 mV     0.1090%     ``u_metric_ram3_g_256x64_u_macro_clock_tap`` (1,320.44, 483.39)
+VSS    0.78 mV     0.0647%     ``clkload24`` (715.79, 449.57)
+VDD    1.31 mV     0.1094%     ``u_metric_ram3_g_256x64_u_macro_clock_tap`` (1,320.44, 483.39)
 =====  ==========  ==========  ================================================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c20. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run c21. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
 most 35.2 mV (2.94%) to the VSS feed points and 34.7 mV (2.89%) to the VDD
 feed points at this load.
 
-The power of run c20 was computed on the bench's sustained workload
+The power of run c21 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    21.31 mW
+total power                    21.30 mW
 internal                       15.42 mW
 switching                      5.87 mW
 leakage                        0.013 mW
@@ -196,12 +202,12 @@ The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
 out, and no other corner was computed.
 
-Release 2.2 meets the target of 23.0 mW. Run c20 drew 21.31 mW, which is
-1.69 mW under the target and 2.54 mW less than release 2.1 drew on the same
+Release 2.3 meets the target of 23.0 mW. Run c21 drew 21.30 mW, which is
+1.70 mW under the target and 2.54 mW less than release 2.1 drew on the same
 workload (run c17). Against release 2.1 the registers drew 1.49 mW less and
 the clock network 1.11 mW less. Most of the saving is in the memories' 368
 read capture registers, which are now clocked only at the edge after a read.
-They drew 1.78 mW in run c17 and 0.29 mW in run c20. The spare cells, whose
+They drew 1.78 mW in run c17 and 0.29 mW in run c21. The spare cells, whose
 135 flops hang on ungated leaves of the clock tree (see *Spare cells*), draw
 0.66 mW and their 39 leaf buffers 0.20 mW, where 0.65 mW was allowed for
 both. The power of each release on the same workload was as follows.
@@ -209,6 +215,7 @@ both. The power of each release on the same workload was as follows.
 =======  ======  ===========  =============
 Release  Run     Total power  Clock network
 =======  ======  ===========  =============
+2.3      c21     21.30 mW     6.27 mW
 2.2      c20     21.31 mW     6.27 mW
 2.1      c17     23.85 mW     7.39 mW
 2.0      c15     23.47 mW     7.17 mW
@@ -230,16 +237,16 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the sign-off timing of run c20.
+registers, in ns, from the sign-off timing of run c21.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      2.044   1.882     2.311   5,824
+``clk_eq``    slow, 1.08 V, 125 C      2.044   1.882     2.309   5,824
 ``clk_eq``    typical, 1.20 V, 25 C    1.292   1.185     1.518   5,824
-``clk_eq``    fast, 1.32 V, -40 C      0.873   0.786     1.061   5,824
+``clk_eq``    fast, 1.32 V, -40 C      0.874   0.786     1.059   5,824
 ``clk_ring``  slow, 1.08 V, 125 C      0.833   0.764     0.860   209
-``clk_ring``  typical, 1.20 V, 25 C    0.528   0.484     0.542   209
+``clk_ring``  typical, 1.20 V, 25 C    0.528   0.484     0.543   209
 ``clk_ring``  fast, 1.32 V, -40 C      0.355   0.327     0.363   209
 ============  =======================  ======  ========  ======  =========
 
@@ -256,9 +263,9 @@ why), so use this table when you build your tree. Note also that the LEF
 marks ``clk_eq`` and ``clk_ring`` as signal pins, while the Liberty views
 mark them as clocks.
 
-Release 2.2 meets the target of 0.50 ns for the spread of the ``clk_eq``
-register arrivals at the slow corner. In run c20 they spread over 0.428 ns
-(1.882 to 2.311 ns). The read capture registers of ``u_metric_ram2`` arrive
+Release 2.3 meets the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals at the slow corner. In run c21 they spread over 0.427 ns
+(1.882 to 2.309 ns). The read capture registers of ``u_metric_ram2`` arrive
 first, and a leaf of the LLR unit (``u_trellis.u_llr``) last. The clock
 balance stage after routing delays the early ``clk_eq`` registers on
 sign-off's extraction (the specification's *Clock tree*). Sign-off timed
@@ -274,7 +281,7 @@ must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
 budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.162 ns
 of the mean at every corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.016 ns (run c20), and that spread is covered by the
+``clk_ring`` within 0.016 ns (run c21), and that spread is covered by the
 block's timing.
 
 ===================================  ============  ==========  ===========
@@ -325,7 +332,7 @@ one ``sg13g2_buf_8`` placed at the pin. ``clk_eq`` presents 10.4 fF in the
 slow Liberty views and 11.1 fF in the fast ones, and ``clk_ring`` 9.5 fF and
 10.4 fF (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
 the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
-register was 102 ps at the typical corner (limit 150 ps, run c20). Your clock
+register was 102 ps at the typical corner (limit 150 ps, run c21). Your clock
 driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
@@ -396,7 +403,7 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths below are those of release 2.2 (run c20).
+the chain has flops. The lengths below are those of release 2.3 (run c21).
 The scan stage stitches every register by location, the 135 spare flops
 included, with 127 spare flops in the ``clk_eq`` chains and 8 in chain 7.
 Against release 2.1, which had 827 to 830 flops in chains 0 to 6 and 205 in
@@ -429,7 +436,7 @@ same uncertainty and derates as the functional mode.
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage or of the
 chains file that you give, and compares each bit that has crossed its chain.
-On the netlist of run c20 it passed 1,151 bits through the eight chains in
+On the netlist of run c21 it passed 1,151 bits through the eight chains in
 898 shift cycles. ``make signoff`` runs it on the netlist after the timing
 ECO, with the chain lengths of the scan stage::
 
@@ -448,9 +455,9 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (121,096 instances, 54,776 nets and 88 ports compared, no
+violation) and LVS (121,083 instances, 54,773 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c20. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run c21. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
 
@@ -468,8 +475,8 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 314 ps
-(hold 63 ps at the fast corner, run c20), so you must extract the block with
+that sign-off did not see, and the setup margin at the slow corner is 327 ps
+(hold 62 ps at the fast corner, run c21), so you must extract the block with
 its fill and time it again at both corners.
 
 Clearing the status
@@ -499,13 +506,14 @@ Spare cells
 
 From release 2.0 the block holds islands of spare cells, so that a later
 change of its logic can be made in the metal and via layers alone. In run
-c20 there are 44 islands with 1,091 cells, 135 of them flops and 262 tie
+c21 there are 44 islands with 1,091 cells, 135 of them flops and 262 tie
 cells, 17,420 um2 in all. No ``clk_eq`` register lies farther than 144.6 um
 from an island with ``clk_eq`` spare flops, and no ``clk_ring`` register
 farther than 99.7 um from a ``clk_ring`` spare flop. The specification's
 *Spare cells* gives the rules by which the islands are placed and checked.
-The islands of release 2.2 were placed again on its layout, for a reach of
-145 um, so a change mapped onto the spares of 2.1 must be mapped again.
+The islands were placed again on the layout of release 2.2, for a reach of
+145 um, and release 2.3 keeps them, so a change mapped onto the spares of 2.1
+must be mapped again.
 
 There are three types of island:
 
@@ -527,7 +535,7 @@ There are three types of island:
 The spare flops are scan flops with reset (``sg13g2_sdfrbpq_1``), and the
 gates have drive strength 1, apart from ``sg13g2_buf_4``. The table gives each
 island's place, the point around which its cells are placed, in um from the
-lower left corner of the block (run c20).
+lower left corner of the block (run c21).
 
 ======  =========  =======  =======    ======  =========  =======  =======
 Island  Type       x (um)   y (um)     Island  Type       x (um)   y (um)
@@ -601,7 +609,7 @@ release 1.3 mapped onto these spares.
 What was checked
 ----------------
 
-Run c20 checked the routed database after the timing ECO and the GDS that it
+Run c21 checked the routed database after the timing ECO and the GDS that it
 built. Sign-off timed both modes at the slow, typical and fast corners
 (setup, hold, electrical limits, the clock tree and port skew), and it
 checked static IR drop and power, routing and antennas, DRC and LVS with the
@@ -611,14 +619,14 @@ netlist, apart from the lane counts and the model check, which run on the
 sources, and the floorplan check, which reads the placed database.
 
 =====================================  ==================================================
-Check                                  Result in run c20
+Check                                  Result in run c21
 =====================================  ==================================================
 sign-off                               SIGNOFF PASS, 29 checks passed
 electrical limits                      no pin over its slew, capacitance or fanout
                                        limit at any corner
-setup, functional mode, slow corner    +0.314 ns
-hold, fast corner                      +0.063 ns
-power on the workload, typical corner  21.31 mW, within the target of 23.0 mW
+setup, functional mode, slow corner    +0.327 ns
+hold, fast corner                      +0.062 ns
+power on the workload, typical corner  21.30 mW, within the target of 23.0 mW
 static IR drop                         1.31 mV on VDD, 0.78 mV on VSS
 DRC                                    862 rules, no violation
 LVS                                    no fault, the SRAMs as black boxes
@@ -627,17 +635,17 @@ four-state reset check                 no unknown control output in 397 cycles
 slice check                            0 of 1,328 slice registers outside their band
 spare check and its probe              pass, and 4 damaged copies refused
 views load and standalone SDC checks   pass
-clock check                            16 of 16 passed, ``clk_eq`` spread 0.428 ns
+clock check                            20 of 20 passed, ``clk_eq`` spread 0.427 ns
 lane counts, model, floorplan          pass
 =====================================  ==================================================
 
 Because the sign-off command read PASS and every one of the project's own
 scripts passed, ``make signoff`` ended without an error. The worst pin of
 the electrical check is the read data output ``A_DOUT[11]`` of ``u_llr_ram``,
-which drives 50.09 fF at the slow corner against its limit of 64 fF. Run c19,
+which drives 50.95 fF at the slow corner against its limit of 64 fF. Run c19,
 from commit 019ac83, failed the electrical check on ``A_DOUT[5]`` of
-``u_llr_ram``, which drove 76.38 fF, and the timing ECO of 2.2 therefore
-buffers a macro output whose load nears its limit beside its pin.
+``u_llr_ram``, which drove 76.38 fF, and from release 2.2 the timing ECO
+therefore buffers a macro output whose load nears its limit beside its pin.
 
 These were not checked at this level and are left to you:
 

@@ -122,10 +122,13 @@ ECO_ANTENNA_ROUNDS := 2
 ECO_THREADS := 8
 # Cells that the ECO may not add or size to, the margin within which round 1 upsizes a driver ahead of the reroute,
 # and the rounds that resize on the routed result, with their margin
+# The rounds on the routed result extract it and resize any driver that the reroute brought within their margin, so
+# round 1 needs only the margin that covers the reroute's change. Each cell that it changes routes its own nets and
+# its moved neighbours' nets again, about six a cell, and the balance stage and the ECO may route 400 nets together.
 ECO_DONT_USE := sg13g2_buf_1
 # Buffer put beside an SRAM input whose driver is already at its largest size
 ECO_PIN_BUFFER := sg13g2_buf_8
-ECO_RESIZE_MARGIN := 20
+ECO_RESIZE_MARGIN := 10
 ECO_ROUTED_ROUNDS := 3
 ECO_ROUTED_MARGIN := 5
 # Clock balance stage: registers of clk_eq more than this before the latest one (ns, slow corner, sign-off's parasitics) are delayed

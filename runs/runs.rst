@@ -62,6 +62,7 @@ d14  ECO        6      +0.283  0       +0.054  0         0     n/a      d7-clock
 c19  ECO        6      +0.319  0       +0.064  0         0     881,194  c19-release-2.2.rst
 d15  ECO        6      +0.314  0       +0.063  0         0     n/a      c19-release-2.2.rst
 c20  ECO        6      +0.314  0       +0.063  0         0     881,445  c20-release-2.2.rst
+d16  ECO        6      +0.327  0       +0.062  0         0     881,303  d16-eco-margin.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -127,3 +128,8 @@ every own script passed. Run d15 repeated its balance stage and ECO with the
 fix of f760b74. Run c20 is the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
 f760b74: SIGNOFF PASS with 29 checks, every own script passed, and it wrote
 ``runs/signoff.csv``.
+Its balance stage and timing ECO routed 443 nets again after routing, against
+the target of 400, so release 2.2 is not signed off. Run d16 ran the balance
+stage and the timing ECO again on c20's routed database, with the ECO's first
+round at a margin of 10%, and then ``make signoff``: SIGNOFF PASS, and 264
+nets routed again.

@@ -11,18 +11,30 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c20, release 2.2), and
 
 ![Routed layout of release 2.2 (run c20): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c20-spares.png)
 
+**Release 2.3.** Release 2.3 has the RTL of 2.2 and its layout up to the
+clock balance stage. Its timing ECO upsizes in the first round only the
+drivers within 10% of their slew or capacitance limit (2.2: 20%), and its
+later rounds resize on the routed result, so the balance stage and the
+timing ECO route 264 nets again together (111 and 153) against the limit of
+400. Development run d16 ran this balance stage and timing ECO on the routed
+database of c20 and then `make signoff`: its balanced database is
+bit-identical to c20's, sign-off read SIGNOFF PASS serifos_saic (30 passed),
+and the clock check passed 20 of 20 (setup +0.327 ns, hold +0.062 ns, 21.30
+mW, `clk_eq` within 0.427 ns). Release 2.3 is decided by the clean-checkout
+`make signoff` of the commit that sets the new margin, recorded as run c21.
+
 **Release 2.2.** Released as Serifos-SAIC 2.2 at commit 859bc4a, and not
 signed off: after routing, the clock balance stage and the timing ECO routed
 443 nets again together (111 and 332), against the limit of 400 that the
 specification's table of clock interface targets sets for every stage after
-routing. `tb/pending` lists the miss (`eco_reroute`) with its cause. Release
+routing. Commit 1093446 listed the miss in `tb/pending` with its cause. Release
 2.2 repairs three faults of 2.1 and is a new layout in the outline, with the
 pins and pin order, of 2.0. `make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of f760b74 (run c20, 96 minutes) read **SIGNOFF PASS serifos_saic: 29
 passed** and renewed `runs/signoff.csv`. The clock check of that run counted
 only the timing ECO's 332 nets and read the routed slack on the balanced
 database; the clock check in this tree, run on c20's outputs, passes 19 items
-and fails the 443 nets, which it reports as open while the row is listed.
+and fails the 443 nets.
 Every other own script passed. Power on the workload is 21.31 mW against the
 target of 23.0 mW (2.1: 23.85 mW, 2.0: 23.47 mW), and the `clk_eq` registers
 arrive within 0.428 ns at the slow corner against 0.50 ns (2.1: 0.579 ns).
@@ -310,11 +322,11 @@ All figures are from run c20 (clean checkout of commit f760b74).
 | Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.314 ns (func, slow), +4.580 ns (shift, slow); hold +0.063 ns (fast), +0.088 ns (typical), +0.128 ns (slow) |
 | Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 2.044 ns, 1.882 to 2.311 ns (0.428 ns), 5,824 registers; balance stage: 12 buffers in 9 chains |
 | Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 18.8 and 14.9 um from the pin; 10.4 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
-| Routed, and each stage after routing | setup at least 0, hold at least -0.05 ns at each stage's start; at most 400 nets routed again by the balance stage and the timing ECO together | setup +0.315 ns, hold +0.026 / +0.020 ns (slow / fast) as routing leaves it; +0.318 ns, +0.125 / +0.061 ns on the balanced database; **missed**: 443 nets routed again (balance stage 111, timing ECO 332), listed in `tb/pending` |
+| Routed, and each stage after routing | setup at least 0, hold at least -0.05 ns at each stage's start; at most 400 nets routed again by the balance stage and the timing ECO together | setup +0.315 ns, hold +0.026 / +0.020 ns (slow / fast) as routing leaves it; +0.318 ns, +0.125 / +0.061 ns on the balanced database; **missed**: 443 nets routed again (balance stage 111, timing ECO 332), listed in `tb/pending` at commit 1093446 |
 | Power | at most 23.0 mW on the workload | 21.31 mW (2.1: 23.85 mW, 2.0: 23.47 mW); clock network 6.27 mW |
 | Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: the LEF of c20's views is byte-identical to c17's, and `scripts/compare_lef_pins.py` reads 88 pins, PASS |
 | Spares | as in 2.0, placed for a reach of 145 um | spare check PASS on the routed database: 44 islands, 1,091 cells, worst 144.6 um and 99.7 um, 262 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
-| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS; the clock check of this tree on c20's outputs: 19 passed, the nets routed again open |
+| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS; the clock check of this tree on c20's outputs: 19 passed, 1 failed (the nets routed again) |
 | Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 121,096 instances, 54,776 nets and 88 ports, IR drop 1.31 mV (0.109%) |
 | Goals | `bench_burst_cycles`, `die_area_um2` | 10,739 cycles; 2,305,921 um2 |
 | Size | about 32,000 cells, at most 48,000 | 40,468 synthesized cells, 38,716 of them logic cells |
