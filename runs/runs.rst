@@ -63,6 +63,7 @@ c19  ECO        6      +0.319  0       +0.064  0         0     881,194  c19-rele
 d15  ECO        6      +0.314  0       +0.063  0         0     n/a      c19-release-2.2.rst
 c20  ECO        6      +0.314  0       +0.063  0         0     881,445  c20-release-2.2.rst
 d16  ECO        6      +0.327  0       +0.062  0         0     881,303  d16-eco-margin.rst
+c21  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -132,4 +133,7 @@ Its balance stage and timing ECO routed 443 nets again after routing, against
 the target of 400, so release 2.2 is not signed off. Run d16 ran the balance
 stage and the timing ECO again on c20's routed database, with the ECO's first
 round at a margin of 10%, and then ``make signoff``: SIGNOFF PASS, and 264
-nets routed again.
+nets routed again. Run c21 is the clean-checkout ``make signoff
+SIGNOFF_ARGS=--record`` of 5844fd9, which sets that margin: SIGNOFF PASS
+with 29 checks, every own script passed, its figures and database equal
+d16's, and it wrote ``runs/signoff.csv``.

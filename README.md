@@ -6,22 +6,29 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 38,716 logic cells at six MAC lanes (run c20, release 2.2), and
+SRAMs and 38,716 logic cells at six MAC lanes (run c21, release 2.3), and
 1,091 spare cells in 44 islands for metal-only changes.
 
-![Routed layout of release 2.2 (run c20): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c20-spares.png)
+![Routed layout of release 2.3 (run c21): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c21-spares.png)
 
-**Release 2.3.** Release 2.3 has the RTL of 2.2 and its layout up to the
-clock balance stage. Its timing ECO upsizes in the first round only the
-drivers within 10% of their slew or capacitance limit (2.2: 20%), and its
-later rounds resize on the routed result, so the balance stage and the
-timing ECO route 264 nets again together (111 and 153) against the limit of
-400. Development run d16 ran this balance stage and timing ECO on the routed
-database of c20 and then `make signoff`: its balanced database is
-bit-identical to c20's, sign-off read SIGNOFF PASS serifos_saic (30 passed),
-and the clock check passed 20 of 20 (setup +0.327 ns, hold +0.062 ns, 21.30
-mW, `clk_eq` within 0.427 ns). Release 2.3 is decided by the clean-checkout
-`make signoff` of the commit that sets the new margin, recorded as run c21.
+**Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at the
+commit that adds run c21's record** and c21's rows of `runs/signoff.csv`.
+Release 2.3 has the RTL of 2.2 and its layout up to the clock balance stage.
+Its timing ECO upsizes in the first round only the drivers within 10% of
+their slew or capacitance limit (2.2: 20%), and its later rounds resize on
+the routed result, so the balance stage and the timing ECO route 264 nets
+again together (111 and 153) against the limit of 400. `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 5844fd9 (run c21, 97
+minutes) read **SIGNOFF PASS serifos_saic: 29 passed**, renewed
+`runs/signoff.csv`, and every own script passed (`sign-off scripts: 0
+failed`, the clock check 20 of 20). Setup is +0.327 ns and hold +0.062 ns,
+power on the workload is 21.30 mW against 23.0 mW, and the `clk_eq`
+registers arrive within 0.427 ns at the slow corner against 0.50 ns. The
+views of c21 carry the views guide of 5844fd9 as their `README.rst`, and the
+integration and views guides of the release commit are those of 5844fd9,
+which give c21's figures. Development run d16 gave the same figures. The
+figures of this README are those of run c21 (commit 5844fd9) where no other
+run is named.
 
 **Release 2.2.** Released as Serifos-SAIC 2.2 at commit 859bc4a, and not
 signed off: after routing, the clock balance stage and the timing ECO routed
@@ -40,13 +47,13 @@ target of 23.0 mW (2.1: 23.85 mW, 2.0: 23.47 mW), and the `clk_eq` registers
 arrive within 0.428 ns at the slow corner against 0.50 ns (2.1: 0.579 ns).
 Run c19, the same run from 019ac83, failed sign-off's electrical check on one
 SRAM output over its capacitance limit, which commit f760b74 buffers in the
-timing ECO (run record c19). The figures of this README are those of run c20
-(commit f760b74) where no other run is named. At commit 859bc4a the
+timing ECO (run record c19). The figures of 2.2 in this README are those of
+run c20 (commit f760b74). At commit 859bc4a the
 integration and views guides give the figures of 2.1, and the views of c20
 carry the views guide of f760b74 as their `README.rst`, which gives them too.
-The guides in `doc/` give those of 2.2.
+The guides in `doc/` give those of 2.3.
 
-**What changed since 2.1.** The solver constrains, in each pass, the channel
+**What changed in 2.2.** The solver constrains, in each pass, the channel
 tap whose symbols correlate most with `xi[n]` and `xq[n]` (a score over its
 own lag and the two before it, taken on magnitudes), where 2.1 fixed the
 middle tap, so a burst whose channel energy lies at lags 3 and 4 decodes:
@@ -274,9 +281,9 @@ a point.
 
 ## Targets and measured results
 
-Figures are from the runs named. The current release is 2.2, whose
-targets and figures (run c20) stand in the table *Targets of release 2.2*
-below, and the tables of 2.1 and 2.0 keep those releases'. The first table keeps the figures of release 1.2: the RTL of commit
+Figures are from the runs named. The current release is 2.3, whose
+targets and figures (run c21) stand in the table *Targets of release 2.3*
+below, and the tables of 2.2, 2.1 and 2.0 keep those releases'. The first table keeps the figures of release 1.2: the RTL of commit
 a884c8b, and the layout and sign-off of run c9 (clean checkout of commit
 b5ad235), which run c11 reproduced in its base configuration. The table of
 release 1.3 gives the ECO's figures. The design is one flat level, so the sign-off tool's
@@ -308,6 +315,30 @@ timing is already the flat timing of the whole block.
 | LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c9 |
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
+
+### Targets of release 2.3
+
+All figures are from run c21 (clean checkout of commit 5844fd9). The RTL and
+the tests are those of 2.2, so the function and estimator rows are those of
+2.2, and c21 ran the function checks again.
+
+| Target | Requirement | Measured in run c21 |
+|---|---|---|
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check, and every own script passes | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); `sign-off scripts: 0 failed` |
+| Function | bench, gatesim, coverage and mutants on the RTL of 2.2; the locked bench | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.1% of branches, mutants 29 of 30 and 18 of 20 in control (survivors 14, 90 and 92, see *Closed and open*); `bench_burst_cycles` 10,739 |
+| Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.327 ns (func, slow), +4.580 ns (shift, slow); hold +0.062 ns (fast), +0.087 ns (typical), +0.126 ns (slow) |
+| Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 2.044 ns, 1.882 to 2.309 ns (0.427 ns), 5,824 registers; balance stage: 12 buffers in 9 chains |
+| Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 18.8 and 14.9 um from the pin; 10.4 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
+| Routed, and each stage after routing | setup at least 0, hold at least -0.05 ns at each stage's start; at most 400 nets routed again by the balance stage and the timing ECO together | setup +0.315 ns, hold +0.026 / +0.020 ns (slow / fast) as routing leaves it; +0.318 ns, +0.125 / +0.061 ns on the balanced database; 264 nets routed again (balance stage 111, timing ECO 153) |
+| Power | at most 23.0 mW on the workload | 21.30 mW (2.2: 21.31 mW, 2.1: 23.85 mW); clock network 6.27 mW |
+| Electrical | no pin over its slew, capacitance or fanout limit | none over; worst slew 0.512 of 0.595 ns (`u_llr_ram` `A_DIN[5]`), worst capacitance 50.95 of 64 fF (`u_llr_ram` `A_DOUT[11]`), slow corner |
+| Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: the LEF of c21's views is byte-identical to c17's, and `scripts/compare_lef_pins.py` reads 88 pins, PASS |
+| Spares | as in 2.0, placed for a reach of 145 um | spare check PASS on the routed database: 44 islands, 1,091 cells, worst 144.6 um and 99.7 um, 262 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
+| Own scripts | scan shift, four-state, slice, spare, views, clock, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 20 of 20 |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 121,083 instances, 54,773 nets and 88 ports, IR drop 1.31 mV (0.109%) |
+| Goals | `bench_burst_cycles`, `die_area_um2` | 10,739 cycles; 2,305,921 um2 |
+| Size | about 32,000 cells, at most 48,000 | 40,468 synthesized cells, 38,716 of them logic cells |
+| Views | from the 2.3 database, manifest names 2.3, `README.rst` is the release commit's views guide | manifest `release 2.3`, run c21, commit 5844fd9, database sha256 da132963...; `README.rst` equal to `doc/views.rst` of 5844fd9 and of the release commit |
 
 ### Targets of release 2.2
 
@@ -449,7 +480,7 @@ SPEF through the built clock tree, one model a session. The SDC of each mode
 and corner gives the port delays as numbers, so that it needs nothing from
 the sign-off tool, and its header states the clock insertion delay they
 assume and each clock pin's load (`clk_eq` 2.044 ns and 10.4 fF at the slow
-corner, 0.873 ns and 11.1 fF at the fast corner in run c20). In run c20 the
+corner, 0.874 ns and 11.1 fF at the fast corner in run c21). In run c21 the
 views were loaded under a small top (`make check-views`) and the standalone
 SDC reproduced the source constraints' slacks (`make check-views-sdc`, PASS).
 The user guide is `doc/views.rst`, and the
@@ -466,10 +497,10 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c20, written by `signoff run
+- `runs/signoff.csv`: the main figures of run c21, written by `signoff run
   --record`; the `record` check of later runs compares against it.
 - `tb/pending`: the open items, each with its figure and cause; it lists
-  none at commit 019ac83.
+  none at commit 5844fd9.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
@@ -479,8 +510,9 @@ integration guide for the chip team is `doc/integration.rst`.
   `make signoff`): holds a finished run's outputs against the clock interface
   targets: `clk_eq` register insertion delay and spread at the slow corner, one
   buffer at each clock pin, clock pin capacitance in the slow Liberty views,
-  the routed slack before the ECO, the nets the ECO routes again and the
-  power on the workload.
+  the routed slack at the start of each stage after routing, the nets that
+  the balance stage and the timing ECO route again together, and the power
+  on the workload.
 
 ## Closed and open
 
@@ -508,9 +540,13 @@ the new layout and every target of 2.1 but power and the clock spread, met in
 run c17. Release 2.2: the estimator, ring reset and capture gate changes in the
 specification, interface, model, RTL and tests, the clock balance stage, the
 power judgment of the clock check, the new layout and every target of 2.2 but
-the nets routed again after routing, met in run c20.
+the nets routed again after routing, met in run c20. Release 2.3: the clock
+check's routed slack at the start of each stage after routing and its count
+of the nets that the balance stage and the timing ECO route again together,
+the timing ECO's first round at a margin of 10%, and every target of 2.3,
+met in run c21.
 
-Open and weak points of 2.2:
+Open and weak points of 2.3, which has the RTL of 2.2:
 - The constrained tap is chosen by a weighted score (3 for the tap's own lag,
   2 for each of the two before it). In trials of 150 bursts for each point,
   run while the score was chosen and not kept in the repository, it lost
@@ -528,18 +564,18 @@ Open and weak points of 2.2:
   cycles) and the arrival bounds of an update around a ring reset in the
   interface were derived by adding one `clk_ring` cycle to those of 2.1, not
   measured.
-- The balance stage and the timing ECO routed 443 nets again after routing
-  (run c20), against 400. The balance stage's 22 cells (12 chain buffers and
-  10 hold repairs) took 111 nets; the timing ECO's first round upsized every
-  driver within 20% of its Liberty limit on sign-off's parasitics, though
-  only five pins were over, and its 43 cells and 18 moved neighbours took
-  332.
+- Release 2.2 is not signed off: its balance stage and timing ECO routed
+  443 nets again after routing (run c20), against 400.
+- The timing ECO's first round leaves a driver between 10% and 20% under its
+  limit as it is, and the rounds on the routed result resize only those
+  within 5%. The worst slew of c21 is 86% of its limit, at an input of the
+  LLR memory (0.512 of 0.595 ns), and the worst capacitance 80%.
 - Utilization as the plan defines it is 53.49%, 0.01 point inside the
   floorplan check's tolerance of half a point over its 53% target.
 - The spare islands are placed for a reach of 145 um against the target of
-  150 um (worst register 144.6 um on the routed database of c20).
+  150 um (worst register 144.6 um on the routed database of c21).
 - Mutant 14 survives the sign-off run, and 90 and 92 in the control draw
-  (run c20). 14 and 90 fail tests of their own in `make ci` (run v3). 92
+  (run c21). 14 and 90 fail tests of their own in `make ci` (run v3). 92
   removes the reset of `u_corr.element`, which every start loads with 0
   before it is read, so no test can see it.
 - The solver's tap saturation to -32768 is never reached. Density and fill
