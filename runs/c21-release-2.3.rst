@@ -70,4 +70,20 @@ of c20: 40,468 synthesized cells, 1,091 spares in 44 islands (worst 144.6
 um), mutants 29 of 30 and 18 of 20 (survivors 14, 90 and 92), coverage
 99.4% of lines and 98.1% of branches.
 
+Run c22: the release commit
+---------------------------
+
+``make signoff VIEWS_RUN=c22`` in a fresh clone of the release commit
+b8c0574, which adds this record and c21's rows of ``runs/signoff.csv`` to
+5844fd9, without ``--record``, at the same thread counts (92 minutes)::
+
+   SIGNOFF PASS serifos_saic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock check: 20 passed, 0 open, 0 failed
+   sign-off scripts: 0 failed
+
+Its database after the timing ECO is bit-identical to c21's (md5
+``58752f52...``), the ``record`` check found every figure equal to c21's
+rows, and the views' ``README.rst`` is byte-identical to ``doc/views.rst``
+of b8c0574.
+
 Not checked: density and fill, as in 1.2.

@@ -64,6 +64,7 @@ d15  ECO        6      +0.314  0       +0.063  0         0     n/a      c19-rele
 c20  ECO        6      +0.314  0       +0.063  0         0     881,445  c20-release-2.2.rst
 d16  ECO        6      +0.327  0       +0.062  0         0     881,303  d16-eco-margin.rst
 c21  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
+c22  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -136,4 +137,6 @@ round at a margin of 10%, and then ``make signoff``: SIGNOFF PASS, and 264
 nets routed again. Run c21 is the clean-checkout ``make signoff
 SIGNOFF_ARGS=--record`` of 5844fd9, which sets that margin: SIGNOFF PASS
 with 29 checks, every own script passed, its figures and database equal
-d16's, and it wrote ``runs/signoff.csv``.
+d16's, and it wrote ``runs/signoff.csv``. Run c22 repeated it from the
+release commit b8c0574 without ``--record`` and reproduced c21: SIGNOFF PASS
+with the ``record`` check, the same figures and database.

@@ -11,8 +11,8 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c21, release 2.3), and
 
 ![Routed layout of release 2.3 (run c21): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c21-spares.png)
 
-**Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at the
-commit that adds run c21's record** and c21's rows of `runs/signoff.csv`.
+**Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at commit
+b8c0574**, which adds run c21's record and c21's rows of `runs/signoff.csv`.
 Release 2.3 has the RTL of 2.2 and its layout up to the clock balance stage.
 Its timing ECO upsizes in the first round only the drivers within 10% of
 their slew or capacitance limit (2.2: 20%), and its later rounds resize on
@@ -26,7 +26,11 @@ power on the workload is 21.30 mW against 23.0 mW, and the `clk_eq`
 registers arrive within 0.427 ns at the slow corner against 0.50 ns. The
 views of c21 carry the views guide of 5844fd9 as their `README.rst`, and the
 integration and views guides of the release commit are those of 5844fd9,
-which give c21's figures. Development run d16 gave the same figures. The
+which give c21's figures. Development run d16 gave the same figures, and
+run c22, the same `make signoff` from a clean checkout of b8c0574 without
+`--record` (92 minutes), read **SIGNOFF PASS serifos_saic: 30 passed**
+with the `record` check, every own script passed, and its database and
+views equal c21's but for the run name in the manifest. The
 figures of this README are those of run c21 (commit 5844fd9) where no other
 run is named.
 
