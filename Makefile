@@ -162,16 +162,16 @@ cts: $(CTS_ODB)
 
 # Global route, antenna repair, fill and detailed route
 ROUTE_SETTINGS := LAYERS=$(SIGNAL_LAYERS),$(CLOCK_LAYERS) TRACKS=$(TRACK_PITCHES) ADJUST=$(ROUTE_ADJUSTMENTS) \
-  REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES),$(ROUTE_HOLD_MARGIN) MARGINS=$(ROUTE_SLEW_MARGIN),$(ROUTE_CAP_MARGIN) ANTENNA=$(ANTENNA_CELL) FILL=$(FILL_CELLS)
+  REPAIR=$(ROUTE_REPAIR_TNS),$(ROUTE_REPAIR_PASSES),$(ROUTE_HOLD_MARGIN) MARGINS=$(ROUTE_SLEW_MARGIN),$(ROUTE_CAP_MARGIN) ANTENNA=$(ANTENNA_CELL),$(PIN_DIODE_REACH) FILL=$(FILL_CELLS)
 
 $(FLOW_DIR)/route/inputs.sha256: $(CTS_ODB) FORCE
-	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+	$(call hash_inputs,$(CTS_ODB) flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/diodes.tcl flow/route.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
 
 $(ROUTE_ODB): $(FLOW_DIR)/route/inputs.sha256
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) TRACK_PITCHES="$(TRACK_PITCHES)" \
 	  ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_REPAIR_TNS=$(ROUTE_REPAIR_TNS) \
 	  ROUTE_REPAIR_PASSES=$(ROUTE_REPAIR_PASSES) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
-	  ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(CTS_ODB) OUTPUT=$@ \
+	  ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) ANTENNA_CELL=$(ANTENNA_CELL) PIN_DIODE_REACH=$(PIN_DIODE_REACH) FILL_CELLS="$(FILL_CELLS)" INPUT=$(CTS_ODB) OUTPUT=$@ \
 	  $(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl > $(LOG_DIR)/route.out 2>&1
 	@grep -E "^(global route|antenna repair|saved)|Total wire length =|Number of violations =" $(LOG_DIR)/route.log | tail -10
 
@@ -212,15 +212,15 @@ define eco_stage
 	  ECO_DONT_USE="$(ECO_DONT_USE)" ECO_PIN_BUFFER=$(ECO_PIN_BUFFER) ECO_RESIZE_MARGIN=$(ECO_RESIZE_MARGIN) ECO_ROUTED_ROUNDS=$(ECO_ROUTED_ROUNDS) \
 	  ECO_ROUTED_MARGIN=$(ECO_ROUTED_MARGIN) ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) \
 	  CTS_DELAY_BUFFER=$(CTS_DELAY_BUFFER) CTS_DELAY_STEP=$(CTS_DELAY_STEP) \
-	  ANTENNA_CELL=$(ANTENNA_CELL) FILL_CELLS="$(FILL_CELLS)" INPUT=$(2) OUTPUT=$@ THREADS=$(ECO_THREADS) \
+	  ANTENNA_CELL=$(ANTENNA_CELL) PIN_DIODE_REACH=$(PIN_DIODE_REACH) FILL_CELLS="$(FILL_CELLS)" INPUT=$(2) OUTPUT=$@ THREADS=$(ECO_THREADS) \
 	  openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(5) flow/eco.tcl > $(basename $(5)).out 2>&1
 	@grep -E "^(eco|saved)|Number of violations =" $(5) | tail -30
 endef
 ECO_SETTINGS := MARGINS=$(ECO_SLEW_MARGIN),$(ECO_CAP_MARGIN),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN) \
-  REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS) FILL=$(FILL_CELLS) \
+  REPAIR=$(ECO_REPAIR_TNS),$(ECO_REPAIR_PASSES) ANTENNA=$(ANTENNA_CELL),$(ECO_ANTENNA_ROUNDS),$(PIN_DIODE_REACH) FILL=$(FILL_CELLS) \
   DONT_USE=$(ECO_DONT_USE) PIN=$(ECO_PIN_BUFFER) RESIZE=$(ECO_RESIZE_MARGIN) ROUTED=$(ECO_ROUTED_ROUNDS),$(ECO_ROUTED_MARGIN) \
   CLOCK=$(ECO_CLOCK_WINDOW),$(CTS_DELAY_BUFFER),$(CTS_DELAY_STEP)
-ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/clock_balance.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FUNC)
+ECO_SCRIPTS := flow/setup.tcl flow/rc.tcl flow/corners.tcl flow/clock_balance.tcl flow/diodes.tcl flow/eco.tcl flow/eco_extract.tcl $(SDC_FUNC)
 
 # Sign-off's parasitics of the routed database, for the clock balance
 PRE_BALANCE_DIR := build/signoff/pre_balance
@@ -328,7 +328,7 @@ VIEW_GDS := $(ECO_GDS)
 VIEW_DIR := $(FLOW_DIR)/views
 VIEW_WORK := $(FLOW_DIR)/views_work
 VIEWS_RUN ?= unrecorded
-VIEWS_RELEASE := 2.3
+VIEWS_RELEASE := 2.4
 VIEW_OPENROAD := openroad -no_init -no_splash -exit
 VIEW_SESSIONS := $(foreach corner,slow fast,$(VIEW_WORK)/func.$(corner).tcl $(VIEW_WORK)/shift.$(corner).tcl \
   $(VIEW_DIR)/$(DESIGN).$(corner).lib $(VIEW_DIR)/$(DESIGN).shift.$(corner).lib)
@@ -393,6 +393,18 @@ check-views:
 
 check-views-sdc:
 	VIEW_DIR=$(VIEW_DIR) ECO_ODB=$(VIEW_ODB) bash scripts/views_sdc_check.sh
+
+# Antenna ratios of the streamed layout with the SRAMs' wires and gates, each gate protected only by the
+# diffusion that joins it on the layers counted, and the check seen to fail on two small layouts
+ANTENNA_GDS ?= $(ECO_GDS)
+ANTENNA_THREADS ?= 4
+
+check-antennas:
+	python3 scripts/antenna_check.py $(ANTENNA_GDS) $(DESIGN) build/antenna $(ANTENNA_THREADS)
+
+check-antennas-probe:
+	bash scripts/antenna_probe.sh build/antenna_probe
+.PHONY: check-antennas check-antennas-probe
 
 # Layout of a database with the spare islands marked
 SPARES_IMAGE_ODB ?= $(ECO_ODB)

@@ -106,6 +106,11 @@ ROUTE_HOLD_MARGIN := 0.1
 ROUTE_SLEW_MARGIN := 20
 ROUTE_CAP_MARGIN := 20
 ANTENNA_CELL := sg13g2_antennanp
+# Largest distance in um from a diode or tie cell to the point that it protects: for an SRAM input, the point beside
+# the pin just outside the halo, for a gate that an SRAM drives, the gate's pin. In run d17's routing stage the 2,114
+# such pins took 859 diodes (the tie cells stand for the rest), and the farthest came 49.2 um from its point, below
+# the middle of the matrix memory, whose rows are full there.
+PIN_DIODE_REACH := 50
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO on the routed database: sign-off's parasitics, repair margins in percent and ns, threads

@@ -7,6 +7,7 @@
 # mends hold and the spread again on its own extraction.
 source flow/corners.tcl
 source flow/clock_balance.tcl
+source flow/diodes.tcl
 load_corners $::env(INPUT)
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(OUTPUT)]
@@ -157,15 +158,6 @@ proc corner_pins_near_limits {corner margin} {
     error "eco: the $corner limit report listed no pin"
   }
   return [list $listed $near]
-}
-
-# Point beside a macro pin, just outside the macro's halo on the pin's edge
-proc beside_macro_pin {inst pin} {
-  set box [[lindex [[[$inst findITerm $pin] getMTerm] getMPins] 0] getBBox]
-  set macro_box [$inst getBBox]
-  set x [expr {[$macro_box xMin] + ([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$inst getOrient] eq "MX" ? [$macro_box yMax] + [ord::microns_to_dbu 32] : [$macro_box yMin] - [ord::microns_to_dbu 32]}]
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # Upsize the driver of each pin within margin percent of its limit
@@ -476,6 +468,7 @@ if {$balance} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -max_passes $::env(ECO_REPAIR_PASSES)
   report_corners "eco repair hold"
 }
+add_pin_diodes [expr {$balance ? "balance" : "eco"}]1
 route_round 1
 
 # Later rounds on the routed result, with the flow's extraction scaled to each corner as sign-off scales it
@@ -513,10 +506,13 @@ for {set round 2} {$round <= $::env(ECO_ROUTED_ROUNDS) + 1} {incr round} {
   if {$balance} {
     balance_early_branches "eco round $round clock balance" $::env(ECO_CLOCK_WINDOW) eco$round
   }
+  add_pin_diodes [expr {$balance ? "balance" : "eco"}]$round
   if {[route_round $round] == 0} {
     break
   }
 }
+
+report_pin_diodes "eco end diodes"
 
 # Fill the rows
 filler_placement $::env(FILL_CELLS)

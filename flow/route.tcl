@@ -1,5 +1,6 @@
 # Routing of serifos_saic
 source flow/corners.tcl
+source flow/diodes.tcl
 load_corners $::env(INPUT)
 set block [ord::get_db_block]
 set stage_dir [file dirname $::env(OUTPUT)]
@@ -36,6 +37,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair_hold.rpt
 estimate_parasitics -global_routing
 report_corners "global route hold repair"
+
+# Diodes beside every SRAM input and every gate that an SRAM drives, placed and legalized before the antenna repair
+global_route -start_incremental
+add_pin_diodes route
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_diodes.rpt
+report_pin_diodes "route diodes"
 
 # Repair antennas with diodes
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 30

@@ -65,6 +65,7 @@ c20  ECO        6      +0.314  0       +0.063  0         0     881,445  c20-rele
 d16  ECO        6      +0.327  0       +0.062  0         0     881,303  d16-eco-margin.rst
 c21  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 c22  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
+a1   antenna    6      n/a     n/a     n/a     n/a       n/a   n/a      a1-antenna-2.3.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -140,3 +141,7 @@ with 29 checks, every own script passed, its figures and database equal
 d16's, and it wrote ``runs/signoff.csv``. Run c22 repeated it from the
 release commit b8c0574 without ``--record`` and reproduced c21: SIGNOFF PASS
 with the ``record`` check, the same figures and database.
+Run a1 rebuilt release 2.3 from c8eff4e through the timing ECO, with
+databases bit-identical to c21's, and ran the layout antenna check on its
+GDS: 14 gates inside two SRAMs over the cumulative Metal ratio limit of 200,
+the worst at 260.1.

@@ -55,6 +55,7 @@ step flow make scan
 step spares make check-spares
 step spares_probe make check-spares-probe
 step floorplan make check-floorplan
+step antenna_probe make check-antennas-probe
 step xcheck bash scripts/xcheck.sh
 step slices make check-slices
 step early signoff_step "$out/early.run.log" signoff/serifos_saic.toml --early build/flow/spares/serifos_saic.odb \

@@ -15,6 +15,17 @@ check() {
   fi
 }
 
+# the layout antenna check takes over half an hour, so it runs beside the sign-off command
+mkdir -p build/antenna
+make -s check-antennas ANTENNA_GDS=$final/serifos_saic.gds > build/antenna/check.txt 2>&1 &
+antenna_job=$!
+antenna_result() {
+  wait "$antenna_job"
+  local status=$?
+  grep "^antenna check" build/antenna/check.txt | head -40
+  return $status
+}
+
 check signoff run signoff/serifos_saic.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_ARGS:-}
 
 # the routed database after the timing ECO, and its netlist
@@ -26,6 +37,8 @@ check make -s check-spares-probe SPARE_CHECK_ODB=$final/serifos_saic.odb SPARE_S
 check make -s check-views
 check make -s check-views-sdc SIGNOFF_RUN_DIR=build/signoff/serifos_saic
 check python3 scripts/clock_check.py build
+check antenna_result
+check make -s check-antennas-probe
 
 # the sources
 check bash scripts/run_lanes.sh

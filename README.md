@@ -11,6 +11,19 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c21, release 2.3), and
 
 ![Routed layout of release 2.3 (run c21): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c21-spares.png)
 
+**Layout antenna check.** The layout of release 2.3 breaks the kit's
+antenna rule at the inputs of two SRAMs, which sign-off does not show: the
+layout antenna check (`make check-antennas`, `scripts/antenna_check.py`)
+finds 14 gates inside `u_metric_ram0` and `u_metric_ram2` over the
+cumulative Metal ratio limit of 200, the worst at 260.1 on Metal4 (run a1,
+release 2.3 rebuilt from c8eff4e). The flow now puts a diode beside every
+SRAM input and beside every gate that an SRAM drives before detailed routing,
+and again in the stages after routing wherever their changes leave such a pin
+without one; a tie cell beside a tied-off input stands for its diode.
+Development run d17, with these diodes, reads 0 gates over the limit. The
+release that carries them is not yet signed off, and `tb/pending` lists the
+miss of 2.3.
+
 **Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at commit
 b8c0574**, which adds run c21's record and c21's rows of `runs/signoff.csv`.
 Release 2.3 has the RTL of 2.2 and its layout up to the clock balance stage.
@@ -465,6 +478,7 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
 | `make signoff` | every stage from the sources through the timing ECO, the views, the sign-off command, and the project's own scripts on the routed database and its netlist: scan shift, four-state reset check, slice check, spare check and its probe, views load test and constraint check, clock check; then lanes 6 and 12, model check and floorplan check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make check-antennas`, `make check-antennas-probe` | the layout antenna check on the GDS after the timing ECO (`ANTENNA_GDS`), with the SRAMs' wires and gates and each gate protected only by a diffusion that joins it on the layers counted, about 13 minutes; and the check failing on two small bad layouts and passing a good one (`scripts/antenna_probe.sh`, in `make ci`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `make clock-paths` | the stages of the clock path from each clock pin to its earliest and latest registers, and each clock gate's register arrivals (`CLOCK_ODB`, and `CLOCK_SPEF` for an extraction, which also compares the flow's estimate with it by unit) |
 | `make check-clock` | a finished run against the clock interface targets of 1.2 (`scripts/clock_check.py`, also the last check of `make signoff`) |
