@@ -7,22 +7,26 @@ with two asynchronous clocks, ``clk_eq`` at 117 MHz and ``clk_ring`` at
 place, route and time the macro without this repository. ``make views``
 writes them to ``build/flow/views`` from the routed database after the timing
 ECO (``build/flow/eco/serifos_saic.odb``), which is the database that sign-off
-judges, and the manifest names the release. Release 2.3 carries the
+judges, and the manifest names the release. Release 2.4 carries the
 repaired RTL of release 2.2, with the channel estimate constrained on the
 channel tap with the highest score in each pass, the ring domain and the
 ``clk_ring`` side of the clock-domain crossings reset at a ``clk_ring`` edge,
 and the memories' read capture registers behind clock gates. The block was
-placed and routed again for release 2.2, with its islands of spare cells and
-a clock balance stage after routing, and release 2.3 keeps that layout up to
-and including the balance stage. Only its timing ECO differs, and it changes
-fewer cells, so the balance stage and the timing ECO together route 264 nets
-again, within the limit of 400. Release 2.2 is not signed off, because these
-two stages routed 443 nets again in its layout. The outline, the 88 pins
-and their order are those of release 2.0. The figures in this guide are those
-of run c21 (release 2.3), a clean-checkout ``make signoff`` of the commit that
-holds this guide. Its sign-off command read SIGNOFF PASS, and every one of the
-project's own scripts passed, so release 2.3 is signed off by run c21. The
-ports themselves are described in the *Serifos-SAIC interface*.
+placed again for release 2.2, with its islands of spare cells and a clock
+balance stage after routing, and release 2.4 keeps that placement and clock
+tree. It is routed again with a protection diode beside every SRAM input and
+beside every gate that an SRAM output drives, so that the layout meets the
+kit's antenna rule with the SRAMs' own wires counted (see *Antennas*).
+Release 2.3 has the layout of 2.2 and breaks that rule inside two SRAMs. The
+balance stage and the timing ECO of 2.4 route 279 nets again together, within
+the limit of 400. The outline, the 88 pins and their order are those of
+release 2.0. The figures in this guide are those of development run d17,
+which built the layout with the flow of the commit that holds this guide and
+read SIGNOFF PASS from the sign-off command, and the project's own checks of
+the layout and its netlist passed. The release's own run is a clean-checkout ``make
+signoff`` of that commit, whose views carry this guide; where their manifest
+gives the database checksum of the table below, they come from the same
+database as d17's. The ports themselves are described in the *Serifos-SAIC interface*.
 
 Files
 -----
@@ -56,16 +60,17 @@ default), the commit of the repository that built the views, whether that
 working tree was modified, and the sha256 of the database after the timing
 ECO. The checksum identifies the database that the sign-off run of the same
 ``make signoff`` judged, so you can tell which sign-off result the views
-belong to. The manifest of run c21 reads:
+belong to. The manifest of the release's views reads:
 
 ================  ====================================================================
-Field             Run c21
+Field             Release 2.4
 ================  ====================================================================
-release           2.3
-run               c21
+release           2.4
+run               c23, the clean-checkout run of the release
 commit            the commit that holds this guide, clean working tree
 database          ``build/flow/eco/serifos_saic.odb``
-database sha256   ``da13296339e2295ed5a35edeac835963986a14e538b2b72bcd0fb02c7046a068``
+database sha256   ``b901707c2333e4a7bf71f387e1201259ffed10db5dd34a273606b785bd5f17a5``
+                  (run d17)
 files listed      18, a copy of this guide and the two spare files among them
 ================  ====================================================================
 
@@ -81,10 +86,10 @@ cell with its name, island, kind, master, the x and y of its lower left
 corner in um and its orientation. ``islands.txt`` has one line per island
 with its name, its type (``grid``, ``ring`` or ``port``) and the point in um
 around which its cells are placed. Both are copies of the record that the
-spares stage wrote. In run c21 they list 1,091 cells in 44 islands, and the
+spares stage wrote. In run d17 they list 1,091 cells in 44 islands, and the
 spare check found every recorded cell in the database after the timing ECO,
 none of them moved. The islands were placed again for release 2.2, for a
-reach of 145 um, and release 2.3 keeps them, so their places differ from
+reach of 145 um, and release 2.4 keeps them, so their places differ from
 those of 2.1. The
 *Serifos-SAIC integration* guide describes the islands and how a change uses
 them in its section *Spare cells*.
@@ -104,6 +109,31 @@ The netlist leaves out the fill cells (``sg13g2_fill_1`` to ``_8``), which
 have no signal pin, and has no supply ports. It keeps the antenna diodes,
 because the SPEF names their pins.
 
+Antennas
+--------
+
+The layout has a protection diode (``sg13g2_antennanp``) beside every SRAM
+input and beside every gate that an SRAM output drives, because the wire
+inside an SRAM from its pin to its gates takes up to 35% of the cumulative
+Metal ratio limit of 200 (by the SRAMs' LEF) and no router's check sees it.
+An input tied off keeps its own tie cell beside it, whose output diffusion
+protects the pin as a diode does. The routing stage places the diodes before
+detailed routing, and the stages after routing add one wherever their changes
+leave such a pin without one. In run d17 the 2,114 pins had their nearest
+diode or tie cell within 50 um of the point beside the pin (just outside the
+SRAM's 30 um halo) or of the gate, 1,298 of them within 20 um. The netlist
+holds 930 diodes, these and those of the router's antenna repair.
+
+``make check-antennas`` measures the streamed layout with the wires and gates
+inside the SRAMs, and counts a diode or a driver only from the layers that
+join it to the gate. In run d17 it found no gate over the limits of 200 for
+the cumulative Metal ratio and 20 for the cumulative via ratio.
+
+The abstract gives no antenna values for the block's own pins, so a chip-level
+``check_antennas`` does not see the gates behind them. Put a diode beside each
+input pin of the block in your chip, or measure the chip's layout with the
+block's GDS in it.
+
 Clock insertion delay
 ---------------------
 
@@ -112,7 +142,7 @@ arrival at the registers, the insertion delay of the clock tree. Sign-off
 takes the register nearest that mean as a reference pin. The standalone
 constraints replace the reference pin by its arrival, so their port delays
 count from the clock's edge at its port, and they need no file of the
-sign-off tool. The arrivals of run c21, in ns, with the SDC's ``sg13g2_buf_4``
+sign-off tool. The arrivals of run d17, in ns, with the SDC's ``sg13g2_buf_4``
 driving each clock port, and the clock port's pin capacitance in the timing
 model of the same corner (release 1.1: 0.0999 and 0.1411 pF at the slow
 corner, the wire to the tree's root included; each port now drives one
@@ -121,16 +151,16 @@ buffer at its pin):
 ==========  ===============  ========  ======  ======  ======================================================  =======
 Clock       Corner           Mean      Early   Late    Reference register                                      Pin pF
 ==========  ===============  ========  ======  ======  ======================================================  =======
-clk_eq      slow_1p08V_125C  2.044     1.942   2.146   ``u_trellis.branch_metric_difference[106]$_DFF_P_``     0.0104
-clk_ring    slow_1p08V_125C  0.833     0.792   0.875   ``u_ring.ring_status[4]$_DFFE_PN0P_``                   0.0095
-clk_eq      fast_1p32V_m40C  0.874     0.830   0.917   ``u_trellis.branch_metric[282]$_DFF_P_``                0.0111
-clk_ring    fast_1p32V_m40C  0.355     0.337   0.372   ``u_ring.ring_config[22]$_DFFE_PN0P_``                  0.0104
+clk_eq      slow_1p08V_125C  2.043     1.941   2.145   ``u_corr.g_symbol[113].g_data.decision$_DFFE_PP_``      0.0104
+clk_ring    slow_1p08V_125C  0.828     0.787   0.870   ``u_ring.ring_config[33]$_DFFE_PN0P_``                  0.0095
+clk_eq      fast_1p32V_m40C  0.873     0.829   0.917   ``u_whiten.products[3][13]$_DFF_P_``                    0.0111
+clk_ring    fast_1p32V_m40C  0.352     0.335   0.370   ``u_ring.update_frame[28]$_DFFE_PP_``                   0.0104
 ==========  ===============  ========  ======  ======  ======================================================  =======
 
 An input delay is its budget plus the reference register's arrival, and an
 output delay is its budget less that arrival, the early arrival for ``-min``
 and the late one for ``-max``. The functional input budget of 3.8 ns on the
-sample stream thus becomes ``-max 5.945951`` at the slow corner. Every
+sample stream thus becomes ``-max 5.945297`` at the slow corner. Every
 standalone file states this table in its header, together with the pin
 capacitance of each clock port at both corners as the timing model of the
 same mode gives it. Take the load of your clock drivers from there.
@@ -140,10 +170,10 @@ each corner has its own file. You must read the file of the corner that you
 time. The slow file at the fast corner would leave the input hold checks
 1.2 ns optimistic.
 
-Release 2.3 meets the target of 0.50 ns for the spread of the ``clk_eq``
-register arrivals. At the slow corner they spread over 0.427 ns (1.882 to
-2.309 ns) in run c21. Sign-off timed every path of the block with these
-arrivals, and the registers next to the pins lie within 0.162 ns of the
+Release 2.4 meets the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals. At the slow corner they spread over 0.438 ns (1.861 to
+2.299 ns) in run d17. Sign-off timed every path of the block with these
+arrivals, and the registers next to the pins lie within 0.143 ns of the
 mean. The *Serifos-SAIC integration* guide gives the arrivals at every corner
 in *Clocks*.
 
@@ -157,19 +187,19 @@ the recovery, removal and clock gating checks enabled, which are session
 settings and not part of an SDC. ``make check-views-sdc`` times the database
 after the timing ECO with each standalone file and with its source on
 sign-off's SPEF, in both modes at both corners, and compares the worst slack
-of the design and of every port. The worst slacks of run c21, in ns:
+of the design and of every port. The worst slacks of run d17, in ns:
 
 =====  ======  ==============  ==============  ==============  ==============
 Mode   Corner  Setup, source   Setup, alone    Hold, source    Hold, alone
 =====  ======  ==============  ==============  ==============  ==============
-func   slow    0.327081        0.327081        0.126091        0.126091
-shift  slow    4.579643        4.579643        0.126102        0.126102
-func   fast    3.870160        3.870160        0.061721        0.061721
-shift  fast    7.009942        7.009942        0.061740        0.061740
+func   slow    0.260823        0.260823        0.172516        0.172516
+shift  slow    4.549217        4.549217        0.172527        0.172527
+func   fast    3.874629        3.874629        0.061951        0.061951
+shift  fast    7.005507        7.005507        0.061967        0.061967
 =====  ======  ==============  ==============  ==============  ==============
 
 The 164 slacks of each pair, the design's and every port's, agree within
-8 fs. All eight worst slacks are those that sign-off recorded in run c21.
+7 fs. All eight worst slacks are those that sign-off recorded in run d17.
 
 Timing models
 -------------
@@ -196,7 +226,7 @@ clock-to-output. A model contains:
 
 The checks count from the clock pin, so the clock tree is inside them. The
 setup times at ``smp_i`` and ``smp_q`` are negative and their hold times are
-positive (-0.75 to -1.04 ns and +0.83 to +1.12 ns at the slow corner),
+positive (-0.77 to -1.02 ns and +0.88 to +1.14 ns at the slow corner),
 because data at the pin reaches the registers before the clock does.
 
 ``rst_eq_n`` has a recovery check against each clock, written as a setup
@@ -222,14 +252,14 @@ The clock tree path arcs are removed because OpenSTA shifts every check on
 the macro by them once more. In a model of run e2 that kept them, the hold check at
 ``smp_valid`` read -1.38 ns instead of its arc's +1.49 ns, while the flat
 block needs +1.31 ns. If your clock tree tool needs the macro's insertion delay
-at its clock pins, take it from this table of the removed arcs (run c21, ideal
+at its clock pins, take it from this table of the removed arcs (run d17, ideal
 transition at the pin, the earliest ``clk_eq`` sinks are the SRAMs):
 
 ==========  ================  ================
 Clock pin   Slow, min to max  Fast, min to max
 ==========  ================  ================
-clk_eq      1.225 to 2.230    0.517 to 1.031
-clk_ring    0.687 to 0.783    0.299 to 0.335
+clk_eq      1.241 to 2.220    0.524 to 1.031
+clk_ring    0.681 to 0.777    0.296 to 0.332
 ==========  ================  ================
 
 The maxima are shorter than the latest register arrivals in the
@@ -283,7 +313,7 @@ Sign-off extracts the layout once with the kit's OpenRCX rules
 of the kit's technology LEF, and times each corner on that extraction with its
 capacitance scaled by the SPEF header, ``*C_UNIT 1.12 PF`` at the slow corner
 and ``*C_UNIT 0.88 PF`` at the fast corner. The views are made the same way
-by ``flow/views_layout.tcl``. The two SPEF files of run c21 differ from
+by ``flow/views_layout.tcl``. The two SPEF files of run d17 differ from
 sign-off's slow and fast SPEF of the same run only in the ``*DATE`` line, so they
 hold exactly the RC that sign-off timed. Read the SPEF with the
 netlist, and note that a tool that ignores ``*C_UNIT`` would time both
@@ -305,16 +335,16 @@ in name or direction, when the supplies differ, when the top level leaves a
 pin open or when the model's area is not the outline. It also fails when a
 port that the constraints hold by case analysis has an arc, and, for a shift
 model, when a scan input lacks its setup and hold or a scan output its clock
-to output. Its summary of the functional models for run c21, with ideal clocks
+to output. Its summary of the functional models for run d17, with ideal clocks
 at the top and 20 fF on every output:
 
 =========================  ==========================  ==========================
 Figure (ns)                slow                        fast
 =========================  ==========================  ==========================
-longest clock to output    3.556 at ``llr_data[8]``    1.450 at ``llr_data[13]``
-shortest clock to output   1.634 at ``scan_out[7]``    0.652 at ``scan_out[7]``
-largest setup              0.816 at ``ring_si``        0.222 at ``ring_si``
-largest hold               1.345 at ``smp_valid``      0.584 at ``smp_valid``
+longest clock to output    3.522 at ``llr_data[8]``    1.467 at ``llr_data[6]``
+shortest clock to output   1.617 at ``scan_out[7]``    0.646 at ``scan_out[7]``
+largest setup              0.863 at ``ring_si``        0.240 at ``ring_si``
+largest hold               1.351 at ``smp_valid``      0.586 at ``smp_valid``
 =========================  ==========================  ==========================
 
 Both corners have 86 signal pins in all three views and VDD and VSS as

@@ -66,6 +66,7 @@ d16  ECO        6      +0.327  0       +0.062  0         0     881,303  d16-eco-
 c21  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 c22  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 a1   antenna    6      n/a     n/a     n/a     n/a       n/a   n/a      a1-antenna-2.3.rst
+d17  ECO        6      +0.261  0       +0.062  0         0     885,932  d17-pin-diodes.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -145,3 +146,7 @@ Run a1 rebuilt release 2.3 from c8eff4e through the timing ECO, with
 databases bit-identical to c21's, and ran the layout antenna check on its
 GDS: 14 gates inside two SRAMs over the cumulative Metal ratio limit of 200,
 the worst at 260.1.
+Run d17 put a diode beside every SRAM input and every gate that an SRAM
+drives, from a1's tree stage through the timing ECO, and ran ``make
+signoff``: SIGNOFF PASS with 30 checks, every own script passed, and the
+layout antenna check found no gate over its limits.

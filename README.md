@@ -20,8 +20,10 @@ release 2.3 rebuilt from c8eff4e). The flow now puts a diode beside every
 SRAM input and beside every gate that an SRAM drives before detailed routing,
 and again in the stages after routing wherever their changes leave such a pin
 without one; a tie cell beside a tied-off input stands for its diode.
-Development run d17, with these diodes, reads 0 gates over the limit. The
-release that carries them is not yet signed off, and `tb/pending` lists the
+Development run d17, with these diodes, read SIGNOFF PASS (30 checks), the
+clock check passed with 279 nets routed again after routing, and the layout
+antenna check found 0 gates over the limit (run record d17). The release that
+carries the diodes, 2.4, is not yet signed off, and `tb/pending` lists the
 miss of 2.3.
 
 **Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at commit
@@ -477,7 +479,7 @@ OpenROAD flow scripts at `$FLOW_HOME` (for the kit's platform files).
 | `make eco` | the timing ECO on the balanced database: repair on sign-off's parasitics, incremental routing, GDS; sign-off judges its database |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty models of the functional and shift modes, SPEF and standalone SDC at the slow and fast corners, the slice placement script and a manifest (`VIEWS_RUN` names the run, `unrecorded` by default) |
 | `make check-views`, `make check-views-sdc` | the views loaded as an integrator loads them, and the standalone SDC against its source on sign-off's SPEF |
-| `make signoff` | every stage from the sources through the timing ECO, the views, the sign-off command, and the project's own scripts on the routed database and its netlist: scan shift, four-state reset check, slice check, spare check and its probe, views load test and constraint check, clock check; then lanes 6 and 12, model check and floorplan check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage from the sources through the timing ECO, the views, the sign-off command, and the project's own scripts on the routed database and its netlist: scan shift, four-state reset check, slice check, spare check and its probe, views load test and constraint check, clock check, and the layout antenna check on the GDS, which runs beside the sign-off command, with its probe; then lanes 6 and 12, model check and floorplan check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make check-antennas`, `make check-antennas-probe` | the layout antenna check on the GDS after the timing ECO (`ANTENNA_GDS`), with the SRAMs' wires and gates and each gate protected only by a diffusion that joins it on the layers counted, about 13 minutes; and the check failing on two small bad layouts and passing a good one (`scripts/antenna_probe.sh`, in `make ci`) |
 | `make check-floorplan`, `make check-slices` | the placed design against the floorplan plan |
 | `make clock-paths` | the stages of the clock path from each clock pin to its earliest and latest registers, and each clock gate's register arrivals (`CLOCK_ODB`, and `CLOCK_SPEF` for an extraction, which also compares the flow's estimate with it by unit) |
