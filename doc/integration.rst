@@ -7,7 +7,7 @@ abstract LEF, Liberty timing models at the slow and fast corners, the
 netlist, SPEF and the constraints of both modes. The ports and their protocols
 are described in the *Serifos-SAIC interface* document.
 
-Release 2.3 has the RTL of release 2.2, which repairs the RTL of release 2.1,
+Release 2.4 has the RTL of release 2.2, which repairs the RTL of release 2.1,
 and is laid out in the same outline. The solver constrains, in each pass, the
 channel tap with the highest score, which carries the burst's energy, instead
 of the middle one (the specification's *Solver*), so a burst whose channel
@@ -21,21 +21,26 @@ at the edge after a read, and a clock balance stage after routing holds the
 ``clk_eq`` register spread. The synthesized cell area of 775,612 um2 fills
 the outline to 53.5%.
 
-The layout of release 2.3 is that of release 2.2 up to and including the
-clock balance stage. Only the timing ECO differs, and it changes fewer cells,
-so the balance stage and the timing ECO together route 264 nets again, within
-the limit of 400 of the specification's *Clock tree*. Release 2.2 is not
-signed off, because these two stages routed 443 nets again in its layout.
+The layout of release 2.4 keeps the placement and clock tree of release 2.2
+and is routed again with a protection diode beside every SRAM input and beside
+every gate that an SRAM output drives, so that it meets the kit's antenna rule
+with the SRAMs' own wires counted (see *Antennas*). Releases 2.2 and 2.3 have
+the earlier routing, which breaks that rule at 14 gates inside two SRAMs
+(worst cumulative Metal ratio 260.1 against 200, run a1), and 2.2 is not
+signed off because its balance stage and timing ECO routed 443 nets again. In
+release 2.4 these two stages route 279 nets again, within the limit of 400 of
+the specification's *Clock tree*.
 
-The figures in this guide are those of run c21 (release 2.3), a ``make
-signoff`` from a clean checkout of the commit that holds this guide, where a
-table names no other run. Release 2.3 is signed off by run c21. Its sign-off
-command read SIGNOFF PASS with all 29 applicable checks passed, and every one
-of the project's own scripts passed (see *What was checked*). Release 2.3
-misses no clock or power target. Run c21 drew 21.30 mW on the workload
-against the target of 23.0 mW (see *Power*), and at the slow corner the
-``clk_eq`` registers spread over 0.427 ns with a mean of 2.044 ns, against
-the targets of 0.50 ns and 2.3 ns (see *Clocks*).
+The figures in this guide are those of development run d17, which built the
+layout with the flow of release 2.4, where a table names no other run. Its
+sign-off command read SIGNOFF PASS with all 30 applicable checks passed, and
+every one of the project's own scripts passed (see *What was checked*). The
+clean-checkout ``make signoff`` of the release, which signs it off, is named
+in the repository's README. Release 2.4 misses no clock or power target. Run
+d17 drew 21.32 mW on the workload against the target of 23.0 mW (see
+*Power*), and at the slow corner the ``clk_eq`` registers spread over
+0.438 ns with a mean of 2.043 ns, against the targets of 0.50 ns and 2.3 ns
+(see *Clocks*).
 
 Release 2.0 was the first to synthesize the status clear of release 1.3 with
 the rest of the logic (see *Clearing the status*) and to carry islands of
@@ -52,16 +57,17 @@ Outline and pins
 The block is a rectangle of 2,148.00 by 1,073.52 um with its origin at the
 lower left corner. Its core, which holds the standard cells, runs from
 (10.08, 11.34) to (2,137.92, 1,062.18) um. The outline, the 88 pins and their
-order are those of release 2.0. ``scripts/compare_lef_pins.py`` found them
-equal between the LEF of run c21 and the LEF of run c17 (release 2.1), and
-it read 88 and 88 pins in an outline of 2148 by 1073.52 um. The LEF of run
+order are those of release 2.0. The LEF of run d17 is byte-identical to the
+LEF of release 2.3 (run a1), which was byte-identical to that of release 2.1
+(run c17), and ``scripts/compare_lef_pins.py`` read 88 and 88 pins in an
+outline of 2148 by 1073.52 um in the LEFs of a1 and d17. The LEF of run
 c17 had been found equal in the same way to an abstract LEF of the 2.0 RTL,
 written from that RTL's clock-tree database with the views' own
 ``write_abstract_lef`` command.
 
 The signal pins are rectangles on the edge of the outline, and you connect
 to each on its layer. The three tables below are printed by
-``scripts/pin_table.py`` from the LEF of run c21's views::
+``scripts/pin_table.py`` from the LEF of run d17's views::
 
    python3 scripts/pin_table.py build/flow/views/serifos_saic.lef
 
@@ -123,7 +129,7 @@ Keep-outs and routing over the block
 The LEF obstructs Metal1 to TopMetal1 over the whole outline, so you place
 nothing inside it and route over it on TopMetal2 only. The block routes its
 signals on Metal1 to Metal5 and its supplies up to TopMetal1 (the routing
-check of run c21 found no net above either layer), and it has no shape on
+check of run d17 found no net above either layer), and it has no shape on
 TopMetal2. The TopMetal2 over the block also carries the straps that feed it
 (see *Power*), so your signal routes there must leave room for them.
 
@@ -131,7 +137,7 @@ Inside the block, each SRAM is surrounded by a 30 um keep-out for standard
 cells, made by removing the rows under it. The database holds no other
 placement or routing blockage. The SRAMs' obstructions reach Metal4, and
 the block's Metal5 stripes and signal wires cross them. The SRAMs stand as
-follows in the layout of run c21.
+follows in the layout of run d17.
 
 ===================  ==========  ====================  ====================  ===========
 Memory               Macro       Lower left (um)       Upper right (um)      Orientation
@@ -167,54 +173,56 @@ drop below no longer holds, and you must change the strap pitch and offset in
 =====  ==========  ==========  ================================================================
 Rail   Worst drop  Of 1.20 V   Where (um)
 =====  ==========  ==========  ================================================================
-VSS    0.78 mV     0.0647%     ``clkload24`` (715.79, 449.57)
-VDD    1.31 mV     0.1094%     ``u_metric_ram3_g_256x64_u_macro_clock_tap`` (1,320.44, 483.39)
+VSS    0.78 mV     0.0646%     ``clkload24`` (715.79, 449.57)
+VDD    1.30 mV     0.1084%     ``u_metric_ram3_g_256x64_u_macro_clock_tap`` (1,320.44, 483.39)
 =====  ==========  ==========  ================================================================
 
 The drop is static, at the typical corner with the workload power of the next
-table, from run c21. Sign-off applied the limit of 3% of the supply (36 mV) to
+table, from run d17. Sign-off applied the limit of 3% of the supply (36 mV) to
 this level alone, but the drop of your grid from the supply to the feed
 points adds to the block's. To keep the sum within 3%, your grid may drop at
 most 35.2 mV (2.94%) to the VSS feed points and 34.7 mV (2.89%) to the VDD
 feed points at this load.
 
-The power of run c21 was computed on the bench's sustained workload
+The power of run d17 was computed on the bench's sustained workload
 (``test=workload``) in the functional mode at the typical corner (1.20 V,
 25 C), with ``clk_eq`` at 117 MHz and ``clk_ring`` at 26 MHz.
 
 =============================  ==========
 Figure                         Value
 =============================  ==========
-total power                    21.30 mW
+total power                    21.32 mW
 internal                       15.42 mW
-switching                      5.87 mW
+switching                      5.88 mW
 leakage                        0.013 mW
-clock network                  6.27 mW
+clock network                  6.28 mW
 registers                      10.08 mW
 combinational logic            3.02 mW
-SRAMs                          1.93 mW
+SRAMs                          1.94 mW
 average supply current         17.8 mA
 length of the workload         2.01 ms
-energy of the workload         42.8 uJ
+energy of the workload         42.9 uJ
 =============================  ==========
 
 The figures are averages over the whole run, start-up and drain included. The
 activity comes from a simulation without cell delays, so glitch power is left
 out, and no other corner was computed.
 
-Release 2.3 meets the target of 23.0 mW. Run c21 drew 21.30 mW, which is
-1.70 mW under the target and 2.54 mW less than release 2.1 drew on the same
+Release 2.4 meets the target of 23.0 mW. Run d17 drew 21.32 mW, which is
+1.68 mW under the target and 2.53 mW less than release 2.1 drew on the same
 workload (run c17). Against release 2.1 the registers drew 1.49 mW less and
 the clock network 1.11 mW less. Most of the saving is in the memories' 368
-read capture registers, which are now clocked only at the edge after a read.
-They drew 1.78 mW in run c17 and 0.29 mW in run c21. The spare cells, whose
-135 flops hang on ungated leaves of the clock tree (see *Spare cells*), draw
+read capture registers, which are clocked only at the edge after a read.
+They drew 1.78 mW in run c17 and 0.29 mW in run c21 (release 2.3, with the
+RTL, placement and clock tree of 2.4). In run c21 the spare cells, whose 135
+flops hang on ungated leaves of the clock tree (see *Spare cells*), drew
 0.66 mW and their 39 leaf buffers 0.20 mW, where 0.65 mW was allowed for
 both. The power of each release on the same workload was as follows.
 
 =======  ======  ===========  =============
 Release  Run     Total power  Clock network
 =======  ======  ===========  =============
+2.4      d17     21.32 mW     6.28 mW
 2.3      c21     21.30 mW     6.27 mW
 2.2      c20     21.31 mW     6.27 mW
 2.1      c17     23.85 mW     7.39 mW
@@ -237,17 +245,17 @@ should treat them as asynchronous clock groups. The Liberty views have no
 arc between the ports of one clock and the other.
 
 The insertion delay of each clock is the arrival of its edge at the block's
-registers, in ns, from the sign-off timing of run c21.
+registers, in ns, from the sign-off timing of run d17.
 
 ============  =======================  ======  ========  ======  =========
 Clock         Corner                   Mean    Earliest  Latest  Registers
 ============  =======================  ======  ========  ======  =========
-``clk_eq``    slow, 1.08 V, 125 C      2.044   1.882     2.309   5,824
-``clk_eq``    typical, 1.20 V, 25 C    1.292   1.185     1.518   5,824
-``clk_eq``    fast, 1.32 V, -40 C      0.874   0.786     1.059   5,824
-``clk_ring``  slow, 1.08 V, 125 C      0.833   0.764     0.860   209
-``clk_ring``  typical, 1.20 V, 25 C    0.528   0.484     0.543   209
-``clk_ring``  fast, 1.32 V, -40 C      0.355   0.327     0.363   209
+``clk_eq``    slow, 1.08 V, 125 C      2.043   1.861     2.299   5,824
+``clk_eq``    typical, 1.20 V, 25 C    1.293   1.168     1.492   5,824
+``clk_eq``    fast, 1.32 V, -40 C      0.873   0.786     1.059   5,824
+``clk_ring``  slow, 1.08 V, 125 C      0.828   0.758     0.854   209
+``clk_ring``  typical, 1.20 V, 25 C    0.524   0.480     0.538   209
+``clk_ring``  fast, 1.32 V, -40 C      0.352   0.324     0.360   209
 ============  =======================  ======  ========  ======  =========
 
 Each register's arrival is the one that sign-off lists for its clock pin in
@@ -263,10 +271,10 @@ why), so use this table when you build your tree. Note also that the LEF
 marks ``clk_eq`` and ``clk_ring`` as signal pins, while the Liberty views
 mark them as clocks.
 
-Release 2.3 meets the target of 0.50 ns for the spread of the ``clk_eq``
-register arrivals at the slow corner. In run c21 they spread over 0.427 ns
-(1.882 to 2.309 ns). The read capture registers of ``u_metric_ram2`` arrive
-first, and a leaf of the LLR unit (``u_trellis.u_llr``) last. The clock
+Release 2.4 meets the target of 0.50 ns for the spread of the ``clk_eq``
+register arrivals at the slow corner. In run d17 they spread over 0.438 ns
+(1.861 to 2.299 ns). Registers of the whitening unit (``u_whiten.taps``)
+arrive first, and the spare flops of island g08 last. The clock
 balance stage after routing delays the early ``clk_eq`` registers on
 sign-off's extraction (the specification's *Clock tree*). Sign-off timed
 every path of the block with these arrivals, and the registers next to the
@@ -279,9 +287,9 @@ Every port budget of the constraints counts from the mean register arrival
 of the port's clock, not from the clock pin. An input with a budget of 3.8 ns
 must have settled at its pin 3.8 ns after the edge reaches the block's mean
 register, and it may change from that instant on, because the minimum
-budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.162 ns
+budgets are 0. The ``clk_eq`` registers next to the pins lie within 0.174 ns
 of the mean at every corner (sign-off's limit is 0.5 ns) and those of
-``clk_ring`` within 0.016 ns (run c21), and that spread is covered by the
+``clk_ring`` within 0.015 ns (run d17), and that spread is covered by the
 block's timing.
 
 ===================================  ============  ==========  ===========
@@ -332,7 +340,7 @@ one ``sg13g2_buf_8`` placed at the pin. ``clk_eq`` presents 10.4 fF in the
 slow Liberty views and 11.1 fF in the fast ones, and ``clk_ring`` 9.5 fF and
 10.4 fF (release 1.1: 99.9 and 141.1 fF at the slow corner, with the wire to
 the tree's root). With the ``sg13g2_buf_4`` driver the worst clock slew at a
-register was 102 ps at the typical corner (limit 150 ps, run c21). Your clock
+register was 100 ps at the typical corner (limit 150 ps, run d17). Your clock
 driver must give the pin an edge as sharp as a ``sg13g2_buf_4``'s.
 
 Resets
@@ -403,7 +411,7 @@ The block has full scan with mux-D flip-flops in eight chains, stitched in
 the layout (the specification's *Scan and clock gating*). Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]``, and a bit applied at ``scan_in[k]``
 appears at ``scan_out[k]`` after as many rising edges of the chain's clock as
-the chain has flops. The lengths below are those of release 2.3 (run c21).
+the chain has flops. The lengths below are those of release 2.4 (run d17).
 The scan stage stitches every register by location, the 135 spare flops
 included, with 127 spare flops in the ``clk_eq`` chains and 8 in chain 7.
 Against release 2.1, which had 827 to 830 flops in chains 0 to 6 and 205 in
@@ -436,7 +444,7 @@ same uncertainty and derates as the functional mode.
 ``scripts/scan_shift.sh`` simulates a shift of random bits through each
 chain of a netlist, with the chain lengths of the scan stage or of the
 chains file that you give, and compares each bit that has crossed its chain.
-On the netlist of run c21 it passed 1,151 bits through the eight chains in
+On the netlist of run d17 it passed 1,151 bits through the eight chains in
 898 shift cycles. ``make signoff`` runs it on the netlist after the timing
 ECO, with the chain lengths of the scan stage::
 
@@ -455,11 +463,38 @@ SRAMs in DRC and LVS
 
 The GDS contains the layouts of the kit's SRAMs, and sign-off found them
 identical to the kit's GDS files. This level's DRC (862 KLayout rules, no
-violation) and LVS (121,083 instances, 54,773 nets and 88 ports compared, no
+violation) and LVS (120,876 instances, 54,767 nets and 88 ports compared, no
 fault) treated the five SRAM macros as black boxes and checked only their
-pins and edges, in run c21. Your chip's DRC must check inside the SRAMs, and
+pins and edges, in run d17. Your chip's DRC must check inside the SRAMs, and
 your LVS must take the kit's SRAM netlists (``libs.ref/sg13g2_sram/cdl`` in
 the PDK).
+
+Antennas
+--------
+
+Each SRAM input has a protection diode (``sg13g2_antennanp``) beside it,
+just outside the SRAM's 30 um keep-out, and each gate that an SRAM output
+drives has one beside it too. An input tied off keeps its own tie cell beside
+it instead, whose output diffusion protects the pin as a diode does. The wire
+inside an SRAM from its pin to its gates takes up to 35% of the cumulative
+Metal ratio limit of 200 (by the SRAMs' LEF), and the router's antenna check
+does not count it, so these diodes are placed whatever the router computes.
+In run d17 the nearest diode or tie cell of each of the 2,114 pins lay within
+50 um of its point, and within 20 um for 1,298 of them. The layout holds 930
+diodes, these and those that the router's antenna repair added.
+
+``make check-antennas`` measures the GDS with the wires and gates inside the
+SRAMs, and counts a diode or a driver's diffusion only from the layers that
+join it to the gate (``scripts/antenna_check.py``). In run d17 it found no
+gate over the cumulative Metal ratio of 200 or the cumulative via ratio of
+20. In the layout of releases 2.2 and 2.3 it found 14 gates over the Metal
+limit inside ``u_metric_ram0`` and ``u_metric_ram2``, the worst at 260.1
+(run a1).
+
+The LEF gives no antenna values for the block's pins, so your router's
+antenna check does not see the wires and gates behind them. Put a diode beside
+each input pin of the block in your chip, or measure your chip's GDS, with the
+block in it, in the same way.
 
 Metal fill and density
 ----------------------
@@ -475,8 +510,8 @@ and TopMetal2).
 Inside the outline your fill may place floating shapes on any of these
 layers, at the kit's fill spacing from the block's shapes, over the SRAMs as
 well unless your flow keeps fill out of them. Fill adds wire capacitance
-that sign-off did not see, and the setup margin at the slow corner is 327 ps
-(hold 62 ps at the fast corner, run c21), so you must extract the block with
+that sign-off did not see, and the setup margin at the slow corner is 261 ps
+(hold 62 ps at the fast corner, run d17), so you must extract the block with
 its fill and time it again at both corners.
 
 Clearing the status
@@ -506,13 +541,13 @@ Spare cells
 
 From release 2.0 the block holds islands of spare cells, so that a later
 change of its logic can be made in the metal and via layers alone. In run
-c21 there are 44 islands with 1,091 cells, 135 of them flops and 262 tie
+d17 there are 44 islands with 1,091 cells, 135 of them flops and 262 tie
 cells, 17,420 um2 in all. No ``clk_eq`` register lies farther than 144.6 um
 from an island with ``clk_eq`` spare flops, and no ``clk_ring`` register
 farther than 99.7 um from a ``clk_ring`` spare flop. The specification's
 *Spare cells* gives the rules by which the islands are placed and checked.
 The islands were placed again on the layout of release 2.2, for a reach of
-145 um, and release 2.3 keeps them, so a change mapped onto the spares of 2.1
+145 um, and release 2.4 keeps them, so a change mapped onto the spares of 2.1
 must be mapped again.
 
 There are three types of island:
@@ -535,7 +570,7 @@ There are three types of island:
 The spare flops are scan flops with reset (``sg13g2_sdfrbpq_1``), and the
 gates have drive strength 1, apart from ``sg13g2_buf_4``. The table gives each
 island's place, the point around which its cells are placed, in um from the
-lower left corner of the block (run c21).
+lower left corner of the block (run d17).
 
 ======  =========  =======  =======    ======  =========  =======  =======
 Island  Type       x (um)   y (um)     Island  Type       x (um)   y (um)
@@ -609,48 +644,54 @@ release 1.3 mapped onto these spares.
 What was checked
 ----------------
 
-Run c21 checked the routed database after the timing ECO and the GDS that it
+Run d17 checked the routed database after the timing ECO and the GDS that it
 built. Sign-off timed both modes at the slow, typical and fast corners
 (setup, hold, electrical limits, the clock tree and port skew), and it
 checked static IR drop and power, routing and antennas, DRC and LVS with the
 SRAMs as black boxes, gate-level simulation of the final netlist and
-equivalence. The project's own checks ran on the same database and its
-netlist, apart from the lane counts and the model check, which run on the
+equivalence. The project's own checks ran on the same database, its netlist
+and its GDS, apart from the lane counts and the model check, which run on the
 sources, and the floorplan check, which reads the placed database.
 
 =====================================  ==================================================
-Check                                  Result in run c21
+Check                                  Result in run d17
 =====================================  ==================================================
-sign-off                               SIGNOFF PASS, 29 checks passed
+sign-off                               SIGNOFF PASS, 30 checks passed
 electrical limits                      no pin over its slew, capacitance or fanout
                                        limit at any corner
-setup, functional mode, slow corner    +0.327 ns
+setup, functional mode, slow corner    +0.261 ns
 hold, fast corner                      +0.062 ns
-power on the workload, typical corner  21.30 mW, within the target of 23.0 mW
-static IR drop                         1.31 mV on VDD, 0.78 mV on VSS
+power on the workload, typical corner  21.32 mW, within the target of 23.0 mW
+static IR drop                         1.30 mV on VDD, 0.78 mV on VSS
 DRC                                    862 rules, no violation
 LVS                                    no fault, the SRAMs as black boxes
+layout antenna check and its probe     no gate over its limits; the probe's bad
+                                       layouts refused and its good one passed
 scan shift                             1,151 bits through 8 chains
 four-state reset check                 no unknown control output in 397 cycles
 slice check                            0 of 1,328 slice registers outside their band
 spare check and its probe              pass, and 4 damaged copies refused
 views load and standalone SDC checks   pass
-clock check                            20 of 20 passed, ``clk_eq`` spread 0.427 ns
+clock check                            20 of 20 passed, ``clk_eq`` spread 0.438 ns
 lane counts, model, floorplan          pass
 =====================================  ==================================================
 
 Because the sign-off command read PASS and every one of the project's own
 scripts passed, ``make signoff`` ended without an error. The worst pin of
-the electrical check is the read data output ``A_DOUT[11]`` of ``u_llr_ram``,
-which drives 50.95 fF at the slow corner against its limit of 64 fF. Run c19,
-from commit 019ac83, failed the electrical check on ``A_DOUT[5]`` of
-``u_llr_ram``, which drove 76.38 fF, and from release 2.2 the timing ECO
-therefore buffers a macro output whose load nears its limit beside its pin.
+the electrical check for capacitance is the read data output ``A_DOUT[31]``
+of ``u_matrix_ram``, which drives 54.17 fF at the slow corner against its
+limit of 64 fF, and the worst for slew the address input ``A_ADDR[2]`` of
+``u_metric_ram2``, at 0.532 ns against 0.595 ns. Run c19, from commit
+019ac83, failed the electrical check on ``A_DOUT[5]`` of ``u_llr_ram``,
+which drove 76.38 fF, and from release 2.2 the timing ECO therefore buffers
+a macro output whose load nears its limit beside its pin.
 
 These were not checked at this level and are left to you:
 
 - density, metal fill and timing with fill
 - DRC and LVS inside the SRAMs
+- the antennas of your wires into the block's pins, since the LEF has no
+  antenna values
 - IR drop with your straps, dynamic IR drop and electromigration
 - power at the slow and fast corners, and glitch power
 - scan capture, test patterns and fault coverage

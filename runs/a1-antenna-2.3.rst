@@ -23,10 +23,12 @@ kit's deck passes the second. It passes ``good.gds``, whose diode joins on
 Metal1.
 
 Run a1 rebuilt release 2.3 with ``make eco`` from a clean checkout of
-c8eff4e, at 8 threads. The balanced database (md5 ``bd49cedf...``) and the
-database after the timing ECO (md5 ``58752f52...``) are bit-identical to
-those of runs c20 and c21. The check then read the GDS of the ECO database
-at 4 threads in 12 minutes 51 seconds::
+c8eff4e, at 8 threads. The balanced database (md5 ``bd49cedf...``) is
+bit-identical to that of runs c20 and c21, and the database after the timing
+ECO (md5 ``58752f52...``) to c21's. ``make views VIEWS_RUN=a1`` gave the
+database sha256 of c21's manifest (``da132963...``) and a LEF byte-identical
+to that of run d17. The check then read the GDS of the ECO database at 4
+threads in 12 minutes 51 seconds::
 
    antenna check: serifos_saic.gds, top cell serifos_saic, 56 report items
    antenna check: gate at (1750.940, 987.017): cumulative metal ratio 260.1 on Metal4 against 200, 260.1 at the top

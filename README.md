@@ -23,8 +23,9 @@ without one; a tie cell beside a tied-off input stands for its diode.
 Development run d17, with these diodes, read SIGNOFF PASS (30 checks), the
 clock check passed with 279 nets routed again after routing, and the layout
 antenna check found 0 gates over the limit (run record d17). The release that
-carries the diodes, 2.4, is not yet signed off, and `tb/pending` lists the
-miss of 2.3.
+carries the diodes, 2.4, is not yet signed off. `tb/pending` takes only the
+rows of the locked list, so the miss of 2.3 is listed here and under *Closed
+and open*.
 
 **Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at commit
 b8c0574**, which adds run c21's record and c21's rows of `runs/signoff.csv`.
@@ -567,6 +568,9 @@ the timing ECO's first round at a margin of 10%, and every target of 2.3,
 met in run c21.
 
 Open and weak points of 2.3, which has the RTL of 2.2:
+- Its layout breaks the kit's antenna rule inside two SRAMs, which sign-off
+  does not show: 14 gates over the cumulative Metal ratio limit of 200, the
+  worst at 260.1 on Metal4 (run a1).
 - The constrained tap is chosen by a weighted score (3 for the tap's own lag,
   2 for each of the two before it). In trials of 150 bursts for each point,
   run while the score was chosen and not kept in the repository, it lost
