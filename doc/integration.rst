@@ -24,10 +24,11 @@ the outline to 53.5%.
 The layout of release 2.4 keeps the placement and clock tree of release 2.2
 and is routed again with a protection diode beside every SRAM input and beside
 every gate that an SRAM output drives, so that it meets the kit's antenna rule
-with the SRAMs' own wires counted (see *Antennas*). Releases 2.2 and 2.3 have
-the earlier routing, which breaks that rule at 14 gates inside two SRAMs
-(worst cumulative Metal ratio 260.1 against 200, run a1), and 2.2 is not
-signed off because its balance stage and timing ECO routed 443 nets again. In
+with the SRAMs' own wires counted (see *Antennas*). Release 2.3 has the
+routing of release 2.2, and its layout breaks that rule at 14 gates inside two
+SRAMs (worst cumulative Metal ratio 260.1 against 200, run a1). Release 2.2 is
+not signed off, because its balance stage and timing ECO routed 443 nets
+again. In
 release 2.4 these two stages route 279 nets again, within the limit of 400 of
 the specification's *Clock tree*.
 
@@ -58,9 +59,10 @@ The block is a rectangle of 2,148.00 by 1,073.52 um with its origin at the
 lower left corner. Its core, which holds the standard cells, runs from
 (10.08, 11.34) to (2,137.92, 1,062.18) um. The outline, the 88 pins and their
 order are those of release 2.0. The LEF of run d17 is byte-identical to the
-LEF of release 2.3 (run a1), which was byte-identical to that of release 2.1
-(run c17), and ``scripts/compare_lef_pins.py`` read 88 and 88 pins in an
-outline of 2148 by 1073.52 um in the LEFs of a1 and d17. The LEF of run
+LEF that run a1 wrote from the database of release 2.3, and
+``scripts/compare_lef_pins.py`` read 88 and 88 pins in an outline of 2148 by
+1073.52 um in the two. Run c21 found the LEF of release 2.3 byte-identical to
+that of run c17 (release 2.1). The LEF of run
 c17 had been found equal in the same way to an abstract LEF of the 2.0 RTL,
 written from that RTL's clock-tree database with the views' own
 ``write_abstract_lef`` command.
@@ -472,9 +474,9 @@ the PDK).
 Antennas
 --------
 
-Each SRAM input has a protection diode (``sg13g2_antennanp``) beside it,
-just outside the SRAM's 30 um keep-out, and each gate that an SRAM output
-drives has one beside it too. An input tied off keeps its own tie cell beside
+Each SRAM input has a protection diode (``sg13g2_antennanp``) near it,
+outside the SRAM's 30 um keep-out, and each gate that an SRAM output drives
+has one near it too. An input tied off keeps its own tie cell beside
 it instead, whose output diffusion protects the pin as a diode does. The wire
 inside an SRAM from its pin to its gates takes up to 35% of the cumulative
 Metal ratio limit of 200 (by the SRAMs' LEF), and the router's antenna check
@@ -487,7 +489,7 @@ diodes, these and those that the router's antenna repair added.
 SRAMs, and counts a diode or a driver's diffusion only from the layers that
 join it to the gate (``scripts/antenna_check.py``). In run d17 it found no
 gate over the cumulative Metal ratio of 200 or the cumulative via ratio of
-20. In the layout of releases 2.2 and 2.3 it found 14 gates over the Metal
+20. In the layout of release 2.3 it found 14 gates over the Metal
 limit inside ``u_metric_ram0`` and ``u_metric_ram2``, the worst at 260.1
 (run a1).
 

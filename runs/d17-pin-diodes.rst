@@ -71,5 +71,6 @@ and the worst capacitance at ``u_matrix_ram`` ``A_DOUT[31]``, 85%: each
 diode and its wire add to the load of the pin's net. The timing ECO upsized
 three drivers of SRAM address and enable pins that sign-off's extraction put
 over the slew limit before the ECO (0.704 ns at ``A_ADDR[1]``). The
-database after the timing ECO has sha256 ``b901707c...``. The picture is the
-layout of d17 with the spare islands framed (``d17-spares.png``).
+database after the timing ECO has sha256 ``b901707c...``. Run c23 built the
+same database from a clean checkout, and its layout picture
+(``c23-spares.png``) is d17's.

@@ -67,6 +67,7 @@ c21  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-rele
 c22  ECO        6      +0.327  0       +0.062  0         0     881,303  c21-release-2.3.rst
 a1   antenna    6      n/a     n/a     n/a     n/a       n/a   n/a      a1-antenna-2.3.rst
 d17  ECO        6      +0.261  0       +0.062  0         0     885,932  d17-pin-diodes.rst
+c23  ECO        6      +0.261  0       +0.062  0         0     885,932  c23-release-2.4.rst
 ===  =========  =====  ======  ======  ======  ========  ====  =======  ==========================
 
 Runs c1 to c4 are ``make signoff`` from a clean checkout, and their slack is
@@ -150,3 +151,7 @@ Run d17 put a diode beside every SRAM input and every gate that an SRAM
 drives, from a1's tree stage through the timing ECO, and ran ``make
 signoff``: SIGNOFF PASS with 30 checks, every own script passed, and the
 layout antenna check found no gate over its limits.
+Run c23 is the clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of
+d0e025b: SIGNOFF PASS with 29 checks, every own script passed, the layout
+antenna check found no gate over its limits, its databases and figures equal
+d17's, and it wrote ``runs/signoff.csv``.

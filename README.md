@@ -6,29 +6,45 @@ five-tap channel jointly from each GSM normal burst, equalizes the whitened
 burst with a 16-state max-log-MAP trellis in three passes, and hands 6-bit LLRs
 to the channel decoder exactly 20,480 cycles after the burst's last sample. It
 is one flat hard macro, `serifos_saic`, on IHP SG13G2 at 117 MHz, with eight
-SRAMs and 38,716 logic cells at six MAC lanes (run c21, release 2.3), and
+SRAMs and 38,716 logic cells at six MAC lanes (run c23, release 2.4), and
 1,091 spare cells in 44 islands for metal-only changes.
 
-![Routed layout of release 2.3 (run c21): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c21-spares.png)
+![Routed layout of release 2.4 (run c23): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c23-spares.png)
 
-**Layout antenna check.** The layout of release 2.3 breaks the kit's
-antenna rule at the inputs of two SRAMs, which sign-off does not show: the
-layout antenna check (`make check-antennas`, `scripts/antenna_check.py`)
-finds 14 gates inside `u_metric_ram0` and `u_metric_ram2` over the
-cumulative Metal ratio limit of 200, the worst at 260.1 on Metal4 (run a1,
-release 2.3 rebuilt from c8eff4e). The flow now puts a diode beside every
-SRAM input and beside every gate that an SRAM drives before detailed routing,
-and again in the stages after routing wherever their changes leave such a pin
-without one; a tie cell beside a tied-off input stands for its diode.
-Development run d17, with these diodes, read SIGNOFF PASS (30 checks), the
-clock check passed with 279 nets routed again after routing, and the layout
-antenna check found 0 gates over the limit (run record d17). The release that
-carries the diodes, 2.4, is not yet signed off. `tb/pending` takes only the
-rows of the locked list, so the miss of 2.3 is listed here and under *Closed
-and open*.
+**Release 2.4.** Signed off, and released as **Serifos-SAIC 2.4** at the
+commit that adds run c23's record and c23's rows of `runs/signoff.csv`.
+Release 2.4 has the RTL of 2.2 and the
+placement and clock tree of 2.2 and 2.3, and is routed again with a
+protection diode beside every SRAM input and beside every gate that an SRAM
+output drives: 859 from the routing stage before detailed routing, and one
+more wherever a later stage's change leaves such a pin without one (1 in the
+clock balance stage, 8 in the timing ECO). A tie cell beside a tied-off
+input stands for its diode. The layout antenna check (`make
+check-antennas`), which measures the GDS with the SRAMs' own wires and gates
+and counts a diode or a driver only from the layers that join it to the
+gate, finds no gate over its limits, where the layout of 2.3 has 14 gates
+inside two SRAMs over the cumulative Metal ratio limit of 200 (worst 260.1,
+run a1). `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+d0e025b (run c23, 105 minutes) read **SIGNOFF PASS serifos_saic:
+29 passed**, renewed `runs/signoff.csv`, and every own script passed
+(`sign-off scripts: 0 failed`, the clock check 20 of 20, the layout antenna
+check 0 gates over). The balance stage and the timing ECO route 279 nets
+again together (104 and 175) against 400. Setup is +0.261 ns and hold
++0.062 ns, power on the workload is 21.32 mW against 23.0 mW, and the
+`clk_eq` registers arrive within 0.438 ns at the slow corner against
+0.50 ns. The integration and views guides give the figures of development
+run d17, which built the same databases (run record c23), and the views of
+c23 carry the views guide of d0e025b as their `README.rst`. The figures
+of this README are those of run c23 (commit d0e025b) where no other run
+is named.
 
 **Release 2.3.** Signed off, and released as **Serifos-SAIC 2.3 at commit
 b8c0574**, which adds run c21's record and c21's rows of `runs/signoff.csv`.
+Its layout, that of 2.2 up to the balance stage, breaks the kit's antenna
+rule inside `u_metric_ram0` and `u_metric_ram2`, which sign-off does not
+show: the layout antenna check finds 14 gates over the cumulative Metal ratio
+limit of 200, the worst at 260.1 on Metal4 (run a1, the databases of c21
+rebuilt from c8eff4e). Release 2.4 repairs it.
 Release 2.3 has the RTL of 2.2 and its layout up to the clock balance stage.
 Its timing ECO upsizes in the first round only the drivers within 10% of
 their slew or capacitance limit (2.2: 20%), and its later rounds resize on
@@ -47,8 +63,7 @@ run c22, the same `make signoff` from a clean checkout of b8c0574 without
 `--record` (92 minutes), read **SIGNOFF PASS serifos_saic: 30 passed**
 with the `record` check, every own script passed, and its database and
 views equal c21's but for the run name in the manifest. The
-figures of this README are those of run c21 (commit 5844fd9) where no other
-run is named.
+figures of 2.3 in this README are those of run c21 (commit 5844fd9).
 
 **Release 2.2.** Released as Serifos-SAIC 2.2 at commit 859bc4a, and not
 signed off: after routing, the clock balance stage and the timing ECO routed
@@ -301,9 +316,9 @@ a point.
 
 ## Targets and measured results
 
-Figures are from the runs named. The current release is 2.3, whose
-targets and figures (run c21) stand in the table *Targets of release 2.3*
-below, and the tables of 2.2, 2.1 and 2.0 keep those releases'. The first table keeps the figures of release 1.2: the RTL of commit
+Figures are from the runs named. The current release is 2.4, whose
+targets and figures (run c23) stand in the table *Targets of release 2.4*
+below, and the tables of 2.3, 2.2, 2.1 and 2.0 keep those releases'. The first table keeps the figures of release 1.2: the RTL of commit
 a884c8b, and the layout and sign-off of run c9 (clean checkout of commit
 b5ad235), which run c11 reproduced in its base configuration. The table of
 release 1.3 gives the ECO's figures. The design is one flat level, so the sign-off tool's
@@ -335,6 +350,30 @@ timing is already the flat timing of the whole block.
 | LVS | clean | pass (14 of 14 items, the kit's SRAMs as black boxes) | c9 |
 | DRC | clean | pass (3 of 3 items, 0 violations; density not checked by the deck) | c9 |
 | Scan | every chain shifts | 1,180 bits through 8 chains of the final netlist | c9 |
+
+### Targets of release 2.4
+
+All figures are from run c23 (clean checkout of commit d0e025b). The RTL
+and the tests are those of 2.2, and c23 ran the function checks again.
+
+| Target | Requirement | Measured in run c23 |
+|---|---|---|
+| Sign-off | `signoff/serifos_saic.toml` reads SIGNOFF PASS with every check, and every own script passes | SIGNOFF PASS, 29 checks, `record` written by this run (`--record`); `sign-off scripts: 0 failed` |
+| Antennas in the layout | no gate over the kit's cumulative limits (Metal 200, via 20) in the GDS with the SRAMs, a diffusion counted from the layers that join it | 0 gates over (`make check-antennas`); 2,114 SRAM inputs and SRAM-driven gates, each with a diode or tie cell within 50 um of its point, 1,298 within 20 um; 930 diodes; the probe refused both bad layouts and passed the good one |
+| Function | bench, gatesim, coverage and mutants on the RTL of 2.2; the locked bench | bench 16 of 16, gatesim 24 of 24, coverage 99.4% of lines and 98.1% of branches, mutants 29 of 30 and 18 of 20 in control (survivors 14, 90 and 92, see *Closed and open*); `bench_burst_cycles` 10,739 |
+| Timing | setup and hold, both modes, slow, typical and fast corners | setup +0.261 ns (func, slow), +4.549 ns (shift, slow); hold +0.062 ns (fast), +0.113 ns (typical), +0.173 ns (slow) |
+| Clock insertion | `clk_eq` mean at most 2.3 ns at slow, registers within 0.50 ns, spare flops included | mean 2.043 ns, 1.861 to 2.299 ns (0.438 ns), 5,824 registers; balance stage: 9 buffers in 8 chains |
+| Clock pins | one buffer at each pin, at most 20 fF in the slow views | one `sg13g2_buf_8` each, 18.8 and 14.9 um from the pin; 10.4 fF (`clk_eq`), 9.5 fF (`clk_ring`) |
+| Routed, and each stage after routing | setup at least 0, hold at least -0.05 ns at each stage's start; at most 400 nets routed again by the balance stage and the timing ECO together | setup +0.277 ns, hold +0.050 / +0.016 ns (slow / fast) as routing leaves it; +0.277 ns, +0.173 / +0.060 ns on the balanced database; 279 nets routed again (balance stage 104, timing ECO 175) |
+| Power | at most 23.0 mW on the workload | 21.32 mW (2.3: 21.30 mW, 2.1: 23.85 mW); clock network 6.28 mW |
+| Electrical | no pin over its slew, capacitance or fanout limit | none over; worst slew 0.532 of 0.595 ns (`u_metric_ram2` `A_ADDR[2]`), worst capacitance 54.17 of 64 fF (`u_matrix_ram` `A_DOUT[31]`), slow corner |
+| Outline and pins | die 2,148.00 by 1,073.52 um, pins and order of 2.0 | equal: the LEF of the views is byte-identical to that of 2.3 (run a1), and `scripts/compare_lef_pins.py` reads 88 pins against it, PASS |
+| Spares | as in 2.0, placed for a reach of 145 um | spare check PASS on the routed database: 44 islands, 1,091 cells, worst 144.6 um and 99.7 um, 262 ties at most 8 loads, 0 moved; probe refused all four damaged copies |
+| Own scripts | scan shift, four-state, slice, spare, views, clock, layout antennas, lanes 6 and 12, model, floorplan | scan shift 1,151 bits through 8 chains, XCHECK PASS, 0 of 1,328 slice registers outside their band, FLOORPLAN CHECK PASSED, run_lanes PASS, check_model pass, views load and SDC checks PASS, clock check 20 of 20, antenna check 0 gates over and its probe PASS |
+| Physical | routing, antennas, DRC, LVS, IR drop | pass, 0 violations, LVS 120,876 instances, 54,767 nets and 88 ports, IR drop 1.30 mV (0.108%) |
+| Goals | `bench_burst_cycles`, `die_area_um2` | 10,739 cycles; 2,305,921 um2 |
+| Size | about 32,000 cells, at most 48,000 | 40,468 synthesized cells, 38,716 of them logic cells |
+| Views | from the 2.4 database, manifest names 2.4, `README.rst` is the views guide of the run's commit | manifest `release 2.4`, run c23, commit d0e025b, database sha256 b901707c...; `README.rst` equal to `doc/views.rst` of d0e025b |
 
 ### Targets of release 2.3
 
@@ -500,8 +539,8 @@ The Liberty models of the functional and the shift mode are timed on that
 SPEF through the built clock tree, one model a session. The SDC of each mode
 and corner gives the port delays as numbers, so that it needs nothing from
 the sign-off tool, and its header states the clock insertion delay they
-assume and each clock pin's load (`clk_eq` 2.044 ns and 10.4 fF at the slow
-corner, 0.874 ns and 11.1 fF at the fast corner in run c21). In run c21 the
+assume and each clock pin's load (`clk_eq` 2.043 ns and 10.4 fF at the slow
+corner, 0.873 ns and 11.1 fF at the fast corner in run c23). In run c23 the
 views were loaded under a small top (`make check-views`) and the standalone
 SDC reproduced the source constraints' slacks (`make check-views-sdc`, PASS).
 The user guide is `doc/views.rst`, and the
@@ -514,19 +553,22 @@ integration guide for the chip team is `doc/integration.rst`.
 - `doc/interface.rst`: ports, stream rules, register ring and resets, as seen
   from outside.
 - `doc/design_review.rst`: the faults found in the plan and what covers them.
-- `doc/integration.rst`: pins, keep-outs, power feed, clock insertion, resets, scan and fill, for the chip team.
+- `doc/integration.rst`: pins, keep-outs, power feed, clock insertion, resets, scan, antennas and fill, for the chip team.
 - `doc/views.rst`: the hand-off views, how they are made and what they leave
   out. `make views` ships it in the views folder as `README.rst`.
 - `runs/runs.rst`: the table of runs, with a record of each.
-- `runs/signoff.csv`: the main figures of run c21, written by `signoff run
+- `runs/signoff.csv`: the main figures of run c23, written by `signoff run
   --record`; the `record` check of later runs compares against it.
 - `tb/pending`: the open items, each with its figure and cause; it lists
-  none at commit 5844fd9.
+  none at the release commit of 2.4.
 - `scripts/run_figures.py`: prints a sign-off run's slack, clock-arrival, IR
   and power tables for a run record; `scripts/power_breakdown.py` groups the
   per-instance power of `make power-report`.
 - `flow/clock_paths.tcl` (`make clock-paths`): the clock path breakdown of
   runs t2 and t3.
+- `scripts/antenna_check.py` (`make check-antennas`, in `make signoff`):
+  the layout antenna check; `scripts/antenna_probe.sh` runs it on the small
+  layouts of `scripts/antenna_probe.py`.
 - `scripts/clock_check.py` (`make check-clock`, and the last check of
   `make signoff`): holds a finished run's outputs against the clock interface
   targets: `clk_eq` register insertion delay and spread at the slow corner, one
@@ -565,12 +607,41 @@ the nets routed again after routing, met in run c20. Release 2.3: the clock
 check's routed slack at the start of each stage after routing and its count
 of the nets that the balance stage and the timing ECO route again together,
 the timing ECO's first round at a margin of 10%, and every target of 2.3,
-met in run c21.
+met in run c21. Release 2.4: the diodes beside the SRAMs' pins, the layout
+antenna check with its probe, and every target of 2.4, met in run c23.
+
+Open and weak points of 2.4, which has the RTL of 2.2:
+- The diodes and tie cells that protect the SRAM pins lie up to 49.2 um from
+  their points, where the legalizer found the rows full: 816 of the 2,114
+  pins have their nearest one 20 to 50 um away, 650 of them along the four
+  metric memories, 84 below the matrix memory, 12 at the LLR memory and 70
+  at gates (run c23). The layout antenna check passes them all, but a diode
+  that far may join its pin only on Metal3.
+- A tie cell stands for the diode of a tied-off SRAM input (1,254 pins), on
+  the strength of its output diffusion (0.30 and 0.39 um2 against the
+  0.16 um2 that a diode needs). No diode was placed beside those inputs.
+- The abstract LEF gives no antenna values for the block's own pins, so the
+  chip's router cannot see the gates behind them; the integration guide asks
+  the chip to put a diode beside each input pin.
+- The layout antenna check reports where a gate lies, not its net, and it
+  runs only on the GDS after the timing ECO, in `make signoff` (about 13
+  minutes); `make ci` runs only its probe.
+- The diodes add load: the worst slew is 89% of its limit, at the address
+  input `A_ADDR[2]` of `u_metric_ram2` (0.532 of 0.595 ns), and the worst
+  capacitance 85%, at `A_DOUT[31]` of `u_matrix_ram`. The timing ECO's first
+  round leaves a driver between 10% and 20% under its limit as it is.
+- Setup at the slow corner is +0.261 ns (2.3: +0.327 ns), on a path of the
+  trellis's state metrics.
+- Carried from 2.3, unchanged: the tap score's error rates, the gate-level
+  sweeps' single corner and window, the derived `smp_ready` and update
+  bounds, release 2.2 not signed off, utilization 53.49%, the spare reach of
+  145 um, the mutant survivors 14, 90 and 92, the tap saturation, density
+  and fill, and the duplicates in `tests/gate` (each described below).
 
 Open and weak points of 2.3, which has the RTL of 2.2:
 - Its layout breaks the kit's antenna rule inside two SRAMs, which sign-off
   does not show: 14 gates over the cumulative Metal ratio limit of 200, the
-  worst at 260.1 on Metal4 (run a1).
+  worst at 260.1 on Metal4 (run a1). Release 2.4 repairs it.
 - The constrained tap is chosen by a weighted score (3 for the tap's own lag,
   2 for each of the two before it). In trials of 150 bursts for each point,
   run while the score was chosen and not kept in the repository, it lost
