@@ -11,8 +11,9 @@ SRAMs and 38,716 logic cells at six MAC lanes (run c23, release 2.4), and
 
 ![Routed layout of release 2.4 (run c23): the 1,091 spare cells in 44 islands framed in magenta, clock buffers in green](runs/c23-spares.png)
 
-**Release 2.4.** Signed off, and released as **Serifos-SAIC 2.4** at the
-commit that adds run c23's record and c23's rows of `runs/signoff.csv`.
+**Release 2.4.** Signed off, and released as **Serifos-SAIC 2.4 at commit
+74bc1df**, which adds run c23's record and c23's rows of `runs/signoff.csv`
+to d0e025b.
 Release 2.4 has the RTL of 2.2 and the
 placement and clock tree of 2.2 and 2.3, and is routed again with a
 protection diode beside every SRAM input and beside every gate that an SRAM
